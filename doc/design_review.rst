@@ -1,0 +1,179 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design work began, by working concrete cases
+through it. Rows R1 to R17 are its findings, each fixed in the plan and carried into the specification. Rows S1 to
+S6 are further cases worked through the interface specification, which settles each of them. Testbench tests are
+run as ``fagnano_tb test=NAME`` under the names planned for the testbench, and ``make model`` runs the protocol
+model and the tracker model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The write buffer fills at a decision, busy reaches the top's hold check some cycles later, and the requests
+       already steered to the slice are accepted with no free entry, so their rows are lost and a second request
+       to the same line is accepted.
+     - serious
+     - The slice holds an allocating request itself when no entry is free, counting rows already decided. Busy is
+       raised at six free entries as an early throttle (specification, section Write buffer and busy).
+     - ``fagnano_tb test=ordering`` (burst to one slice longer than the write buffer), make model (tracker model)
+   * - R2
+     - Completions read the home tag and writeback index from the tracker SRAM, so a line costs three port cycles
+       and a slice at 40% of the stream runs out of port cycles and starves snoops.
+     - serious
+     - Valid bit, home tag and writeback index of every line are kept in flip-flops, so a line costs two port
+       cycles. A snoop query that waits 16 cycles raises busy.
+     - ``fagnano_tb test=degrade`` (one failed and one degraded link at one request a cycle with snoops, accepted
+       rate and snoop wait)
+   * - R3
+     - A writeback held for a full set is overtaken by a read of the same line, handed over two cycles later, that
+       finds a way freed in between or a bucket released in between, so the read sees stale data at the peer.
+     - serious
+     - A request to a line held in the last eight cycles is held too, in the top and in the slice (interface
+       specification, section Answers).
+     - ``fagnano_tb test=ordering`` (across a freed way and across a released bucket), make model (tracker model)
+   * - R4
+     - A snoop query reads the tracker SRAM before a buffered row is written, and answers hit for a completed line
+       or miss for an outstanding one.
+     - serious
+     - Lookups, queries and the walker all read through the write buffer and decision register bypass.
+     - ``fagnano_tb test=snoops`` (snoop to a line allocated in the cycles before), make model (tracker model)
+   * - R5
+     - The last queued line of a failed link is reissued and held by the survivor after the queue shows no line
+       of that link, the bucket is released, and a later read of the line is accepted ahead of it.
+     - serious
+     - Buckets are released only when no line of the failed link is queued, in the return buffer or on its way to
+       a survivor.
+     - ``fagnano_tb test=failover`` (survivor's writeback buffer full during reissue), make model (protocol model)
+   * - R6
+     - A second link fails while the first link's lines are reissued to it, a line sent after the drain token is
+       lost behind the walker, and held reissued lines find no queue write slot during the drain.
+     - serious
+     - A failing link gets nothing steered, reissued or released towards it. The slice holds everything behind
+       its token. An eight-entry return buffer takes held lines, and the walker pauses when the queue has no room.
+     - ``fagnano_tb test=failover`` (second failure during a reissue), make model (protocol model)
+   * - R7
+     - A third failure before the first two links' lines leave the queue needs 768 places in a 512-entry queue,
+       so its drain can't end within 150 cycles.
+     - serious
+     - The walker waits for room. The 150-cycle drain holds with at most one other failed link's lines queued,
+       and the specification lists the third failure in section Limits.
+     - ``fagnano_tb test=third_failure``, which reports its drain time under a figure of its own, apart from
+       ``bench_max_drain_cycles``
+   * - R8
+     - A link fails during a degrade that moves its buckets, so its epoch never completes and both the move and the
+       failover stall, or a move points a bucket at a dead slice.
+     - serious
+     - A failure overrides a move that involves the failed link. Moves out of it join its failover, and moves
+       into it go to the alternate.
+     - ``fagnano_tb test=degrade`` (failure during a move, in both directions), make model (protocol model)
+   * - R9
+     - The failed slice frees a writeback entry only on a completion that never comes, so after recovery every
+       writeback to it is held, or a recovery during reissue overwrites queued data.
+     - serious
+     - The failed slice frees an entry when a survivor accepts the reissued line, and the walker clears valid
+       bits. Recovery waits until no line of the link is queued or in flight.
+     - ``fagnano_tb test=failover`` (failure, reissue and recovery, then writebacks to the recovered link)
+   * - R10
+     - A core reset alone in mid-traffic lets the link layer keep sending on its credits, and after the reset old
+       credits still arrive while the counter reloads its initial credits, so the count overflows.
+     - serious
+     - ``linkN_active`` for each link. The link layer stops and clears its credits while it is low, each side
+       grants its buffer depth after it rises, and the transmit counter starts at zero.
+     - ``fagnano_tb test=resets`` (core reset alone in mid-traffic, transfer in the first cycle after it)
+   * - R11
+     - Counted from the home agent's launch edge the answer took nine cycles, at the limit, and the hash and table
+       read can't move into the input port's cycle (about 655 ps against 478 ps).
+     - serious
+     - The station's answer register is removed. The decision register drives the path to the home port
+       register, which gives eight cycles from launch to sampling.
+     - Answer latency assertion in every ``fagnano_tb`` test, placed timing of the decision to home port path
+   * - R12
+     - Writeback SRAMs at the quarter points face the tracker SRAM across 9.25 um gaps with 1,024 pins to escape,
+       about 95% of the tracks left after the straps.
+     - serious
+     - Writeback SRAMs stand against the west and east edges facing inward, and the tracker east of centre
+       facing west, which leaves channels of about 45 and 25 um.
+     - Global route of the partition with no overflow, with its congestion map kept in the run record
+   * - R13
+     - The ``axi_clk`` tree had no latency target, about 150 ps against 545 ps for the core flip-flops, so the
+       crossings saw about 400 ps of skew and needed heavy hold repair at FF.
+     - serious
+     - ``axi_clk`` gets the core's insertion delay and is balanced within 100 ps of the core flip-flops it
+       exchanges data with.
+     - Skew script over the register to core pairs after clock tree synthesis, hold buffer count in the run
+       record
+   * - R14
+     - Three 304-bit trunks in the top band need about 58 um of M6 alone, more than the 55 um band.
+     - minor
+     - Reissue data runs station to station on one shared trunk. The band height comes from a track count on M4
+       and M6, with the queue SRAMs clear of the trunks.
+     - Global route of the top with no overflow
+   * - R15
+     - The rows beside the partition's SRAMs were given as at least 19 um, but with the 2 um halo they are 17.1 um.
+     - minor
+     - Corrected to about 17 um.
+     - Floorplan check of the row heights beside the SRAMs
+   * - R16
+     - The partition grid named only M6 straps, but the M1 and M2 rails, the SRAMs' M4 supply pins and M6 all run
+       horizontally, so nothing joins them.
+     - minor
+     - Vertical M5 straps join the rails and the SRAM pins to the M6 straps.
+     - Sign-off grid and IR checks of the partition
+   * - R17
+     - The requirements accept 2 to 8 ways, but above four ways a full tracker can't drain in 150 cycles through
+       two single-port queue SRAMs.
+     - minor
+     - None in the design. ``WAYS`` is limited to 2 to 4, and the conflict with the requirements is listed.
+     - Specification, section Limits, and the README
+   * - S1
+     - Two requests to one line keep each other held for ever through the held-line filter, each resent inside
+       the other's eight-cycle window.
+     - serious
+     - Settled by the home agent's resend rule (interface specification, section Resending held requests). The
+       home agent resends oldest first, after all answers for the line, and at least nine cycles after its last
+       launch to that line, so a resent request is outside every window.
+     - ``fagnano_tb test=ordering``, make model (protocol model)
+   * - S2
+     - A hold, or a failure and its drain token, falls between the two flits of a writeback.
+     - serious
+     - Settled in the interface specification, section Requests, and the link slice partition specification,
+       section Timing at the ports. The first flit gets the one decision, the second follows in the next cycle,
+       and no token or reissued flit comes between them.
+     - ``fagnano_tb test=failover``, make model (tracker model)
+   * - S3
+     - A snoop waiting in a failing slice reads the tracker after the walker has removed its line and is answered
+       miss.
+     - serious
+     - Settled in the interface specification, section Snoops. Queries waiting when the drain token arrives, and
+       any later ones, are answered retry, and an epoch acknowledgement waits for queries taken before its token.
+     - ``fagnano_tb test=snoops``, ``fagnano_tb test=failover``, make model (tracker model)
+   * - S4
+     - After a second failure a bucket is released by the first failover while a writeback of that bucket, caught
+       in the second drain, is still queued.
+     - serious
+     - Settled in the interface specification, section Failover. Every bucket keeps a failure hold for each failed
+       link (TABLE_ENTRY bits 5:2) and is released only when all are clear.
+     - ``fagnano_tb test=failover`` (second failure during a reissue), make model (protocol model)
+   * - S5
+     - After a recovery the link credits start from stale counts on one side or the other.
+     - serious
+     - Settled in the interface specification, section Credits. ``linkN_active`` is low from the end of the drain
+       until recovery, both sides clear their counts and grant again after it rises, and there is no
+       initial-credit register.
+     - ``fagnano_tb test=failover`` (recovery), ``fagnano_tb test=resets``
+   * - S6
+     - A third failure fills the queue while reissued lines are in flight, the return buffer fills with held
+       lines that have no place in the queue, and reissue stops for good.
+     - serious
+     - Settled by the interface specification's rule that a third failure waits for room in the queue. Each
+       reissued line keeps its queue place reserved until a survivor accepts it (specification, section Reissue
+       queue).
+     - ``fagnano_tb test=third_failure``, make model (protocol model)

@@ -1,0 +1,673 @@
+Fagnano-LFS specification
+=========================
+
+Fagnano-LFS is the coherent link failover and lane-degrade steering unit of the server processor. It sits between
+the home agent's ring stop and the four coherent link layers, takes one 304-bit request flit a cycle, hashes its
+line address to one of 256 buckets, and sends the request to the link slice that the bucket table names. Each slice
+tracks the lines outstanding on its link, keeps their writeback data until the link completes them, and drains its
+tracker into a reissue queue in the top when its link fails. The top then reissues those lines on the surviving
+links, which take over ordering and snoop ownership for them.
+
+The design is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C). The top level ``fagnano`` contains one
+hardened partition ``link_slice``, placed four times as ``u_slice0`` to ``u_slice3``, and 14 SRAMs in all. What is
+seen at the ports and the registers is given in the interface specification, and the ports and port timing of the
+partition in the link slice partition specification. This document covers how the design meets them, its sizes
+and margins, its floorplan, clocking, power grid and test, and its limits. The targets come from the requirements,
+section Targets.
+
+Structure
+---------
+
+==================== ================================= =========================================================
+Item                 Name                              Notes
+==================== ================================= =========================================================
+Top level            ``fagnano``                       routes to M7
+Partition            ``link_slice``                    hardened once, placed as ``u_slice0`` to ``u_slice3``,
+                                                       routes to M6
+Tracker ways         ``WAYS``                          4 (legal 2 to 4, see section Limits)
+SRAM wrappers        ``sram_64x256``, ``sram_256x64``  around ``fakeram7_64x256`` and ``fakeram_256x64``
+Other wrappers       ``clock_gate``, ``sync_cell``     around the kit's ICG cell and a two-flop synchroniser
+==================== ================================= =========================================================
+
+Both SRAM macros are single-port with no write mask. ``fakeram7_64x256`` is 33.25 x 46.8 um and
+``fakeram_256x64`` is 16.72 x 42.0 um. Both have all signal pins on M4 along one 46.8 um or 42 um edge (521 and
+139 pins), and both block M1 to M4. The kit gives only a black box for ``fakeram7_64x256``, so we write our own
+simulation models for both.
+
+Cell counts below are planned figures. They are estimates until the first synthesis, and the flip-flop counts
+follow from the storage sizes given in this document.
+
+Link slice
+~~~~~~~~~~
+
+About 22,000 cells and three ``fakeram7_64x256`` SRAMs.
+
+================== =================================================================================== ===========
+Unit               Contents                                                                            Flip-flops
+================== =================================================================================== ===========
+Ingress            input register of ``xbar_req``, request decode, writeback data to the buffer banks  about 320
+Tracker            tracker SRAM, valid bit, home tag and writeback index of each line in flip-flops,   about 5,300
+                   write buffer of eight rows, bypass, four tag compares, accept-or-hold decision,
+                   held-line filter, retire by set and way
+Writeback buffer   two SRAM banks (bank 0 data bits 255:0, bank 1 bits 511:256), 64-entry free list    about 450
+                   and the bank arbiter
+Link transmitter   transmit queue of 16 lines, credit counter, arbitration between new lines,          about 950
+                   reissued lines and snoop replies, flit build
+Link receiver      receive buffer of eight headers, credit return, completion and snoop decode         about 420
+Drain walker       set counter, entry output register, valid clearing                                  about 150
+Slice control      link state registers, ``ctl_busy``, drain and epoch tokens, epoch mask              about 300
+Memory test        March C- engine for the three SRAMs                                                 about 100
+================== =================================================================================== ===========
+
+Top
+~~~
+
+About 16,000 cells of its own and two ``fakeram_256x64`` SRAMs.
+
+========================== ========================================================================= ===========
+Unit                       Contents                                                                  Flip-flops
+========================== ========================================================================= ===========
+Home port                  request input register, answer pipeline, completion merge of four slices  about 450
+Steering                   XOR fold of the line address, 256-entry bucket table (link, four failure  about 2,200
+                           holds, move hold), hold check, held-line filter
+Request crossbar           a station under each partition, selecting a new or a reissued flit,       about 1,300
+                           with its output register, and the new-request trunk from the centre
+Reissue crossbar           drain entry collection, writeback fetch, one shared data trunk between    about 400
+                           the failed slice's station and the survivor's station
+Reissue queue              two SRAM banks of 256 x 64 bits, return buffer of eight lines, counts     about 650
+                           of queued, returned and in-flight lines for each link
+Failover controller        link states, fail, degrade and recovery sequencing, drain and epoch       about 300
+                           tokens, table rewrite
+Snoop router               routes each snoop to the owner's slice and its answer back                about 250
+AXI4-Lite registers        register file, counters, interrupt, core and register clock crossings     about 600
+Memory test                March C- engine for the queue banks, sequencer for all 14 SRAMs           about 80
+========================== ========================================================================= ===========
+
+The SRAMs are numbered as in the interface specification, section Registers: 3N is slice N's tracker, 3N+1 and
+3N+2 its writeback banks, and 12 and 13 the queue banks.
+
+Steering and the answer pipeline
+--------------------------------
+
+The home agent gets an answer for each first flit at a fixed latency, so the steering path is a fixed pipeline.
+We count clock edges from the one where the request handshake completes (edge 0). The home agent launched the
+flit at edge -1.
+
+===== ================ ===================================================================================
+Edge  Place            Work registered at this edge
+===== ================ ===================================================================================
+0     top centre       request input register
+1     top centre       hash, bucket table read, top hold check, held-line filter of the top
+2     station          select between the new flit and a reissued flit, output register under the partition
+3     partition        ``xbar_req`` input register, decode
+4     partition        tracker SRAM samples the set index, write buffer and filter matches
+5     partition        bypass, tag compares, decision register (``xbar_rsp``)
+6     top centre       merge of four decisions and the top's holds, home port output register
+===== ================ ===================================================================================
+
+The home agent samples the answer at edge 7. From launch at edge -1 that is 8 cycles, one inside the limit of 9
+given in the requirements, section Known risks. A hold decided by the top (bucket held, no link, busy, recently
+held, bad opcode, memory test or reissue) is carried with the home tag through five pipeline stages in the top
+and merged at edge 6, so answers decided in the top and in a slice leave in request order and can't meet on the
+port.
+
+Two pieces of this pipeline are tight. The hash and table read take about 650 ps at SS, so they can't share the
+input register's cycle, where the 400 ps input budget leaves under 500 ps. The path from a slice's decision
+register to the home port register runs about 280 um from the farthest partition to the centre and through the
+merge. The slice therefore drives ``xbar_rsp`` straight from its decision register with no logic after it. Both
+paths are checked in the top's placed timing.
+
+Tracker
+-------
+
+The tracker is the hardest unit. Each slice holds up to 64 x ``WAYS`` outstanding lines, 256 at four ways, in one
+``fakeram7_64x256``. The set index is ``line[5:0]`` and the tag ``line[39:6]``. A row is one set. It holds
+``WAYS`` way entries of 48 bits, way *w* in row bits 48 *w* + 47 to 48 *w*, and the row bits above them are
+unused.
+
+========= ======================================
+Bits      Way entry field
+========= ======================================
+33:0      tag (``line[39:6]``)
+36:34     opcode
+41:37     home tag
+47:42     writeback index
+========= ======================================
+
+The valid bit, home tag and writeback index of each line are also kept in flip-flops (256 x 12 bits). A
+completion names its set by its line and its way by the link tag, so it retires the line from these flip-flops
+without reading the SRAM. The line's upper tag is not compared on a completion, because only the SRAM holds it. A
+completion whose set and way are not valid is dropped, and one naming a valid way is taken as that way's
+completion. The link layer and the peer must therefore not deliver a completion for a request that was sent
+before ``linkN_active`` last fell (see section Limits).
+
+Lookup and bypass
+~~~~~~~~~~~~~~~~~
+
+A lookup reads the row at edge 4 and decides at edge 5. An accepted line's new row is written back to the SRAM
+later, in a cycle without a lookup. Until then it waits in the write buffer, which holds eight whole rows (192
+bits at four ways) with their set index, because the SRAM has no write mask. Each reader of the tracker
+(lookups, snoop queries and the drain walker) takes the row through a three-way bypass: the SRAM row, the
+youngest write buffer row of that set, or the row in the decision register when the request one cycle ahead was
+to the same set. The set matches are
+made at edge 4, beside the SRAM read, so only the select is left for the decision cycle. Back-to-back requests to
+one set or one line therefore see each other.
+
+A free port cycle goes to a waiting snoop query if there is one, and otherwise writes the oldest buffered row.
+
+Decision cycle budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM's Liberty view is typical only, so sign-off derates it by 10% on top of the 5% OCV.
+
+================================================================= ==========
+Item                                                              ps
+================================================================= ==========
+clock period                                                      1000
+setup uncertainty                                                 -30
+skew allowance inside the partition                               -80
+decision register setup (SS)                                      -25
+SRAM clock to output, 218 x 1.10 x 1.05                           -252
+left for logic after the SRAM                                     613
+logic estimate with 5% OCV (below)                                about 490
+margin                                                            about 120
+================================================================= ==========
+
+The logic estimate uses stage delays of 30 to 45 ps read from the kit's SS LVT Liberty at light load: buffering
+of the row outputs (40 ps), the bypass select (40), the XNOR of the tag bits (35), a three-level AND tree over 34
+bits (120), the valid qualification (35), the way choice and the hold reasons (110), and the decision select and
+its wiring (85). The figure is an estimate until the partition is placed. If it fails, SLVT on this path comes
+first, then moving the hold reasons that don't need the row into edge 4.
+
+Port use
+~~~~~~~~
+
+A line costs two port cycles, a lookup and a row write. Snoop queries and the walker take the rest. With the
+hash spreading lines evenly over the buckets, a slice's share of the stream is its share of the 256 buckets. The
+table below places moved buckets as the interface specification, section Bucket table, does, except in the row
+marked spread evenly.
+
+========================================== ============== ========= ============
+Case                                       Buckets of     Share of  Port cycles
+                                           busiest slice  stream    per cycle
+========================================== ============== ========= ============
+all links live                             64             25%       0.50
+one link degraded                          96             37.5%     0.75
+one link failed                            128            50%       1.00
+one failed and one degraded                160            62.5%     1.25
+the same, moved buckets spread evenly      112            43.75%    0.875
+two links failed                           192            75%       1.50
+========================================== ============== ========= ============
+
+The tracker was sized for the spread case, where each full link takes about 44% of the stream and uses 0.875 of
+its port cycles. The bucket table rule in the interface specification sends all moved buckets of a link to one
+alternate, so in the other failure cases the busiest slice needs more than one port cycle a cycle. Its busy
+signal then paces the top with holds, and the accepted rate falls below one request a cycle (to about 0.8 of the
+stream with one link failed and one degraded, which is 0.5 lines a cycle out of 0.625). The home port still takes
+one flit a cycle. Section Limits lists this.
+
+Write buffer and busy
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice raises ``ctl_busy`` when six or fewer write buffer entries are free, and the top holds new requests for
+that slice until it falls. Busy can only reach requests that have not yet passed the top's hold check at edge 1.
+When the decision at edge 5 uses an entry, the requests already past edge 1 are the ones at edges 1 to 4 of their
+own pipelines, four of them, and one more passes while busy is registered from the free count. So up to five
+requests are in flight when busy is seen, and six free entries cover them with one spare.
+
+The slice also holds an allocating request itself when no entry is free, counting the rows of requests already
+decided. This hold is the one that keeps rows from being lost, and busy only keeps it from acting in normal
+traffic. With eight entries, two rows can wait for a free port cycle before busy rises. Each entry is a whole
+row, so each entry beyond that costs about 200 flip-flops.
+
+Busy is also raised when the transmit queue has four or fewer free entries, and when a snoop query has waited 16
+cycles for the port.
+
+Held-line filter
+~~~~~~~~~~~~~~~~
+
+A request to a line that was held in the last eight cycles is held too. The top records the lines it holds at
+edge 1 and the slice records the lines it holds at edge 5, each in an eight-entry shift register that moves each
+cycle, so both windows count request transfer cycles. The slice compares against the decision register as well
+as the filter, like the tracker bypass. A hold decided in the top is seen by the top's filter and a hold decided
+in a slice by that slice's filter, and a line reaches only one slice while its bucket is released.
+
+Without the filter, a writeback held for a full set can be overtaken by a later read of the same line that finds a
+way freed in between. Eight cycles is the time from launch until the home agent has seen the first answer, after
+which the home agent's resend rule (interface specification, section Resending held requests) keeps its order.
+The same rule keeps two requests to one line from holding each other for ever, because the home agent leaves at
+least nine cycles between launches to one line.
+
+Writeback buffer
+----------------
+
+A writeback's data is written into the entry at the head of the free list as the two flits pass edge 3 and edge 4,
+bank 0 first, before the decision is known. A held writeback leaves the entry free. The entry stays in use until
+the line completes on this link or, after a failure, until a survivor accepts the reissued line
+(``xbar_free_valid``). A writeback that finds no free entry is held. Each bank is single-port. Ingress writes
+come at a fixed pipeline position, so they take a bank before the transmitter's reads. Reissue fetches come only
+after the drain, when the slice takes no requests and sends nothing, so a fetch in cycle *f* has bank 0 at
+*f* + 1 and bank 1 at *f* + 2 to itself and keeps the fixed timing of the partition specification.
+
+Link transmitter and receiver
+-----------------------------
+
+Credits and ``linkN_active`` follow the interface specification, section Link ports. The transmit credit counter
+starts at zero when ``link_active`` rises and counts the link layer's grants. There is no register for initial
+credits.
+
+The transmit queue holds 16 accepted lines (header with link tag and writeback index). A writeback leaves as two
+flits read from bank 0 and bank 1. Snoop replies go out ahead of queued lines. With busy raised at four free
+entries, a slice at 44% of the stream rides out a credit stall of about 27 cycles (12 lines) before the top holds
+its requests. Up to five requests can still be in flight when busy is seen, so in a long stall the slice holds one
+of them itself as transmit queue full. That hold is legal and has no other effect.
+
+The receive buffer holds eight headers, which is the credit grant after ``link_active`` rises. A credit goes back
+when a header leaves the buffer. The loop from a credit to the header that uses it and back is about seven cycles
+(credit register, about two cycles in the link layer, input register, buffer write, hand-over to the top, credit
+register), so eight headers carry one header a cycle. The loop length rests on the link layer answering a credit
+within two cycles.
+
+From the drain token on, a failing slice sends no request flits, and the lines in its transmit queue are dropped
+from it. They are still valid in the tracker, so the walker sends them to the reissue queue, and a line can't go
+out on the failing link and be reissued too.
+
+Failover
+--------
+
+The link states (live, failing, failed) and the rules seen at the ports are in the interface specification,
+section Failover. This section describes how the design carries them out.
+
+Sequence
+~~~~~~~~
+
+1. The controller marks the link failing and sets that link's failure hold on every bucket that names it. From
+   then on nothing is steered, reissued or released towards it.
+2. It sends a drain token down the slice's request path, behind the last request steered there. A token can't
+   come between the two flits of a writeback. The slice holds everything that arrives after the token.
+3. When the token reaches the decision stage the walker starts. It reads every set through the bypass, sends each
+   valid way as a drain entry with its home tag and writeback index, and clears its valid bit. A row gives four
+   entries and the walker sends two a cycle while ``xbar_drain_ready`` is high.
+4. The top writes the entries into the reissue queue, two a cycle, and drops ``ctl_link_enable`` so that
+   ``linkN_active`` falls in the cycle after the last write. The controller rewrites the failed link's buckets
+   to the alternates, still held.
+5. The top reissues each queued line to the slice that the new table names, fetching writeback data from the
+   failed slice. A reissued line waits in the return buffer until the survivor decides, and goes back into the
+   queue if it is held. When a survivor accepts a reissued writeback, the top frees the entry in the failed slice.
+6. When no line of the failed link is queued, in the return buffer or on its way to a survivor, its failure holds
+   are cleared. A bucket is released when none of its four failure holds and no move hold is set.
+
+Snoop queries waiting in the slice when the token reaches the decision stage, and any that arrive later, are
+answered retry. A query reads the tracker only before the token, so it can't answer miss for a line that the
+walker has moved. Holding whole buckets is a superset of holding the lines that were outstanding, and we accept
+the extra holds for a rare event.
+
+Drain time
+~~~~~~~~~~
+
+The drain time runs from the edge that first samples ``linkN_up`` low (edge 0) to the edge at which
+``linkN_active`` falls.
+
+========== ===================================================================================================
+Edge       Event
+========== ===================================================================================================
+0          the slice registers ``linkN_up`` low (``ctl_link_up``)
+1          the controller marks the link failing and sets the failure holds
+2          the drain token is in the station output register
+3 to 5     the token passes the input register, the SRAM stage and the decision stage, where the walker starts
+6          first walker read
+7 to 134   two entries a cycle in the drain output register, 128 cycles for 256 entries, a read every two
+           cycles
+135        last pair in the station register (the 128-bit drain bus is registered under the partition)
+136        last pair in the collection register at the centre
+137        last pair written to the queue banks, ``ctl_link_enable`` low
+138        ``linkN_active`` low
+========== ===================================================================================================
+
+A full tracker drains in 138 cycles. One more cycle is added when the token waits for the second flit of a
+writeback, so the worst drain is 139 cycles against the limit of 150 in the requirements. The walker doesn't
+stop in this case, because the queue has room for 256 lines whenever at most one other failed link has lines in
+it. A failure forced through FAIL_SET starts at edge 1 in the same way.
+
+A drain during a memory test sends no entries, because no way is valid then. The walker's reads go to the
+test's SRAM multiplexer and their rows are not used.
+
+Reissue queue
+~~~~~~~~~~~~~
+
+The queue is a first-in first-out list of 512 entries, entry *i* in bank *i* mod 2 at address *i* / 2, so two
+entries written in one cycle always go to different banks.
+
+========= =====================================================
+Bits      Queue entry field
+========= =====================================================
+47:0      header with the home tag
+53:48     writeback index in the failed slice
+55:54     failed link, added by the top
+63:56     zero
+========= =====================================================
+
+Each bank does one access a cycle. Drain writes come first, then writes from the return buffer, then the one
+reissue read a cycle. A writeback's reissue also needs a fetch from the failed slice (at most one every two
+cycles) and two cycles of the survivor's request path, and the top holds new requests for that slice in those
+cycles (hold reason reissue). The fetched data travels on the shared reissue trunk from the failed slice's station
+to the survivor's station, where the header from the queue joins it.
+
+A line read from the queue waits in the return buffer while it is on its way to a survivor. It leaves when the
+survivor accepts it, and is written back to the queue tail when the survivor holds it, after any drain writes.
+Its queue place stays reserved meanwhile. The room that the walker sees is 512 less the queued lines and these
+reserved places, so a held reissued line always has a place to go back to, and a third failure can't fill the
+queue while lines are in flight. Without the reservation the queue and the return buffer could both fill, and
+reissue would stop for good.
+
+A line takes about seven cycles from the queue read to the survivor's decision reaching the top (read, station
+register, partition stages 3 to 5, return to the centre). At one line a cycle, eight return buffer entries keep
+reissue going at full rate.
+
+Second and third failures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second failure during a reissue runs the same sequence. Its lines queue behind the first link's, and the lines
+that a survivor had accepted from the first failure drain with the second link's lines, with their data in its
+writeback buffer. Each bucket keeps one failure hold for each link, so a bucket of the first failure is not
+released while its lines are caught in the second drain.
+
+The queue holds the lines of two full slices. A third failure while it holds them waits for room, and its drain
+can take longer than 150 cycles. Two failures seen close together drain one after the other, because the queue
+takes two entries a cycle. See section Limits.
+
+Recovery, degrade and moves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A failed link recovers when ``linkN_up`` is high, its forced-failure bit is clear, and none of its lines is
+queued or in flight. Its writeback buffer is then empty, because a survivor accepted every line. The controller
+raises ``ctl_link_enable``, both sides grant credits, and the link's home buckets move back to it as a move.
+
+A move (degrade, the end of a degrade, or a recovery) sets the move hold on the moving buckets and sends an epoch
+token to all four slices, since a move can take buckets from any of them. Each slice snapshots its valid bits when
+the token reaches the decision stage and pulses ``ctl_epoch_ack`` when every line of the snapshot has retired and
+every query taken before the token has been answered. When all four have acknowledged, the table entries change
+and the move holds are cleared. A failure during a move overrides it for the failed link: moves out of it join its
+failover, and moves into it go to the alternate. The failing slice still acknowledges, because its walker retires
+every line of its snapshot.
+
+Snoops
+~~~~~~
+
+The snoop router takes a snoop from any slice's receiver and looks up its line's bucket. A held bucket or a
+failing or failed owner is answered retry by the top. Otherwise the query goes to the owner's slice, which
+answers hit, miss or retry through the tracker bypass, and the reply goes back to the slice that received the
+snoop. During a memory test no line is outstanding, so a slice answers a query miss without reading the tracker.
+
+Registers and memory test
+-------------------------
+
+The register map is in the interface specification, section Registers. The register file runs on ``axi_clk`` and
+the forced-failure bits are kept in the core domain, so a reset of the register port alone leaves them in force.
+
+The memory test sequencer starts when MBIST_CONTROL is written. It starts the test only if in that cycle every
+slice reports idle, the queue and return buffer are empty and no request was steered in the last six cycles.
+Otherwise it sets ``refused``. While the test runs the top holds all requests. The sequencer then pulses
+``mbist_start`` to the four slices and starts the top's engine on the queue banks. Every engine runs March C-
+(ten operations a word). A slice tests its three 64-word SRAMs together in about 640 cycles, and the queue banks
+take about 2,560 cycles, so a test takes about 2.6 us. The results of all five engines are collected into
+MBIST_STATUS.
+
+Clocks, modes and resets
+------------------------
+
+========== ============ ================================================================================
+Clock      Period       Notes
+========== ============ ================================================================================
+core_clk   1.0 ns       pin at the centre of the south edge
+axi_clk    2.0 ns       pin on the west edge, synchronous and edge-aligned with ``core_clk`` at the pins
+========== ============ ================================================================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps for both clocks in both modes.
+
+====== ============================================================================================
+Mode   Conditions
+====== ============================================================================================
+func   ``test_mode`` and ``scan_en`` low, clocks as above
+shift  ``test_mode`` and ``scan_en`` high, both clocks at 10 ns (100 MHz)
+====== ============================================================================================
+
+Crossings between the two clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` and ``axi_clk`` are timed as synchronous clocks, with no exception between them, so each path
+between them is a one-cycle path at 1 ns. Signals cross without synchronisers, but two rules apply because the
+clocks differ by a factor of two.
+
+A command from the register file (a FAIL_SET or FAIL_CLEAR write, a memory test start) is one ``axi_clk``
+cycle long, which the core would see twice. The core acts on its rising edge only, so it acts once. The register
+port takes at most one write every two ``axi_clk`` cycles, so two commands can't merge.
+
+An event from the core (link failed, drain done, memory test done, bad opcode) lasts one ``core_clk`` cycle and
+could fall between ``axi_clk`` edges. The core stretches it to two cycles, which contain one ``axi_clk`` edge,
+and the register file sets the status bit. Two events of one kind that come so close together set the bit once, which
+is all a status bit records. Counters and status are sampled directly.
+
+Resets
+~~~~~~
+
+What a reset of each domain alone does at the ports is given in the interface specification, section Resets.
+Inside, ``core_rst_n`` and ``axi_rst_n`` each feed two synchronisers (``sync_cell``) in the top.
+
+- The first asserts asynchronously and releases two cycles after the pin rises. It resets most flip-flops of its
+  domain in the top, including the ones behind ``home_req_ready`` and the AXI4-Lite ready signals.
+- The second has no asynchronous reset, so it asserts and releases on clock edges, two cycles after the pin
+  changes. It is the reset of the four partitions (``core_rst_n`` at the partition), of the top flip-flops that
+  drive a partition input, and of the flip-flops that drive the other clock domain.
+
+The second reset keeps a reset of one domain from changing, between clock edges, a signal that a running flop
+samples. The partitions have synchronous resets, so without it a slice input could change at any time while
+``core_rst_n`` falls. As a result the slices, and with them ``linkN_active``, enter reset up to three core cycles
+after ``core_rst_n`` falls. Both synchronisers release on the same edge.
+
+In ``test_mode`` the synchronisers are bypassed and the reset pins drive the resets, so the pins hold them
+inactive during shift.
+
+Clock tree
+----------
+
+============================================ ============= ======================================================
+Quantity                                     Limit         Notes
+============================================ ============= ======================================================
+insertion delay, top pin to a partition pin  245 ps        balanced trunk from the centre of the south edge
+insertion delay inside a partition           350 ps        from the partition's clock pin
+insertion delay, top pin to any flop or SRAM 595 ps        245 + 350
+skew inside a partition                      80 ps
+skew across the hierarchy                    100 ps        all core and AXI flip-flops, measured from flat timing
+============================================ ============= ======================================================
+
+The ``core_clk`` trunk runs from the centre of the south edge to the four partition clock pins, at the middle of
+each partition's south edge, and to the stations and the centre block. The top's own flip-flops are balanced to
+the partitions' flip-flops, at about 595 ps. The ``axi_clk`` tree at the west end is given the same insertion
+delay and balanced within 100 ps of the core flip-flops that it exchanges data with, because the two clocks are
+timed as synchronous. A short separate tree would leave about 400 ps of skew on the crossings. The ring stop and
+the link layers are built to the same latency.
+
+Port budgets
+------------
+
+Port delays are set against the mean clock arrival at the registers, with a minimum of zero. The registers on
+port paths are kept near the mean arrival so that the budget holds for each of them.
+
+========================================== ============= ============= =====================
+Ports                                      Input delay   Output delay  Clock
+========================================== ============= ============= =====================
+``home_*``                                 400 ps        400 ps        ``core_clk``
+``linkN_*``                                450 ps        450 ps        ``core_clk``
+``s_axi_*``, ``irq``                       1000 ps       1000 ps       ``axi_clk``
+``scan_in``, ``scan_en``, ``scan_out``     5 ns          5 ns          either clock, shift
+========================================== ============= ============= =====================
+
+The partition's budgets follow from the top's placed timing: the top's port budget plus the top's wiring for the
+``link_`` ports, and the station and centre side of each ``xbar_`` and ``ctl_`` path. They are set from the
+first placed top and recorded here.
+
+=========================================== ============= ============= =================================
+Partition ports                             Input delay   Output delay  Source
+=========================================== ============= ============= =================================
+``link_*``                                  not yet set   not yet set   top budget plus top wiring
+``xbar_req_*``                              not yet set                 station register to pin
+``xbar_rsp_*``                                            not yet set   path to the home port register
+other ``xbar_*``                            not yet set   not yet set   station and centre paths
+``ctl_*``, ``mbist_*``                      not yet set   not yet set   controller and sequencer paths
+=========================================== ============= ============= =================================
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is 2:1, wide along the north edge, at 54% utilization of its core by cells and SRAMs. With about
+0.14 um2 a cell, 22,000 cells take 3,080 um2, and the three SRAMs 3 x 33.25 x 46.8 = 4,668 um2. At 54% that is
+14,350 um2, which at 2:1 is about 170 x 85 um. The first synthesis sets the real figure.
+
+The figure of 0.14 um2 a cell is likely low for this partition. The storage above comes to about 8,000
+flip-flops, and a scan flip-flop of the kit (``SDFHx1``) is 0.36 um2, so the flip-flops alone take about
+2,900 um2. With the other 14,000 cells at about 0.12 um2 the cells take about 4,600 um2, and the partition would
+be about 185 x 93 um, with the die about 775 x 158 um. The floorplan scripts derive the positions below from the
+partition's size, so only the figures change.
+
+Each SRAM has its 521 signal pins on one 46.8 um edge, so no two pin edges may face each other across a narrow
+gap. The SRAMs stand upright at mid-height, with a 2 um halo.
+
+================== =============================== ============= =========================
+SRAM               Place                           Orientation   Pin edge faces
+================== =============================== ============= =========================
+writeback bank 0   against the west edge           MY            east
+tracker            east of centre                  R0            west
+writeback bank 1   against the east edge           R0            west
+================== =============================== ============= =========================
+
+The western channel, faced by two pin edges, is about 45 um and the eastern one, faced by one, about 25 um
+(33.25 x 3 + 45 + 25 = 170). The tracker's compare and bypass logic sits in the western channel beside its pins.
+Above and below the SRAMs (85 - 46.8) / 2 - 2 = 17.1 um of rows remain. The ``link_`` pins (359) are spread along
+the north edge. The ``xbar_``, ``ctl_``, ``mbist_``, test and reset pins (938) are along the south edge. On every
+other M5 track they take about 90 um of its 170 um. ``core_clk`` is at the middle of the south edge.
+
+Top
+~~~
+
+The die is about 716 x 150 um. The four partitions stand in a row against the north edge with 12 um channels
+between them (4 x 170 + 3 x 12 = 716), at x = 0, 182, 364 and 546 um. A strip of about 5 um above them holds the
+link port buffers, and the band along the south edge is 60 um high (60 + 85 + 5 = 150).
+
+The band holds a station under each partition, the centre block (home port, steering, controller, snoop router,
+reissue queue and its SRAMs) under the middle channel at x = 358 um, and the register, memory test and test logic
+at the west end. Its height is set by the horizontal wires beside the centre block: the new-request trunk and the
+reissue trunk (304 bits each) and about 400 narrower wires for drain entries, completions, snoops and control,
+about 1,000 in all. At 60% of the M4 and M6 tracks (20.8 and 15.6 a micron, less the 14% of M6 under straps)
+they need 49 um. The stations and the centre block use much of M4 for local wiring in the same place, so we plan 55 to
+60 um and take 60 um. The first global route of the top settles it.
+
+Only the reissue trunk passes through the centre block, because the other buses end there. The two queue SRAMs
+(42 um tall, blocking M1 to M4) stand against the south edge on either side of the home pins, with their pin edges
+facing inward (west one MY, east one R0), and the reissue trunk passes above them and over them on M6.
+
+====== =================================================================== =================================
+Edge   Pins                                                                Place
+====== =================================================================== =================================
+north  ``linkN_*`` (359 a link)                                            above partition N
+south  ``home_*``, ``core_clk``, ``core_rst_n`` (365)                      about 35 um at x = 358 um,
+                                                                           ``core_clk`` in the middle
+west   ``s_axi_*``, ``irq``, ``axi_clk``, ``axi_rst_n`` (109), test (42)   within the band
+====== =================================================================== =================================
+
+Power grid
+----------
+
+The requirements set static IR drop at most 3% per rail at 1.25 times the failover workload's power (three links
+streaming writebacks at full rate while the fourth slice drains and reissues). Static drop scales with current, so
+at the workload's power the limit is 3 / 1.25 = 2.4%. The drops of the two levels add, so we share it as 1.6%
+for the top (bumps to the partition pins and the band's cells) and 0.8% inside a partition. IR analysis uses
+2.5 mW for each active ``fakeram7_64x256`` and 1.8 mW for each ``fakeram_256x64``, so its results are estimates.
+
+Bumps stand on a 50 um grid over the whole die. For the planned die that is 14 columns at x = 33 to 683 um and 3
+rows at y = 25, 75 and 125 um, 42 in all, with VDD and VSS alternating in both directions. In the top's IR
+analysis they are the feed points on M9.
+
+====== ============ =========================================== ========= ================ ==================
+Layer  Direction    Where                                       Width     Pitch, each net  Joins
+====== ============ =========================================== ========= ================ ==================
+M9     vertical     whole die, on the bump columns              1.6 um    50 um            bumps to M8
+M8     horizontal   whole die                                   1.6 um    25 um            M9 to M7
+M7     vertical     whole die                                   0.544 um  10.8 um          M8 to M6
+M6     horizontal   partitions (their supply pins) and band     0.288 um  5.4 um           M7 to M5
+M5     vertical     partitions and band                         0.12 um   5.4 um           rails and SRAM M4
+                                                                                           pins to M6
+M1, M2 horizontal   every row                                   0.018 um  0.54 um          cells
+====== ============ =========================================== ========= ================ ==================
+
+These widths and pitches are first estimates. M7 at 0.544 um and M8 and M9 at 1.6 um are known to pass the kit's
+rules here, and M5 and M6 are not yet checked. The M5 straps are needed because the rails, the SRAMs' M4 supply
+pins and M6 all run horizontally.
+
+A rough check of the partition, for an assumed 15 mW (7.5 mW in the SRAMs and as much again in the logic, an
+estimate until the first power run) at the typical corner's 0.7 V, gives 1.5 uA/um2 over 14,450 um2. A rail pair
+fed by M5 straps every 5.4 um drops about 0.1 mV, the single-cut via stack from M2 to M5 about 0.3 mV, and an M5
+strap between M6 straps 5.4 um apart about 0.1 mV. That is about 0.5 mV (0.07%) against the partition's 5.6 mV
+(0.8%), so the pitch can open up if M5 or M6 tracks run short. The straps take about 7% of the M5 tracks and 14%
+of the M6 tracks. The top's share is left to the IR run of the top.
+
+SLVT cells are kept to at most 35% of the cells at each level. Synthesis maps to LVT, and timing repair may swap
+to SLVT. A script of the project counts them on the final netlist.
+
+Test
+----
+
+Full scan uses 20 chains, and no chain crosses between ``core_clk`` and ``axi_clk``.
+
+================ ======== =========== ======================== ===============================
+Level            Chains   Clock       Top ports                Length (estimate)
+================ ======== =========== ======================== ===============================
+``u_sliceN``     4        core_clk    ``scan_in[4N+3:4N]``     about 2,000 flip-flops
+top              3        core_clk    ``scan_in[18:16]``       about 1,900 flip-flops
+top              1        axi_clk     ``scan_in[19]``          about 500 flip-flops
+================ ======== =========== ======================== ===============================
+
+Each partition stitches its four chains between its ``scan_in`` and ``scan_out`` ports. A load takes about
+2,000 shift cycles, 20 us at 100 MHz. Clock gates use the kit's ICG cell (``ICGx1_ASAP7_75t_L`` and larger) with
+the test enable (``SE``) tied to ``scan_en``. Memory test is described in section Registers and memory test, and
+is run on the final netlist as well as the RTL.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol before its RTL, and ``make model`` runs them outside CI.
+
+- The protocol model covers the messages between the home agent, the top, the slices and the link layers:
+  requests with the resend rule, the bucket table with failure and move holds, drain, reissue queue, return buffer,
+  release, recovery, degrade and snoops. It is sized at the smallest case where requests collide, two lines in two
+  buckets on three links, so that a second failure still leaves a survivor.
+- The tracker model follows one slice's pipeline cycle by cycle with all its tables: the tracker rows, the write
+  buffer, the decision register bypass, the held-line filter, busy, the walker and snoop queries, with only the
+  stalls and bypasses given here.
+
+They check that a line is outstanding in one place at most, that no accepted request is lost, that a bucket is
+held while its lines are away, that a later request to a line is not performed ahead of an earlier one, that a
+miss is answered only when the unit holds no copy of the line, and that every request completes. The models had
+not been run when this version was written. Their results, the decisions their writing needed and what they leave
+out are added here when they have run, and each counterexample becomes a testbench test.
+
+Limits
+------
+
+- The requirements accept 2 to 8 tracker ways, but the design accepts 2 to 4. A full tracker holds 64 x ``WAYS``
+  lines, and the drain leaves 150 - 11 = 139 cycles for entries at two a cycle, which is 278 lines, so five ways
+  (320 lines) miss the drain limit. The queue also holds two full slices only up to four ways, and the SRAM row
+  and the link tag's two way bits hold four ways.
+- A third failure while the queue holds the lines of two failed links waits for room, and its drain can exceed
+  150 cycles.
+- Two failures seen less than a drain apart drain one after the other, because the queue takes two entries a
+  cycle. The second drain then takes up to about 128 cycles longer and can exceed 150 cycles.
+- With the bucket table rule of the interface specification, a link's moved buckets all go to one alternate. A
+  single failure puts 50% of the stream on one slice, which fills its tracker port, and one failed and one
+  degraded link put 62.5% on it. The accepted rate then falls below one request a cycle (section Port use). The
+  tracker's port budget holds only if the moved buckets are spread over the full links.
+- Completions are matched by set and way, not by the whole line (section Tracker).
+- With no live link, lines stay queued and all requests are held.
