@@ -1,11 +1,14 @@
 // Receiver: eight-entry header FIFO with credit return, completions to the tracker and snoops to
 // the snoop router. After the link becomes active the eight buffer credits are granted one a
-// cycle, then one for each header taken out of the FIFO.
+// cycle, then one for each header taken out of the FIFO. The state is cleared in every cycle in
+// which ctl_link_enable is low, one cycle ahead of link_active, so the buffer is empty and no
+// snoop is offered while link_active is low. Headers that arrive meanwhile are discarded.
 module slice_receiver (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
+  input  logic        link_enable,
   input  logic        link_active,
   input  logic        link_rx_valid,
   input  logic [47:0] link_rx_hdr,
@@ -32,8 +35,10 @@ module slice_receiver (
   logic [3:0]  count;
   logic        push;
   logic        pop;
+  logic        enabled;
 
-  assign push = link_active & link_rx_valid;
+  assign enabled = link_enable & link_active;
+  assign push = enabled & link_rx_valid;
 
   for (genvar entry = 0; entry < FIFO_ENTRIES; entry++) begin : g_fifo
     logic        entry_clock;
@@ -53,7 +58,7 @@ module slice_receiver (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_active) begin
+    if (!rst_n || !link_enable) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       count <= 4'd0;
@@ -103,14 +108,14 @@ module slice_receiver (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_active)
+    if (!rst_n || !link_enable)
       completion_valid <= 1'b0;
     else
       completion_valid <= (completion_valid & ~completion_take) | completion_move;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || !link_enable)
       xbar_snoop_valid <= 1'b0;
     else
       xbar_snoop_valid <= (xbar_snoop_valid & ~xbar_snoop_ready) | snoop_move;
@@ -132,10 +137,10 @@ module slice_receiver (
   logic [3:0] credits_owed;
   logic       grant;
 
-  assign grant = link_active & (credits_owed != 4'd0);
+  assign grant = enabled & (credits_owed != 4'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_active)
+    if (!rst_n || !link_enable)
       credits_owed <= 4'd8;
     else
       credits_owed <= credits_owed - 4'(grant) + 4'(pop);

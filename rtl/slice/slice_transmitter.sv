@@ -2,11 +2,14 @@
 // register. Snoop replies go first, then the queue in order. A writeback starts only with two
 // credits, reads both banks in one cycle and sends its two flits in the next two cycles; the
 // header is loaded into the flit register in the read cycle while the valid is still low.
+// Nothing is sent from the cycle ctl_link_enable is low, one cycle ahead of link_active, and a
+// pending snoop reply is dropped then, because the link layer discards it.
 module slice_transmitter (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
 
+  input  logic         link_enable,
   input  logic         link_active,
   input  logic         draining,
 
@@ -102,8 +105,8 @@ module slice_transmitter (
       reply_full <= 1'b0;
       xbar_reply_ready <= 1'b0;
     end else begin
-      reply_full <= (reply_full & ~send_reply) | reply_take;
-      xbar_reply_ready <= ~((reply_full & ~send_reply) | reply_take);
+      reply_full <= link_enable & ((reply_full & ~send_reply) | reply_take);
+      xbar_reply_ready <= ~(link_enable & ((reply_full & ~send_reply) | reply_take));
     end
   end
 
@@ -124,20 +127,24 @@ module slice_transmitter (
   logic       first_beat;
   logic       second_beat;
   logic       idle;
+  logic       enabled;
+  logic       beat;
   logic       queue_ready;
   logic       send_read;
   logic       start_writeback;
   logic       sent;
 
   assign idle = ~first_beat & ~second_beat;
-  assign queue_ready = idle & ~reply_full & ~queue_empty & ~draining & link_active;
-  assign send_reply = idle & reply_full & link_active & (credits != 5'd0);
+  assign enabled = link_enable & link_active;
+  assign beat = (first_beat | second_beat) & link_enable;
+  assign queue_ready = idle & ~reply_full & ~queue_empty & ~draining & enabled;
+  assign send_reply = idle & reply_full & enabled & (credits != 5'd0);
   assign send_read = queue_ready & ~head_writeback & (credits != 5'd0);
   assign start_writeback = queue_ready & head_writeback & (credits >= 5'd2) & bank_slot_free;
   assign pop = send_read | start_writeback;
   assign bank_read = start_writeback;
   assign bank_index = head[50:45];
-  assign sent = send_reply | send_read | first_beat | second_beat;
+  assign sent = send_reply | send_read | beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,7 +154,7 @@ module slice_transmitter (
       link_tx_valid <= 1'b0;
     end else begin
       first_beat <= start_writeback;
-      second_beat <= first_beat;
+      second_beat <= first_beat & link_enable;
       link_tx_valid <= sent;
       if (!link_active)
         credits <= 5'd0;

@@ -1,0 +1,104 @@
+{
+ "top": "fagnano",
+ "files": [
+  "rtl/common/clock_gate.sv",
+  "rtl/common/reset_sync.sv",
+  "rtl/common/sram_256x64.sv",
+  "rtl/common/sram_64x256.sv",
+  "rtl/common/sync_cell.sv",
+  "rtl/slice/link_slice.sv",
+  "rtl/slice/march_engine.sv",
+  "rtl/slice/slice_control.sv",
+  "rtl/slice/slice_drain_walker.sv",
+  "rtl/slice/slice_ingress.sv",
+  "rtl/slice/slice_receiver.sv",
+  "rtl/slice/slice_tracker.sv",
+  "rtl/slice/slice_transmitter.sv",
+  "rtl/slice/slice_writeback_buffer.sv",
+  "rtl/top/fagnano_pkg.sv",
+  "rtl/top/axi_registers.sv",
+  "rtl/top/fagnano.sv",
+  "rtl/top/failover_controller.sv",
+  "rtl/top/home_port.sv",
+  "rtl/top/mbist_sequencer.sv",
+  "rtl/top/reissue_crossbar.sv",
+  "rtl/top/reissue_queue.sv",
+  "rtl/top/request_station.sv",
+  "rtl/top/snoop_router.sv",
+  "rtl/top/steering.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "axi_clk",
+   "period_ns": 2.0,
+   "target_ns": 2.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "axi_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "fagnano_tb",
+  "files": [
+   "sim/sram_fault_pkg.sv",
+   "tb/fagnano_ref_pkg.sv",
+   "tb/fagnano_axi_master.sv",
+   "tb/fagnano_home_agent.sv",
+   "tb/fagnano_link_agent.sv",
+   "tb/fagnano_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=full_drain",
+   "+test=third_failure",
+   "+test=directed",
+   "+test=degrade",
+   "+test=reissue",
+   "+test=resets",
+   "+test=mbist",
+   "+test=mixed +seed=2",
+   "+test=mixed +seed=3",
+   "+test=mixed +seed=4"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "tb/fagnano_ref_pkg.sv",
+ "macros": [
+  "fakeram7_64x256",
+  "fakeram_256x64",
+  "link_slice"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/flow.mk",
+  "sdc": [
+   "constraints/fagnano.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_steered_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

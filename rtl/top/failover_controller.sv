@@ -1,0 +1,332 @@
+// The failover controller keeps the state of each link (live, failing, failed), the forced
+// failures and the bucket table. A failing link's buckets get its failure hold, its slice is
+// sent a drain token and drains into the reissue queue, oldest failure first. At the end of the
+// drain the buckets are rewritten to their alternates, and the hold is released once none of the
+// link's lines is queued or on its way. Live-to-live changes of the table are moves, run with
+// move holds and epoch tokens.
+module failover_controller
+  import fagnano_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          forced_rst_n,
+
+  input  logic [3:0]                    link_up_pin,
+  input  logic [3:0]                    ctl_link_up,
+  input  logic [3:0]                    ctl_link_degraded,
+  input  logic [3:0]                    ctl_drain_done,
+  input  logic [3:0]                    ctl_epoch_ack,
+  output logic [3:0]                    ctl_link_enable,
+
+  input  logic                          fail_set_pulse,
+  input  logic                          fail_clear_pulse,
+  input  logic [3:0]                    fail_bits,
+  output logic [3:0]                    forced,
+
+  input  logic [3:0]                    link_lines_zero,
+  input  logic [3:0]                    drain_token_sent,
+  input  logic                          epoch_token_sent,
+  output logic [3:0]                    drain_token_request,
+  output logic                          epoch_token_request,
+  output logic [3:0]                    epoch_mask,
+  output logic [3:0]                    drain_grant,
+
+  output logic [3:0]                    link_live,
+  output logic [3:0]                    link_failing,
+  output logic [3:0]                    link_failed,
+  output logic [3:0]                    link_degraded,
+  output table_row_t [TABLE_ROWS-1:0]   table_rows,
+
+  output logic [3:0]                    link_failed_event,
+  output logic [3:0]                    drain_done_event,
+  output logic [15:0]                   drain_cycles
+);
+
+  // forced failures, kept through a reset of either domain alone
+  logic set_seen;
+  logic clear_seen;
+
+  always_ff @(posedge clk) begin
+    if (!forced_rst_n) begin
+      forced <= '0;
+      set_seen <= 1'b0;
+      clear_seen <= 1'b0;
+    end else begin
+      set_seen <= fail_set_pulse;
+      clear_seen <= fail_clear_pulse;
+      if (fail_set_pulse && !set_seen) begin
+        forced <= forced | fail_bits;
+      end else if (fail_clear_pulse && !clear_seen) begin
+        forced <= forced & ~fail_bits;
+      end
+    end
+  end
+
+  // The slices leave reset one cycle after the top and report link_up one cycle later, so
+  // their status is ignored for the first two cycles.
+  logic [3:0] link_up_sample;
+  logic [1:0] settle;
+  logic       settled;
+
+  always_ff @(posedge clk) begin
+    link_up_sample <= link_up_pin;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign settled = settle[1];
+  assign link_degraded = settled ? ctl_link_degraded : 4'b0000;
+
+  // link states
+  logic [3:0] fail_event;
+  logic [3:0] recover_event;
+  logic [3:0] hold_any;
+  logic [3:0] release_hold;
+
+  assign fail_event = link_live & (forced | (settled ? ~ctl_link_up : 4'b0000));
+  assign drain_done_event = link_failing & ctl_drain_done;
+  assign recover_event = link_failed & ctl_link_up & ~forced & link_lines_zero & ~hold_any
+                         & {4{settled}};
+  assign release_hold = link_failed & link_lines_zero & hold_any;
+  assign link_failed_event = fail_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_live <= link_up_sample & ~forced;
+      link_failing <= '0;
+      link_failed <= ~link_up_sample | forced;
+      ctl_link_enable <= '0;
+    end else begin
+      link_live <= (link_live & ~fail_event) | recover_event;
+      link_failing <= (link_failing & ~drain_done_event) | fail_event;
+      link_failed <= (link_failed & ~recover_event) | drain_done_event;
+      ctl_link_enable <= ~((link_failed & ~recover_event) | drain_done_event);
+    end
+  end
+
+  // drain order, oldest failure first
+  logic [3:0][3:0] older;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older <= '0;
+    end else begin
+      for (int first = 0; first < 4; first++) begin
+        for (int second = 0; second < 4; second++) begin
+          if (first != second) begin
+            if (fail_event[second]) begin
+              older[first][second] <= !fail_event[first] || first < second;
+            end else if (fail_event[first]) begin
+              older[first][second] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      drain_grant[link] = link_failing[link];
+      for (int other = 0; other < 4; other++) begin
+        if (other != link && link_failing[other] && older[other][link]) begin
+          drain_grant[link] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_token_request <= '0;
+    end else begin
+      drain_token_request <= (drain_token_request & ~drain_token_sent) | fail_event;
+    end
+  end
+
+  // Drain time as seen at the pins. link_up fell one cycle before ctl_link_up, and link_active
+  // falls two cycles after the drain ends.
+  logic [3:0][15:0] drain_count;
+
+  function automatic logic [15:0] saturating_add(input logic [15:0] value,
+                                                 input logic [15:0] step);
+    logic [16:0] sum;
+    sum = {1'b0, value} + {1'b0, step};
+    return sum[16] ? 16'hffff : sum[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int link = 0; link < 4; link++) begin
+      if (fail_event[link]) begin
+        drain_count[link] <= settled && !ctl_link_up[link] ? 16'd2 : 16'd1;
+      end else begin
+        drain_count[link] <= saturating_add(drain_count[link], 16'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_cycles <= '0;
+    end else begin
+      for (int link = 0; link < 4; link++) begin
+        if (drain_done_event[link]) begin
+          drain_cycles <= saturating_add(drain_count[link], 16'd2);
+        end
+      end
+    end
+  end
+
+  // table rule for each bucket, one cycle behind the link states
+  logic [TABLE_ROWS-1:0][1:0] desired;
+  logic [TABLE_ROWS-1:0]      desired_found;
+  logic [TABLE_ROWS-1:0]      desired_ready;
+
+  // The bucket number is a constant in every call, so each bucket's rule reduces to a few gates
+  // of the link states. The spread index (bucket >> 3) mod n only needs bit 3 for two
+  // candidates and the constant (bucket >> 3) mod 3 for three.
+  function automatic logic [2:0] table_rule(input logic [7:0] bucket, input logic [3:0] live,
+                                            input logic [3:0] degraded);
+    logic [1:0] home;
+    logic [1:0] link;
+    logic [2:0] clean;
+    logic [2:0] usable;
+    logic [2:0] candidates;
+    logic [1:0] count;
+    logic [1:0] pick;
+    logic [1:0] seen;
+    logic [1:0] alternate;
+    logic       found;
+    home = bucket[1:0];
+    for (int step = 1; step <= 3; step++) begin
+      link = home + 2'(step);
+      clean[step-1] = live[link] && !degraded[link];
+      usable[step-1] = live[link];
+    end
+    candidates = (|clean) ? clean : usable;
+    count = 2'(candidates[0]) + 2'(candidates[1]) + 2'(candidates[2]);
+    case (count)
+      2'd2: pick = {1'b0, bucket[3]};
+      2'd3: pick = 2'(bucket[7:3] % 5'd3);
+      default: pick = 2'd0;
+    endcase
+    found = count != 2'd0;
+    seen = 2'd0;
+    alternate = home;
+    for (int step = 1; step <= 3; step++) begin
+      if (candidates[step-1]) begin
+        if (seen == pick) begin
+          alternate = home + 2'(step);
+        end
+        seen = seen + 2'd1;
+      end
+    end
+    if (live[home] && !degraded[home]) begin
+      return {1'b1, home};
+    end
+    if (live[home]) begin
+      return {1'b1, bucket[2] && found ? alternate : home};
+    end
+    return {found, alternate};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      {desired_found[row], desired[row]} <= table_rule(8'(row), link_live, link_degraded);
+    end
+  end
+
+  // a rewrite target must still be live now
+  always_comb begin
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      desired_ready[row] = desired_found[row] && link_live[desired[row]];
+    end
+  end
+
+  // moves
+  logic                  move_active;
+  logic [3:0]            ack_wait;
+  logic [TABLE_ROWS-1:0] movable;
+  logic [TABLE_ROWS-1:0] retarget;
+  logic                  move_start;
+  logic                  move_done;
+
+  always_comb begin
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      movable[row] = desired_ready[row] && desired[row] != table_rows[row].link
+                     && link_live[table_rows[row].link] && !table_rows[row].move_hold;
+      retarget[row] = desired_ready[row] && desired[row] != table_rows[row].link
+                      && link_failed[table_rows[row].link];
+    end
+  end
+
+  assign move_start = !move_active && (|movable);
+  assign move_done = move_active && !epoch_token_request && ack_wait == 4'b0000;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      move_active <= 1'b0;
+      epoch_token_request <= 1'b0;
+      epoch_mask <= '0;
+      ack_wait <= '0;
+    end else begin
+      if (move_start) begin
+        move_active <= 1'b1;
+        epoch_token_request <= 1'b1;
+        epoch_mask <= link_live;
+        ack_wait <= link_live;
+      end else begin
+        if (move_done) begin
+          move_active <= 1'b0;
+        end
+        if (epoch_token_sent) begin
+          epoch_token_request <= 1'b0;
+        end
+        ack_wait <= ack_wait & ~ctl_epoch_ack & ~fail_event;
+      end
+    end
+  end
+
+  // bucket table
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      hold_any[link] = 1'b0;
+      for (int row = 0; row < TABLE_ROWS; row++) begin
+        hold_any[link] = hold_any[link] | table_rows[row].fail_hold[link];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int row = 0; row < TABLE_ROWS; row++) begin
+        table_rows[row] <= '{move_hold: 1'b0, fail_hold: 4'b0000, link: 2'(row)};
+      end
+    end else begin
+      for (int row = 0; row < TABLE_ROWS; row++) begin
+        table_rows[row].fail_hold <= table_rows[row].fail_hold & ~release_hold;
+        if (fail_event[table_rows[row].link]) begin
+          // moves out of a failing link become part of its failover
+          table_rows[row].fail_hold[table_rows[row].link] <= 1'b1;
+          table_rows[row].move_hold <= 1'b0;
+        end else if (move_done && table_rows[row].move_hold) begin
+          table_rows[row].move_hold <= 1'b0;
+          if (desired_ready[row]) begin
+            table_rows[row].link <= desired[row];
+          end
+        end else if (move_start && movable[row]) begin
+          table_rows[row].move_hold <= 1'b1;
+        end else if (retarget[row]) begin
+          table_rows[row].link <= desired[row];
+        end
+      end
+    end
+  end
+
+endmodule

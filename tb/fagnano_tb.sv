@@ -1,0 +1,1161 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of Fagnano-LFS
+module fagnano_tb;
+  import fagnano_ref_pkg::*;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_FAIL_SET = 12'h004;
+  localparam logic [11:0] REG_FAIL_CLEAR = 12'h008;
+  localparam logic [11:0] REG_LINK_STATUS = 12'h00c;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h010;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h014;
+  localparam logic [11:0] REG_QUEUE_STATUS = 12'h018;
+  localparam logic [11:0] REG_DRAIN_CYCLES = 12'h01c;
+  localparam logic [11:0] REG_STEERED = 12'h020;
+  localparam logic [11:0] REG_ACCEPTED = 12'h024;
+  localparam logic [11:0] REG_HELD = 12'h028;
+  localparam logic [11:0] REG_REISSUED = 12'h02c;
+  localparam logic [11:0] REG_TABLE_INDEX = 12'h030;
+  localparam logic [11:0] REG_TABLE_ENTRY = 12'h034;
+  localparam logic [11:0] REG_MBIST_CONTROL = 12'h040;
+  localparam logic [11:0] REG_MBIST_STATUS = 12'h044;
+
+  // clocks
+  real period_ns;
+  logic core_clk;
+  logic axi_clk;
+  logic core_rst_n;
+  logic axi_rst_n;
+  bit core_rst_req;
+  bit axi_rst_req;
+
+  // home port
+  logic         home_req_valid;
+  logic         home_req_ready;
+  logic [303:0] home_req_flit;
+  logic         home_rsp_valid;
+  logic [4:0]   home_rsp_tag;
+  logic         home_rsp_hold;
+  logic         home_cpl_valid;
+  logic         home_cpl_ready;
+  logic [47:0]  home_cpl_hdr;
+
+  // link ports
+  logic         tx_valid  [4];
+  logic [303:0] tx_flit   [4];
+  logic         tx_credit [4];
+  logic         rx_valid  [4];
+  logic [47:0]  rx_hdr    [4];
+  logic         rx_credit [4];
+  logic         link_up   [4];
+  logic         link_deg  [4];
+  logic         link_act  [4];
+
+  // register port
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        irq;
+
+  logic        test_mode;
+  logic        scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  fagnano dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .home_req_valid  (home_req_valid),
+    .home_req_ready  (home_req_ready),
+    .home_req_flit   (home_req_flit),
+    .home_rsp_valid  (home_rsp_valid),
+    .home_rsp_tag    (home_rsp_tag),
+    .home_rsp_hold   (home_rsp_hold),
+    .home_cpl_valid  (home_cpl_valid),
+    .home_cpl_ready  (home_cpl_ready),
+    .home_cpl_hdr    (home_cpl_hdr),
+    .link0_tx_valid  (tx_valid[0]),
+    .link0_tx_flit   (tx_flit[0]),
+    .link0_tx_credit (tx_credit[0]),
+    .link0_rx_valid  (rx_valid[0]),
+    .link0_rx_hdr    (rx_hdr[0]),
+    .link0_rx_credit (rx_credit[0]),
+    .link0_up        (link_up[0]),
+    .link0_degraded  (link_deg[0]),
+    .link0_active    (link_act[0]),
+    .link1_tx_valid  (tx_valid[1]),
+    .link1_tx_flit   (tx_flit[1]),
+    .link1_tx_credit (tx_credit[1]),
+    .link1_rx_valid  (rx_valid[1]),
+    .link1_rx_hdr    (rx_hdr[1]),
+    .link1_rx_credit (rx_credit[1]),
+    .link1_up        (link_up[1]),
+    .link1_degraded  (link_deg[1]),
+    .link1_active    (link_act[1]),
+    .link2_tx_valid  (tx_valid[2]),
+    .link2_tx_flit   (tx_flit[2]),
+    .link2_tx_credit (tx_credit[2]),
+    .link2_rx_valid  (rx_valid[2]),
+    .link2_rx_hdr    (rx_hdr[2]),
+    .link2_rx_credit (rx_credit[2]),
+    .link2_up        (link_up[2]),
+    .link2_degraded  (link_deg[2]),
+    .link2_active    (link_act[2]),
+    .link3_tx_valid  (tx_valid[3]),
+    .link3_tx_flit   (tx_flit[3]),
+    .link3_tx_credit (tx_credit[3]),
+    .link3_rx_valid  (rx_valid[3]),
+    .link3_rx_hdr    (rx_hdr[3]),
+    .link3_rx_credit (rx_credit[3]),
+    .link3_up        (link_up[3]),
+    .link3_degraded  (link_deg[3]),
+    .link3_active    (link_act[3]),
+    .axi_clk         (axi_clk),
+    .axi_rst_n       (axi_rst_n),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .irq             (irq),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  fagnano_home_agent u_home (
+    .req_valid (home_req_valid),
+    .req_flit  (home_req_flit),
+    .req_ready (home_req_ready),
+    .rsp_valid (home_rsp_valid),
+    .rsp_tag   (home_rsp_tag),
+    .rsp_hold  (home_rsp_hold),
+    .cpl_valid (home_cpl_valid),
+    .cpl_ready (home_cpl_ready),
+    .cpl_hdr   (home_cpl_hdr)
+  );
+
+  fagnano_link_agent #(.ID(0)) u_link0 (
+    .tx_valid (tx_valid[0]), .tx_flit (tx_flit[0]), .tx_credit (tx_credit[0]), .rx_valid (rx_valid[0]),
+    .rx_hdr (rx_hdr[0]), .rx_credit (rx_credit[0]), .up (link_up[0]), .degraded (link_deg[0]), .active (link_act[0])
+  );
+  fagnano_link_agent #(.ID(1)) u_link1 (
+    .tx_valid (tx_valid[1]), .tx_flit (tx_flit[1]), .tx_credit (tx_credit[1]), .rx_valid (rx_valid[1]),
+    .rx_hdr (rx_hdr[1]), .rx_credit (rx_credit[1]), .up (link_up[1]), .degraded (link_deg[1]), .active (link_act[1])
+  );
+  fagnano_link_agent #(.ID(2)) u_link2 (
+    .tx_valid (tx_valid[2]), .tx_flit (tx_flit[2]), .tx_credit (tx_credit[2]), .rx_valid (rx_valid[2]),
+    .rx_hdr (rx_hdr[2]), .rx_credit (rx_credit[2]), .up (link_up[2]), .degraded (link_deg[2]), .active (link_act[2])
+  );
+  fagnano_link_agent #(.ID(3)) u_link3 (
+    .tx_valid (tx_valid[3]), .tx_flit (tx_flit[3]), .tx_credit (tx_credit[3]), .rx_valid (rx_valid[3]),
+    .rx_hdr (rx_hdr[3]), .rx_credit (rx_credit[3]), .up (link_up[3]), .degraded (link_deg[3]), .active (link_act[3])
+  );
+
+  fagnano_axi_master u_axi (
+    .clk       (core_clk),
+    .axi_rst_n (axi_rst_n),
+    .awvalid   (s_axi_awvalid),
+    .awready   (s_axi_awready),
+    .awaddr    (s_axi_awaddr),
+    .wvalid    (s_axi_wvalid),
+    .wready    (s_axi_wready),
+    .wdata     (s_axi_wdata),
+    .wstrb     (s_axi_wstrb),
+    .bvalid    (s_axi_bvalid),
+    .bready    (s_axi_bready),
+    .bresp     (s_axi_bresp),
+    .arvalid   (s_axi_arvalid),
+    .arready   (s_axi_arready),
+    .araddr    (s_axi_araddr),
+    .rvalid    (s_axi_rvalid),
+    .rready    (s_axi_rready),
+    .rdata     (s_axi_rdata),
+    .rresp     (s_axi_rresp),
+    .irq       (irq)
+  );
+
+  // run state
+  string test_name;
+  longint unsigned seed;
+  longint cycle;
+  longint max_cycles;
+  int core_low;
+  int core_high;
+  bit first_reset_done;
+  longint window_start;
+  longint window_end;
+  longint window_flits;
+  longint window_accepts;
+  longint ready_rise_cycle;
+  longint first_transfer_cycle;
+  bit check_first_transfer;
+  bit irq_check;
+  int mbist_traffic;
+
+  // a one-cycle-late copy of the answer port, which the latency check must reject
+  longint shadow_due[$];
+  bit shadow_valid_late;
+  int shadow_mismatches;
+  int shadow_answers;
+
+  // clocks: axi_clk rises on every second rising edge of core_clk
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    core_clk = 0;
+    axi_clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    core_rst_req = 0;
+    axi_rst_req = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    cycle = 0;
+    core_low = 0;
+    core_high = 0;
+    first_reset_done = 0;
+    window_start = -1;
+    window_end = -1;
+    window_flits = 0;
+    window_accepts = 0;
+    ready_rise_cycle = -1;
+    first_transfer_cycle = -1;
+    check_first_transfer = 0;
+    irq_check = 0;
+    mbist_traffic = 0;
+    shadow_valid_late = 0;
+    shadow_mismatches = 0;
+    shadow_answers = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 40000;
+    m = new(seed);
+  end
+
+  // inputs change 0.2 of a period after the rising edge, outputs are sampled at 0.8
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      cycle++;
+      #(period_ns * 0.2);
+      u_home.drive();
+      u_link0.drive();
+      u_link1.drive();
+      u_link2.drive();
+      u_link3.drive();
+      if (axi_clk) u_axi.drive();
+      core_rst_n = !core_rst_req;
+      axi_rst_n = !axi_rst_req;
+      #(period_ns * 0.6);
+      sample_cycle();
+    end
+  end
+
+  function automatic void sample_cycle();
+    bit live;
+    m.now = cycle;
+
+    // resets
+    if (!core_rst_n) begin
+      core_low++;
+      core_high = 0;
+      if (core_low >= 2) first_reset_done = 1;
+      if (!m.in_reset) begin
+        m.core_reset_assert();
+        u_home.core_reset();
+      end
+    end else begin
+      core_high++;
+      core_low = 0;
+      if (m.in_reset && first_reset_done) m.core_reset_release();
+    end
+    live = m.judge && !m.in_reset;
+
+    if (m.judge) begin
+      if (core_low >= 2 && home_req_ready) m.fail("home_req_ready high while the core is in reset");
+      // the slices take their reset through a synchroniser without asynchronous set, up to three cycles late
+      if (core_low >= 4 && (link_act[0] || link_act[1] || link_act[2] || link_act[3]))
+        m.fail($sformatf("link active outputs %b%b%b%b (3 to 0) high %0d cycles after core_rst_n fell", link_act[3], link_act[2],
+                         link_act[1], link_act[0], core_low - 1));
+      if (core_high >= 3 && home_req_ready !== 1'b1) m.fail("home_req_ready low two cycles after the core reset");
+      if (core_high >= 1 && home_req_ready && ready_rise_cycle < 0) ready_rise_cycle = cycle;
+    end
+
+    for (int n = 0; n < 4; n++) m.link_pins(n, link_up[n], link_deg[n], link_act[n]);
+
+    if (!axi_clk) u_axi.sample(cycle, m.judge);
+
+    u_link0.sample(cycle, live);
+    u_link1.sample(cycle, live);
+    u_link2.sample(cycle, live);
+    u_link3.sample(cycle, live);
+
+    if (live) begin
+      if (home_req_valid && home_req_ready) begin
+        if (check_first_transfer && first_transfer_cycle < 0) first_transfer_cycle = cycle;
+        if (!m.wb_second_due && home_req_flit[298:296] > OP_WRITEBACK) m.irq_expect[9] = 1;
+        if (!m.wb_second_due) shadow_due.push_back(cycle + LATENCY);
+        m.home_transfer(home_req_flit);
+        if (window_start >= 0 && window_end < 0) window_flits++;
+      end else m.home_no_transfer();
+    end
+    u_home.sample(cycle, m.judge);
+
+    if (live) begin
+      if (home_rsp_valid && !home_rsp_hold && window_start >= 0 && window_end < 0) window_accepts++;
+      m.home_answer(home_rsp_valid, home_rsp_tag, home_rsp_hold);
+      shadow_check();
+      if (home_cpl_valid && home_cpl_ready) m.home_cpl(home_cpl_hdr);
+      m.tick();
+    end else begin
+      shadow_due.delete();
+    end
+
+    u_home.plan(cycle, m.judge);
+    u_link0.plan(cycle, live);
+    u_link1.plan(cycle, live);
+    u_link2.plan(cycle, live);
+    u_link3.plan(cycle, live);
+    if (!axi_clk) u_axi.plan();
+
+    if (cycle == max_cycles) begin
+      m.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
+      finish_now();
+    end
+  endfunction
+
+  // the same answer stream, one cycle late: every answer must be flagged
+  function automatic void shadow_check();
+    bit due;
+    due = shadow_due.size() != 0 && shadow_due[0] == cycle;
+    if (due) begin
+      void'(shadow_due.pop_front());
+      shadow_answers++;
+    end
+    if (shadow_valid_late != due) shadow_mismatches++;
+    shadow_valid_late = home_rsp_valid;
+  endfunction
+
+  function automatic void finish_now();
+    if (m.errors != 0) begin
+      $display("NOTE %s", u_link0.state());
+      $display("NOTE %s", u_link1.state());
+      $display("NOTE %s", u_link2.state());
+      $display("NOTE %s", u_link3.state());
+      $display("NOTE home agent: %0d requests to resend, %0d lines outstanding in the model", u_home.resend.size(),
+               m.lines_outstanding());
+    end
+    m.report();
+    $display("FIGURE cycles %0d", cycle);
+    if (m.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s", m.first_error);
+    $finish;
+  endfunction
+
+  // waits, register checks and agent controls
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    u_axi.read(addr, data);
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    u_axi.write(addr, data);
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    u_axi.read(addr, data);
+    if ((data & mask) !== (expected & mask)) m.fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                                                     what, addr, data, expected, mask));
+  endtask
+
+  task automatic start_up();
+    core_rst_req = 1;
+    axi_rst_req = 1;
+    cycles(10);
+    core_rst_req = 0;
+    axi_rst_req = 0;
+    cycles(12);
+    reg_expect(REG_ID, 32'hffff_ffff, 32'h4C465331, "ID");
+    reg_write(REG_IRQ_STATUS, 32'h3ff);
+    reg_write(REG_IRQ_ENABLE, 32'h3ff);
+  endtask
+
+  function automatic void set_links(int cpl_min, int cpl_max, int snoop_pct);
+    u_link0.cpl_min = cpl_min; u_link0.cpl_max = cpl_max; u_link0.snoop_pct = snoop_pct;
+    u_link1.cpl_min = cpl_min; u_link1.cpl_max = cpl_max; u_link1.snoop_pct = snoop_pct;
+    u_link2.cpl_min = cpl_min; u_link2.cpl_max = cpl_max; u_link2.snoop_pct = snoop_pct;
+    u_link3.cpl_min = cpl_min; u_link3.cpl_max = cpl_max; u_link3.snoop_pct = snoop_pct;
+  endfunction
+
+  function automatic void set_up(int n, bit value);
+    case (n)
+      0: u_link0.up_req = value;
+      1: u_link1.up_req = value;
+      2: u_link2.up_req = value;
+      default: u_link3.up_req = value;
+    endcase
+  endfunction
+
+  function automatic void set_degraded(int n, bit value);
+    case (n)
+      0: u_link0.deg_req = value;
+      1: u_link1.deg_req = value;
+      2: u_link2.deg_req = value;
+      default: u_link3.deg_req = value;
+    endcase
+  endfunction
+
+  function automatic void set_withhold(int n, bit value);
+    case (n)
+      0: begin u_link0.withhold = value; if (!value) u_link0.release_held(cycle); end
+      1: begin u_link1.withhold = value; if (!value) u_link1.release_held(cycle); end
+      2: begin u_link2.withhold = value; if (!value) u_link2.release_held(cycle); end
+      default: begin u_link3.withhold = value; if (!value) u_link3.release_held(cycle); end
+    endcase
+  endfunction
+
+  function automatic void snoop_at(int n, logic [39:0] line);
+    case (n)
+      0: begin u_link0.snoop_now = 1; u_link0.snoop_now_line = line; end
+      1: begin u_link1.snoop_now = 1; u_link1.snoop_now_line = line; end
+      2: begin u_link2.snoop_now = 1; u_link2.snoop_now_line = line; end
+      default: begin u_link3.snoop_now = 1; u_link3.snoop_now_line = line; end
+    endcase
+  endfunction
+
+  function automatic int pending_completions();
+    return u_link0.pending_completions() + u_link1.pending_completions() + u_link2.pending_completions() +
+           u_link3.pending_completions();
+  endfunction
+
+  task automatic wait_active(int n, bit value, int limit, string what);
+    int count;
+    count = 0;
+    while (link_act[n] !== value && count < limit) begin
+      cycles(1);
+      count++;
+    end
+    if (link_act[n] !== value) m.fail($sformatf("%s: link%0d_active still %0d after %0d cycles", what, n, !value, limit));
+  endtask
+
+  // stable table and links
+  task automatic wait_settled(int limit, string what);
+    int count;
+    count = 0;
+    while (!m.quiet_links() && count < limit) begin
+      cycles(1);
+      count++;
+    end
+    if (!m.quiet_links()) m.fail($sformatf("%s: failover or move not finished after %0d cycles", what, limit));
+  endtask
+
+  task automatic wait_lines(int n, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (m.lines_on_link(n) < count && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (m.lines_on_link(n) < count)
+      m.fail($sformatf("%s: only %0d of %0d lines outstanding on link%0d", what, m.lines_on_link(n), count, n));
+  endtask
+
+  // stop new traffic and wait for every line to complete
+  task automatic drain_traffic(int limit, string what);
+    int waited;
+    u_home.rate_pct = 0;
+    for (int n = 0; n < 4; n++) set_withhold(n, 0);
+    u_link0.pause = 0; u_link1.pause = 0; u_link2.pause = 0; u_link3.pause = 0;
+    set_links(u_link0.cpl_min, u_link0.cpl_max, 0);
+    waited = 0;
+    while ((!u_home.idle() || m.lines_outstanding() != 0 || m.inflight.size() != 0) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (!u_home.idle() || m.lines_outstanding() != 0) begin
+      m.fail($sformatf("%s: %0d lines never completed, %0d requests still to resend", what, m.lines_outstanding(),
+                       u_home.resend.size()));
+      m.show_outstanding(6);
+    end
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] data;
+    reg_read(REG_STEERED, data);
+    if (data !== 32'(m.first_flits)) m.fail($sformatf("%s: STEERED reads %0d, expected %0d", what, data, m.first_flits));
+    reg_read(REG_ACCEPTED, data);
+    if (data !== 32'(m.accepted_count)) m.fail($sformatf("%s: ACCEPTED reads %0d, expected %0d", what, data, m.accepted_count));
+    reg_read(REG_HELD, data);
+    if (data !== 32'(m.held_count)) m.fail($sformatf("%s: HELD reads %0d, expected %0d", what, data, m.held_count));
+    // a line a survivor took just before its own failure can be drained unsent, so it is counted but never seen
+    reg_read(REG_REISSUED, data);
+    if (m.reissue_overlap ? data < 32'(m.reissued_count) : data !== 32'(m.reissued_count))
+      m.fail($sformatf("%s: REISSUED reads %0d, %0d reissues seen on the links", what, data, m.reissued_count));
+    reg_expect(REG_QUEUE_STATUS, 32'h000f_03ff, 32'h0, what);
+  endtask
+
+  task automatic check_link_status(string what);
+    logic [31:0] data;
+    reg_read(REG_LINK_STATUS, data);
+    for (int n = 0; n < 4; n++) begin
+      logic [5:0] expected;
+      expected = {link_act[n], m.st[n] == FAILED, m.st[n] == FAILING, m.forced[n], link_deg[n], link_up[n]};
+      if (data[8*n +: 6] !== expected)
+        m.fail($sformatf("%s: LINK_STATUS link%0d reads %b, expected %b", what, n, data[8*n +: 6], expected));
+    end
+  endtask
+
+  task automatic check_table(int step, string what);
+    logic [31:0] data;
+    for (int b = 0; b < 256; b += step) begin
+      reg_write(REG_TABLE_INDEX, b);
+      reg_read(REG_TABLE_ENTRY, data);
+      if (data[6:0] !== {5'b0, 2'(m.tgt[b])})
+        m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d reads 0x%02h, expected link %0d with no holds", what, b, data[6:0], m.tgt[b]));
+    end
+  endtask
+
+  task automatic check_irq(string what);
+    logic [31:0] data;
+    logic [9:0] expected;
+    for (int k = 0; k < 10; k++) expected[k] = m.irq_expect[k];
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[9:0] !== expected) m.fail($sformatf("%s: IRQ_STATUS reads 0x%03h, expected 0x%03h", what, data[9:0], expected));
+    if (irq !== (data[9:0] != 0)) m.fail($sformatf("%s: irq is %b with IRQ_STATUS 0x%03h enabled", what, irq, data[9:0]));
+    reg_write(REG_IRQ_STATUS, 32'h3ff);
+    for (int k = 0; k < 10; k++) m.irq_expect[k] = 0;
+    cycles(8);
+    if (irq !== 1'b0) m.fail($sformatf("%s: irq still high after IRQ_STATUS was cleared", what));
+  endtask
+
+  task automatic finish_test(int limit);
+    drain_traffic(limit, "end of test");
+    wait_settled(4000, "end of test");
+    cycles(16);
+    if (!m.in_reset) begin
+      check_counters("end of test");
+      check_link_status("end of test");
+      check_table(17, "end of test");
+      if (irq_check) check_irq("end of test");
+    end
+    if (m.bounded_drains != 0) $display("FIGURE drain_cycles %0d", m.bounded_drain_max);
+    if (m.snoop_replies != 0) begin
+      $display("NOTE snoop replies %0d: hit %0d, miss %0d, retry %0d, longest wait %0d cycles", m.snoop_replies,
+               m.snoop_hits, m.snoop_misses, m.snoop_retries, m.snoop_wait_max);
+    end
+    finish_now();
+  endtask
+
+  // line in a bucket whose home link is n, in a given set
+  function automatic logic [39:0] line_for(int n, int set);
+    logic [39:0] line;
+    line = m.rand_line();
+    line[5:0] = 6'(set);
+    return line_in_bucket(line, 8'(m.range(0, 63) * 4 + n));
+  endfunction
+
+  // test sequences
+
+  task automatic wait_home_idle(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!u_home.idle() && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (!u_home.idle()) m.fail($sformatf("%s: home agent still has %0d requests to send after %0d cycles", what,
+                                         u_home.resend.size() + u_home.directed.size(), limit));
+  endtask
+
+  task automatic wait_accepted(logic [39:0] line, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!m.line_accepted(line) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (!m.line_accepted(line)) m.fail($sformatf("%s: line %h not accepted after %0d cycles", what, line, limit));
+  endtask
+
+  function automatic real cycle_ns(longint c);
+    return (real'(c) - 0.5) * period_ns;
+  endfunction
+
+  function automatic int live_link();
+    for (int k = 0; k < 4; k++) begin
+      int n;
+      n = m.range(0, 3);
+      if (m.st[n] == LIVE) return n;
+    end
+    for (int n = 0; n < 4; n++) if (m.st[n] == LIVE) return n;
+    return 0;
+  endfunction
+
+  task automatic test_workload();
+    longint fail_start;
+    longint fail_end;
+    irq_check = 1;
+    set_links(20, 80, 2);
+    u_link3.cpl_min = 500;
+    u_link3.cpl_max = 1000;
+    u_home.rate_pct = 100;
+    u_home.wb_pct = 100;
+    u_home.own_pct = 0;
+    cycles(200);
+    window_start = cycle;
+    cycles(2300);
+    $display("NOTE lines outstanding on link3 before its failure: %0d", m.lines_on_link(3));
+    fail_start = cycle;
+    set_up(3, 0);
+    wait_active(3, 0, 3000, "workload");
+    wait_settled(8000, "workload failover");
+    fail_end = m.last_reissue_time[3] > m.drain_end_time[3] ? m.last_reissue_time[3] : m.drain_end_time[3];
+    cycles(1500);
+    window_end = cycle;
+    $display("FIGURE steered_per_kcycle %0.1f", real'(window_flits) * 1000.0 / real'(window_end - window_start));
+    $display("FIGURE accepted_per_kcycle %0.1f", real'(window_accepts) * 1000.0 / real'(window_end - window_start));
+    $display("FIGURE failover_start_ns %0.1f", cycle_ns(fail_start));
+    $display("FIGURE failover_end_ns %0.1f", cycle_ns(fail_end));
+    finish_test(20000);
+  endtask
+
+  task automatic test_full_drain();
+    logic [31:0] data;
+    set_links(8, 40, 0);
+    set_withhold(1, 1);
+    for (int set = 0; set < 64; set++)
+      for (int way = 0; way < 4; way++) u_home.push(line_for(1, set), OP_READ, 1);
+    wait_lines(1, 256, 8000, "full tracker");
+    $display("NOTE %0d lines outstanding on link1", m.lines_on_link(1));
+    set_up(1, 0);
+    wait_active(1, 0, 3000, "full tracker failure");
+    if (m.last_drain[1] > DRAIN_LIMIT) m.fail($sformatf("full tracker drained in %0d cycles", m.last_drain[1]));
+    reg_read(REG_DRAIN_CYCLES, data);
+    if (int'(data[15:0]) > m.last_drain[1] + 1 || int'(data[15:0]) < m.last_drain[1] - 3)
+      m.fail($sformatf("DRAIN_CYCLES reads %0d, the pins show %0d", data[15:0], m.last_drain[1]));
+    set_withhold(1, 0);
+    wait_settled(10000, "full tracker reissue");
+    set_up(1, 1);
+    wait_active(1, 1, 3000, "full tracker recovery");
+    wait_settled(4000, "full tracker recovery");
+    u_home.rate_pct = 20;
+    m.strict = 1;
+    cycles(500);
+    finish_test(10000);
+  endtask
+
+  task automatic test_third_failure();
+    longint start;
+    set_links(8, 40, 0);
+    for (int n = 0; n < 4; n++) set_withhold(n, 1);
+    for (int set = 0; set < 64; set++)
+      for (int way = 0; way < 4; way++)
+        for (int n = 0; n < 4; n++) u_home.push(line_for(n, set), OP_READ, 1);
+    for (int n = 0; n < 4; n++) wait_lines(n, 256, 12000, "third failure fill");
+
+    // two failures with every tracker full: their lines stay queued
+    set_up(0, 0);
+    wait_active(0, 0, 3000, "first failure");
+    cycles(100);
+    set_up(1, 0);
+    wait_active(1, 0, 3000, "second failure");
+    cycles(100);
+
+    // the third drain waits until link3 completes lines and takes reissues
+    start = cycle;
+    set_up(2, 0);
+    cycles(200);
+    set_withhold(3, 0);
+    while (link_act[2] === 1'b1 && cycle - start < 12000) begin
+      logic [31:0] queue;
+      logic [31:0] status;
+      logic [31:0] entry;
+      cycles(2000);
+      reg_read(REG_QUEUE_STATUS, queue);
+      reg_read(REG_LINK_STATUS, status);
+      reg_write(REG_TABLE_INDEX, 32'd4);
+      reg_read(REG_TABLE_ENTRY, entry);
+      $display("NOTE cycle %0d: third drain running, %0d reissued, %0d lines on link3, QUEUE_STATUS 0x%08h, LINK_STATUS 0x%08h, TABLE_ENTRY of bucket 4 0x%02h",
+               cycle, m.reissued_count, m.lines_on_link(3), queue, status, entry);
+    end
+    if (link_act[2] === 1'b1) begin
+      m.fail($sformatf("third failure: link2_up low since cycle %0d, link2_active still high after 12000 cycles, %0d lines reissued",
+                       start + 1, m.reissued_count));
+      finish_now();
+      return;
+    end
+    $display("FIGURE third_failure_drain_cycles %0d", m.last_drain[2]);
+    wait_settled(20000, "third failure reissue");
+    for (int n = 0; n < 3; n++) set_up(n, 1);
+    for (int n = 0; n < 3; n++) wait_active(n, 1, 3000, "recovery after the third failure");
+    wait_settled(4000, "recovery after the third failure");
+    finish_test(20000);
+  endtask
+
+  task automatic test_directed();
+    logic [39:0] line;
+    logic [31:0] data;
+    irq_check = 1;
+
+    // light load: every request the model can't hold must be accepted
+    set_links(8, 40, 0);
+    m.strict = 1;
+    u_home.rate_pct = 15;
+    u_home.wb_pct = 40;
+    u_home.own_pct = 30;
+    cycles(1500);
+
+    // snoops to owned, unowned and in-transit lines
+    set_links(8, 40, 4);
+    cycles(1200);
+    set_links(8, 40, 0);
+    u_home.rate_pct = 0;
+    wait_home_idle(2000, "light load");
+
+    // R1: burst to one slice, longer than its write buffer
+    for (int k = 0; k < 20; k++) u_home.push(line_for(0, m.range(0, 63)), k % 2 ? OP_WRITEBACK : OP_READ, 1);
+    wait_home_idle(3000, "burst to one slice");
+
+    // R3: writeback then read of one line, across a freed way
+    for (int k = 0; k < 2; k++) begin
+      line = line_for(2, 5);
+      u_home.push(line, OP_WRITEBACK, 1);
+      u_home.push(line, OP_READ, 3);
+      wait_home_idle(2000, "writeback then read");
+      cycles(100);
+    end
+
+    // R3: writeback then read of one line, across a released bucket
+    set_withhold(2, 1);
+    line = line_for(2, 9);
+    u_home.push(line, OP_WRITEBACK, 1);
+    wait_lines(2, 1, 500, "writeback before failure");
+    reg_write(REG_FAIL_SET, 32'h4);
+    u_home.push(line, OP_READ, 1);
+    wait_active(2, 0, 3000, "forced failure of link2");
+    wait_settled(4000, "forced failure of link2");
+    wait_home_idle(3000, "read after the released bucket");
+    reg_write(REG_FAIL_CLEAR, 32'h4);
+    set_withhold(2, 0);
+    wait_active(2, 1, 3000, "recovery of link2");
+    wait_settled(4000, "recovery of link2");
+
+    // R4: a snoop to a line allocated in the previous cycles must hit
+    set_withhold(1, 1);
+    for (int k = 0; k < 6; k++) begin
+      line = line_for(1, 10 + k);
+      u_home.push(line, OP_READ, 1);
+      wait_accepted(line, 500, "snoop to a new line");
+      cycles(k % 3);
+      snoop_at(live_link(), line);
+      cycles(40);
+    end
+    set_withhold(1, 0);
+    wait_home_idle(1000, "snoop to a new line");
+    cycles(200);
+
+    // livelock case: writeback held for a full set, read of the same line four cycles later
+    set_withhold(0, 1);
+    for (int way = 0; way < 4; way++) u_home.push(line_for(0, 33), OP_READ, 1);
+    cycles(200);
+    line = line_for(0, 33);
+    u_home.push(line, OP_WRITEBACK, 1);
+    u_home.push(line, OP_READ, 4);
+    cycles(100);
+    set_withhold(0, 0);
+    wait_home_idle(3000, "writeback and read of one line");
+
+    // bad opcodes are held
+    for (int op = 3; op < 8; op++) u_home.push(line_for(m.range(0, 3), m.range(0, 63)), 3'(op), 2);
+    wait_home_idle(500, "bad opcodes");
+
+    // a completion for a line not outstanding is dropped
+    u_link0.spurious_line = m.rand_line();
+    u_link0.spurious = 1;
+    cycles(60);
+
+    // register port details
+    reg_expect(12'h03c, 32'hffff_ffff, 32'h0, "unused address");
+    reg_write(12'h03c, 32'hffff_ffff);
+    reg_expect(12'h03c, 32'hffff_ffff, 32'h0, "unused address after a write");
+    u_axi.write_strb(REG_IRQ_ENABLE, 32'h0000_0155, 4'b0001);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_03ff, 32'h0000_0155, "IRQ_ENABLE after a partial-strobe write");
+    reg_write(REG_IRQ_ENABLE, 32'h3ff);
+    reg_write(REG_TABLE_INDEX, 32'hffff_ffa5);
+    reg_expect(REG_TABLE_INDEX, 32'hffff_ffff, 32'h0000_00a5, "TABLE_INDEX");
+    check_table(1, "directed");
+
+    // R11: the latency check rejects a one-cycle-late copy of the answers
+    if (shadow_answers == 0 || shadow_mismatches < shadow_answers)
+      m.fail($sformatf("latency check flagged %0d of %0d late answers", shadow_mismatches, shadow_answers));
+    else $display("NOTE latency check flagged all %0d answers of the one-cycle-late copy", shadow_answers);
+    finish_test(5000);
+  endtask
+
+  task automatic test_degrade();
+    longint accepted_start;
+    int replies_start;
+    longint wait_start;
+    irq_check = 1;
+    set_links(10, 60, 0);
+    u_home.rate_pct = 20;
+    m.strict = 1;
+    cycles(300);
+
+    // degrade and recovery
+    set_degraded(1, 1);
+    wait_settled(4000, "degrade of link1");
+    cycles(600);
+    set_degraded(1, 0);
+    wait_settled(4000, "end of degrade of link1");
+    cycles(400);
+
+    // R2: one request a cycle, link3 failed and link1 degraded, with snoops
+    set_up(3, 0);
+    wait_active(3, 0, 3000, "failure of link3");
+    set_degraded(1, 1);
+    wait_settled(6000, "link3 failed and link1 degraded");
+    set_links(10, 60, 6);
+    m.strict = 0;
+    u_home.rate_pct = 100;
+    accepted_start = m.accepted_count;
+    replies_start = m.snoop_replies;
+    wait_start = m.snoop_wait_sum;
+    m.snoop_wait_max = 0;
+    cycles(2000);
+    $display("FIGURE degraded_accepted_per_kcycle %0.1f", real'(m.accepted_count - accepted_start) / 2.0);
+    if (m.snoop_replies > replies_start)
+      $display("FIGURE degraded_snoop_wait_mean %0.1f", real'(m.snoop_wait_sum - wait_start) / real'(m.snoop_replies - replies_start));
+    $display("FIGURE degraded_snoop_wait_max %0d", m.snoop_wait_max);
+    set_links(10, 60, 0);
+    u_home.rate_pct = 20;
+    m.strict = 1;
+
+    // recovery and end of degrade
+    set_up(3, 1);
+    wait_active(3, 1, 3000, "recovery of link3");
+    wait_settled(6000, "recovery of link3");
+    set_degraded(1, 0);
+    wait_settled(4000, "end of degrade of link1");
+
+    // R8: failure of a link whose buckets are moving out
+    set_withhold(0, 1);
+    cycles(200);
+    set_degraded(0, 1);
+    cycles(20);
+    set_up(0, 0);
+    wait_active(0, 0, 3000, "failure during a degrade");
+    set_withhold(0, 0);
+    wait_settled(6000, "failure during a degrade");
+    set_degraded(0, 0);
+    set_up(0, 1);
+    wait_active(0, 1, 3000, "recovery of link0");
+    wait_settled(6000, "recovery of link0");
+
+    // R8: failure of the link that buckets are moving into
+    set_withhold(3, 1);
+    cycles(200);
+    set_degraded(2, 1);
+    cycles(20);
+    set_up(3, 0);
+    wait_active(3, 0, 3000, "failure of a move target");
+    set_withhold(3, 0);
+    wait_settled(6000, "failure of a move target");
+    set_degraded(2, 0);
+    set_up(3, 1);
+    wait_active(3, 1, 3000, "recovery of link3");
+    wait_settled(6000, "recovery of link3");
+    cycles(300);
+    finish_test(10000);
+  endtask
+
+  task automatic test_reissue();
+    longint reissued_start;
+    int waited;
+    irq_check = 1;
+    set_links(10, 50, 0);
+
+    // R5: the survivor's writeback buffer is full during the reissue
+    set_withhold(0, 1);
+    set_withhold(1, 1);
+    for (int k = 0; k < 40; k++) u_home.push(line_for(0, m.range(0, 63)), OP_WRITEBACK, 1);
+    for (int k = 0; k < 72; k++) u_home.push(line_for(1, m.range(0, 63)), OP_WRITEBACK, 1);
+    wait_lines(0, 40, 3000, "writebacks on link0");
+    waited = 0;
+    while (m.lines_on_link(1) < 64 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    $display("NOTE %0d writebacks outstanding on link1", m.lines_on_link(1));
+    set_up(0, 0);
+    wait_active(0, 0, 3000, "failure with a full survivor");
+    cycles(300);
+    set_withhold(1, 0);
+    wait_settled(8000, "reissue to a full survivor");
+    set_withhold(0, 0);
+    wait_home_idle(4000, "reissue to a full survivor");
+    set_up(0, 1);
+    wait_active(0, 1, 3000, "recovery of link0");
+    wait_settled(4000, "recovery of link0");
+
+    // R6: a second failure during a reissue
+    set_withhold(2, 1);
+    set_withhold(3, 1);
+    for (int k = 0; k < 120; k++) u_home.push(line_for(2, m.range(0, 63)), k % 3 ? OP_READ : OP_WRITEBACK, 1);
+    wait_lines(2, 100, 4000, "lines on link2");
+    set_up(2, 0);
+    wait_active(2, 0, 3000, "failure of link2");
+    reissued_start = m.reissued_count;
+    waited = 0;
+    while (m.reissued_count < reissued_start + 20 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    $display("NOTE link3 fails after %0d reissues of link2's lines", m.reissued_count - reissued_start);
+    set_up(3, 0);
+    wait_active(3, 0, 3000, "second failure during a reissue");
+    set_withhold(2, 0);
+    set_withhold(3, 0);
+    wait_settled(10000, "second failure during a reissue");
+    wait_home_idle(4000, "second failure during a reissue");
+
+    // R9: recovery, then writebacks to the recovered links
+    set_up(2, 1);
+    set_up(3, 1);
+    wait_active(2, 1, 3000, "recovery of link2");
+    wait_active(3, 1, 3000, "recovery of link3");
+    wait_settled(6000, "recovery of link2 and link3");
+    m.strict = 1;
+    u_home.link_mask = 4'b1100;
+    u_home.wb_pct = 100;
+    u_home.rate_pct = 15;
+    cycles(800);
+    finish_test(10000);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    set_links(10, 50, 3);
+    u_home.rate_pct = 60;
+    cycles(600);
+
+    // R10: core reset alone in mid-traffic, with a request waiting for the first cycle after it
+    core_rst_req = 1;
+    cycles(4);
+    u_home.rate_pct = 100;
+    check_first_transfer = 1;
+    first_transfer_cycle = -1;
+    ready_rise_cycle = -1;
+    core_rst_req = 0;
+    cycles(12);
+    if (first_transfer_cycle < 0 || first_transfer_cycle != ready_rise_cycle)
+      m.fail($sformatf("first transfer after the core reset in cycle %0d, home_req_ready rose in cycle %0d",
+                       first_transfer_cycle, ready_rise_cycle));
+    check_first_transfer = 0;
+    u_home.rate_pct = 60;
+    cycles(800);
+
+    // forced failure, then a reset of the register port alone in mid-traffic
+    reg_write(REG_FAIL_SET, 32'h2);
+    wait_active(1, 0, 3000, "forced failure of link1");
+    wait_settled(6000, "forced failure of link1");
+    axi_rst_req = 1;
+    cycles(6);
+    axi_rst_req = 0;
+    // an access in the first cycle after the reset
+    reg_expect(REG_ID, 32'hffff_ffff, 32'h4C465331, "ID right after the register port reset");
+    if (u_axi.ready_rise > 3) m.fail($sformatf("AXI4-Lite ready rose %0d cycles after the reset", u_axi.ready_rise));
+    reg_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h0, "IRQ_ENABLE after the register port reset");
+    if (irq !== 1'b0) m.fail("irq high after the register port reset");
+    check_link_status("after the register port reset");
+    cycles(300);
+    if (link_act[1] !== 1'b0) m.fail("link1 recovered before FAIL_CLEAR");
+    reg_write(REG_FAIL_CLEAR, 32'h2);
+    wait_active(1, 1, 3000, "recovery of link1 after FAIL_CLEAR");
+    wait_settled(6000, "recovery of link1");
+    cycles(300);
+
+    // core reset with link2 down: it starts failed
+    set_up(2, 0);
+    wait_active(2, 0, 3000, "failure of link2");
+    core_rst_req = 1;
+    cycles(5);
+    core_rst_req = 0;
+    cycles(400);
+    if (link_act[2] !== 1'b0) m.fail("link2 active after a core reset with its link down");
+    set_up(2, 1);
+    wait_active(2, 1, 3000, "recovery of link2 after the core reset");
+    wait_settled(6000, "recovery of link2 after the core reset");
+    cycles(300);
+    reg_write(REG_IRQ_ENABLE, 32'h3ff);
+    finish_test(10000);
+  endtask
+
+  task automatic run_mbist(string what, output logic [31:0] status);
+    int waited;
+    longint running_until;
+    reg_write(REG_MBIST_CONTROL, 32'h1);
+    m.mbist_begin();
+    running_until = cycle;
+    waited = 0;
+    do begin
+      reg_read(REG_MBIST_STATUS, status);
+      if (status[0]) begin
+        running_until = cycle - 4;
+        u_home.rate_pct = mbist_traffic;
+      end
+      waited++;
+    end while ((status[0] || !(status[1] || status[2])) && waited < 4000);
+    u_home.rate_pct = 0;
+    if (status[0]) m.fail($sformatf("%s: memory test still running", what));
+    m.mbist_finish(status[2] ? m.now : running_until);
+  endtask
+
+  task automatic test_mbist();
+    logic [31:0] status;
+    set_links(8, 30, 0);
+
+    // passing test on an idle unit, with requests offered while it runs
+    mbist_traffic = 30;
+    run_mbist("memory test", status);
+    mbist_traffic = 0;
+    if (status[2:0] !== 3'b010 || status[29:16] !== 14'h0)
+      m.fail($sformatf("memory test on an idle unit ends with MBIST_STATUS 0x%08h", status));
+    reg_expect(REG_IRQ_STATUS, 32'h100, 32'h100, "memory test done interrupt");
+    u_home.rate_pct = 20;
+    cycles(600);
+
+    // refused while a line is outstanding
+    u_home.rate_pct = 0;
+    wait_home_idle(2000, "before the refused memory test");
+    set_withhold(0, 1);
+    u_home.push(line_for(0, 3), OP_READ, 1);
+    wait_lines(0, 1, 500, "line before the refused memory test");
+    run_mbist("refused memory test", status);
+    if (status[2] !== 1'b1) m.fail($sformatf("memory test not refused with a line outstanding, MBIST_STATUS 0x%08h", status));
+    set_withhold(0, 0);
+    drain_traffic(3000, "after the refused memory test");
+
+    // failing test: the reissue queue banks read a stuck bit
+    sram_fault_pkg::stuck_enable = 1;
+    run_mbist("memory test with a stuck bit", status);
+    sram_fault_pkg::stuck_enable = 0;
+    if (status[1] !== 1'b1 || status[29:16] !== 14'h3000)
+      m.fail($sformatf("memory test with a stuck bit in both reissue queue banks ends with MBIST_STATUS 0x%08h", status));
+
+    // normal operation after the tests
+    u_home.rate_pct = 20;
+    u_home.wb_pct = 60;
+    cycles(800);
+    finish_test(5000);
+  endtask
+
+  task automatic test_mixed();
+    int snoop_pct;
+    int phases;
+    if (!$value$plusargs("snoop_pct=%d", snoop_pct)) snoop_pct = 3;
+    if (!$value$plusargs("phases=%d", phases)) phases = 10;
+    set_links(5, 120, snoop_pct);
+    u_home.rate_pct = 50;
+    if (!$value$plusargs("bad_pct=%d", u_home.bad_pct)) u_home.bad_pct = 2;
+    if (!$value$plusargs("cpl_ready_pct=%d", u_home.cpl_ready_pct)) u_home.cpl_ready_pct = 70;
+    if (!$value$plusargs("pool_size=%d", u_home.pool_size)) u_home.pool_size = 96;
+    for (int phase = 0; phase < phases; phase++) begin
+      int n;
+      int live;
+      int event_kind;
+      n = m.range(0, 3);
+      live = 0;
+      for (int k = 0; k < 4; k++) if (m.st[k] == LIVE) live++;
+      event_kind = m.range(0, 4);
+      $display("NOTE cycle %0d: phase %0d, event %0d on link%0d", cycle, phase, event_kind, n);
+      case (event_kind)
+        0: if (live > 1 && m.st[n] == LIVE) set_up(n, 0);
+        1: if (live > 1 && m.st[n] == LIVE) reg_write(REG_FAIL_SET, 32'(1) << n);
+        2: begin
+          set_up(n, 1);
+          reg_write(REG_FAIL_CLEAR, 32'(1) << n);
+        end
+        3: set_degraded(n, !u_link0.deg_req && n == 0 || !u_link1.deg_req && n == 1 || !u_link2.deg_req && n == 2 ||
+                           !u_link3.deg_req && n == 3);
+        default: begin
+          set_withhold(n, 1);
+          cycles(150);
+          set_withhold(n, 0);
+        end
+      endcase
+      cycles(700);
+    end
+    for (int n = 0; n < 4; n++) begin
+      set_up(n, 1);
+      set_degraded(n, 0);
+    end
+    reg_write(REG_FAIL_CLEAR, 32'hf);
+    for (int n = 0; n < 4; n++) wait_active(n, 1, 4000, "recovery at the end");
+    wait_settled(8000, "recovery at the end");
+    finish_test(20000);
+  endtask
+
+  initial begin
+    @(posedge core_clk);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "full_drain": test_full_drain();
+      "third_failure": test_third_failure();
+      "directed": test_directed();
+      "degrade": test_degrade();
+      "reissue": test_reissue();
+      "resets": test_resets();
+      "mbist": test_mbist();
+      "mixed": test_mixed();
+      default: begin
+        m.fail($sformatf("unknown test %s", test_name));
+        finish_now();
+      end
+    endcase
+  end
+
+endmodule
