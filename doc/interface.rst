@@ -137,7 +137,7 @@ write buffer full                       the slice's tracker write buffer has no 
 transmit queue full                     the slice's transmit queue has no free entry
 bad opcode                              the opcode is not a request opcode
 memory test                             a memory test is running
-reissue                                 a reissued line takes that slice's request path in the same cycle
+path taken                              a reissued line or a drain or epoch token takes that slice's request path
 ======================================= =============================================================
 
 The order between an accepted request and later requests to the same line is kept: a second request to a line
@@ -231,11 +231,12 @@ reissued or released towards it. A failing link's slice finishes the requests al
 holds every request that reaches it. Its drain walker sends every outstanding line to the reissue queue, and
 ``linkN_active`` falls in the cycle after the last line has been written to the queue. The drain time is counted from
 the cycle in which ``linkN_up`` is first seen low (or the forced-failure bit is set) to the cycle in which
-``linkN_active`` falls, and is at most 150 cycles for a full tracker of 256 lines when no other drain is running and at most one other
+``linkN_active`` falls, and is at most 150 cycles for a full tracker (64 x ``WAYS`` lines, 128 at two ways) when no other drain is running and at most one other
 failed link still has lines in the queue. Drains run one at a time, in the order in which the links failed, so a
 link that fails while another drains waits for it.
 
-The failed link's buckets are rewritten to the surviving links and stay held. The queued lines are reissued to
+When a link is marked failing, its buckets are rewritten at once to the surviving links (the alternates of section
+Bucket table) and stay held by their failure holds. The queued lines are reissued to
 the slices that the rewritten table names, writeback data included. A reissued line that is held goes back to the
 queue. When no line of the failed link is queued or on its way to a survivor, its buckets are released, and the
 survivors own ordering and snoops for those lines from then on. A completion for a reissued line comes back from
@@ -245,7 +246,9 @@ link and requests to those buckets being held while the failover runs.
 A second failure during a reissue is handled the same way, and its lines queue behind the first link's lines. A
 bucket keeps a separate failure hold for each failed link and is released only when all of them are clear. A third
 failure while the queue holds the lines of two links waits for room in the queue, and its drain can then take more
-than 150 cycles. With no link live, every request is held.
+than 150 cycles. With no link live, every request is held. If every link has failed and each of them still has lines queued, no line
+can leave the queue and no failed link can recover, so only a core reset restarts the unit. A failed link with no
+line queued or in flight recovers as usual and takes the queued lines.
 
 A failed link recovers when ``linkN_up`` is high, its forced-failure bit is clear, and none of its lines is queued or
 on its way to a survivor. ``linkN_active`` then rises and the credits are granted again.
@@ -261,7 +264,7 @@ Bucket *b* has the home link ``b mod 4``. The table names the link chosen as fol
 
 The candidates are the links ``home+1``, ``home+2`` and ``home+3`` (mod 4), in that order, that are live and not
 degraded, or if there is none, those that are live. The alternate is candidate number ``(b >> 3) mod n`` of the *n*
-candidates, so the moved buckets are spread over the candidates. With no candidate the entry is unchanged.
+candidates, so the moved buckets are spread over the candidates. With no candidate the bucket stays on its home link if that is live, and is unchanged otherwise.
 
 For example, with link 3 failed and link 2 degraded, link 3's 64 buckets go 32 each to links 0 and 1, and the 32
 buckets that link 2 gives up go 16 each to links 0 and 1, so links 0 and 1 hold 112 buckets each and link 2 holds 32.

@@ -82,9 +82,10 @@ flits never come between them. A token gets no decision.
 
 Requests that reach the slice after a drain token are held. When the token reaches the decision stage the walker
 starts. It reads every set, sends each valid way as a drain entry and clears its valid bit, at up to two entries a
-cycle while ``xbar_drain_ready`` is high. After the last entry it pulses ``ctl_drain_done``. From the cycle in which the token reaches the decision stage,
-any query waiting in the slice and any query that arrives later is answered retry. Completions that arrive for lines the walker has
-cleared are dropped.
+cycle while ``xbar_drain_ready`` is high. After the last entry it pulses ``ctl_drain_done``. From the cycle after the token enters the slice, any query
+waiting in the slice and any query that arrives later is answered retry. Completions that arrive for lines the walker has
+cleared are dropped. The slice stays drained, holding every request, until ``ctl_link_enable`` has fallen and risen
+again.
 
 The top fetches a drained writeback's data only after ``ctl_drain_done``. A fetch in cycle *f* gives bank 0 in
 cycle *f* + 2 and bank 1 in cycle *f* + 3, with ``xbar_fetch_data_valid`` high in both. The top sends at most one
@@ -94,7 +95,7 @@ An epoch token snapshots the valid bits when it reaches the decision stage. ``ct
 line of the snapshot has retired (by completion or by the walker) and every query that arrived before the token has
 been answered.
 
-``ctl_busy`` is high when six or fewer write buffer entries are free, when the transmit queue has six or fewer
+``ctl_busy`` is high when six or fewer write buffer entries are free, when the transmit queue has four or fewer
 free entries, or when a query has waited 16 cycles for the tracker port.
 
 A query is answered with ``xbar_answer_valid`` some cycles after it is taken. A slice takes at most one query at a

@@ -1,0 +1,19 @@
+# Fagnano-LFS top level, function mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# core_clk, 1.0 GHz, from the south edge
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# axi_clk, 500 MHz, synchronous and edge-aligned with core_clk
+create_clock -name axi_clk -period 2000 [get_ports axi_clk]
+set_clock_uncertainty -setup 30 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+
+# Scan is off in function.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/fagnano.ports.sdc

@@ -1,0 +1,68 @@
+# Link slice partition: flow settings
+
+set design link_slice
+set clock_port core_clk
+set clock_period 1000
+
+# synthesis
+set synth_corner SS
+set synth_vts {L}
+set keep_hierarchy_cost 1000
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load 3.9
+
+# floorplan
+# The core is sized from the synthesized area, with the growth that the scan swap brings, at this utilization.
+set core_utilization 0.54
+set core_aspect 0.5
+set core_margin 1.08
+set macro_master fakeram7_64x256
+set macro_halo 2.0
+set tracker_pattern *u_tracker*
+set east_channel 25.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer M5
+set pin_spacing_tracks 2
+set north_pins {link_*}
+set south_pins {xbar_* ctl_* mbist_* core_rst_n test_mode scan_*}
+
+# routing
+set min_signal_layer M2
+set max_signal_layer M6
+set min_clock_layer M4
+
+# power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_offset 0.300
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_offset 0.513
+
+# scan
+set scan_chains 4
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_cells SDFH*
+# The first stage of a synchroniser (sync_cell) stays out of the chains.
+set scan_exclude {*first_stage_reg}
+
+# placement
+set place_corner SS
+set place_vts {L R SL}
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_* DFFLQ*}
+set place_density 0.62
+set slvt_share_limit 0.35
+set setup_slack_target -50
