@@ -2,7 +2,7 @@
 // the memory test of its three SRAMs. The march engines take the SRAM ports through a multiplexer
 // in front of each wrapper while the test runs.
 module link_slice #(
-  parameter int WAYS = 4
+  parameter int WAYS = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,7 +1,7 @@
 // AXI4-Lite register port. It runs on axi_clk, which is edge-aligned with core_clk at half its
 // rate, so core values are read directly. Core events are stretched to two core cycles, which
 // always span exactly one axi_clk edge. Commands to the core last one axi_clk cycle and are
-// edge-detected there.
+// edge-detected there. A TABLE_ENTRY read waits for a free cycle of the shared table read port.
 module axi_registers
   import fagnano_pkg::*;
 (
@@ -54,7 +54,10 @@ module axi_registers
   input  logic [31:0]                   accepted_count,
   input  logic [31:0]                   held_count,
   input  logic [31:0]                   reissued_count,
-  input  table_row_t [TABLE_ROWS-1:0]   table_rows,
+  output logic                          entry_request,
+  output logic [7:0]                    entry_index,
+  input  logic                          entry_grant,
+  input  table_row_t                    entry_row,
   input  logic                          mbist_running,
   input  logic                          mbist_done,
   input  logic                          mbist_refused,
@@ -207,7 +210,6 @@ module axi_registers
       ADDRESS_ACCEPTED: core_value = accepted_count;
       ADDRESS_HELD: core_value = held_count;
       ADDRESS_REISSUED: core_value = reissued_count;
-      ADDRESS_TABLE_ENTRY: core_value = {25'd0, table_rows[table_index]};
       ADDRESS_MBIST_STATUS: core_value = {2'd0, mbist_fail, 13'd0, mbist_refused, mbist_done,
                                           mbist_running};
       default: core_value = '0;
@@ -224,14 +226,45 @@ module axi_registers
     endcase
   end
 
-  assign s_axi_arready = axi_rst_n && !s_axi_rvalid;
+  // table entry read
+  logic       entry_wait;
+  logic       entry_taken;
+  table_row_t entry_value;
+
+  assign entry_request = entry_wait && !entry_taken;
+  assign entry_index = table_index;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      entry_taken <= 1'b0;
+    end else begin
+      entry_taken <= entry_wait && (entry_taken || entry_grant);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (entry_grant) begin
+      entry_value <= entry_row;
+    end
+  end
+
+  assign s_axi_arready = axi_rst_n && !s_axi_rvalid && !entry_wait;
   assign s_axi_rresp = 2'b00;
 
+  // A TABLE_ENTRY read answers once its row has been taken, or at once while the core is in reset.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       s_axi_rvalid <= 1'b0;
+      entry_wait <= 1'b0;
     end else begin
       if (s_axi_arvalid && s_axi_arready) begin
+        if (s_axi_araddr[11:2] == ADDRESS_TABLE_ENTRY) begin
+          entry_wait <= 1'b1;
+        end else begin
+          s_axi_rvalid <= 1'b1;
+        end
+      end else if (entry_wait && (entry_taken || !core_rst_n)) begin
+        entry_wait <= 1'b0;
         s_axi_rvalid <= 1'b1;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
@@ -242,6 +275,8 @@ module axi_registers
   always_ff @(posedge axi_clk) begin
     if (s_axi_arvalid && s_axi_arready) begin
       s_axi_rdata <= read_value;
+    end else if (entry_wait) begin
+      s_axi_rdata <= core_rst_n ? {25'd0, entry_value} : 32'd0;
     end
   end
 

@@ -301,6 +301,32 @@ module fagnano
     .xbar_req_flit  (xbar_req_flit[3])
   );
 
+  // Shared table read port: the snoop lookup first, then a TABLE_ENTRY read, then the reissue
+  // head. A lookup comes at most every fourth cycle, so a register read waits at most one cycle.
+  logic       snoop_lookup;
+  logic [7:0] snoop_bucket;
+  logic       entry_request;
+  logic [7:0] entry_index;
+  logic       entry_grant;
+  logic [7:0] head_bucket;
+  logic       head_row_valid;
+  logic [7:0] shared_bucket;
+  table_row_t shared_row;
+
+  always_comb begin
+    if (snoop_lookup) begin
+      shared_bucket = snoop_bucket;
+    end else if (entry_request) begin
+      shared_bucket = entry_index;
+    end else begin
+      shared_bucket = head_bucket;
+    end
+  end
+
+  assign shared_row = table_rows[shared_bucket];
+  assign entry_grant = entry_request && !snoop_lookup;
+  assign head_row_valid = !snoop_lookup && !entry_request;
+
   // reissue
   logic [3:0]                  drain_grant;
   logic                        drain_room;
@@ -344,7 +370,9 @@ module fagnano
     .return_read_entry      (return_read_entry),
     .decide_valid           (decide_valid),
     .decide_hold            (decide_hold),
-    .table_rows             (table_rows),
+    .head_bucket            (head_bucket),
+    .head_row               (shared_row),
+    .head_row_valid         (head_row_valid),
     .link_live              (link_live),
     .link_failed            (link_failed),
     .slice_busy             (ctl_busy),
@@ -469,7 +497,9 @@ module fagnano
   snoop_router u_snoop_router (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
-    .table_rows        (table_rows),
+    .lookup_valid      (snoop_lookup),
+    .lookup_bucket     (snoop_bucket),
+    .lookup_row        (shared_row),
     .link_live         (link_live),
     .link_failed       (link_failed),
     .memory_test       (memory_test),
@@ -557,7 +587,10 @@ module fagnano
     .accepted_count    (accepted_count),
     .held_count        (held_count),
     .reissued_count    (reissued_count),
-    .table_rows        (table_rows),
+    .entry_request     (entry_request),
+    .entry_index       (entry_index),
+    .entry_grant       (entry_grant),
+    .entry_row         (shared_row),
     .mbist_running     (mbist_running),
     .mbist_done        (mbist_finished),
     .mbist_refused     (mbist_refused),

@@ -1,9 +1,9 @@
 // The failover controller keeps the state of each link (live, failing, failed), the forced
-// failures and the bucket table. A failing link's buckets get its failure hold, its slice is
-// sent a drain token and drains into the reissue queue, oldest failure first. At the end of the
-// drain the buckets are rewritten to their alternates, and the hold is released once none of the
-// link's lines is queued or on its way. Live-to-live changes of the table are moves, run with
-// move holds and epoch tokens.
+// failures and the bucket table. In the cycle a link is marked failing, its buckets are rewritten
+// to their alternates and get its failure hold, and its slice is sent a drain token and drains
+// into the reissue queue, oldest failure first. The hold is released once none of the link's
+// lines is queued or on its way. Live-to-live changes of the table are moves, run with move holds
+// and epoch tokens.
 module failover_controller
   import fagnano_pkg::*;
 (
@@ -183,37 +183,29 @@ module failover_controller
     end
   end
 
-  // table rule for each bucket, one cycle behind the link states
-  logic [TABLE_ROWS-1:0][1:0] desired;
-  logic [TABLE_ROWS-1:0]      desired_found;
-  logic [TABLE_ROWS-1:0]      desired_ready;
+  // table rule by bucket class
+  //
+  // A bucket's target depends only on its home link b[1:0], its degrade half b[2] and its spread
+  // index (b >> 3) mod n for n of 1 to 3 candidates, which (b >> 3) mod 6 gives. So we evaluate
+  // the rule once for each of the 48 classes and wire every row to its class.
+  localparam int CLASSES = 48;
 
-  // The bucket number is a constant in every call, so each bucket's rule reduces to a few gates
-  // of the link states. The spread index (bucket >> 3) mod n only needs bit 3 for two
-  // candidates and the constant (bucket >> 3) mod 3 for three.
-  function automatic logic [2:0] table_rule(input logic [7:0] bucket, input logic [3:0] live,
+  function automatic int row_class(input int row);
+    return row % 8 + 8 * (row / 8 % 6);
+  endfunction
+
+  function automatic logic [2:0] class_rule(input int class_index, input logic [2:0] candidates,
+                                            input logic [1:0] count, input logic [3:0] live,
                                             input logic [3:0] degraded);
     logic [1:0] home;
-    logic [1:0] link;
-    logic [2:0] clean;
-    logic [2:0] usable;
-    logic [2:0] candidates;
-    logic [1:0] count;
     logic [1:0] pick;
     logic [1:0] seen;
     logic [1:0] alternate;
     logic       found;
-    home = bucket[1:0];
-    for (int step = 1; step <= 3; step++) begin
-      link = home + 2'(step);
-      clean[step-1] = live[link] && !degraded[link];
-      usable[step-1] = live[link];
-    end
-    candidates = (|clean) ? clean : usable;
-    count = 2'(candidates[0]) + 2'(candidates[1]) + 2'(candidates[2]);
+    home = 2'(class_index % 4);
     case (count)
-      2'd2: pick = {1'b0, bucket[3]};
-      2'd3: pick = 2'(bucket[7:3] % 5'd3);
+      2'd2: pick = 2'(class_index / 8 % 2);
+      2'd3: pick = 2'(class_index / 8 % 3);
       default: pick = 2'd0;
     endcase
     found = count != 2'd0;
@@ -231,21 +223,69 @@ module failover_controller
       return {1'b1, home};
     end
     if (live[home]) begin
-      return {1'b1, bucket[2] && found ? alternate : home};
+      return {1'b1, class_index % 8 >= 4 && found ? alternate : home};
     end
     return {found, alternate};
   endfunction
 
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < TABLE_ROWS; row++) begin
-      {desired_found[row], desired[row]} <= table_rule(8'(row), link_live, link_degraded);
+  // A link drops out of the rule in the cycle it is marked failing, so its buckets move to their
+  // alternates together with the failure hold. Queued lines of earlier failures whose buckets
+  // named it can then be reissued, which gives its walker room in the queue.
+  logic [3:0]              rule_live;
+  logic [3:0][2:0]         clean;
+  logic [3:0][2:0]         usable;
+  logic [3:0][2:0]         candidates;
+  logic [3:0][1:0]         candidate_count;
+  logic [CLASSES-1:0][1:0] rule_link;
+  logic [CLASSES-1:0]      rule_found;
+
+  assign rule_live = link_live & ~fail_event;
+
+  // candidates of each home link
+  always_comb begin
+    for (int home = 0; home < 4; home++) begin
+      for (int step = 1; step <= 3; step++) begin
+        clean[home][step-1] = rule_live[(home + step) % 4] && !link_degraded[(home + step) % 4];
+        usable[home][step-1] = rule_live[(home + step) % 4];
+      end
+      candidates[home] = (|clean[home]) ? clean[home] : usable[home];
+      candidate_count[home] = 2'(candidates[home][0]) + 2'(candidates[home][1])
+                              + 2'(candidates[home][2]);
     end
   end
 
-  // a rewrite target must still be live now
   always_comb begin
-    for (int row = 0; row < TABLE_ROWS; row++) begin
-      desired_ready[row] = desired_found[row] && link_live[desired[row]];
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      {rule_found[class_index], rule_link[class_index]} = class_rule(class_index,
+          candidates[class_index % 4], candidate_count[class_index % 4], rule_live,
+          link_degraded);
+    end
+  end
+
+  // move and retarget targets, one cycle behind the link states
+  logic [CLASSES-1:0][1:0] desired;
+  logic [CLASSES-1:0]      desired_found;
+  logic [CLASSES-1:0]      desired_ready;
+  logic [CLASSES-1:0][3:0] class_movable;
+  logic [CLASSES-1:0][3:0] class_retarget;
+
+  always_ff @(posedge clk) begin
+    desired <= rule_link;
+    desired_found <= rule_found;
+  end
+
+  // A rewrite target must stay live, so a link failing in this cycle is no target. The row
+  // conditions are formed for each link a row can name, and a row selects its own by its link.
+  always_comb begin
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      desired_ready[class_index] = desired_found[class_index] && rule_live[desired[class_index]];
+      for (int link = 0; link < 4; link++) begin
+        class_movable[class_index][link] = desired_ready[class_index]
+                                           && desired[class_index] != 2'(link) && link_live[link];
+        class_retarget[class_index][link] = desired_ready[class_index]
+                                            && desired[class_index] != 2'(link)
+                                            && link_failed[link];
+      end
     end
   end
 
@@ -256,15 +296,6 @@ module failover_controller
   logic [TABLE_ROWS-1:0] retarget;
   logic                  move_start;
   logic                  move_done;
-
-  always_comb begin
-    for (int row = 0; row < TABLE_ROWS; row++) begin
-      movable[row] = desired_ready[row] && desired[row] != table_rows[row].link
-                     && link_live[table_rows[row].link] && !table_rows[row].move_hold;
-      retarget[row] = desired_ready[row] && desired[row] != table_rows[row].link
-                      && link_failed[table_rows[row].link];
-    end
-  end
 
   assign move_start = !move_active && (|movable);
   assign move_done = move_active && !epoch_token_request && ack_wait == 4'b0000;
@@ -277,10 +308,11 @@ module failover_controller
       ack_wait <= '0;
     end else begin
       if (move_start) begin
+        // a link failing in this cycle gets no epoch token, so no acknowledge is awaited from it
         move_active <= 1'b1;
         epoch_token_request <= 1'b1;
-        epoch_mask <= link_live;
-        ack_wait <= link_live;
+        epoch_mask <= rule_live;
+        ack_wait <= rule_live;
       end else begin
         if (move_done) begin
           move_active <= 1'b0;
@@ -294,6 +326,27 @@ module failover_controller
   end
 
   // bucket table
+  //
+  // A move hold is set only on a row of a live link and a failure of that link clears it, and a
+  // retarget only picks a row of a failed link. So a failure, the end of a move and a retarget
+  // never meet in one row, and each row needs only the selects below.
+  logic [TABLE_ROWS-1:0][3:0] row_link;
+  logic [TABLE_ROWS-1:0]      row_failing;
+  logic [TABLE_ROWS-1:0]      take_rule;
+  logic [TABLE_ROWS-1:0]      take_desired;
+
+  always_comb begin
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      row_link[row] = 4'b0001 << table_rows[row].link;
+      row_failing[row] = |(row_link[row] & fail_event);
+      movable[row] = |(row_link[row] & class_movable[row_class(row)]) && !table_rows[row].move_hold;
+      retarget[row] = |(row_link[row] & class_retarget[row_class(row)]);
+      take_rule[row] = row_failing[row] && rule_found[row_class(row)];
+      take_desired[row] = retarget[row] || (move_done && table_rows[row].move_hold
+                                            && desired_ready[row_class(row)] && !row_failing[row]);
+    end
+  end
+
   always_comb begin
     for (int link = 0; link < 4; link++) begin
       hold_any[link] = 1'b0;
@@ -310,20 +363,15 @@ module failover_controller
       end
     end else begin
       for (int row = 0; row < TABLE_ROWS; row++) begin
-        table_rows[row].fail_hold <= table_rows[row].fail_hold & ~release_hold;
-        if (fail_event[table_rows[row].link]) begin
-          // moves out of a failing link become part of its failover
-          table_rows[row].fail_hold[table_rows[row].link] <= 1'b1;
-          table_rows[row].move_hold <= 1'b0;
-        end else if (move_done && table_rows[row].move_hold) begin
-          table_rows[row].move_hold <= 1'b0;
-          if (desired_ready[row]) begin
-            table_rows[row].link <= desired[row];
-          end
-        end else if (move_start && movable[row]) begin
-          table_rows[row].move_hold <= 1'b1;
-        end else if (retarget[row]) begin
-          table_rows[row].link <= desired[row];
+        // moves out of a failing link become part of its failover
+        table_rows[row].fail_hold <= (table_rows[row].fail_hold & ~release_hold)
+                                     | (row_link[row] & fail_event);
+        table_rows[row].move_hold <= !row_failing[row] && (table_rows[row].move_hold ? !move_done
+                                                           : move_start && movable[row]);
+        if (take_rule[row]) begin
+          table_rows[row].link <= rule_link[row_class(row)];
+        end else if (take_desired[row]) begin
+          table_rows[row].link <= desired[row_class(row)];
         end
       end
     end

@@ -35,8 +35,14 @@ module reissue_crossbar
   output logic                             decide_valid,
   output logic                             decide_hold,
 
+  // table row of the head, read on the shared port when it is free
+  output logic [7:0]                       head_bucket,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  table_row_t                       head_row,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                             head_row_valid,
+
   // state
-  input  table_row_t [TABLE_ROWS-1:0]      table_rows,
   input  logic [3:0]                       link_live,
   input  logic [3:0]                       link_failed,
   input  logic [3:0]                       slice_busy,
@@ -132,7 +138,6 @@ module reissue_crossbar
   logic [LINE_WIDTH-1:0] head_line;
   logic [1:0]            head_origin;
   logic                  head_writeback;
-  logic [7:0]            head_bucket;
   logic [1:0]            head_link;
   logic                  head_ready;
   logic                  schedule_free;
@@ -142,9 +147,9 @@ module reissue_crossbar
   assign head_origin = head_entry[55:54];
   assign head_writeback = head_entry[OPCODE_LSB +: 3] == OPCODE_WRITEBACK;
   assign head_bucket = line_bucket(head_line);
-  assign head_link = table_rows[head_bucket].link;
-  assign head_ready = head_valid && link_failed[head_origin] && link_live[head_link]
-                      && !slice_busy[head_link] && !table_rows[head_bucket].move_hold
+  assign head_link = head_row.link;
+  assign head_ready = head_valid && head_row_valid && link_failed[head_origin]
+                      && link_live[head_link] && !slice_busy[head_link] && !head_row.move_hold
                       && return_room;
   assign schedule_free = !stage[1].valid && !memory_test;
 

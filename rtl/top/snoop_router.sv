@@ -10,7 +10,11 @@ module snoop_router
   input  logic                          clk,
   input  logic                          rst_n,
 
-  input  table_row_t [TABLE_ROWS-1:0]   table_rows,
+  // table row of the snoop's bucket, read on the shared port in the lookup state
+  output logic                          lookup_valid,
+  output logic [7:0]                    lookup_bucket,
+  input  table_row_t                    lookup_row,
+
   input  logic [3:0]                    link_live,
   input  logic [3:0]                    link_failed,
   input  logic                          memory_test,
@@ -48,7 +52,6 @@ module snoop_router
   logic [3:0]              pick;
   logic                    taken;
   logic [HEADER_WIDTH-1:0] taken_hdr;
-  table_row_t              row;
   logic [1:0]              answer_code;
 
   // round robin pick, starting after the last source
@@ -72,7 +75,8 @@ module snoop_router
     end
   end
 
-  assign row = table_rows[line_bucket(snoop_hdr[LINE_WIDTH-1:0])];
+  assign lookup_valid = state == STATE_LOOKUP;
+  assign lookup_bucket = line_bucket(snoop_hdr[LINE_WIDTH-1:0]);
 
   // the source link has failed since the snoop was taken
   assign lost = source_lost || (|(source & link_failed));
@@ -117,12 +121,13 @@ module snoop_router
           end
         end
         STATE_LOOKUP: begin
-          if ((|row.fail_hold) || row.move_hold || !link_live[row.link] || memory_test) begin
+          if ((|lookup_row.fail_hold) || lookup_row.move_hold || !link_live[lookup_row.link]
+              || memory_test) begin
             state <= STATE_REPLY;
             xbar_reply_valid <= lost ? 4'b0000 : source;
           end else begin
             state <= STATE_QUERY;
-            xbar_query_valid <= 4'b0001 << row.link;
+            xbar_query_valid <= 4'b0001 << lookup_row.link;
           end
         end
         STATE_QUERY: begin
@@ -159,12 +164,12 @@ module snoop_router
       source_lost <= lost;
     end
     if (state == STATE_LOOKUP) begin
-      owner <= 4'b0001 << row.link;
+      owner <= 4'b0001 << lookup_row.link;
     end
     if (state == STATE_LOOKUP) begin
       xbar_reply_hdr <= {snoop_hdr[47:43],
-                         memory_test && (~|row.fail_hold) && !row.move_hold && link_live[row.link]
-                           ? OPCODE_SNOOP_MISS : OPCODE_SNOOP_RETRY,
+                         memory_test && (~|lookup_row.fail_hold) && !lookup_row.move_hold
+                           && link_live[lookup_row.link] ? OPCODE_SNOOP_MISS : OPCODE_SNOOP_RETRY,
                          snoop_hdr[LINE_WIDTH-1:0]};
     end else if (state == STATE_ANSWER) begin
       xbar_reply_hdr <= {snoop_hdr[47:43], reply_opcode(answer_code), snoop_hdr[LINE_WIDTH-1:0]};

@@ -41,7 +41,8 @@ module steering
   logic                    first;
   logic                    writeback_first;
   logic [7:0]              bucket;
-  table_row_t              row;
+  logic [TABLE_ROWS-1:0]   row_held;
+  logic [1:0]              row_link;
   logic [3:0]              link_blocked;
   logic                    bucket_held;
   logic                    opcode_bad;
@@ -56,10 +57,17 @@ module steering
   assign first = in_valid && !in_second;
   assign writeback_first = first && opcode == OPCODE_WRITEBACK;
 
-  // hash and 256:1 table read
+  // The holds of each row are merged ahead of the 256:1 read, so it reads three bits.
+  always_comb begin
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      row_held[row] = (|table_rows[row].fail_hold) || table_rows[row].move_hold;
+    end
+  end
+
+  // hash and table read
   assign bucket = line_bucket(line);
-  assign row = table_rows[bucket];
-  assign bucket_held = (|row.fail_hold) || row.move_hold;
+  assign bucket_held = row_held[bucket];
+  assign row_link = table_rows[bucket].link;
 
   // A flit steered now reaches its station in the next cycle. A claimed path is taken by a
   // reissued flit or a token in that cycle. A path claimed one cycle later only holds the
@@ -82,9 +90,9 @@ module steering
     end
   end
 
-  assign first_held = bucket_held || link_blocked[row.link] || opcode_bad || filter_hit
+  assign first_held = bucket_held || link_blocked[row_link] || opcode_bad || filter_hit
                       || memory_test;
-  assign first_slice = 4'b0001 << row.link;
+  assign first_slice = 4'b0001 << row_link;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
