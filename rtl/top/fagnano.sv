@@ -323,7 +323,7 @@ module fagnano
     end
   end
 
-  assign shared_row = table_rows[shared_bucket];
+  assign shared_row = table_rows[bucket_row(shared_bucket)];
   assign entry_grant = entry_request && !snoop_lookup;
   assign head_row_valid = !snoop_lookup && !entry_request;
 

@@ -24,8 +24,9 @@ package fagnano_pkg;
   localparam logic [2:0] REQUEST_DRAIN = 3'd3;
   localparam logic [2:0] REQUEST_EPOCH = 3'd4;
 
-  // bucket table, one row for each of the 256 buckets
-  localparam int TABLE_ROWS = 256;
+  // Bucket table, one row for each class of buckets that the table rule treats alike: the home
+  // link b[1:0], the degrade half b[2] and the spread index (b >> 3) mod 6.
+  localparam int TABLE_ROWS = 48;
 
   typedef struct packed {
     logic move_hold;
@@ -36,6 +37,11 @@ package fagnano_pkg;
   // bucket of a line, the XOR fold of its five bytes
   function automatic logic [7:0] line_bucket(input logic [LINE_WIDTH-1:0] line);
     return line[7:0] ^ line[15:8] ^ line[23:16] ^ line[31:24] ^ line[39:32];
+  endfunction
+
+  // table row of a bucket
+  function automatic logic [5:0] bucket_row(input logic [7:0] bucket);
+    return {3'(bucket[7:3] % 5'd6), bucket[2:0]};
   endfunction
 
 endpackage

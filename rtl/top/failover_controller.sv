@@ -183,18 +183,10 @@ module failover_controller
     end
   end
 
-  // table rule by bucket class
-  //
-  // A bucket's target depends only on its home link b[1:0], its degrade half b[2] and its spread
-  // index (b >> 3) mod n for n of 1 to 3 candidates, which (b >> 3) mod 6 gives. So we evaluate
-  // the rule once for each of the 48 classes and wire every row to its class.
-  localparam int CLASSES = 48;
-
-  function automatic int row_class(input int row);
-    return row % 8 + 8 * (row / 8 % 6);
-  endfunction
-
-  function automatic logic [2:0] class_rule(input int class_index, input logic [2:0] candidates,
+  // Table rule for each row. A row holds the buckets with one home link b[1:0], one degrade half
+  // b[2] and one spread index (b >> 3) mod 6, and (b >> 3) mod n for n of 1 to 3 candidates is
+  // the spread index mod n.
+  function automatic logic [2:0] table_rule(input int row, input logic [2:0] candidates,
                                             input logic [1:0] count, input logic [3:0] live,
                                             input logic [3:0] degraded);
     logic [1:0] home;
@@ -202,10 +194,10 @@ module failover_controller
     logic [1:0] seen;
     logic [1:0] alternate;
     logic       found;
-    home = 2'(class_index % 4);
+    home = 2'(row % 4);
     case (count)
-      2'd2: pick = 2'(class_index / 8 % 2);
-      2'd3: pick = 2'(class_index / 8 % 3);
+      2'd2: pick = 2'(row / 8 % 2);
+      2'd3: pick = 2'(row / 8 % 3);
       default: pick = 2'd0;
     endcase
     found = count != 2'd0;
@@ -223,21 +215,21 @@ module failover_controller
       return {1'b1, home};
     end
     if (live[home]) begin
-      return {1'b1, class_index % 8 >= 4 && found ? alternate : home};
+      return {1'b1, row % 8 >= 4 && found ? alternate : home};
     end
     return {found, alternate};
   endfunction
 
-  // A link drops out of the rule in the cycle it is marked failing, so its buckets move to their
+  // A link drops out of the rule in the cycle it is marked failing, so its rows move to their
   // alternates together with the failure hold. Queued lines of earlier failures whose buckets
   // named it can then be reissued, which gives its walker room in the queue.
-  logic [3:0]              rule_live;
-  logic [3:0][2:0]         clean;
-  logic [3:0][2:0]         usable;
-  logic [3:0][2:0]         candidates;
-  logic [3:0][1:0]         candidate_count;
-  logic [CLASSES-1:0][1:0] rule_link;
-  logic [CLASSES-1:0]      rule_found;
+  logic [3:0]                 rule_live;
+  logic [3:0][2:0]            clean;
+  logic [3:0][2:0]            usable;
+  logic [3:0][2:0]            candidates;
+  logic [3:0][1:0]            candidate_count;
+  logic [TABLE_ROWS-1:0][1:0] rule_link;
+  logic [TABLE_ROWS-1:0]      rule_found;
 
   assign rule_live = link_live & ~fail_event;
 
@@ -255,37 +247,27 @@ module failover_controller
   end
 
   always_comb begin
-    for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      {rule_found[class_index], rule_link[class_index]} = class_rule(class_index,
-          candidates[class_index % 4], candidate_count[class_index % 4], rule_live,
-          link_degraded);
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      {rule_found[row], rule_link[row]} = table_rule(row, candidates[row % 4],
+                                                     candidate_count[row % 4], rule_live,
+                                                     link_degraded);
     end
   end
 
   // move and retarget targets, one cycle behind the link states
-  logic [CLASSES-1:0][1:0] desired;
-  logic [CLASSES-1:0]      desired_found;
-  logic [CLASSES-1:0]      desired_ready;
-  logic [CLASSES-1:0][3:0] class_movable;
-  logic [CLASSES-1:0][3:0] class_retarget;
+  logic [TABLE_ROWS-1:0][1:0] desired;
+  logic [TABLE_ROWS-1:0]      desired_found;
+  logic [TABLE_ROWS-1:0]      desired_ready;
 
   always_ff @(posedge clk) begin
     desired <= rule_link;
     desired_found <= rule_found;
   end
 
-  // A rewrite target must stay live, so a link failing in this cycle is no target. The row
-  // conditions are formed for each link a row can name, and a row selects its own by its link.
+  // a rewrite target must stay live, so a link failing in this cycle is no target
   always_comb begin
-    for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      desired_ready[class_index] = desired_found[class_index] && rule_live[desired[class_index]];
-      for (int link = 0; link < 4; link++) begin
-        class_movable[class_index][link] = desired_ready[class_index]
-                                           && desired[class_index] != 2'(link) && link_live[link];
-        class_retarget[class_index][link] = desired_ready[class_index]
-                                            && desired[class_index] != 2'(link)
-                                            && link_failed[link];
-      end
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      desired_ready[row] = desired_found[row] && rule_live[desired[row]];
     end
   end
 
@@ -296,6 +278,15 @@ module failover_controller
   logic [TABLE_ROWS-1:0] retarget;
   logic                  move_start;
   logic                  move_done;
+
+  always_comb begin
+    for (int row = 0; row < TABLE_ROWS; row++) begin
+      movable[row] = desired_ready[row] && desired[row] != table_rows[row].link
+                     && link_live[table_rows[row].link] && !table_rows[row].move_hold;
+      retarget[row] = desired_ready[row] && desired[row] != table_rows[row].link
+                      && link_failed[table_rows[row].link];
+    end
+  end
 
   assign move_start = !move_active && (|movable);
   assign move_done = move_active && !epoch_token_request && ack_wait == 4'b0000;
@@ -326,27 +317,6 @@ module failover_controller
   end
 
   // bucket table
-  //
-  // A move hold is set only on a row of a live link and a failure of that link clears it, and a
-  // retarget only picks a row of a failed link. So a failure, the end of a move and a retarget
-  // never meet in one row, and each row needs only the selects below.
-  logic [TABLE_ROWS-1:0][3:0] row_link;
-  logic [TABLE_ROWS-1:0]      row_failing;
-  logic [TABLE_ROWS-1:0]      take_rule;
-  logic [TABLE_ROWS-1:0]      take_desired;
-
-  always_comb begin
-    for (int row = 0; row < TABLE_ROWS; row++) begin
-      row_link[row] = 4'b0001 << table_rows[row].link;
-      row_failing[row] = |(row_link[row] & fail_event);
-      movable[row] = |(row_link[row] & class_movable[row_class(row)]) && !table_rows[row].move_hold;
-      retarget[row] = |(row_link[row] & class_retarget[row_class(row)]);
-      take_rule[row] = row_failing[row] && rule_found[row_class(row)];
-      take_desired[row] = retarget[row] || (move_done && table_rows[row].move_hold
-                                            && desired_ready[row_class(row)] && !row_failing[row]);
-    end
-  end
-
   always_comb begin
     for (int link = 0; link < 4; link++) begin
       hold_any[link] = 1'b0;
@@ -363,15 +333,23 @@ module failover_controller
       end
     end else begin
       for (int row = 0; row < TABLE_ROWS; row++) begin
-        // moves out of a failing link become part of its failover
-        table_rows[row].fail_hold <= (table_rows[row].fail_hold & ~release_hold)
-                                     | (row_link[row] & fail_event);
-        table_rows[row].move_hold <= !row_failing[row] && (table_rows[row].move_hold ? !move_done
-                                                           : move_start && movable[row]);
-        if (take_rule[row]) begin
-          table_rows[row].link <= rule_link[row_class(row)];
-        end else if (take_desired[row]) begin
-          table_rows[row].link <= desired[row_class(row)];
+        table_rows[row].fail_hold <= table_rows[row].fail_hold & ~release_hold;
+        if (fail_event[table_rows[row].link]) begin
+          // moves out of a failing link become part of its failover
+          table_rows[row].fail_hold[table_rows[row].link] <= 1'b1;
+          table_rows[row].move_hold <= 1'b0;
+          if (rule_found[row]) begin
+            table_rows[row].link <= rule_link[row];
+          end
+        end else if (move_done && table_rows[row].move_hold) begin
+          table_rows[row].move_hold <= 1'b0;
+          if (desired_ready[row]) begin
+            table_rows[row].link <= desired[row];
+          end
+        end else if (move_start && movable[row]) begin
+          table_rows[row].move_hold <= 1'b1;
+        end else if (retarget[row]) begin
+          table_rows[row].link <= desired[row];
         end
       end
     end

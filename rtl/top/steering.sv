@@ -57,7 +57,7 @@ module steering
   assign first = in_valid && !in_second;
   assign writeback_first = first && opcode == OPCODE_WRITEBACK;
 
-  // The holds of each row are merged ahead of the 256:1 read, so it reads three bits.
+  // The holds of each row are merged ahead of the table read, so it reads three bits.
   always_comb begin
     for (int row = 0; row < TABLE_ROWS; row++) begin
       row_held[row] = (|table_rows[row].fail_hold) || table_rows[row].move_hold;
@@ -66,8 +66,8 @@ module steering
 
   // hash and table read
   assign bucket = line_bucket(line);
-  assign bucket_held = row_held[bucket];
-  assign row_link = table_rows[bucket].link;
+  assign bucket_held = row_held[bucket_row(bucket)];
+  assign row_link = table_rows[bucket_row(bucket)].link;
 
   // A flit steered now reaches its station in the next cycle. A claimed path is taken by a
   // reissued flit or a token in that cycle. A path claimed one cycle later only holds the
