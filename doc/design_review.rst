@@ -3,9 +3,13 @@ Design review
 
 The architecture plan was reviewed against the requirements before design work began, by working concrete cases
 through it. Rows R1 to R17 are its findings, each fixed in the plan and carried into the specification. Rows S1 to
-S6 are further cases worked through the interface specification, which settles each of them. Testbench tests are
-run as ``fagnano_tb test=NAME`` under the names planned for the testbench, and ``make model`` runs the protocol
-model and the tracker model.
+S6 are further cases worked through the interface specification, which settles each of them. Rows B1 and B2 are
+faults found in the RTL and fixed there.
+
+The testbench runs are named by their ``+test`` argument: ``workload``, ``full_drain``, ``third_failure``,
+``directed``, ``degrade``, ``reissue``, ``resets``, ``mbist``, and ``mixed`` with seeds 2, 3 and 4. In every run
+the reference model checks the answer latency, the link that each line goes out on and the order of the requests
+to each line. ``make model`` runs the protocol model and the tracker model.
 
 .. list-table::
    :header-rows: 1
@@ -23,84 +27,87 @@ model and the tracker model.
      - serious
      - The slice holds an allocating request itself when no entry is free, counting rows already decided. Busy is
        raised at six free entries as an early throttle (specification, section Write buffer and busy).
-     - ``fagnano_tb test=ordering`` (burst to one slice longer than the write buffer), make model (tracker model)
+     - ``directed`` (burst to one slice longer than the write buffer), make model (tracker model)
    * - R2
      - Completions read the home tag and writeback index from the tracker SRAM, so a line costs three port cycles
        and a slice at 40% of the stream runs out of port cycles and starves snoops.
      - serious
      - Valid bit, home tag and writeback index of every line are kept in flip-flops, so a line costs two port
        cycles. A snoop query that waits 16 cycles raises busy.
-     - ``fagnano_tb test=degrade`` (one failed and one degraded link at one request a cycle with snoops, accepted
-       rate and snoop wait)
+     - ``degrade`` (one failed and one degraded link at one request a cycle with snoops, which reports the
+       accepted rate and the snoop wait)
    * - R3
      - A writeback held for a full set is overtaken by a read of the same line, handed over two cycles later, that
        finds a way freed in between or a bucket released in between, so the read sees stale data at the peer.
      - serious
      - A request to a line held in the last eight cycles is held too, in the top and in the slice (interface
        specification, section Answers).
-     - ``fagnano_tb test=ordering`` (across a freed way and across a released bucket), make model (tracker model)
+     - ``directed`` (across a freed way and across a released bucket), make model (tracker model)
    * - R4
      - A snoop query reads the tracker SRAM before a buffered row is written, and answers hit for a completed line
        or miss for an outstanding one.
      - serious
      - Lookups, queries and the walker all read through the write buffer and decision register bypass.
-     - ``fagnano_tb test=snoops`` (snoop to a line allocated in the cycles before), make model (tracker model)
+     - ``directed`` (snoop to a line allocated in the cycles before), make model (tracker model)
    * - R5
      - The last queued line of a failed link is reissued and held by the survivor after the queue shows no line
        of that link, the bucket is released, and a later read of the line is accepted ahead of it.
      - serious
      - Buckets are released only when no line of the failed link is queued, in the return buffer or on its way to
        a survivor.
-     - ``fagnano_tb test=failover`` (survivor's writeback buffer full during reissue), make model (protocol model)
+     - ``reissue`` (survivor's writeback buffer full during reissue), make model (protocol model)
    * - R6
      - A second link fails while the first link's lines are reissued to it, a line sent after the drain token is
        lost behind the walker, and held reissued lines find no queue write slot during the drain.
      - serious
      - A failing link gets nothing steered, reissued or released towards it. The slice holds everything behind
        its token. An eight-entry return buffer takes held lines, and the walker pauses when the queue has no room.
-     - ``fagnano_tb test=failover`` (second failure during a reissue), make model (protocol model)
+     - ``reissue`` (second failure during a reissue, with the survivors out of credits), make model (protocol
+       model)
    * - R7
      - A third failure before the first two links' lines leave the queue needs 768 places in a 512-entry queue,
        so its drain can't end within 150 cycles.
      - serious
      - The walker waits for room. The 150-cycle drain holds with at most one other failed link's lines queued,
-       and the specification lists the third failure in section Limits.
-     - ``fagnano_tb test=third_failure``, which reports its drain time under a figure of its own, apart from
-       ``bench_max_drain_cycles``
+       and the specification lists the third failure in section Limits. At the two ways now taken the queue holds
+       four full trackers, so the third drain no longer waits.
+     - ``third_failure``, which reports the third drain under a figure of its own
+       (``third_failure_drain_cycles``), apart from ``drain_cycles``
    * - R8
      - A link fails during a degrade that moves its buckets, so its epoch never completes and both the move and the
        failover stall, or a move points a bucket at a dead slice.
      - serious
      - A failure overrides a move that involves the failed link. Moves out of it join its failover, and moves
        into it go to the alternate.
-     - ``fagnano_tb test=degrade`` (failure during a move, in both directions), make model (protocol model)
+     - ``degrade`` (failure during a move, in both directions), make model (protocol model)
    * - R9
      - The failed slice frees a writeback entry only on a completion that never comes, so after recovery every
        writeback to it is held, or a recovery during reissue overwrites queued data.
      - serious
      - The failed slice frees an entry when a survivor accepts the reissued line, and the walker clears valid
        bits. Recovery waits until no line of the link is queued or in flight.
-     - ``fagnano_tb test=failover`` (failure, reissue and recovery, then writebacks to the recovered link)
+     - ``reissue`` (failure, reissue and recovery, then writebacks to the recovered links)
    * - R10
      - A core reset alone in mid-traffic lets the link layer keep sending on its credits, and after the reset old
        credits still arrive while the counter reloads its initial credits, so the count overflows.
      - serious
      - ``linkN_active`` for each link. The link layer stops and clears its credits while it is low, each side
        grants its buffer depth after it rises, and the transmit counter starts at zero.
-     - ``fagnano_tb test=resets`` (core reset alone in mid-traffic, transfer in the first cycle after it)
+     - ``resets`` (core reset alone in mid-traffic, transfer in the first cycle after it)
    * - R11
      - Counted from the home agent's launch edge the answer took nine cycles, at the limit, and the hash and table
        read can't move into the input port's cycle (about 655 ps against 478 ps).
      - serious
      - The station's answer register is removed. The decision register drives the path to the home port
        register, which gives eight cycles from launch to sampling.
-     - Answer latency assertion in every ``fagnano_tb`` test, placed timing of the decision to home port path
+     - Answer latency check in every run, which ``directed`` shows to reject a one-cycle-late copy of the
+       answers, and placed timing of the decision to home port path
    * - R12
      - Writeback SRAMs at the quarter points face the tracker SRAM across 9.25 um gaps with 1,024 pins to escape,
        about 95% of the tracks left after the straps.
      - serious
      - Writeback SRAMs stand against the west and east edges facing inward, and the tracker east of centre
-       facing west, which leaves channels of about 45 and 25 um.
+       facing west, which leaves channels of 53.3 and 25.0 um at two ways.
      - Global route of the partition with no overflow, with its congestion map kept in the run record
    * - R13
      - The ``axi_clk`` tree had no latency target, about 150 ps against 545 ps for the core flip-flops, so the
@@ -119,7 +126,7 @@ model and the tracker model.
    * - R15
      - The rows beside the partition's SRAMs were given as at least 19 um, but with the 2 um halo they are 17.1 um.
      - minor
-     - Corrected to about 17 um.
+     - Corrected. The row heights are derived from the floorplan, at least 18.5 um at two ways.
      - Floorplan check of the row heights beside the SRAMs
    * - R16
      - The partition grid named only M6 straps, but the M1 and M2 rails, the SRAMs' M4 supply pins and M6 all run
@@ -131,8 +138,9 @@ model and the tracker model.
      - The requirements accept 2 to 8 ways, but above four ways a full tracker can't drain in 150 cycles through
        two single-port queue SRAMs.
      - minor
-     - None in the design. ``WAYS`` is limited to 2 to 4, and the conflict with the requirements is listed.
-     - Specification, section Limits, and the README
+     - None in the design. ``WAYS`` is limited to 2 to 4, the specification takes two, and the conflict with the
+       requirements is listed.
+     - Specification, sections Tracker ways and Limits
    * - S1
      - Two requests to one line keep each other held for ever through the held-line filter, each resent inside
        the other's eight-cycle window.
@@ -140,35 +148,37 @@ model and the tracker model.
      - Settled by the home agent's resend rule (interface specification, section Resending held requests). The
        home agent resends oldest first, after all answers for the line, and at least nine cycles after its last
        launch to that line, so a resent request is outside every window.
-     - ``fagnano_tb test=ordering``, make model (protocol model)
+     - ``directed`` (writeback held for a full set and a read of the same line four cycles later), the home
+       agent model's resends in every run, make model (protocol model)
    * - S2
      - A hold, or a failure and its drain token, falls between the two flits of a writeback.
      - serious
      - Settled in the interface specification, section Requests, and the link slice partition specification,
        section Timing at the ports. The first flit gets the one decision, the second follows in the next cycle,
        and no token or reissued flit comes between them.
-     - ``fagnano_tb test=failover``, make model (tracker model)
+     - ``workload`` (one flit a cycle, all writebacks, while link 3 fails), make model (tracker model)
    * - S3
      - A snoop waiting in a failing slice reads the tracker after the walker has removed its line and is answered
        miss.
      - serious
      - Settled in the interface specification, section Snoops. Queries waiting when the drain token arrives, and
        any later ones, are answered retry, and an epoch acknowledgement waits for queries taken before its token.
-     - ``fagnano_tb test=snoops``, ``fagnano_tb test=failover``, make model (tracker model)
+     - ``directed`` (snoops on a link during its forced failure), ``degrade``, ``mixed``, make model (tracker
+       model)
    * - S4
      - After a second failure a bucket is released by the first failover while a writeback of that bucket, caught
        in the second drain, is still queued.
      - serious
      - Settled in the interface specification, section Failover. Every bucket keeps a failure hold for each failed
        link (TABLE_ENTRY bits 5:2) and is released only when all are clear.
-     - ``fagnano_tb test=failover`` (second failure during a reissue), make model (protocol model)
+     - ``reissue`` (second failure during a reissue), make model (protocol model)
    * - S5
      - After a recovery the link credits start from stale counts on one side or the other.
      - serious
      - Settled in the interface specification, section Credits. ``linkN_active`` is low from the end of the drain
        until recovery, both sides clear their counts and grant again after it rises, and there is no
        initial-credit register.
-     - ``fagnano_tb test=failover`` (recovery), ``fagnano_tb test=resets``
+     - ``full_drain``, ``reissue`` and ``resets`` (recoveries and core resets, each followed by traffic)
    * - S6
      - A third failure fills the queue while reissued lines are in flight, the return buffer fills with held
        lines that have no place in the queue, and reissue stops for good.
@@ -176,4 +186,23 @@ model and the tracker model.
      - Settled by the interface specification's rule that a third failure waits for room in the queue. Each
        reissued line keeps its queue place reserved until a survivor accepts it (specification, section Reissue
        queue).
-     - ``fagnano_tb test=third_failure``, make model (protocol model)
+     - ``reissue`` (held reissued lines go back to the queue during a second drain), make model (protocol
+       model). At two ways the queue can't fill, so ``third_failure`` no longer reaches this case.
+   * - B1
+     - With the buckets of a failing link rewritten only at the end of its drain, a third link fails while the
+       queue holds two failed links' lines. Queued lines whose bucket names the failing link stay at the queue
+       head, the third drain never gets room, and failover stops.
+     - serious
+     - A failing link's table rows are rewritten to their alternates in the cycle it is marked failing, still
+       held by its failure hold (specification, section Sequence).
+     - ``third_failure``, which found it at four ways. A trial run of it at four ways passes with the fix. At two
+       ways the queue has room for the third drain, so the run no longer reaches the case.
+   * - B2
+     - A move starts in the cycle in which another link is marked failing, as when one link degrades one cycle
+       before another fails. The move waits for an epoch acknowledge from the failing link, which gets no epoch
+       token, so the move never finishes and its buckets stay held.
+     - serious
+     - The move's epoch token and its wait for acknowledges cover only the links that stay live (specification,
+       section Recovery, degrade and moves).
+     - No run yet: all eleven runs pass with the fix taken out. A trial case with a degrade one cycle before a
+       failure fails without the fix and passes with it, and is to be added to the testbench.

@@ -1,10 +1,11 @@
 Integration notes
 =================
 
-Fagnano-LFS is delivered as one hard block, ``fagnano``, planned at about 716 x 150 um, which contains the four
-link slices. It goes between the home agent's ring stop, which abuts its south edge, and the four link layers, which
-sit across a channel from its north edge. Port behaviour is given in the interface specification, and sizes,
-floorplan and clocking in the specification.
+Fagnano-LFS is delivered as one hard block, ``fagnano``, which contains the four link slices. Its die is about
+757 x 156 um as derived in the specification, section Floorplan, and is to be confirmed by the top floorplan. It
+goes between the home agent's ring stop, which abuts its south edge, and the four link layers, which sit across a
+channel from its north edge. Port behaviour is given in the interface specification, and sizes, floorplan and
+clocking in the specification.
 
 Connections
 -----------
@@ -68,7 +69,7 @@ Each link layer has these duties.
 - It returns a credit within two cycles of freeing a buffer place, so that eight header credits carry one header
   a cycle.
 - It doesn't deliver a completion for a request that we sent before ``linkN_active`` last fell, because a slice
-  matches completions by set and way only.
+  matches completions by set and way only. At most 128 requests are outstanding on one link.
 - It drives ``linkN_up`` and ``linkN_degraded`` synchronous to ``core_clk``.
 
 ``linkN_active`` falls at a core reset and at the end of a failed link's drain, and rises again on recovery.

@@ -153,12 +153,11 @@ after its last launch to that line. With this rule two requests to one line can'
 Completions
 ~~~~~~~~~~~
 
-A completion is transferred in a cycle where ``home_cpl_valid`` and ``home_cpl_ready`` are both high. Its header
-has opcode completion, the home tag of the accepted request, and its line. Completions from different links come
-in any order. The link layer returns exactly one completion for each request flit header it has taken, and none for a flit
+A completion is transferred in a cycle where ``home_cpl_valid`` and ``home_cpl_ready`` are both high. Its header has
+opcode completion, the home tag of the accepted request, and its line. Completions from different links come in any
+order. The link layer returns exactly one completion for each request flit header it has taken, and none for a flit
 sent before ``linkN_active`` last fell. A completion whose set and link tag name no outstanding line on that link is
-dropped.
-While ``home_cpl_ready`` is low, completions wait and the link receive credits are returned more slowly.
+dropped. While ``home_cpl_ready`` is low, completions wait and the link receive credits are returned more slowly.
 
 Link ports
 ----------
@@ -197,15 +196,14 @@ Snoops
 A snoop asks whether a line is outstanding on this side. The owner of a line is the slice of the link that its
 bucket names. The answer is:
 
-=============================================================== ==============
-Case                                                            Reply
-=============================================================== ==============
-bucket held (failure or move), or the owner is failing or failed snoop_retry
-snoop waiting in a slice when the slice's drain token arrives   snoop_retry
-line outstanding in the owner's tracker (including a row not     snoop_hit
-yet written to the tracker SRAM)
-otherwise                                                       snoop_miss
-=============================================================== ==============
+===================================================================== ==============
+Case                                                                  Reply
+===================================================================== ==============
+bucket held (failure or move), or the owner is failing or failed       snoop_retry
+snoop waiting in a slice when the slice's drain token arrives          snoop_retry
+line outstanding in the owner's tracker or its write buffer           snoop_hit
+otherwise                                                             snoop_miss
+===================================================================== ==============
 
 A snoop and a request to the same line in the same slice are decided in the order in which the slice's tracker
 port takes them, and the order is free. The answer is the state of the line at that point.
@@ -229,11 +227,11 @@ failed     its drain has ended; ``linkN_active`` is low until it recovers
 A live link fails when ``linkN_up`` is low or the link's forced-failure bit is set. From then on nothing is steered,
 reissued or released towards it. A failing link's slice finishes the requests already on their way to it, and then
 holds every request that reaches it. Its drain walker sends every outstanding line to the reissue queue, and
-``linkN_active`` falls in the cycle after the last line has been written to the queue. The drain time is counted from
-the cycle in which ``linkN_up`` is first seen low (or the forced-failure bit is set) to the cycle in which
-``linkN_active`` falls, and is at most 150 cycles for a full tracker (64 x ``WAYS`` lines, 128 at two ways) when no other drain is running and at most one other
-failed link still has lines in the queue. Drains run one at a time, in the order in which the links failed, so a
-link that fails while another drains waits for it.
+``linkN_active`` falls in the cycle after the last line has been written to the queue. The drain time is counted
+from the cycle in which ``linkN_up`` is first seen low (or the forced-failure bit is set) to the cycle in which
+``linkN_active`` falls, and is at most 150 cycles for a full tracker (64 x ``WAYS`` lines, 128 at two ways) when no
+other drain is running and at most one other failed link still has lines in the queue. Drains run one at a time, in
+the order in which the links failed, so a link that fails while another drains waits for it.
 
 When a link is marked failing, its buckets are rewritten at once to the surviving links (the alternates of section
 Bucket table) and stay held by their failure holds. The queued lines are reissued to
@@ -246,12 +244,12 @@ link and requests to those buckets being held while the failover runs.
 A second failure during a reissue is handled the same way, and its lines queue behind the first link's lines. A
 bucket keeps a separate failure hold for each failed link and is released only when all of them are clear. A third
 failure while the queue holds the lines of two links waits for room in the queue, and its drain can then take more
-than 150 cycles. With no link live, every request is held. If every link has failed and each of them still has lines queued, no line
-can leave the queue and no failed link can recover, so only a core reset restarts the unit. A failed link with no
-line queued or in flight recovers as usual and takes the queued lines.
+than 150 cycles. With no link live, every request is held. If every link has failed and each of them still has lines
+queued, no line can leave the queue and no failed link can recover, so only a core reset restarts the unit. A failed
+link with no line queued or in flight recovers as usual and takes the queued lines.
 
-A failed link recovers when ``linkN_up`` is high, its forced-failure bit is clear, and none of its lines is queued or
-on its way to a survivor. ``linkN_active`` then rises and the credits are granted again.
+A failed link recovers when ``linkN_up`` is high, its forced-failure bit is clear, and none of its lines is queued
+or on its way to a survivor. ``linkN_active`` then rises and the credits are granted again.
 
 Bucket table
 ~~~~~~~~~~~~
@@ -264,10 +262,12 @@ Bucket *b* has the home link ``b mod 4``. The table names the link chosen as fol
 
 The candidates are the links ``home+1``, ``home+2`` and ``home+3`` (mod 4), in that order, that are live and not
 degraded, or if there is none, those that are live. The alternate is candidate number ``(b >> 3) mod n`` of the *n*
-candidates, so the moved buckets are spread over the candidates. With no candidate the bucket stays on its home link if that is live, and is unchanged otherwise.
+candidates, so the moved buckets are spread over the candidates. With no candidate the bucket stays on its home link
+if that is live, and is unchanged otherwise.
 
 For example, with link 3 failed and link 2 degraded, link 3's 64 buckets go 32 each to links 0 and 1, and the 32
-buckets that link 2 gives up go 16 each to links 0 and 1, so links 0 and 1 hold 112 buckets each and link 2 holds 32.
+buckets that link 2 gives up go 16 each to links 0 and 1, so links 0 and 1 hold 112 buckets each and link 2 holds
+32.
 
 A change of a live link's buckets to another live link (degrade, recovery, or the end of a degrade) is a move. The
 moving buckets are held, each slice is asked to finish every line outstanding at that point, and when all four have

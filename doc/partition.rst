@@ -7,8 +7,8 @@ tracker when its link fails. This document gives its ports and their timing, whi
 on. Every port is synchronous to ``core_clk``. ``core_rst_n`` at the partition is a synchronous reset, active low,
 already synchronised in the top.
 
-Parameter ``WAYS`` (2 to 4) sets the tracker ways per set. The tracker SRAM row holds up to four way entries of
-48 bits, of which the first ``WAYS`` are used.
+Parameter ``WAYS`` (2 to 4, 2 in this design) sets the tracker ways per set. The tracker SRAM row has four 64-bit
+fields, and way *w* keeps its 48-bit entry in the low bits of field *w*.
 
 Ports
 -----
@@ -82,10 +82,10 @@ flits never come between them. A token gets no decision.
 
 Requests that reach the slice after a drain token are held. When the token reaches the decision stage the walker
 starts. It reads every set, sends each valid way as a drain entry and clears its valid bit, at up to two entries a
-cycle while ``xbar_drain_ready`` is high. After the last entry it pulses ``ctl_drain_done``. From the cycle after the token enters the slice, any query
-waiting in the slice and any query that arrives later is answered retry. Completions that arrive for lines the walker has
-cleared are dropped. The slice stays drained, holding every request, until ``ctl_link_enable`` has fallen and risen
-again.
+cycle while ``xbar_drain_ready`` is high. After the last entry it pulses ``ctl_drain_done``. From the cycle after
+the token enters the slice, any query waiting in the slice and any query that arrives later is answered retry.
+Completions that arrive for lines the walker has cleared are dropped. The slice stays drained, holding every
+request, until ``ctl_link_enable`` has fallen and risen again.
 
 The top fetches a drained writeback's data only after ``ctl_drain_done``. A fetch in cycle *f* gives bank 0 in
 cycle *f* + 2 and bank 1 in cycle *f* + 3, with ``xbar_fetch_data_valid`` high in both. The top sends at most one

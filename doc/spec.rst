@@ -24,7 +24,8 @@ Item                 Name                              Notes
 Top level            ``fagnano``                       routes to M7
 Partition            ``link_slice``                    hardened once, placed as ``u_slice0`` to ``u_slice3``,
                                                        routes to M6
-Tracker ways         ``WAYS``                          4 (legal 2 to 4, see section Limits)
+Tracker ways         ``WAYS``                          2 (legal 2 to 4, see section Tracker ways)
+Bucket table         ``TABLE_ROWS``                    48 rows, one for each class of buckets
 SRAM wrappers        ``sram_64x256``, ``sram_256x64``  around ``fakeram7_64x256`` and ``fakeram_256x64``
 Other wrappers       ``clock_gate``, ``sync_cell``     around the kit's ICG cell and a two-flop synchroniser
 ==================== ================================= =========================================================
@@ -34,54 +35,90 @@ Both SRAM macros are single-port with no write mask. ``fakeram7_64x256`` is 33.2
 139 pins), and both block M1 to M4. The kit gives only a black box for ``fakeram7_64x256``, so we write our own
 simulation models for both.
 
-Cell counts below are planned figures. They are estimates until the first synthesis, and the flip-flop counts
-follow from the storage sizes given in this document.
+Tracker ways
+~~~~~~~~~~~~
+
+The plan assumed four ways and 22,000 cells a partition. The flow's synthesis (Yosys, with the SRAMs as black
+boxes, at commit acb2b9f) gave these counts, with the SRAMs counted as cells.
+
+====== ================ ================
+WAYS   Lines a link     Partition cells
+====== ================ ================
+2      128              24,933
+3      192              31,167
+4      256              36,386
+====== ================ ================
+
+Each way adds about 6,000 cells, mostly the per-line flip-flops, the wider write buffer rows and the tag
+compares. We take two ways, the count closest to the plan. Two ways also keep the drain at about half its limit
+and let the reissue queue hold the lines of four full slices (sections Drain time and Second and third
+failures). The tracker port load doesn't depend on the ways (section Port use).
 
 Link slice
 ~~~~~~~~~~
 
-About 22,000 cells and three ``fakeram7_64x256`` SRAMs.
+Three ``fakeram7_64x256`` SRAMs and these units.
 
-================== =================================================================================== ===========
-Unit               Contents                                                                            Flip-flops
-================== =================================================================================== ===========
-Ingress            input register of ``xbar_req``, request decode, writeback data to the buffer banks  about 320
-Tracker            tracker SRAM, valid bit, home tag and writeback index of each line in flip-flops,   about 5,300
-                   write buffer of eight rows, bypass, four tag compares, accept-or-hold decision,
-                   held-line filter, retire by set and way
-Writeback buffer   two SRAM banks (bank 0 data bits 255:0, bank 1 bits 511:256), 64-entry free list    about 450
+================== ===================================================================================
+Unit               Contents
+================== ===================================================================================
+Ingress            input register of ``xbar_req``, request decode, writeback data to the buffer banks
+Tracker            tracker SRAM, valid bit, home tag, writeback index and writeback flag of each line
+                   in flip-flops, write buffer of eight rows, bypass, two tag compares, accept-or-hold
+                   decision, held-line filter, retire by set and way
+Writeback buffer   two SRAM banks (bank 0 data bits 255:0, bank 1 bits 511:256), 64-entry free list
                    and the bank arbiter
-Link transmitter   transmit queue of 16 lines, credit counter, arbitration between new lines,          about 950
+Link transmitter   transmit queue of 16 lines, credit counter, arbitration between new lines,
                    reissued lines and snoop replies, flit build
-Link receiver      receive buffer of eight headers, credit return, completion and snoop decode         about 420
-Drain walker       set counter, entry output register, valid clearing                                  about 150
-Slice control      link state registers, ``ctl_busy``, drain and epoch tokens, epoch mask              about 300
-Memory test        March C- engine for the three SRAMs                                                 about 100
-================== =================================================================================== ===========
+Link receiver      receive buffer of eight headers, credit return, completion and snoop decode
+Drain walker       set counter, entry output register, valid clearing
+Slice control      link state registers, ``ctl_busy``, drain and epoch tokens, epoch mask
+Memory test        March C- engine for the three SRAMs
+================== ===================================================================================
+
+The synthesis at two ways keeps the four large units as modules and flattens the rest.
+
+=================================================== ========= ============
+Part                                                Cells     Flip-flops
+=================================================== ========= ============
+tracker                                             12,843    2,981
+link transmitter                                    3,835     1,191
+writeback buffer                                    1,788     330
+link receiver                                       1,460     491
+ingress, drain walker, slice control, memory test   5,004     1,131
+three SRAMs                                         3
+total                                               24,933    6,124
+=================================================== ========= ============
 
 Top
 ~~~
 
-About 16,000 cells of its own and two ``fakeram_256x64`` SRAMs.
+Two ``fakeram_256x64`` SRAMs and these units. The flip-flop counts are taken from the RTL.
 
 ========================== ========================================================================= ===========
 Unit                       Contents                                                                  Flip-flops
 ========================== ========================================================================= ===========
-Home port                  request input register, answer pipeline, completion merge of four slices  about 450
-Steering                   XOR fold of the line address, 256-entry bucket table (link, four failure  about 2,200
-                           holds, move hold), hold check, held-line filter
-Request crossbar           a station under each partition, selecting a new or a reissued flit,       about 1,300
+Home port                  request input register, answer pipeline, completion merge of four slices, about 560
+                           request counters
+Steering                   XOR fold of the line address, row select and read of the bucket table,    about 650
+                           hold check, held-line filter
+Request crossbar           a station under each partition, selecting a new or a reissued flit,       about 1,230
                            with its output register, and the new-request trunk from the centre
-Reissue crossbar           drain entry collection, writeback fetch, one shared data trunk between    about 400
-                           the failed slice's station and the survivor's station
-Reissue queue              two SRAM banks of 256 x 64 bits, return buffer of eight lines, counts     about 650
+Reissue crossbar           reissue schedule, drain entry collection, writeback fetch, one shared     about 620
+                           data trunk between the failed slice's station and the survivor's station
+Reissue queue              two SRAM banks of 256 x 64 bits, return buffer of eight lines, counts     about 750
                            of queued, returned and in-flight lines for each link
-Failover controller        link states, fail, degrade and recovery sequencing, drain and epoch       about 300
-                           tokens, table rewrite
-Snoop router               routes each snoop to the owner's slice and its answer back                about 250
-AXI4-Lite registers        register file, counters, interrupt, core and register clock crossings     about 600
-Memory test                March C- engine for the queue banks, sequencer for all 14 SRAMs           about 80
+Failover controller        link states, fail, degrade and recovery sequencing, drain and epoch       about 610
+                           tokens, the 48-row bucket table (link, four failure holds, move hold)
+                           and its rule
+Snoop router               routes each snoop to the owner's slice and its answer back                about 120
+AXI4-Lite registers        register file, interrupt, core and register clock crossings               about 120
+Memory test                March C- engine for the queue banks, sequencer for all 14 SRAMs           about 70
 ========================== ========================================================================= ===========
+
+The plan gave the top 16,000 cells of its own. The flow's synthesis, with ``link_slice`` and the SRAMs as black
+boxes, maps the top's own logic to 24,370 cells with the 48-row table at commit 14b4ccc (42,557 with a row for each
+of the 256 buckets, see section Bucket table). The unit comes to about 124,000 cells against the planned 104,000.
 
 The SRAMs are numbered as in the interface specification, section Registers: 3N is slice N's tracker, 3N+1 and
 3N+2 its writeback banks, and 12 and 13 the queue banks.
@@ -111,19 +148,35 @@ held, bad opcode, memory test or reissue) is carried with the home tag through f
 and merged at edge 6, so answers decided in the top and in a slice leave in request order and can't meet on the
 port.
 
-Two pieces of this pipeline are tight. The hash and table read take about 650 ps at SS, so they can't share the
-input register's cycle, where the 400 ps input budget leaves under 500 ps. The path from a slice's decision
-register to the home port register runs about 280 um from the farthest partition to the centre and through the
-merge. The slice therefore drives ``xbar_rsp`` straight from its decision register with no logic after it. Both
+Two pieces of this pipeline are tight. The hash and table read were estimated at about 650 ps at SS, so they can't
+share the input register's cycle, where the 400 ps input budget leaves under 500 ps. The path from a slice's
+decision register to the home port register runs about 280 um from the farthest partition to the centre and through
+the merge. The slice therefore drives ``xbar_rsp`` straight from its decision register with no logic after it. Both
 paths are checked in the top's placed timing.
+
+Bucket table
+~~~~~~~~~~~~
+
+The rule of the interface specification, section Bucket table, gives a bucket's link from its home link
+``b[1:0]``, its degrade half ``b[2]`` and its spread index ``(b >> 3) mod n`` for the *n* candidates, where *n* is
+1 to 3. Since ``(b >> 3) mod n`` equals ``((b >> 3) mod 6) mod n`` for these *n*, every bucket with the same
+``b[2:0]`` and the same ``(b >> 3) mod 6`` always has the same entry. The table therefore keeps one row for each
+such class, 48 in all, and bucket *b* reads row ``{(b >> 3) mod 6, b[2:0]}``. For example, buckets 1, 49, 97, 145,
+193 and 241 share row 1. The holds are kept by row too, which is exact because a whole class always moves, fails
+over and is released together. TABLE_ENTRY still takes a bucket number. With a row for each bucket the table and
+its rule took about 18,000 more of the top's cells (section Top).
+
+The steering read at edge 1 has a read port of its own, and it merges the holds of every row before the 48:1
+select, so only three bits pass the select. One shared read port serves the snoop router's lookup, a TABLE_ENTRY
+read and the head of the reissue queue, in that order. A lookup comes at most every fourth cycle, so a register
+read waits at most one core cycle, and the reissue head waits for the cycles the other two take.
 
 Tracker
 -------
 
-The tracker is the hardest unit. Each slice holds up to 64 x ``WAYS`` outstanding lines, 256 at four ways, in one
-``fakeram7_64x256``. The set index is ``line[5:0]`` and the tag ``line[39:6]``. A row is one set. It holds
-``WAYS`` way entries of 48 bits, way *w* in row bits 48 *w* + 47 to 48 *w*, and the row bits above them are
-unused.
+The tracker is the hardest unit. Each slice holds up to 64 x ``WAYS`` outstanding lines, 128 at two ways, in one
+``fakeram7_64x256``. The set index is ``line[5:0]`` and the tag ``line[39:6]``. A row is one set. Way *w* takes row
+bits 64 *w* + 47 to 64 *w*, and the other bits are written as zero.
 
 ========= ======================================
 Bits      Way entry field
@@ -134,24 +187,23 @@ Bits      Way entry field
 47:42     writeback index
 ========= ======================================
 
-The valid bit, home tag and writeback index of each line are also kept in flip-flops (256 x 12 bits). A
-completion names its set by its line and its way by the link tag, so it retires the line from these flip-flops
-without reading the SRAM. The line's upper tag is not compared on a completion, because only the SRAM holds it. A
-completion whose set and way are not valid is dropped, and one naming a valid way is taken as that way's
-completion. The link layer and the peer must therefore not deliver a completion for a request that was sent
+The valid bit, home tag, writeback index and writeback flag of each line are also kept in flip-flops (128 x 13
+bits). A completion names its set by its line and its way by the link tag, so it retires the line from these
+flip-flops without reading the SRAM. The line's upper tag is not compared on a completion, because only the SRAM
+holds it. A completion whose set and way are not valid is dropped, and one naming a valid way is taken as that
+way's completion. The link layer and the peer must therefore not deliver a completion for a request that was sent
 before ``linkN_active`` last fell (see section Limits).
 
 Lookup and bypass
 ~~~~~~~~~~~~~~~~~
 
 A lookup reads the row at edge 4 and decides at edge 5. An accepted line's new row is written back to the SRAM
-later, in a cycle without a lookup. Until then it waits in the write buffer, which holds eight whole rows (192
-bits at four ways) with their set index, because the SRAM has no write mask. Each reader of the tracker
-(lookups, snoop queries and the drain walker) takes the row through a three-way bypass: the SRAM row, the
-youngest write buffer row of that set, or the row in the decision register when the request one cycle ahead was
-to the same set. The set matches are
-made at edge 4, beside the SRAM read, so only the select is left for the decision cycle. Back-to-back requests to
-one set or one line therefore see each other.
+later, in a cycle without a lookup. Until then it waits in the write buffer, which holds eight whole rows (96 bits
+at two ways) with their set index, because the SRAM has no write mask. Each reader of the tracker (lookups, snoop
+queries and the drain walker) takes the row through a three-way bypass: the SRAM row, the youngest write buffer row
+of that set, or the row in the decision register when the request one cycle ahead was to the same set. The set
+matches are made at edge 4, beside the SRAM read, so only the select is left for the decision cycle. Back-to-back
+requests to one set or one line therefore see each other.
 
 A free port cycle goes to a waiting snoop query if there is one, and otherwise writes the oldest buffered row.
 
@@ -176,35 +228,35 @@ margin                                                            about 120
 The logic estimate uses stage delays of 30 to 45 ps read from the kit's SS LVT Liberty at light load: buffering
 of the row outputs (40 ps), the bypass select (40), the XNOR of the tag bits (35), a three-level AND tree over 34
 bits (120), the valid qualification (35), the way choice and the hold reasons (110), and the decision select and
-its wiring (85). The figure is an estimate until the partition is placed. If it fails, SLVT on this path comes
-first, then moving the hold reasons that don't need the row into edge 4.
+its wiring (85). At two ways the way choice has two compares to select from. In the placed partition the worst
+paths start elsewhere (section Floorplan), so this path is not the limit before the clock tree is built. If it
+fails later, SLVT on this path comes first, then moving the hold reasons that don't need the row into edge 4.
 
 Port use
 ~~~~~~~~
 
 A line costs two port cycles, a lookup and a row write. Snoop queries and the walker take the rest. With the
 hash spreading lines evenly over the buckets, a slice's share of the stream is its share of the 256 buckets. The
-table below places moved buckets as the interface specification, section Bucket table, does, except in the row
-marked spread evenly.
+bucket table spreads a link's moved buckets over the full links by ``(b >> 3) mod n`` (interface specification,
+section Bucket table), so the busiest full slice takes the shares below at one request a cycle.
 
 ========================================== ============== ========= ============
 Case                                       Buckets of     Share of  Port cycles
                                            busiest slice  stream    per cycle
 ========================================== ============== ========= ============
 all links live                             64             25%       0.50
-one link degraded                          96             37.5%     0.75
-one link failed                            128            50%       1.00
-one failed and one degraded                160            62.5%     1.25
-the same, moved buckets spread evenly      112            43.75%    0.875
-two links failed                           192            75%       1.50
+one link degraded                          75             29.3%     0.59
+one link failed                            86             33.6%     0.67
+one failed and one degraded                112            43.75%    0.875
+two links failed                           128            50%       1.00
 ========================================== ============== ========= ============
 
-The tracker was sized for the spread case, where each full link takes about 44% of the stream and uses 0.875 of
-its port cycles. The bucket table rule in the interface specification sends all moved buckets of a link to one
-alternate, so in the other failure cases the busiest slice needs more than one port cycle a cycle. Its busy
-signal then paces the top with holds, and the accepted rate falls below one request a cycle (to about 0.8 of the
-stream with one link failed and one degraded, which is 0.5 lines a cycle out of 0.625). The home port still takes
-one flit a cycle. Section Limits lists this.
+With one link failed the 64 moved buckets split 22, 22 and 20 over the three survivors, so each takes about a third
+of the stream. With one failed and one degraded link the two full links take 32 buckets each from the failed link
+and 16 each from the degraded one. This is the design point, where lookups and row writes use 0.875 of the port
+cycles and leave the rest for snoop queries. With two links failed each survivor needs every port cycle at one
+request a cycle, so snoop queries wait until busy holds requests (section Limits). Writebacks lower all these
+figures, because the second flit of a writeback needs no lookup.
 
 Write buffer and busy
 ~~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +270,7 @@ requests are in flight when busy is seen, and six free entries cover them with o
 The slice also holds an allocating request itself when no entry is free, counting the rows of requests already
 decided. This hold is the one that keeps rows from being lost, and busy only keeps it from acting in normal
 traffic. With eight entries, two rows can wait for a free port cycle before busy rises. Each entry is a whole
-row, so each entry beyond that costs about 200 flip-flops.
+row, so each entry beyond that costs about 100 flip-flops at two ways.
 
 Busy is also raised when the transmit queue has four or fewer free entries, and when a snoop query has waited 16
 cycles for the port.
@@ -281,21 +333,30 @@ section Failover. This section describes how the design carries them out.
 Sequence
 ~~~~~~~~
 
-1. The controller marks the link failing and sets that link's failure hold on every bucket that names it. From
-   then on nothing is steered, reissued or released towards it.
-2. It sends a drain token down the slice's request path, behind the last request steered there. A token can't
-   come between the two flits of a writeback. The slice holds everything that arrives after the token.
+1. The controller marks the link failing. In the same cycle every table row that names the link gets the link's
+   failure hold and is rewritten to its alternate, so its buckets stay held but already name a survivor. From
+   then on nothing is steered, reissued or released towards the failing link.
+2. It sends a drain token through the reissue schedule to the slice's request path, behind the last request
+   steered there. The schedule claims the path ahead of the station, so a token can't come between the two flits
+   of a writeback. The slice holds everything that arrives after the token.
 3. When the token reaches the decision stage the walker starts. It reads every set through the bypass, sends each
-   valid way as a drain entry with its home tag and writeback index, and clears its valid bit. A row gives four
-   entries and the walker sends two a cycle while ``xbar_drain_ready`` is high.
-4. The top writes the entries into the reissue queue, two a cycle, and drops ``ctl_link_enable`` so that
-   ``linkN_active`` falls in the cycle after the last write. The controller rewrites the failed link's buckets
-   to the alternates, still held.
-5. The top reissues each queued line to the slice that the new table names, fetching writeback data from the
-   failed slice. A reissued line waits in the return buffer until the survivor decides, and goes back into the
-   queue if it is held. When a survivor accepts a reissued writeback, the top frees the entry in the failed slice.
+   valid way as a drain entry with its home tag and writeback index, and clears its valid bit. At two ways a row
+   gives two entries, so the walker reads one row a cycle and sends two entries a cycle while
+   ``xbar_drain_ready`` is high.
+4. The top writes the entries into the reissue queue, two a cycle. On the walker's ``ctl_drain_done`` the
+   controller drops ``ctl_link_enable``, and ``linkN_active`` falls at the edge that writes the last pair.
+5. The top reissues each queued line to the slice that the table names, fetching writeback data from the failed
+   slice. A reissued line waits in the return buffer until the survivor decides, and goes back into the queue if it
+   is held. When a survivor accepts a reissued writeback, the top frees the entry in the failed slice.
 6. When no line of the failed link is queued, in the return buffer or on its way to a survivor, its failure holds
    are cleared. A bucket is released when none of its four failure holds and no move hold is set.
+
+The buckets are rewritten when the link is marked failing, not when its drain ends, because of a deadlock that
+the testbench found at four ways. Two failed links' lines filled the queue, and a third link failed. Queued lines
+whose bucket still named the third link could not be reissued, so they stayed at the head of the queue, the queue
+never got room, and the third drain never ended. With the rewrite at failure those lines go to the survivors and
+free the room. The failure hold still keeps the rewritten buckets from taking new requests until the drained
+lines are reissued.
 
 Snoop queries waiting in the slice when the token reaches the decision stage, and any that arrive later, are
 answered retry. A query reads the tracker only before the token, so it can't answer miss for a line that the
@@ -305,29 +366,33 @@ the extra holds for a rare event.
 Drain time
 ~~~~~~~~~~
 
-The drain time runs from the edge that first samples ``linkN_up`` low (edge 0) to the edge at which
-``linkN_active`` falls.
+Edge 1 is the first edge that samples ``linkN_up`` low, so the edge at which ``linkN_active`` falls is the drain
+time as the interface specification counts it.
 
 ========== ===================================================================================================
 Edge       Event
 ========== ===================================================================================================
-0          the slice registers ``linkN_up`` low (``ctl_link_up``)
-1          the controller marks the link failing and sets the failure holds
-2          the drain token is in the station output register
-3 to 5     the token passes the input register, the SRAM stage and the decision stage, where the walker starts
-6          first walker read
-7 to 134   two entries a cycle in the drain output register, 128 cycles for 256 entries, a read every two
-           cycles
-135        last pair in the station register (the 128-bit drain bus is registered under the partition)
-136        last pair in the collection register at the centre
-137        last pair written to the queue banks, ``ctl_link_enable`` low
-138        ``linkN_active`` low
+1          the slice registers ``linkN_up`` low (``ctl_link_up``)
+2          the controller marks the link failing, sets the failure holds and rewrites the table rows
+3 to 6     the drain token passes the first four stages of the reissue schedule
+7          the token is in the station output register
+8          the token is in the partition's input register
+9          the token is in the decision stage and starts the walker
+11         the tracker SRAM reads set 0
+12 to 75   a pair of entries each cycle in the drain output register, 64 cycles for 128 entries
+76         last pair in the station register (the 128-bit drain bus is registered under the partition),
+           ``ctl_drain_done``
+77         last pair in the collection register at the centre, ``ctl_link_enable`` low
+78         last pair written to the queue banks, ``linkN_active`` low
 ========== ===================================================================================================
 
-A full tracker drains in 138 cycles. One more cycle is added when the token waits for the second flit of a
-writeback, so the worst drain is 139 cycles against the limit of 150 in the requirements. The walker doesn't
-stop in this case, because the queue has room for 256 lines whenever at most one other failed link has lines in
-it. A failure forced through FAIL_SET starts at edge 1 in the same way.
+A full tracker drains in 78 cycles. The schedule takes a decision at most every other cycle, so the token waits one
+more cycle when a reissued line was scheduled in the cycle before, and the worst single drain is 79 cycles against
+the limit of 150 in the requirements. The walker doesn't stop, because the queue has room whenever at most one other
+failed link has lines in it. A failure forced through FAIL_SET starts at edge 2 in the same way. The testbench
+(``signoff run signoff/fagnano.toml --only design,bench`` at commit 14b4ccc) measured 78 cycles for a full tracker
+and at most 81 over all runs. The 81-cycle drains are forced failures, which the testbench counts from its register
+write, a few cycles before the core sees it.
 
 A drain during a memory test sends no entries, because no way is valid then. The walker's reads go to the
 test's SRAM multiplexer and their rows are not used.
@@ -360,9 +425,10 @@ reserved places, so a held reissued line always has a place to go back to, and a
 queue while lines are in flight. Without the reservation the queue and the return buffer could both fill, and
 reissue would stop for good.
 
-A line takes about seven cycles from the queue read to the survivor's decision reaching the top (read, station
-register, partition stages 3 to 5, return to the centre). At one line a cycle, eight return buffer entries keep
-reissue going at full rate.
+The schedule takes a reissued line at most every other cycle, and the line takes about nine cycles from its
+schedule to the survivor's decision reaching the top (four schedule stages, station register, partition stages 3
+to 5, return to the centre). So at most five lines are in flight, and eight return buffer entries keep reissue
+going at full rate.
 
 Second and third failures
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,9 +438,10 @@ that a survivor had accepted from the first failure drain with the second link's
 writeback buffer. Each bucket keeps one failure hold for each link, so a bucket of the first failure is not
 released while its lines are caught in the second drain.
 
-The queue holds the lines of two full slices. A third failure while it holds them waits for room, and its drain
-can take longer than 150 cycles. Two failures seen close together drain one after the other, because the queue
-takes two entries a cycle. See section Limits.
+At two ways the queue holds the lines of four full slices, so a third failure always finds room and drains in the
+usual time (the testbench's ``third_failure`` run measured 78 cycles). At three or four ways it holds only two,
+and a third failure while it holds them waits for room. Two failures seen close together drain one after the
+other, because the queue takes two entries a cycle. See section Limits.
 
 Recovery, degrade and moves
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,20 +451,26 @@ queued or in flight. Its writeback buffer is then empty, because a survivor acce
 raises ``ctl_link_enable``, both sides grant credits, and the link's home buckets move back to it as a move.
 
 A move (degrade, the end of a degrade, or a recovery) sets the move hold on the moving buckets and sends an epoch
-token to all four slices, since a move can take buckets from any of them. Each slice snapshots its valid bits when
-the token reaches the decision stage and pulses ``ctl_epoch_ack`` when every line of the snapshot has retired and
-every query taken before the token has been answered. When all four have acknowledged, the table entries change
-and the move holds are cleared. A failure during a move overrides it for the failed link: moves out of it join its
-failover, and moves into it go to the alternate. The failing slice still acknowledges, because its walker retires
-every line of its snapshot.
+token to every live slice, since a move can take buckets from any of them. Each slice snapshots its valid bits
+when the token reaches the decision stage and pulses ``ctl_epoch_ack`` when every line of the snapshot has retired
+and every query taken before the token has been answered. When every slice that got the token has acknowledged,
+the table rows change and the move holds are cleared. A failure during a move overrides it for the failed link:
+moves out of it join its failover, moves into it go to the alternate, and the move no longer waits for the
+failing slice's acknowledge.
+
+Note that a move can start in the very cycle that another link is marked failing, for example when one link
+degrades one cycle before another fails. The move then sends its token only to the links that stay live and
+waits only for them. Waiting for the failing link as well would hold the moving buckets for ever, because the
+schedule sends epoch tokens only to live links, so the failing slice never acknowledges.
 
 Snoops
 ~~~~~~
 
-The snoop router takes a snoop from any slice's receiver and looks up its line's bucket. A held bucket or a
-failing or failed owner is answered retry by the top. Otherwise the query goes to the owner's slice, which
-answers hit, miss or retry through the tracker bypass, and the reply goes back to the slice that received the
-snoop. During a memory test no line is outstanding, so a slice answers a query miss without reading the tracker.
+The snoop router takes a snoop from any slice's receiver and looks up its line's bucket on the shared table read
+port. A held bucket or a failing or failed owner is answered retry by the top. Otherwise the query goes to the
+owner's slice, which answers hit, miss or retry through the tracker bypass, and the reply goes back to the slice
+that received the snoop. During a memory test no line is outstanding, so a slice answers a query miss without
+reading the tracker.
 
 Registers and memory test
 -------------------------
@@ -444,9 +517,9 @@ cycle long, which the core would see twice. The core acts on its rising edge onl
 port takes at most one write every two ``axi_clk`` cycles, so two commands can't merge.
 
 An event from the core (link failed, drain done, memory test done, bad opcode) lasts one ``core_clk`` cycle and
-could fall between ``axi_clk`` edges. The core stretches it to two cycles, which contain one ``axi_clk`` edge,
-and the register file sets the status bit. Two events of one kind that come so close together set the bit once, which
-is all a status bit records. Counters and status are sampled directly.
+could fall between ``axi_clk`` edges. The core stretches it to two cycles, which contain one ``axi_clk`` edge, and
+the register file sets the status bit. Two events of one kind that come so close together set the bit once, which is
+all a status bit records. Counters and status are sampled directly.
 
 Resets
 ~~~~~~
@@ -500,22 +573,35 @@ Ports                                      Input delay   Output delay  Clock
 ``home_*``                                 400 ps        400 ps        ``core_clk``
 ``linkN_*``                                450 ps        450 ps        ``core_clk``
 ``s_axi_*``, ``irq``                       1000 ps       1000 ps       ``axi_clk``
-``scan_in``, ``scan_en``, ``scan_out``     5 ns          5 ns          either clock, shift
+``test_mode``, ``scan_*``                  450 ps        450 ps        ``core_clk``, func
+``scan_en``, ``scan_in``, ``scan_out``     5 ns          5 ns          either clock, shift
 ========================================== ============= ============= =====================
 
-The partition's budgets follow from the top's placed timing: the top's port budget plus the top's wiring for the
-``link_`` ports, and the station and centre side of each ``xbar_`` and ``ctl_`` path. They are set from the
-first placed top and recorded here.
+The partition's budgets are derived from the top's floorplan. The ``link_`` pins face the top's own link pins
+across the strip on the north edge, so they take the top's link budget. Every other signal port is timed against a
+register in the top band, either the station under the partition or a register in the centre block, up to 280 um
+away along the band.
 
-=========================================== ============= ============= =================================
-Partition ports                             Input delay   Output delay  Source
-=========================================== ============= ============= =================================
-``link_*``                                  not yet set   not yet set   top budget plus top wiring
-``xbar_req_*``                              not yet set                 station register to pin
-``xbar_rsp_*``                                            not yet set   path to the home port register
-other ``xbar_*``                            not yet set   not yet set   station and centre paths
-``ctl_*``, ``mbist_*``                      not yet set   not yet set   controller and sequencer paths
-=========================================== ============= ============= =================================
+=================================================== ============= ============= ================================
+Partition ports                                     Input delay   Output delay  Derivation
+=================================================== ============= ============= ================================
+``link_*``                                          450 ps        450 ps        as the top's link ports
+``xbar_req_*``                                      150 ps                      station register: clock to
+                                                                                output 60, buffer and 20 um 50,
+                                                                                margin 40
+other signal inputs, ``core_rst_n``                 300 ps                      centre register: clock to
+                                                                                output 60, 280 um of buffered
+                                                                                wire 200, margin 40
+``xbar_*``, ``ctl_*``, ``mbist_*`` outputs                        400 ps        280 um to the centre 200, merge
+                                                                                logic 75, setup 25, margin 100
+``test_mode``, ``scan_*``                           450 ps        450 ps        func, as the link ports
+``scan_en``, ``scan_in``, ``scan_out``              4,000 ps      4,000 ps      shift, 40% of the 10 ns period
+=================================================== ============= ============= ================================
+
+The inputs of both levels are driven by ``BUFx4_ASAP7_75t_L``. The partition's outputs are loaded with 4 fF (a
+buffer input and 20 um of wire), and its link outputs with 10 fF, as the top's outputs. The outputs include
+``xbar_rsp``, so the 400 ps also bounds the decision path to the home port register (section Steering and the answer
+pipeline). All of these budgets are checked again in the top's placed timing.
 
 Floorplan
 ---------
@@ -523,15 +609,11 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is 2:1, wide along the north edge, at 54% utilization of its core by cells and SRAMs. With about
-0.14 um2 a cell, 22,000 cells take 3,080 um2, and the three SRAMs 3 x 33.25 x 46.8 = 4,668 um2. At 54% that is
-14,350 um2, which at 2:1 is about 170 x 85 um. The first synthesis sets the real figure.
-
-The figure of 0.14 um2 a cell is likely low for this partition. The storage above comes to about 8,000
-flip-flops, and a scan flip-flop of the kit (``SDFHx1``) is 0.36 um2, so the flip-flops alone take about
-2,900 um2. With the other 14,000 cells at about 0.12 um2 the cells take about 4,600 um2, and the partition would
-be about 185 x 93 um, with the die about 775 x 158 um. The floorplan scripts derive the positions below from the
-partition's size, so only the figures change.
+The partition is 2:1, wide along the north edge, at 54% utilization of its core by cells and SRAMs. At two ways
+the synthesis gives 3,448 um2 of cells (0.138 um2 a cell), replacing the 6,124 flip-flops by scan flip-flops adds
+446 um2, and the three SRAMs take 3 x 33.25 x 46.8 = 4,668 um2, 8,562 um2 in all. At 54% that is 15,860 um2,
+which at 2:1 gives a core of 178.09 x 89.10 um once the width is snapped to the site and the height to pairs of
+rows. With a 1.08 um margin on every side the partition is 180.25 x 91.26 um.
 
 Each SRAM has its 521 signal pins on one 46.8 um edge, so no two pin edges may face each other across a narrow
 gap. The SRAMs stand upright at mid-height, with a 2 um halo.
@@ -544,26 +626,34 @@ tracker            east of centre                  R0            west
 writeback bank 1   against the east edge           R0            west
 ================== =============================== ============= =========================
 
-The western channel, faced by two pin edges, is about 45 um and the eastern one, faced by one, about 25 um
-(33.25 x 3 + 45 + 25 = 170). The tracker's compare and bypass logic sits in the western channel beside its pins.
-Above and below the SRAMs (85 - 46.8) / 2 - 2 = 17.1 um of rows remain. The ``link_`` pins (359) are spread along
-the north edge. The ``xbar_``, ``ctl_``, ``mbist_``, test and reset pins (938) are along the south edge. On every
-other M5 track they take about 90 um of its 170 um. ``core_clk`` is at the middle of the south edge.
+The eastern channel, faced by one pin edge, is kept at 25.0 um, and the western one, faced by two, takes the rest,
+53.3 um (178.09 - 3 x 33.25 - 25.0). The tracker's compare and bypass logic sits in the western channel beside its
+pins. At least 18.5 um of rows remain above and below the SRAMs. That is a little under the
+(89.10 - 46.8) / 2 - 2 = 19.2 um of a centred SRAM, because an SRAM's origin must sit where the rows and the M4
+tracks meet, every 2.16 um. The ``link_`` pins (359) are spread along the north edge. The ``xbar_``, ``ctl_``,
+``mbist_``, test and reset pins (938) are along the south edge. On every other M5 track they take about 90 um of
+its 178 um. ``core_clk`` is at the middle of the south edge.
+
+Placed at SS with its scan flip-flops and clock gates, the partition has 25,874 cells. Its worst setup slack is
+-6.5 ps and its total negative slack -27.9 ps, estimates before the clock tree. The failing paths start at the
+walker's set register and pass the completion retire, which compares a completion's set with the walker's, on
+their way to the credit, free-list and transmit counters.
 
 Top
 ~~~
 
-The die is about 716 x 150 um. The four partitions stand in a row against the north edge with 12 um channels
-between them (4 x 170 + 3 x 12 = 716), at x = 0, 182, 364 and 546 um. A strip of about 5 um above them holds the
-link port buffers, and the band along the south edge is 60 um high (60 + 85 + 5 = 150).
+The die follows from the partition's width. The four partitions stand in a row against the north edge with
+channels of at most 12 um between them (4 x 180.25 + 3 x 12 = 757), at x = 0, 192.25, 384.5 and 576.75 um. A strip
+of about 5 um above them holds the link port buffers, and the band along the south edge is 60 um high, so the die
+is about 757 x 156 um (60 + 91.26 + 5). These figures are to be confirmed by the top floorplan.
 
 The band holds a station under each partition, the centre block (home port, steering, controller, snoop router,
-reissue queue and its SRAMs) under the middle channel at x = 358 um, and the register, memory test and test logic
-at the west end. Its height is set by the horizontal wires beside the centre block: the new-request trunk and the
-reissue trunk (304 bits each) and about 400 narrower wires for drain entries, completions, snoops and control,
-about 1,000 in all. At 60% of the M4 and M6 tracks (20.8 and 15.6 a micron, less the 14% of M6 under straps)
-they need 49 um. The stations and the centre block use much of M4 for local wiring in the same place, so we plan 55 to
-60 um and take 60 um. The first global route of the top settles it.
+reissue queue and its SRAMs) under the middle channel at x = 378.5 um, and the register, memory test and test
+logic at the west end. Its height is set by the horizontal wires beside the centre block: the new-request trunk
+and the reissue trunk (304 bits each) and about 400 narrower wires for drain entries, completions, snoops and
+control, about 1,000 in all. At 60% of the M4 and M6 tracks (20.8 and 15.6 a micron, less the 14% of M6 under
+straps) they need 49 um. The stations and the centre block use much of M4 for local wiring in the same place, so
+we plan 55 to 60 um and take 60 um. The first global route of the top settles it.
 
 Only the reissue trunk passes through the centre block, because the other buses end there. The two queue SRAMs
 (42 um tall, blocking M1 to M4) stand against the south edge on either side of the home pins, with their pin edges
@@ -573,7 +663,7 @@ facing inward (west one MY, east one R0), and the reissue trunk passes above the
 Edge   Pins                                                                Place
 ====== =================================================================== =================================
 north  ``linkN_*`` (359 a link)                                            above partition N
-south  ``home_*``, ``core_clk``, ``core_rst_n`` (365)                      about 35 um at x = 358 um,
+south  ``home_*``, ``core_clk``, ``core_rst_n`` (365)                      about 35 um at x = 378.5 um,
                                                                            ``core_clk`` in the middle
 west   ``s_axi_*``, ``irq``, ``axi_clk``, ``axi_rst_n`` (109), test (42)   within the band
 ====== =================================================================== =================================
@@ -587,9 +677,9 @@ at the workload's power the limit is 3 / 1.25 = 2.4%. The drops of the two level
 for the top (bumps to the partition pins and the band's cells) and 0.8% inside a partition. IR analysis uses
 2.5 mW for each active ``fakeram7_64x256`` and 1.8 mW for each ``fakeram_256x64``, so its results are estimates.
 
-Bumps stand on a 50 um grid over the whole die. For the planned die that is 14 columns at x = 33 to 683 um and 3
-rows at y = 25, 75 and 125 um, 42 in all, with VDD and VSS alternating in both directions. In the top's IR
-analysis they are the feed points on M9.
+Bumps stand on a 50 um grid centred on the die, with VDD and VSS alternating in both directions. For the die of
+about 757 x 156 um that is 15 columns and 3 rows, 45 bumps. In the top's IR analysis they are the feed points on
+M9.
 
 ====== ============ =========================================== ========= ================ ==================
 Layer  Direction    Where                                       Width     Pitch, each net  Joins
@@ -608,11 +698,11 @@ rules here, and M5 and M6 are not yet checked. The M5 straps are needed because 
 pins and M6 all run horizontally.
 
 A rough check of the partition, for an assumed 15 mW (7.5 mW in the SRAMs and as much again in the logic, an
-estimate until the first power run) at the typical corner's 0.7 V, gives 1.5 uA/um2 over 14,450 um2. A rail pair
-fed by M5 straps every 5.4 um drops about 0.1 mV, the single-cut via stack from M2 to M5 about 0.3 mV, and an M5
-strap between M6 straps 5.4 um apart about 0.1 mV. That is about 0.5 mV (0.07%) against the partition's 5.6 mV
-(0.8%), so the pitch can open up if M5 or M6 tracks run short. The straps take about 7% of the M5 tracks and 14%
-of the M6 tracks. The top's share is left to the IR run of the top.
+estimate until the first power run) at the typical corner's 0.7 V, gives 1.35 uA/um2 over the 15,870 um2 core. A
+rail pair fed by M5 straps every 5.4 um drops about 0.09 mV, the single-cut via stack from M2 to M5 about 0.27 mV,
+and an M5 strap between M6 straps 5.4 um apart about 0.09 mV. That is about 0.45 mV (0.06%) against the partition's
+5.6 mV (0.8%), so the pitch can open up if M5 or M6 tracks run short. The straps take about 7% of the M5 tracks and
+14% of the M6 tracks. The top's share is left to the IR run of the top.
 
 SLVT cells are kept to at most 35% of the cells at each level. Synthesis maps to LVT, and timing repair may swap
 to SLVT. A script of the project counts them on the final netlist.
@@ -623,17 +713,18 @@ Test
 Full scan uses 20 chains, and no chain crosses between ``core_clk`` and ``axi_clk``.
 
 ================ ======== =========== ======================== ===============================
-Level            Chains   Clock       Top ports                Length (estimate)
+Level            Chains   Clock       Top ports                Length
 ================ ======== =========== ======================== ===============================
-``u_sliceN``     4        core_clk    ``scan_in[4N+3:4N]``     about 2,000 flip-flops
-top              3        core_clk    ``scan_in[18:16]``       about 1,900 flip-flops
-top              1        axi_clk     ``scan_in[19]``          about 500 flip-flops
+``u_sliceN``     4        core_clk    ``scan_in[4N+3:4N]``     1,531 flip-flops
+top              3        core_clk    ``scan_in[18:16]``       about 1,560 flip-flops
+top              1        axi_clk     ``scan_in[19]``          about 120 flip-flops
 ================ ======== =========== ======================== ===============================
 
-Each partition stitches its four chains between its ``scan_in`` and ``scan_out`` ports. A load takes about
-2,000 shift cycles, 20 us at 100 MHz. Clock gates use the kit's ICG cell (``ICGx1_ASAP7_75t_L`` and larger) with
-the test enable (``SE``) tied to ``scan_en``. Memory test is described in section Registers and memory test, and
-is run on the final netlist as well as the RTL.
+Each partition stitches its four chains between its ``scan_in`` and ``scan_out`` ports, and the placed partition
+has them at 1,531 flip-flops each. The top's lengths are counted from its RTL. A load takes about 1,560 shift
+cycles, 16 us at 100 MHz. Clock gates use the kit's ICG cell (``ICGx1_ASAP7_75t_L`` and larger) with the test
+enable (``SE``) tied to ``scan_en``. Memory test is described in section Registers and memory test, and is run on
+the final netlist as well as the RTL.
 
 Protocol models
 ---------------
@@ -650,24 +741,28 @@ Two Murphi models check the protocol before its RTL, and ``make model`` runs the
 
 They check that a line is outstanding in one place at most, that no accepted request is lost, that a bucket is
 held while its lines are away, that a later request to a line is not performed ahead of an earlier one, that a
-miss is answered only when the unit holds no copy of the line, and that every request completes. The models had
-not been run when this version was written. Their results, the decisions their writing needed and what they leave
-out are added here when they have run, and each counterexample becomes a testbench test.
+miss is answered only when the unit holds no copy of the line, and that every request completes. A separate
+document describes the models, the decisions their writing needed, what they leave out and their results. Each
+counterexample becomes a testbench case.
 
 Limits
 ------
 
-- The requirements accept 2 to 8 tracker ways, but the design accepts 2 to 4. A full tracker holds 64 x ``WAYS``
-  lines, and the drain leaves 150 - 11 = 139 cycles for entries at two a cycle, which is 278 lines, so five ways
-  (320 lines) miss the drain limit. The queue also holds two full slices only up to four ways, and the SRAM row
-  and the link tag's two way bits hold four ways.
-- A third failure while the queue holds the lines of two failed links waits for room, and its drain can exceed
-  150 cycles.
+- The requirements accept 2 to 8 tracker ways, but the design accepts 2 to 4, and the specification takes two
+  (section Tracker ways). A full tracker holds 64 x ``WAYS`` lines. The drain has 15 cycles of fixed latency
+  (section Drain time), which leaves 135 cycles for entries at two a cycle, 270 lines, so five ways (320 lines)
+  miss the drain limit. The queue also holds two full slices only up to four ways, and the SRAM row and the link
+  tag's two way bits hold four ways. A testbench run with ``WAYS`` set to 4 drained a full tracker in 142 cycles.
+- At three or four ways a third failure while the queue holds the lines of two failed links waits for room, and
+  its drain can exceed 150 cycles. The ``third_failure`` run with ``WAYS`` set to 4 measured 997 cycles. At two
+  ways the queue always has room.
 - Two failures seen less than a drain apart drain one after the other, because the queue takes two entries a
-  cycle. The second drain then takes up to about 128 cycles longer and can exceed 150 cycles.
-- With the bucket table rule of the interface specification, a link's moved buckets all go to one alternate. A
-  single failure puts 50% of the stream on one slice, which fills its tracker port, and one failed and one
-  degraded link put 62.5% on it. The accepted rate then falls below one request a cycle (section Port use). The
-  tracker's port budget holds only if the moved buckets are spread over the full links.
+  cycle. At two ways the second drain ends about 66 cycles after the first and stays within 150 cycles. The
+  ``reissue`` run measured 141 cycles for two failures three cycles apart, and a trial testbench case with both
+  failures in the same cycle 144. A third failure in that window, or two failures at three or four ways, exceeds
+  150 cycles.
+- With two links failed each survivor takes half the stream, which needs every tracker port cycle at one request
+  a cycle, so snoop queries wait until busy holds requests (section Port use). With three links failed the one
+  survivor takes the whole stream and accepts at most one request every two cycles.
 - Completions are matched by set and way, not by the whole line (section Tracker).
 - With no live link, lines stay queued and all requests are held.
