@@ -23,6 +23,7 @@ module fagnano_link_agent #(
   bit deg_req;
   bit withhold;
   bit pause;
+  bit credit_stop;
   int cpl_min;
   int cpl_max;
   int credit_min;
@@ -65,6 +66,7 @@ module fagnano_link_agent #(
     deg_req = 0;
     withhold = 0;
     pause = 0;
+    credit_stop = 0;
     cpl_min = 8;
     cpl_max = 40;
     credit_min = 1;
@@ -185,7 +187,7 @@ module fagnano_link_agent #(
       if (grant_left > 0) begin
         nx_tx_credit = 1;
         grant_left--;
-      end else if (credit_due.size() != 0 && credit_due[0] <= now + 1) begin
+      end else if (!credit_stop && credit_due.size() != 0 && credit_due[0] <= now + 1) begin
         nx_tx_credit = 1;
         void'(credit_due.pop_front());
       end

@@ -8,6 +8,14 @@ package fagnano_ref_pkg;
   // cycles after which a finished failover or move must have released its buckets
   localparam int SLACK = 96;
   localparam int DRAIN_LIMIT = 150;
+  // legal tracker ways, while the design's own count comes from a set-full probe
+  localparam int WAYS_MIN = 2;
+  localparam int WAYS_MAX = 4;
+
+  // drain kinds for the figures, of which only a single drain is bounded by the specification
+  localparam int DRAIN_SINGLE = 0;
+  localparam int DRAIN_WAITED = 1;
+  localparam int DRAIN_QUEUED = 2;
 
   localparam logic [2:0] OP_READ = 3'd0;
   localparam logic [2:0] OP_READ_OWN = 3'd1;
@@ -58,6 +66,7 @@ package fagnano_ref_pkg;
     bit         maybe_reissue;
     int         due_link;
     int         reissues;
+    int         counted_link;
   } req_t;
 
   typedef struct {
@@ -89,17 +98,19 @@ package fagnano_ref_pkg;
     bit up_failure[4];
     longint drain_end_time[4];
     bit drain_bounded[4];
+    int drain_kind[4];
     bit drain_reported[4];
     int last_drain[4];
     int drain_max;
-    int bounded_drains;
-    int bounded_drain_max;
+    int kind_drains[3];
+    int kind_drain_max[3];
     int drain_log[$];
     int reissue_pending[4];
     longint last_reissue_time[4];
     longint link_change[4];
     int fail_cond[4];
     bit irq_expect[10];
+    bit move_due;
 
     // bucket table
     int tgt[256];
@@ -171,6 +182,10 @@ package fagnano_ref_pkg;
     longint mbist_from;
     longint mbist_accepts[$];
 
+    // tracker ways, WAYS_MIN until the probe has run
+    int ways;
+    bit ways_known;
+
     function new(longint unsigned seed);
       rng = seed * 64'h9E3779B97F4A7C15 + 64'h1234567;
       if (rng == 0) rng = 1;
@@ -181,10 +196,15 @@ package fagnano_ref_pkg;
       errors = 0;
       first_error = "";
       drain_max = 0;
-      bounded_drains = 0;
-      bounded_drain_max = 0;
+      for (int k = 0; k < 3; k++) begin
+        kind_drains[k] = 0;
+        kind_drain_max[k] = 0;
+      end
+      ways = WAYS_MIN;
+      ways_known = 0;
       cond_next = 0;
       next_id = 1;
+      move_due = 0;
       clear_core();
       for (int n = 0; n < 4; n++) begin
         forced[n] = 0;
@@ -271,6 +291,7 @@ package fagnano_ref_pkg;
         up_failure[n] = 0;
         drain_end_time[n] = 0;
         drain_bounded[n] = 0;
+        drain_kind[n] = DRAIN_SINGLE;
         drain_reported[n] = 0;
         reissue_pending[n] = 0;
         last_reissue_time[n] = 0;
@@ -386,7 +407,10 @@ package fagnano_ref_pkg;
           in_failover = 0;
           foreach (bconds[b][k]) if (cond_kind[bconds[b][k]] == COND_FAIL) in_failover = 1;
           if (!chg[b]) involved = tgt[b] == failed;
-          else involved = early_ok[b][failed] || (in_failover && (tgt[b] == failed || reissue_ok[b][failed]));
+          // a move out of the failed link that may already be released is left alone, since the design may hold
+          // it for the failover or not
+          else involved = (early_ok[b][failed] && !release_possible(b, now)) ||
+                          (in_failover && (tgt[b] == failed || reissue_ok[b][failed]));
         end
         if (entry != tgt[b] || involved) begin
           bit fresh;
@@ -450,15 +474,22 @@ package fagnano_ref_pkg;
       return cid;
     endfunction
 
+    // the drain limit holds when no other drain runs and at most one other failed link has lines queued
     function void failure(int n, bit from_axi);
-      int others;
-      others = 0;
-      for (int k = 0; k < 4; k++) if (k != n && (st[k] == FAILING || reissue_pending[k] > 0)) others++;
-      if (others != 0) reissue_overlap = 1;
+      int draining;
+      int queued;
+      draining = 0;
+      queued = 0;
+      for (int k = 0; k < 4; k++) if (k != n) begin
+        if (st[k] == FAILING) draining++;
+        else if (reissue_pending[k] > 0) queued++;
+      end
+      if (draining + queued != 0) reissue_overlap = 1;
       st[n] = FAILING;
       fail_time[n] = now;
       link_change[n] = now;
-      drain_bounded[n] = others <= 1;
+      drain_kind[n] = draining != 0 ? DRAIN_WAITED : queued > 1 ? DRAIN_QUEUED : DRAIN_SINGLE;
+      drain_bounded[n] = drain_kind[n] == DRAIN_SINGLE;
       drain_reported[n] = 0;
       fail_cond[n] = new_cond(COND_FAIL, n);
       irq_expect[n] = 1;
@@ -486,7 +517,7 @@ package fagnano_ref_pkg;
       if (deg_old != deg_pin && st[n] == LIVE) begin
         deg_used[n] = deg_pin;
         link_change[n] = now;
-        table_event(-1, 1'b0);
+        move_due = 1;
       end
 
       if (active_old && !active_pin) begin
@@ -511,6 +542,7 @@ package fagnano_ref_pkg;
 
     function void drain_end(int n);
       int cycles;
+      string kind;
       st[n] = FAILED;
       drain_end_time[n] = now;
       link_change[n] = now;
@@ -518,12 +550,13 @@ package fagnano_ref_pkg;
       last_drain[n] = cycles;
       drain_log.push_back(cycles);
       if (cycles > drain_max) drain_max = cycles;
-      if (drain_bounded[n]) begin
-        bounded_drains++;
-        if (cycles > bounded_drain_max) bounded_drain_max = cycles;
-      end
+      kind_drains[drain_kind[n]]++;
+      if (cycles > kind_drain_max[drain_kind[n]]) kind_drain_max[drain_kind[n]] = cycles;
       irq_expect[4 + n] = 1;
-      $display("NOTE cycle %0d: link%0d drained in %0d cycles", now, n, cycles);
+      kind = "single drain";
+      if (drain_kind[n] == DRAIN_WAITED) kind = "waited for another drain";
+      if (drain_kind[n] == DRAIN_QUEUED) kind = "two other failed links had lines queued";
+      $display("NOTE cycle %0d: link%0d drained in %0d cycles, %s", now, n, cycles, kind);
       foreach (line_req[l]) begin
         longint id;
         id = line_req[l];
@@ -569,7 +602,13 @@ package fagnano_ref_pkg;
       st[n] = LIVE;
       deg_used[n] = deg[n];
       link_change[n] = now;
-      table_event(-1, 1'b0);
+      move_due = 1;
+    endfunction
+
+    // degrades and recoveries seen in one cycle give one table rewrite
+    function void links_sampled();
+      if (move_due && judge && !in_reset) table_event(-1, 1'b0);
+      move_due = 0;
     endfunction
 
     // forced-failure bits written through the register port
@@ -597,6 +636,11 @@ package fagnano_ref_pkg;
         if (now - link_change[n] < SLACK) return 0;
       end
       return chg_count == 0;
+    endfunction
+
+    function bit in_failover(int b);
+      foreach (bconds[b][k]) if (cond_kind[bconds[b][k]] == COND_FAIL) return 1;
+      return 0;
     endfunction
 
     function bit release_possible(int b, longint at);
@@ -638,6 +682,7 @@ package fagnano_ref_pkg;
         r.maybe_reissue = 0;
         r.due_link = -1;
         r.reissues = 0;
+        r.counted_link = -1;
         reqs[r.id] = r;
         inflight.push_back(r.id);
         first_flits++;
@@ -696,7 +741,7 @@ package fagnano_ref_pkg;
       if (st[link] != LIVE || !active[link]) return 0;
       if (now - chg_end[b] < SLACK + LATENCY) return 0;
       if (r.t - last_accept_t[link] < 8) return 0;
-      if (unsent[link] != 0 || set_count[link][set] >= 2 || wb_out[link] >= 16) return 0;
+      if (unsent[link] != 0 || set_count[link][set] >= ways || wb_out[link] >= 16) return 0;
       for (int n = 0; n < 4; n++) if (snoops[n].size() != 0) return 0;
       if (line_req.exists(r.line)) return 0;
       if (retired.exists(r.line) && retired[r.line].size() != 0) return 0;
@@ -781,9 +826,7 @@ package fagnano_ref_pkg;
           if (st[link] == FAILED && drain_end_time[link] < reqs[id].t)
             fail($sformatf("request of cycle %0d accepted for link%0d after its drain", reqs[id].t, link));
           last_accept_t[link] = reqs[id].t;
-          set_count[link][line[5:0]]++;
-          outstanding[link]++;
-          if (reqs[id].op == OP_WRITEBACK) wb_out[link]++;
+          count_line(link, id, 1);
         end
       end else begin
         if (must_accept(id))
@@ -841,6 +884,8 @@ package fagnano_ref_pkg;
       line = hdr[39:0];
       set = line[5:0];
       if (hdr[47:45] != 0) fail($sformatf("link%0d link tag bits 47:45 are %b for line %h", n, hdr[47:45], line));
+      if (ways_known && int'(hdr[44:43]) >= ways)
+        fail($sformatf("link%0d line %h sent with way %0d, the tracker has %0d ways", n, line, hdr[44:43], ways));
       found = 0;
       if (line_req.exists(line) && !reqs[line_req[line]].done) begin
         id = line_req[line];
@@ -880,9 +925,7 @@ package fagnano_ref_pkg;
         if (reqs[id].allowed == (4'b0001 << n)) unsent[n]--;
         else begin
           last_accept_t[n] = reqs[id].t;
-          set_count[n][set]++;
-          outstanding[n]++;
-          if (reqs[id].op == OP_WRITEBACK) wb_out[n]++;
+          count_line(n, id, 1);
         end
       end
       take_way(n, id);
@@ -932,6 +975,8 @@ package fagnano_ref_pkg;
           cond_settle[fail_cond[from]] = now + SLACK;
       end
       last_reissue_time[from] = now;
+      if (reqs[id].counted_link >= 0) count_line(reqs[id].counted_link, id, -1);
+      count_line(n, id, 1);
       reqs[id].reissue_due = 0;
       reqs[id].maybe_reissue = 0;
       reqs[id].delivered = 0;
@@ -999,12 +1044,22 @@ package fagnano_ref_pkg;
         fail($sformatf("completion for line %h has home tag %0d, expected %0d", line, hdr[47:43], reqs[id].tag));
       reqs[id].done = 1;
       last_done[line] = now;
-      n = reqs[id].link;
-      if (n >= 0) begin
-        if (set_count[n][line[5:0]] > 0) set_count[n][line[5:0]]--;
-        if (outstanding[n] > 0) outstanding[n]--;
-        if (reqs[id].op == OP_WRITEBACK && wb_out[n] > 0) wb_out[n]--;
-      end
+      n = reqs[id].counted_link;
+      if (n >= 0) count_line(n, id, -1);
+    endfunction
+
+    // lines, writebacks and set use of a link, for the light-load rule
+    function void count_line(int n, longint id, int delta);
+      int set;
+      set = reqs[id].line[5:0];
+      if (delta > 0) reqs[id].counted_link = n;
+      else reqs[id].counted_link = -1;
+      set_count[n][set] += delta;
+      outstanding[n] += delta;
+      if (reqs[id].op == OP_WRITEBACK) wb_out[n] += delta;
+      if (set_count[n][set] < 0) set_count[n][set] = 0;
+      if (outstanding[n] < 0) outstanding[n] = 0;
+      if (wb_out[n] < 0) wb_out[n] = 0;
     endfunction
 
     function bit line_possibly_outstanding(logic [39:0] line, longint since);

@@ -320,6 +320,7 @@ module fagnano_tb;
     end
 
     for (int n = 0; n < 4; n++) m.link_pins(n, link_up[n], link_deg[n], link_act[n]);
+    m.links_sampled();
 
     if (!axi_clk) u_axi.sample(cycle, m.judge);
 
@@ -420,6 +421,27 @@ module fagnano_tb;
     reg_expect(REG_ID, 32'hffff_ffff, 32'h4C465331, "ID");
     reg_write(REG_IRQ_STATUS, 32'h3ff);
     reg_write(REG_IRQ_ENABLE, 32'h3ff);
+    probe_ways();
+  endtask
+
+  // tracker ways from the design, by reads to one set of link0 with its completions withheld until set-full holds
+  task automatic probe_ways();
+    longint accepted_before;
+    int accepted;
+    accepted_before = m.accepted_count;
+    set_withhold(0, 1);
+    for (int k = 0; k <= WAYS_MAX; k++) u_home.push(line_for(0, 7), OP_READ, 3);
+    cycles(3 * (WAYS_MAX + 1) + LATENCY + 6);
+    accepted = int'(m.accepted_count - accepted_before);
+    if (accepted < WAYS_MIN || accepted > WAYS_MAX)
+      m.fail($sformatf("way probe: %0d of %0d reads to one set accepted with completions withheld, expected %0d to %0d",
+                       accepted, WAYS_MAX + 1, WAYS_MIN, WAYS_MAX));
+    else begin
+      m.ways = accepted;
+      m.ways_known = 1;
+    end
+    $display("NOTE tracker ways from the set-full probe: %0d", accepted);
+    drain_traffic(3000, "way probe");
   endtask
 
   function automatic void set_links(int cpl_min, int cpl_max, int snoop_pct);
@@ -444,6 +466,15 @@ module fagnano_tb;
       1: u_link1.deg_req = value;
       2: u_link2.deg_req = value;
       default: u_link3.deg_req = value;
+    endcase
+  endfunction
+
+  function automatic void set_credit_stop(int n, bit value);
+    case (n)
+      0: u_link0.credit_stop = value;
+      1: u_link1.credit_stop = value;
+      2: u_link2.credit_stop = value;
+      default: u_link3.credit_stop = value;
     endcase
   endfunction
 
@@ -483,6 +514,8 @@ module fagnano_tb;
   // stable table and links
   task automatic wait_settled(int limit, string what);
     int count;
+    // pin changes of this cycle reach the model at the next edge
+    cycles(2);
     count = 0;
     while (!m.quiet_links() && count < limit) begin
       cycles(1);
@@ -557,6 +590,67 @@ module fagnano_tb;
     end
   endtask
 
+  // a failing link's buckets name the failed link or an alternate until its drain ends, then the alternate, and keep
+  // its failure hold while its lines are queued
+  task automatic check_failover_table(int n, int old_entry[256], bit drained, int count, string what);
+    logic [31:0] entry[$];
+    logic [31:0] queue;
+    int buckets[$];
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] data;
+      buckets.push_back(n + 4 * k);
+      reg_write(REG_TABLE_INDEX, n + 4 * k);
+      reg_read(REG_TABLE_ENTRY, data);
+      entry.push_back(data);
+    end
+    reg_read(REG_QUEUE_STATUS, queue);
+    foreach (buckets[k]) begin
+      int b;
+      logic [1:0] link;
+      b = buckets[k];
+      link = entry[k][1:0];
+      if (entry[k][6] || (entry[k][5:2] & ~(4'b0001 << n)) != 0)
+        m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d reads 0x%02h, holds other than the failure hold of link%0d", what, b,
+                         entry[k][6:0], n));
+      if (!entry[k][2 + n] && (!drained || queue[9:0] != 0 || queue[19:16] != 0))
+        m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d reads 0x%02h without the failure hold of link%0d, QUEUE_STATUS 0x%08h",
+                         what, b, entry[k][6:0], n, queue));
+      if (int'(link) != m.tgt[b] && (drained || int'(link) != old_entry[b]))
+        m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d names link%0d, expected link%0d%s", what, b, link, m.tgt[b],
+                         drained ? "" : $sformatf(" or link%0d", old_entry[b])));
+    end
+    begin
+      string text;
+      text = "";
+      foreach (buckets[k]) text = {text, $sformatf(" %0d:0x%02h", buckets[k], entry[k][6:0])};
+      $display("NOTE cycle %0d: %s: TABLE_ENTRY%s, QUEUE_STATUS 0x%08h", cycle, what, text, queue);
+    end
+  endtask
+
+  // during a move the moving buckets keep their entry and have the move hold, until every line outstanding at its
+  // start has retired
+  task automatic check_move_table(int home, string what);
+    int checked;
+    checked = 0;
+    for (int b = home; b < 256; b += 4) begin
+      int old;
+      old = -1;
+      for (int n = 0; n < 4; n++) if (m.early_ok[b] == (4'b0001 << n)) old = n;
+      if (m.chg[b] && old >= 0 && m.tgt[b] != old && m.hold_from[b] <= cycle && !m.in_failover(b) &&
+          !m.release_possible(b, cycle)) begin
+        logic [31:0] data;
+        reg_write(REG_TABLE_INDEX, b);
+        reg_read(REG_TABLE_ENTRY, data);
+        if (data[6:0] !== {1'b1, 4'b0, 2'(old)})
+          m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d reads 0x%02h during its move from link%0d to link%0d, expected 0x%02h",
+                           what, b, data[6:0], old, m.tgt[b], {1'b1, 4'b0, 2'(old)}));
+        checked++;
+      end
+    end
+    $display("NOTE cycle %0d: %s: %0d moving buckets read", cycle, what, checked);
+    if (checked == 0) m.fail($sformatf("%s: no bucket of home link%0d is moving", what, home));
+  endtask
+
   task automatic check_irq(string what);
     logic [31:0] data;
     logic [9:0] expected;
@@ -580,7 +674,9 @@ module fagnano_tb;
       check_table(17, "end of test");
       if (irq_check) check_irq("end of test");
     end
-    if (m.bounded_drains != 0) $display("FIGURE drain_cycles %0d", m.bounded_drain_max);
+    if (m.kind_drains[DRAIN_SINGLE] != 0) $display("FIGURE drain_cycles %0d", m.kind_drain_max[DRAIN_SINGLE]);
+    if (m.kind_drains[DRAIN_WAITED] != 0) $display("FIGURE waited_drain_cycles %0d", m.kind_drain_max[DRAIN_WAITED]);
+    if (m.kind_drains[DRAIN_QUEUED] != 0) $display("FIGURE third_failure_drain_cycles %0d", m.kind_drain_max[DRAIN_QUEUED]);
     if (m.snoop_replies != 0) begin
       $display("NOTE snoop replies %0d: hit %0d, miss %0d, retry %0d, longest wait %0d cycles", m.snoop_replies,
                m.snoop_hits, m.snoop_misses, m.snoop_retries, m.snoop_wait_max);
@@ -663,18 +759,35 @@ module fagnano_tb;
 
   task automatic test_full_drain();
     logic [31:0] data;
+    int old_entry[256];
     set_links(8, 40, 0);
     set_withhold(1, 1);
     for (int set = 0; set < 64; set++)
-      for (int way = 0; way < 4; way++) u_home.push(line_for(1, set), OP_READ, 1);
-    wait_lines(1, 256, 8000, "full tracker");
-    $display("NOTE %0d lines outstanding on link1", m.lines_on_link(1));
+      for (int way = 0; way < m.ways; way++) u_home.push(line_for(1, set), OP_READ, 1);
+    wait_lines(1, 64 * m.ways, 8000, "full tracker");
+    $display("NOTE %0d lines outstanding on link1, %0d ways", m.lines_on_link(1), m.ways);
+
+    // the survivors return no credits, so reissued lines stay queued while the table is read
+    for (int n = 0; n < 4; n++) if (n != 1) set_credit_stop(n, 1);
+    for (int b = 0; b < 256; b++) old_entry[b] = m.tgt[b];
     set_up(1, 0);
+    cycles(SETTLE + 4);
+    // a second request to a line held in the top is held by the top's held-line filter too
+    for (int k = 0; k < 3; k++) begin
+      logic [39:0] line;
+      line = line_for(1, m.range(0, 63));
+      u_home.push(line, OP_READ, 1);
+      u_home.push(line, OP_READ_OWN, 3);
+    end
+    check_failover_table(1, old_entry, 0, 4, "full tracker drain");
     wait_active(1, 0, 3000, "full tracker failure");
     if (m.last_drain[1] > DRAIN_LIMIT) m.fail($sformatf("full tracker drained in %0d cycles", m.last_drain[1]));
     reg_read(REG_DRAIN_CYCLES, data);
     if (int'(data[15:0]) > m.last_drain[1] + 1 || int'(data[15:0]) < m.last_drain[1] - 3)
       m.fail($sformatf("DRAIN_CYCLES reads %0d, the pins show %0d", data[15:0], m.last_drain[1]));
+    cycles(40);
+    check_failover_table(1, old_entry, 1, 64, "full tracker reissue with the survivors out of credits");
+    for (int n = 0; n < 4; n++) set_credit_stop(n, 0);
     set_withhold(1, 0);
     wait_settled(10000, "full tracker reissue");
     set_up(1, 1);
@@ -690,10 +803,11 @@ module fagnano_tb;
     longint start;
     set_links(8, 40, 0);
     for (int n = 0; n < 4; n++) set_withhold(n, 1);
+    // one writeback a set, so every writeback buffer entry is drained and fetched for its reissue
     for (int set = 0; set < 64; set++)
-      for (int way = 0; way < 4; way++)
-        for (int n = 0; n < 4; n++) u_home.push(line_for(n, set), OP_READ, 1);
-    for (int n = 0; n < 4; n++) wait_lines(n, 256, 12000, "third failure fill");
+      for (int way = 0; way < m.ways; way++)
+        for (int n = 0; n < 4; n++) u_home.push(line_for(n, set), way < 2 && (set + way + n) % 2 == 1 ? OP_WRITEBACK : OP_READ, 1);
+    for (int n = 0; n < 4; n++) wait_lines(n, 64 * m.ways, 12000, "third failure fill");
 
     // two failures with every tracker full: their lines stay queued
     set_up(0, 0);
@@ -726,8 +840,30 @@ module fagnano_tb;
       finish_now();
       return;
     end
-    $display("FIGURE third_failure_drain_cycles %0d", m.last_drain[2]);
+    $display("NOTE third failure drained in %0d cycles", m.last_drain[2]);
     wait_settled(20000, "third failure reissue");
+    drain_traffic(4000, "third failure reissue");
+
+    // The last live link fails too, so its buckets stay and every request is held. A failed link with nothing
+    // queued then recovers and takes the queued lines.
+    set_withhold(3, 1);
+    for (int set = 0; set < 64; set++)
+      for (int way = 0; way < m.ways; way++)
+        u_home.push(line_for(m.range(0, 3), set), way < 2 && (set + way) % 2 == 1 ? OP_WRITEBACK : OP_READ, 1);
+    wait_lines(3, 64 * m.ways, 6000, "full tracker on the last live link");
+    set_up(3, 0);
+    wait_active(3, 0, 3000, "failure of the last live link");
+    u_home.rate_pct = 20;
+    cycles(300);
+    u_home.rate_pct = 0;
+    set_withhold(3, 0);
+    set_up(0, 1);
+    wait_active(0, 1, 3000, "recovery of link0 with link3's lines queued");
+    wait_settled(6000, "reissue of link3's lines to link0");
+    check_table(1, "link0 the only live link");
+    set_up(3, 1);
+    wait_active(3, 1, 3000, "recovery of link3");
+    wait_settled(6000, "recovery of link3");
     for (int n = 0; n < 3; n++) set_up(n, 1);
     for (int n = 0; n < 3; n++) wait_active(n, 1, 3000, "recovery after the third failure");
     wait_settled(4000, "recovery after the third failure");
@@ -772,9 +908,17 @@ module fagnano_tb;
     line = line_for(2, 9);
     u_home.push(line, OP_WRITEBACK, 1);
     wait_lines(2, 1, 500, "writeback before failure");
+    // snoops keep arriving on every link during link2's forced failure, so some of link2's wait while it drains
+    // and their replies are lost
+    set_links(8, 40, 100);
+    cycles(10);
     reg_write(REG_FAIL_SET, 32'h4);
     u_home.push(line, OP_READ, 1);
-    wait_active(2, 0, 3000, "forced failure of link2");
+    while (link_act[2] === 1'b1) begin
+      snoop_at(2, line_for(2, m.range(0, 63)));
+      cycles(1);
+    end
+    set_links(8, 40, 0);
     wait_settled(4000, "forced failure of link2");
     wait_home_idle(3000, "read after the released bucket");
     reg_write(REG_FAIL_CLEAR, 32'h4);
@@ -798,7 +942,7 @@ module fagnano_tb;
 
     // livelock case: writeback held for a full set, read of the same line four cycles later
     set_withhold(0, 1);
-    for (int way = 0; way < 4; way++) u_home.push(line_for(0, 33), OP_READ, 1);
+    for (int way = 0; way < m.ways; way++) u_home.push(line_for(0, 33), OP_READ, 1);
     cycles(200);
     line = line_for(0, 33);
     u_home.push(line, OP_WRITEBACK, 1);
@@ -807,9 +951,47 @@ module fagnano_tb;
     set_withhold(0, 0);
     wait_home_idle(3000, "writeback and read of one line");
 
-    // bad opcodes are held
+    // Snoop queries wait for a tracker port taken by requests that a full set holds. Link2 fails meanwhile, so
+    // the replies to its snoops still in the router or in its receive buffer are lost.
+    set_withhold(0, 1);
+    for (int way = 0; way < m.ways; way++) u_home.push(line_for(0, 20), OP_READ, 1);
+    wait_lines(0, m.ways, 500, "full set before the snoop");
+    u_home.resend_on = 0;
+    u_home.link_mask = 4'b0001;
+    u_home.set_fixed = 20;
+    u_home.wb_pct = 0;
+    u_home.own_pct = 0;
+    u_home.rate_pct = 100;
+    cycles(20);
+    snoop_at(1, line_for(0, 21));
+    cycles(60);
+    reg_write(REG_FAIL_SET, 32'h4);
+    for (int k = 0; link_act[2] === 1'b1 && k < 3000; k++) begin
+      snoop_at(2, k % 2 ? line_for(0, 21 + k % 8) : line_for(2, m.range(0, 63)));
+      cycles(1);
+    end
+    u_home.rate_pct = 0;
+    wait_home_idle(500, "requests to a full set");
+    reg_write(REG_FAIL_CLEAR, 32'h4);
+    wait_active(2, 1, 3000, "recovery of link2 after the snoops");
+    u_home.resend_on = 1;
+    u_home.link_mask = 4'hf;
+    u_home.set_fixed = -1;
+    u_home.wb_pct = 40;
+    u_home.own_pct = 30;
+    set_withhold(0, 0);
+    drain_traffic(2000, "requests to a full set");
+    wait_settled(4000, "recovery of link2 after the snoops");
+
+    // bad opcodes are held and have no other effect, so a request to the same line right after one is accepted
     for (int op = 3; op < 8; op++) u_home.push(line_for(m.range(0, 3), m.range(0, 63)), 3'(op), 2);
     wait_home_idle(500, "bad opcodes");
+    cycles(20);
+    line = line_for(3, 40);
+    u_home.push(line, OP_SNOOP_MISS, 1);
+    u_home.push(line, OP_READ, 2);
+    wait_home_idle(500, "request after a bad opcode");
+    if (!m.line_accepted(line)) m.fail($sformatf("read of line %h two cycles after a bad opcode to it was not accepted", line));
 
     // a completion for a line not outstanding is dropped
     u_link0.spurious_line = m.rand_line();
@@ -869,6 +1051,12 @@ module fagnano_tb;
     if (m.snoop_replies > replies_start)
       $display("FIGURE degraded_snoop_wait_mean %0.1f", real'(m.snoop_wait_sum - wait_start) / real'(m.snoop_replies - replies_start));
     $display("FIGURE degraded_snoop_wait_max %0d", m.snoop_wait_max);
+
+    // link2 returns no credits for a while, so its snoop replies and requests wait
+    set_credit_stop(2, 1);
+    cycles(150);
+    set_credit_stop(2, 0);
+    cycles(100);
     set_links(10, 60, 0);
     u_home.rate_pct = 20;
     m.strict = 1;
@@ -880,7 +1068,56 @@ module fagnano_tb;
     set_degraded(1, 0);
     wait_settled(4000, "end of degrade of link1");
 
+    // a move that waits for link1's lines keeps the old entries and the move hold in the table until it ends
+    m.strict = 0;
+    set_withhold(1, 1);
+    cycles(100);
+    set_degraded(1, 1);
+    cycles(SETTLE + 4);
+    check_move_table(1, "degrade of link1 with its completions withheld");
+    set_withhold(1, 0);
+    wait_settled(4000, "degrade of link1 with its completions withheld");
+    set_degraded(1, 0);
+    wait_settled(4000, "end of degrade of link1");
+
+    // Link0 recovers degraded while lines of its buckets are outstanding on link1. Link1 then fails, and those
+    // lines are reissued to link0, which the table names again.
+    u_home.rate_pct = 0;
+    wait_home_idle(2000, "before the degraded recovery");
+    set_withhold(1, 1);
+    reg_write(REG_FAIL_SET, 32'h1);
+    wait_active(0, 0, 3000, "forced failure of link0");
+    wait_settled(4000, "forced failure of link0");
+    begin
+      int pushed;
+      pushed = 0;
+      for (int b = 0; b < 256 && pushed < 12; b += 8) if (m.tgt[b] == 1) begin
+        logic [39:0] line;
+        line = m.rand_line();
+        line[5:0] = 6'(20 + pushed);
+        u_home.push(line_in_bucket(line, 8'(b)), pushed % 3 ? OP_READ : OP_WRITEBACK, 1);
+        pushed++;
+      end
+    end
+    wait_home_idle(1000, "lines of link0's buckets on link1");
+    set_degraded(0, 1);
+    reg_write(REG_FAIL_CLEAR, 32'h1);
+    wait_active(0, 1, 3000, "degraded recovery of link0");
+    cycles(SETTLE + 4);
+    check_move_table(0, "degraded recovery of link0 with lines on link1");
+    set_up(1, 0);
+    wait_active(1, 0, 3000, "failure of link1 during the move to link0");
+    set_withhold(1, 0);
+    wait_settled(6000, "failure of link1 during the move to link0");
+    set_up(1, 1);
+    wait_active(1, 1, 3000, "recovery of link1");
+    set_degraded(0, 0);
+    wait_settled(6000, "recovery of link1 and end of degrade of link0");
+    u_home.rate_pct = 20;
+    m.strict = 1;
+
     // R8: failure of a link whose buckets are moving out
+    set_links(10, 60, 5);
     set_withhold(0, 1);
     cycles(200);
     set_degraded(0, 1);
@@ -907,6 +1144,7 @@ module fagnano_tb;
     set_up(3, 1);
     wait_active(3, 1, 3000, "recovery of link3");
     wait_settled(6000, "recovery of link3");
+    set_links(10, 60, 0);
     cycles(300);
     finish_test(10000);
   endtask
@@ -920,8 +1158,8 @@ module fagnano_tb;
     // R5: the survivor's writeback buffer is full during the reissue
     set_withhold(0, 1);
     set_withhold(1, 1);
-    for (int k = 0; k < 40; k++) u_home.push(line_for(0, m.range(0, 63)), OP_WRITEBACK, 1);
-    for (int k = 0; k < 72; k++) u_home.push(line_for(1, m.range(0, 63)), OP_WRITEBACK, 1);
+    for (int k = 0; k < 40; k++) u_home.push(line_for(0, k), OP_WRITEBACK, 1);
+    for (int k = 0; k < 72; k++) u_home.push(line_for(1, k % 64), OP_WRITEBACK, 1);
     wait_lines(0, 40, 3000, "writebacks on link0");
     waited = 0;
     while (m.lines_on_link(1) < 64 && waited < 2000) begin
@@ -943,10 +1181,14 @@ module fagnano_tb;
     // R6: a second failure during a reissue
     set_withhold(2, 1);
     set_withhold(3, 1);
-    for (int k = 0; k < 120; k++) u_home.push(line_for(2, m.range(0, 63)), k % 3 ? OP_READ : OP_WRITEBACK, 1);
+    for (int k = 0; k < 120; k++) u_home.push(line_for(2, k % 64), k % 3 ? OP_READ : OP_WRITEBACK, 1);
     wait_lines(2, 100, 4000, "lines on link2");
     set_up(2, 0);
     wait_active(2, 0, 3000, "failure of link2");
+    // links 0 and 1 return no credits, so the lines reissued to them are held and go back to the queue during
+    // the second drain
+    set_credit_stop(0, 1);
+    set_credit_stop(1, 1);
     reissued_start = m.reissued_count;
     waited = 0;
     while (m.reissued_count < reissued_start + 20 && waited < 2000) begin
@@ -956,6 +1198,8 @@ module fagnano_tb;
     $display("NOTE link3 fails after %0d reissues of link2's lines", m.reissued_count - reissued_start);
     set_up(3, 0);
     wait_active(3, 0, 3000, "second failure during a reissue");
+    set_credit_stop(0, 0);
+    set_credit_stop(1, 0);
     set_withhold(2, 0);
     set_withhold(3, 0);
     wait_settled(10000, "second failure during a reissue");
@@ -972,6 +1216,39 @@ module fagnano_tb;
     u_home.wb_pct = 100;
     u_home.rate_pct = 15;
     cycles(800);
+    u_home.rate_pct = 0;
+    m.strict = 0;
+    drain_traffic(3000, "writebacks to the recovered links");
+
+    // Two failures close together, so the second drain waits for the first. Links 1 and 3 have the same sets full,
+    // so link0's reissued lines are held and go back to the queue while link2 drains one entry a row.
+    for (int n = 0; n < 4; n++) set_withhold(n, 1);
+    for (int k = 0; k < 40; k++) begin
+      u_home.push(line_for(0, k), OP_READ, 1);
+      u_home.push(line_for(2, k), k % 2 ? OP_READ : OP_WRITEBACK, 1);
+      for (int way = 0; way < m.ways; way++) begin
+        u_home.push(line_for(1, k), OP_READ, 1);
+        u_home.push(line_for(3, k), OP_READ, 1);
+      end
+    end
+    for (int n = 0; n < 4; n++) wait_lines(n, n % 2 ? 40 * m.ways : 40, 3000, "lines before two close failures");
+    set_up(0, 0);
+    cycles(3);
+    set_up(2, 0);
+    wait_active(0, 0, 3000, "first of two close failures");
+    wait_active(2, 0, 3000, "second of two close failures");
+    cycles(50);
+    for (int n = 0; n < 4; n++) set_withhold(n, 0);
+    wait_settled(6000, "two close failures");
+    set_up(0, 1);
+    set_up(2, 1);
+    wait_active(0, 1, 3000, "recovery of link0");
+    wait_active(2, 1, 3000, "recovery of link2");
+    wait_settled(6000, "recovery of link0 and link2");
+    u_home.link_mask = 4'hf;
+    u_home.wb_pct = 50;
+    u_home.rate_pct = 15;
+    cycles(300);
     finish_test(10000);
   endtask
 
@@ -1016,6 +1293,20 @@ module fagnano_tb;
     wait_active(1, 1, 3000, "recovery of link1 after FAIL_CLEAR");
     wait_settled(6000, "recovery of link1");
     cycles(300);
+
+    // counters and status read zero while the core is in reset
+    core_rst_req = 1;
+    cycles(4);
+    reg_expect(REG_STEERED, 32'hffff_ffff, 32'h0, "STEERED during a core reset");
+    reg_expect(REG_ACCEPTED, 32'hffff_ffff, 32'h0, "ACCEPTED during a core reset");
+    reg_expect(REG_HELD, 32'hffff_ffff, 32'h0, "HELD during a core reset");
+    reg_expect(REG_QUEUE_STATUS, 32'hffff_ffff, 32'h0, "QUEUE_STATUS during a core reset");
+    reg_write(REG_TABLE_INDEX, 32'd6);
+    reg_expect(REG_TABLE_ENTRY, 32'hffff_ffff, 32'h0, "TABLE_ENTRY during a core reset");
+    core_rst_req = 0;
+    cycles(20);
+    reg_expect(REG_TABLE_ENTRY, 32'hffff_ffff, 32'h2, "TABLE_ENTRY of bucket 6 after a core reset");
+    cycles(200);
 
     // core reset with link2 down: it starts failed
     set_up(2, 0);
