@@ -272,7 +272,9 @@ buckets that link 2 gives up go 16 each to links 0 and 1, so links 0 and 1 hold 
 A change of a live link's buckets to another live link (degrade, recovery, or the end of a degrade) is a move. The
 moving buckets are held, each slice is asked to finish every line outstanding at that point, and when all four have
 done so the table is rewritten and the move holds are released. A failure overrides a move that involves the failed
-link: moves out of it become part of its failover, and moves into it go to the alternate instead.
+link: moves out of it become part of its failover, and moves into it are dropped. A dropped move's buckets stay on
+the link they name, their move holds are released, and a later move takes them to the new alternate. Until then
+requests to them are steered to the link they name, which still owns their lines.
 
 Registers
 ---------

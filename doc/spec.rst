@@ -394,8 +394,9 @@ failed link has lines in it. A failure forced through FAIL_SET starts at edge 2 
 and at most 81 over all runs. The 81-cycle drains are forced failures, which the testbench counts from its register
 write, a few cycles before the core sees it.
 
-A drain during a memory test sends no entries, because no way is valid then. The walker's reads go to the
-test's SRAM multiplexer and their rows are not used.
+A failure during a memory test has nothing to drain, because a test runs only with no line outstanding, but its
+walker waits for the test to release the SRAM ports. ``linkN_active`` then falls only after the test ends: a bench
+trial with a forced failure of link 0 during a test measured 2,544 cycles. Section Limits lists it.
 
 Reissue queue
 ~~~~~~~~~~~~~
@@ -455,8 +456,10 @@ token to every live slice, since a move can take buckets from any of them. Each 
 when the token reaches the decision stage and pulses ``ctl_epoch_ack`` when every line of the snapshot has retired
 and every query taken before the token has been answered. When every slice that got the token has acknowledged,
 the table rows change and the move holds are cleared. A failure during a move overrides it for the failed link:
-moves out of it join its failover, moves into it go to the alternate, and the move no longer waits for the
-failing slice's acknowledge.
+moves out of it join its failover, moves into it are dropped, and the move no longer waits for the
+failing slice's acknowledge. A dropped move's buckets keep their link, lose their move hold, and go to the new
+alternate in a later move. This is safe because their lines are all on the link they still name. The bench's
+degrade run shows it with link 1 degrading one cycle before link 3 fails.
 
 Note that a move can start in the very cycle that another link is marked failing, for example when one link
 degrades one cycle before another fails. The move then sends its token only to the links that stay live and
@@ -766,3 +769,5 @@ Limits
   survivor takes the whole stream and accepts at most one request every two cycles.
 - Completions are matched by set and way, not by the whole line (section Tracker).
 - With no live link, lines stay queued and all requests are held.
+- A failure during a memory test drains only after the test ends (section Drain time), so its drain time is the
+  rest of the test plus the usual latency. The test is run with the unit idle, so nothing is lost.
