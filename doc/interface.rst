@@ -148,7 +148,9 @@ Resending held requests
 
 Because a line held in the last eight cycles holds later requests to that line, the home agent must resend the
 requests to one line oldest first, only after all answers for that line have returned, and at least nine cycles
-after its last launch to that line. With this rule two requests to one line can't keep each other held.
+after its last launch to that line. While an older request to a line waits to be resent, the home agent launches
+no other request to that line, new or resent. With these rules two requests to one line can't keep each other
+held, and a later request can't be accepted ahead of an earlier held one.
 
 Completions
 ~~~~~~~~~~~
@@ -236,7 +238,8 @@ the order in which the links failed, so a link that fails while another drains w
 When a link is marked failing, its buckets are rewritten at once to the surviving links (the alternates of section
 Bucket table) and stay held by their failure holds. The queued lines are reissued to
 the slices that the rewritten table names, writeback data included. A reissued line that is held goes back to the
-queue. When no line of the failed link is queued or on its way to a survivor, its buckets are released, and the
+queue. When the drain has ended and no line of the failed link is queued or on its way to a survivor, its buckets
+are released, and the
 survivors own ordering and snoops for those lines from then on. A completion for a reissued line comes back from
 the survivor with the original home tag. The home agent sees no change except completions coming from another
 link and requests to those buckets being held while the failover runs.
@@ -269,7 +272,11 @@ For example, with link 3 failed and link 2 degraded, link 3's 64 buckets go 32 e
 buckets that link 2 gives up go 16 each to links 0 and 1, so links 0 and 1 hold 112 buckets each and link 2 holds
 32.
 
-A change of a live link's buckets to another live link (degrade, recovery, or the end of a degrade) is a move. The
+An entry that names a failed link, because no link was live when it was rewritten, follows the rule above as soon
+as a link is live again.
+
+A change of a live link's buckets to another live link (degrade, recovery, or the end of a degrade) is a move. A
+bucket that still has a failure hold doesn't move until the hold is released. The
 moving buckets are held, each slice is asked to finish every line outstanding at that point, and when all four have
 done so the table is rewritten and the move holds are released. A failure overrides a move that involves the failed
 link: moves out of it become part of its failover, and moves into it are dropped. A dropped move's buckets stay on

@@ -84,8 +84,10 @@ Requests that reach the slice after a drain token are held. When the token reach
 starts. It reads every set, sends each valid way as a drain entry and clears its valid bit, at up to two entries a
 cycle while ``xbar_drain_ready`` is high. After the last entry it pulses ``ctl_drain_done``. From the cycle after
 the token enters the slice, any query waiting in the slice and any query that arrives later is answered retry.
-Completions that arrive for lines the walker has cleared are dropped. The slice stays drained, holding every
-request, until ``ctl_link_enable`` has fallen and risen again.
+Completions that arrive for lines the walker has cleared are dropped, and so is a completion that arrives in the
+cycle in which the walker sends its way: that line is reissued. While the walker runs, no write buffer row is
+written to the tracker SRAM, so the row it holds stays current while it waits for ``xbar_drain_ready``. The slice
+stays drained, holding every request, until ``ctl_link_enable`` has fallen and risen again.
 
 The top fetches a drained writeback's data only after ``ctl_drain_done``. A fetch in cycle *f* gives bank 0 in
 cycle *f* + 2 and bank 1 in cycle *f* + 3, with ``xbar_fetch_data_valid`` high in both. The top sends at most one

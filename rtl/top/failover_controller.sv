@@ -271,7 +271,8 @@ module failover_controller
     end
   end
 
-  // moves
+  // Moves. A row still held for a failure waits for its release before it moves: a queued line
+  // reissued to the row's link after the epoch token would be missing from that slice's snapshot.
   logic                  move_active;
   logic [3:0]            ack_wait;
   logic [TABLE_ROWS-1:0] movable;
@@ -282,7 +283,8 @@ module failover_controller
   always_comb begin
     for (int row = 0; row < TABLE_ROWS; row++) begin
       movable[row] = desired_ready[row] && desired[row] != table_rows[row].link
-                     && link_live[table_rows[row].link] && !table_rows[row].move_hold;
+                     && link_live[table_rows[row].link] && !table_rows[row].move_hold
+                     && table_rows[row].fail_hold == '0;
       retarget[row] = desired_ready[row] && desired[row] != table_rows[row].link
                       && link_failed[table_rows[row].link];
     end
