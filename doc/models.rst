@@ -179,7 +179,10 @@ What we had to decide
 - The filters follow line X only. They hold the other lines too in the design, and
   letting those through here only adds behaviour.
 - The order of the SRAM port's users, and that a completion in the walker's send
-  cycle wins over the walker, which skips that way.
+  cycle wins over the walker, which skips that way. The design resolves the same tie
+  the other way: the walker sends the way and the completion is dropped, so the line
+  is reissued and completes once, from the survivor (link slice partition, section
+  Timing at the ports). The model doesn't check that choice.
 - The walker gives the port to a lookup, reads one set at a time and sends a whole set
   (two entries) in one cycle.
 - The drain token is offered only after the home agent's requests have completed, so
