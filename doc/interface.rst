@@ -279,9 +279,11 @@ A change of a live link's buckets to another live link (degrade, recovery, or th
 bucket that still has a failure hold doesn't move until the hold is released. The
 moving buckets are held, each slice is asked to finish every line outstanding at that point, and when all four have
 done so the table is rewritten and the move holds are released. A failure overrides a move that involves the failed
-link: moves out of it become part of its failover, and moves into it are dropped. A dropped move's buckets stay on
-the link they name, their move holds are released, and a later move takes them to the new alternate. Until then
-requests to them are steered to the link they name, which still owns their lines.
+link: moves out of it become part of its failover. A move into it that has already started (its buckets held and the
+slices asked) ends at the new alternate instead, because its buckets have been held since it started. A move into it
+that has not started when the link is marked failing is dropped: its buckets stay on the link they name, without a
+move hold, and a later move takes them to the new alternate. Until then requests to them are steered to the link
+they name, which still owns their lines.
 
 Registers
 ---------
