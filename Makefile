@@ -5,27 +5,35 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 THREADS ?= 4
 
-.PHONY: all ci bench early signoff model clean
+.PHONY: all ci ci-function ci-flow bench early signoff model clean
 
 all: slice-place
 
 -include flow/flow.mk
+-include flow/fagnano.mk
 -include model/model.mk
 
-# Landing check
+# Landing check: the sign-off command's function checks beside the partition's flow through placement,
+# then the early checks of both levels.
 ci:
-	$(SIGNOFF) run signoff/link_slice.toml --only lock,design,bench --out build/signoff/ci_link_slice
-	$(SIGNOFF) run signoff/fagnano.toml --only lock,design,bench --out build/signoff/ci_fagnano
+	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) early
+
+ci-function:
+	$(SIGNOFF) run signoff/link_slice.toml --only lock,design,bench -j 4 --out build/signoff/ci_link_slice
+	$(SIGNOFF) run signoff/fagnano.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_fagnano
+
+ci-flow:
 	$(MAKE) slice-place
 	$(MAKE) floorplan-check
-	$(MAKE) early
+	$(MAKE) top-synth
 
 bench:
 	$(SIGNOFF) run signoff/fagnano.toml --only design,bench --out build/signoff/bench_fagnano
 
-early:
-	$(SIGNOFF) run signoff/link_slice.toml --early build/link_slice/3_place.odb
-	$(SIGNOFF) run signoff/fagnano.toml --early build/fagnano/1_synth.v
+early: slice-place top-synth
+	$(SIGNOFF) run signoff/link_slice.toml --early build/link_slice/3_place.odb --out build/signoff/early_link_slice
+	$(SIGNOFF) run signoff/fagnano.toml --early build/fagnano/1_synth.v --out build/signoff/early_fagnano
 
 clean:
 	rm -rf build/*

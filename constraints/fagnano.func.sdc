@@ -17,3 +17,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/fagnano.ports.sdc
+
+# Test ports at the west edge. In function every flop takes its data input and nothing samples the scan
+# outputs, so the test ports get the whole cycle. The flow leaves the enable free, and repairs its tree across
+# the band against this clock.
+set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en scan_in[*]}]
+set_output_delay {*}$core_outside 0 [get_ports {scan_out[*]}]

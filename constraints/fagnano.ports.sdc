@@ -43,13 +43,11 @@ set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 1000 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
-# test ports at the west edge, timed against the core clock, which shifts the most flops
-set_input_delay {*}$core_outside -max 1000 [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en scan_in[*]}]
-set_output_delay {*}$core_outside -max 1000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
-
 # The resets are asserted asynchronously and reach only the two reset synchronisers, whose
 # release is synchronous; one core period bounds the pin-to-synchroniser wire.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
+# The zero input delay only gives each reset a launching clock, so that check_setup finds no input without
+# one. The bound above is what times the resets.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]

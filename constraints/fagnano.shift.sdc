@@ -15,3 +15,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/fagnano.ports.sdc
+
+# Test ports at the west edge, half the shift period. They are timed against core_clk, which
+# shifts the most flops, and axi_clk is synchronous with it.
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$core_outside -max 5000 $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
+set_output_delay {*}$core_outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

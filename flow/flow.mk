@@ -3,6 +3,9 @@
 FLOW_THREADS ?= $(or $(THREADS),4)
 OPENROAD ?= openroad
 YOSYS ?= yosys
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 
 SLICE := build/link_slice
@@ -10,6 +13,7 @@ SLICE_SETTINGS := flow/link_slice.tcl
 SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 SLICE_ENV := FLOW_SETTINGS=$(SLICE_SETTINGS) FLOW_RESULTS=$(SLICE) FLOW_THREADS=$(FLOW_THREADS)
 SESSION := flow/session.tcl flow/kit.tcl $(SLICE_SETTINGS)
+SLICE_SDC := constraints/link_slice.func.sdc constraints/link_slice.shift.sdc constraints/link_slice.ports.sdc
 
 # Every view and platform script that the flow reads in place
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -38,12 +42,16 @@ define run
 	@grep -h "FLW-00\(10\|12\|20\|24\|43\|44\|45\)" $(SLICE)/logs/$(1).log || true
 endef
 
-.PHONY: FORCE slice-synth slice-floorplan slice-pdn slice-place floorplan-check floorplan-check-trial
+.PHONY: FORCE slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-signoff \
+  floorplan-check floorplan-check-trial
 
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-pdn: $(SLICE)/2_pdn.odb
 slice-place: $(SLICE)/3_place.odb
+slice-cts: $(SLICE)/4_cts.odb
+slice-route: $(SLICE)/5_route.odb
+slice-final: $(SLICE)/6_final.gds $(SLICE)/layout.png
 
 $(SLICE)/1_synth.stamp: FORCE
 	$(call stamp,flow/synth.tcl flow/kit.tcl $(SLICE_SETTINGS) $(SLICE_RTL),rtl $(SLICE_RTL) yosys $(YOSYS_VERSION))
@@ -56,7 +64,7 @@ $(SLICE)/1_synth.v: $(SLICE)/1_synth.stamp
 
 $(SLICE)/2_floorplan.stamp: $(SLICE)/1_synth.v FORCE
 	$(call stamp,flow/floorplan.tcl flow/scan.tcl flow/constraints.tcl $(SESSION) \
-	  constraints/link_slice.func.sdc constraints/link_slice.shift.sdc /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
+	  $(SLICE_SDC) /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
 
 $(SLICE)/2_floorplan.odb: $(SLICE)/2_floorplan.stamp
 	$(call run,2_floorplan,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/floorplan.tcl)
@@ -72,12 +80,61 @@ $(SLICE)/2_pdn.odb: $(SLICE)/2_pdn.stamp
 	@mv $@.part $@
 
 $(SLICE)/3_place.stamp: $(SLICE)/2_pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/scan.tcl $(SESSION) constraints/link_slice.func.sdc \
-	  /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
+	$(call stamp,flow/place.tcl flow/scan.tcl $(SESSION) $(SLICE_SDC) /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
 
 $(SLICE)/3_place.odb: $(SLICE)/3_place.stamp
 	$(call run,3_place,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/place.tcl)
 	@mv $@.part $@
+
+$(SLICE)/4_cts.stamp: $(SLICE)/3_place.odb FORCE
+	$(call stamp,flow/cts.tcl $(SESSION) $(SLICE_SDC) /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
+
+$(SLICE)/4_cts.odb: $(SLICE)/4_cts.stamp
+	$(call run,4_cts,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/cts.tcl)
+	@grep -h "FLW-00\(52\|53\|63\|64\)" $(SLICE)/logs/4_cts.log
+	@mv $@.part $@
+
+$(SLICE)/5_route.stamp: $(SLICE)/4_cts.odb FORCE
+	$(call stamp,flow/route.tcl $(SESSION) $(SLICE_SDC) /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
+
+$(SLICE)/5_route.odb: $(SLICE)/5_route.stamp
+	$(call run,5_route,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/route.tcl)
+	@grep -h "FLW-0\(63\|64\|7[0-9]\)" $(SLICE)/logs/5_route.log
+	@mv $@.part $@
+
+# The GDS is streamed by KLayout from the final DEF, with the platform's layer map and the cells' own GDS as
+# instances. The technology file names the LEFs relative to the DEF's folder, so it is written there.
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram7_64x256.lef
+
+$(SLICE)/6_final.stamp: $(SLICE)/5_route.odb FORCE
+	$(call stamp,flow/final.tcl $(SESSION) $(SLICE_SDC) /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
+
+$(SLICE)/6_final.odb: $(SLICE)/6_final.stamp
+	$(call run,6_final,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/final.tcl)
+	@grep -h "FLW-0\(63\|64\|8[0-9]\)" $(SLICE)/logs/6_final.log
+	@mv $(SLICE)/6_final.def.part $(SLICE)/6_final.def
+	@mv $(SLICE)/6_final.v.part $(SLICE)/6_final.v
+	@mv $@.part $@
+
+# The SRAM ships no GDS, so its cell stays empty in the stream.
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb $(KIT)/KLayout/asap7.lyt $(KIT_GDS)
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(SLICE)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(SLICE)
+	$(call run,6_gds,GDS_ALLOW_EMPTY=fakeram7_64x256 $(KLAYOUT) -zz -rd design_name=link_slice \
+	  -rd in_def=$(SLICE)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(SLICE)/6_final.part.gds \
+	  -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	@mv $(SLICE)/6_final.part.gds $@
+
+# picture of the routed partition
+$(SLICE)/layout.png: $(SLICE)/6_final.gds flow/layout_image.py
+	$(call run,layout_image,$(KLAYOUT) -zz -rd source=$(SLICE)/6_final.def -rd tech=$(SLICE)/klayout.lyt \
+	  -rd props=$(KIT)/KLayout/asap7.lyp -rd target=$@ -r flow/layout_image.py)
+
+# The whole sign-off run, on the routed partition
+slice-signoff: $(SLICE)/6_final.gds
+	$(SIGNOFF) run signoff/link_slice.toml -j $(FLOW_THREADS) --out build/signoff/link_slice
 
 # floorplan and scan targets of the placed partition
 floorplan-check: $(SLICE)/3_place.odb
@@ -108,14 +165,26 @@ endef
 stage-checks-trial: $(SLICE)/2_floorplan.odb
 	@rm -rf $(TRIAL) && mkdir -p $(TRIAL) && cp -r flow constraints $(TRIAL)/
 	@cp $(SLICE)/1_synth.v $(SLICE)/2_floorplan.odb $(TRIAL)/
-	@sed -i 's/^  xbar_reply_ready$$/  xbar_reply_redy/' $(TRIAL)/constraints/link_slice.func.sdc
+	@sed -i 's/^  xbar_reply_ready$$/  xbar_reply_redy/' $(TRIAL)/constraints/link_slice.ports.sdc
 	$(call trial,unmatched,FLOW_CHECK_DB=2_floorplan.odb FLOW_MODE=func,flow/constraints.tcl,FLW-0002)
-	@cp constraints/link_slice.func.sdc $(TRIAL)/constraints/
-	@sed -i '/-max 400 $$centre_outputs/d; /-min 0 $$centre_outputs/d' $(TRIAL)/constraints/link_slice.func.sdc
+	@cp constraints/link_slice.ports.sdc $(TRIAL)/constraints/
+	@sed -i '/-max 400 $$centre_outputs/d; /-min 0 $$centre_outputs/d' $(TRIAL)/constraints/link_slice.ports.sdc
 	$(call trial,unconstrained,FLOW_CHECK_DB=2_floorplan.odb FLOW_MODE=func,flow/constraints.tcl,FLW-0003)
-	@cp constraints/link_slice.func.sdc $(TRIAL)/constraints/
+	@cp constraints/link_slice.ports.sdc $(TRIAL)/constraints/
 	@sed -i 's/^set east_channel .*/set east_channel -20.0/' $(TRIAL)/flow/link_slice.tcl
 	$(call trial,macro,,flow/floorplan.tcl,FLW-001[345])
 	@cp flow/link_slice.tcl $(TRIAL)/flow/
 	@sed -i 's/{^VSS\$$} -ground/{^VSSX$$} -ground/' $(TRIAL)/flow/pdn.tcl
 	$(call trial,supply,,flow/pdn.tcl,FLW-0031)
+
+# The back-end checks: a tree held to a skew limit that it can't meet, and rows filled with the two-site filler
+# alone, which leaves single sites empty.
+.PHONY: backend-checks-trial
+backend-checks-trial: $(SLICE)/5_route.odb
+	@rm -rf $(TRIAL) && mkdir -p $(TRIAL) && cp -r flow constraints $(TRIAL)/
+	@cp $(SLICE)/3_place.odb $(SLICE)/5_route.odb $(TRIAL)/
+	@sed -i 's/^set clock_skew_limit .*/set clock_skew_limit 20/' $(TRIAL)/flow/link_slice.tcl
+	$(call trial,tree,,flow/cts.tcl,FLW-0054)
+	@cp flow/link_slice.tcl $(TRIAL)/flow/
+	@sed -i 's/^set fill_cells .*/set fill_cells {FILLER_ASAP7_75t_L}/' $(TRIAL)/flow/link_slice.tcl
+	$(call trial,fill,,flow/final.tcl,FLW-0082)

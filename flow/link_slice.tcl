@@ -34,6 +34,8 @@ set south_pins {xbar_* ctl_* mbist_* core_rst_n test_mode scan_*}
 set min_signal_layer M2
 set max_signal_layer M6
 set min_clock_layer M4
+set layer_adjustment 0.25
+set antenna_iterations 5
 
 # power grid
 set rail_width 0.018
@@ -66,3 +68,25 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_* DFFL
 set place_density 0.62
 set slvt_share_limit 0.35
 set setup_slack_target -50
+
+# clock tree
+set corners {SS FF}
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set sram_clock_buffer BUFx24_ASAP7_75t_L
+set clock_latency_limit 350
+set clock_skew_limit 80
+# skew balancing at the slow corner, in ps
+set clock_balance_window 45
+set clock_balance_step 25
+set clock_balance_rounds 3
+
+# timing repair after the tree
+# Hold is kept this far positive inside the partition, for the top's flat timing.
+set hold_margin 8
+set setup_margin 0
+set hold_buffer_percent 40
+
+# final
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

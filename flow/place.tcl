@@ -37,6 +37,11 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south -region bottom:*
 
+# A level with a pin plan of its own (the top) replaces the two sides here.
+if {[info exists pin_plan]} {
+  source $pin_plan
+}
+
 repair_tie_fanout -separation 2 [get_lib_pins [lindex $tie_low 0]/[lindex $tie_low 1]]
 repair_tie_fanout -separation 2 [get_lib_pins [lindex $tie_high 0]/[lindex $tie_high 1]]
 

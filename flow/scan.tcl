@@ -141,3 +141,8 @@ proc scan_stitch {} {
     incr chain
   }
 }
+
+# A level whose chains follow more than one clock (the top) brings its own stitching.
+if {[info exists scan_plan]} {
+  source $scan_plan
+}

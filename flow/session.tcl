@@ -23,6 +23,17 @@ proc read_libraries {corner} {
   }
 }
 
+# Slow and fast corners in one session, for repair after the tree. The SRAMs' one view serves both.
+proc read_corner_libraries {} {
+  suppress_message STA 1212
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib [concat [kit_libs $corner $::place_vts] $::kit_macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # Reading an SDC where a name matches nothing only warns, so any STA warning here stops the stage.
 proc read_constraints {sdc} {
   utl::teeStringBegin
@@ -35,6 +46,14 @@ proc read_constraints {sdc} {
   if {$warnings} {
     utl::error FLW 2 "$sdc: $warnings STA warnings while reading (a name that matches nothing counts)"
   }
+}
+
+# The flow times shift paths for hold repair by leaving the scan enable free. The enable itself is constant in
+# every signed-off mode, so setup on its own paths is not repaired. Their hold checks stay, so that no endpoint
+# is left unconstrained.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports $::scan_enable]
+  set_false_path -setup -from [get_ports $::scan_enable]
 }
 
 # check_setup prints only what it finds: unconstrained endpoints, unclocked registers, loops.
@@ -64,6 +83,84 @@ proc macro_instances {} {
     }
   }
   return $found
+}
+
+# Clock latency of the flops and SRAMs at each corner, midway between early and late, as the SDC's port budgets
+# count it. Returns {corner {latency skew}} in ps; skew is the spread over every flop and SRAM clock pin.
+proc report_clock_tree {} {
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    utl::error FLW 60 "the SDC did not source the clock arrival procedures"
+  }
+  set registers [::clock_arrival::latencies [list $::macro_master]]
+  if {![dict exists $registers $::clock_port]} {
+    utl::error FLW 61 "no flop latency for $::clock_port: the tree is not built or not propagated"
+  }
+  set flop_times {}
+  dict for {pin corners} [dict get $registers $::clock_port] {
+    dict for {corner time} $corners {
+      dict lappend flop_times $corner [sta::time_sta_ui $time]
+    }
+  }
+  set sram_times {}
+  foreach inst [macro_instances] {
+    set vertex [lindex [[sta::find_pin "[$inst getName]/clk"] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $arrivals $::clock_port]} {
+      utl::error FLW 62 "[$inst getName] has no clock arrival"
+    }
+    dict for {corner time} [dict get $arrivals $::clock_port] {
+      dict lappend sram_times $corner [sta::time_sta_ui $time]
+    }
+  }
+  set result {}
+  dict for {corner flops} $flop_times {
+    set srams [dict get $sram_times $corner]
+    set all [concat $flops $srams]
+    set latency [tcl::mathfunc::max {*}$all]
+    set skew [expr {$latency - [tcl::mathfunc::min {*}$all]}]
+    utl::info FLW 63 [format "%s: flops %.1f to %.1f ps, mean %.1f; SRAMs %s ps; latency %.1f ps, skew %.1f ps" \
+      $corner [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] \
+      [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}] [join [lmap time $srams {format %.1f $time}] ", "] \
+      $latency $skew]
+    dict set result $corner [list $latency $skew]
+  }
+  return $result
+}
+
+# Worst slack of each corner, cell count and area, for the run record
+proc report_stage_summary {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] ni {CORE_SPACER CORE_WELLTAP} && ![$master isEndCap]} {
+      set used [expr {$used + $size}]
+      if {![$master isBlock]} {
+        incr cells
+        set area [expr {$area + $size}]
+      }
+    } elseif {[$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
+      set used [expr {$used + $size}]
+    }
+  }
+  set core [$block getCoreArea]
+  set utilization [expr {100.0 * $used / ([$core dx] / double($dbu)) / ([$core dy] / double($dbu))}]
+  set figures {}
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    set slacks {}
+    foreach side {max min} {
+      lappend slacks [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    lappend figures [format "%s setup %.1f/%.1f ps, hold %.1f/%.1f ps" $corner {*}$slacks]
+  }
+  utl::info FLW 64 [format "%s: %s; %d cells, %.0f um2, utilization %.1f%%" $stage [join $figures "; "] $cells \
+    $area $utilization]
 }
 
 # The make recipe renames the file once every check of the stage has passed.

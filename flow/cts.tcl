@@ -1,0 +1,165 @@
+source flow/session.tcl
+
+read_corner_libraries
+read_db $results/3_place.odb
+read_constraints constraints/$design.func.sdc
+free_scan_enable
+
+source $kit_dir/setRC.tcl
+# The platform's clock estimate of 51 ohm/um is far above M5's 19, where the trunks run.
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $place_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# On its own, an SRAM clock pin goes on the macro tree, which is clocked well ahead of the flops. Behind a buffer
+# of its own, beside the pin, the SRAM is balanced with the flops like a clock gate's branch.
+set srams [macro_instances]
+set offset [expr {2 * $macro_halo * $dbu}]
+foreach inst $srams {
+  set name [$inst getName]
+  set pin [[$inst findITerm clk] getBBox]
+  set x [expr {[$pin xMin] == [[$inst getBBox] xMin] ? [$pin xMin] - $offset : [$pin xMax] + $offset}]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] \
+    -location [list [expr {$x / $dbu}] [expr {double([$pin yMin]) / $dbu}]] \
+    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+}
+detailed_placement
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -repair_clock_nets
+
+proc clock_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# The clock gate ahead of a flop, through tree buffers
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Skew balancing at the slow corner, in rounds. The tree builder balances gated branches coarsely: a branch
+# whose flops all lie early gets one more buffer ahead of its clock gate. An SRAM clocked after the flops' mean
+# moves one buffer up the tree, since an early SRAM clock eases hold on its many inputs and setup on its read.
+set slow [lindex $corners 0]
+set gates {}
+set added 0
+set balance_master [[ord::get_db] findMaster $clock_root_buffer]
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set branches {}
+  set latest 0
+  set total 0.0
+  set flops [dict get [::clock_arrival::latencies [list $macro_master]] $clock_port]
+  dict for {pin times} $flops {
+    set time [sta::time_sta_ui [dict get $times $slow]]
+    set latest [expr {max($latest, $time)}]
+    set total [expr {$total + $time}]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $gates [$inst getName]]} {
+      dict set gates [$inst getName] [clock_gate_of $inst]
+    }
+    set gate [dict get $gates [$inst getName]]
+    if {$gate ne ""} {
+      dict lappend branches $gate $time
+    }
+  }
+  set mean [expr {$total / [dict size $flops]}]
+
+  set delayed 0
+  dict for {gate times} $branches {
+    if {[tcl::mathfunc::max {*}$times] + $clock_balance_step > $latest ||
+        [tcl::mathfunc::min {*}$times] >= $latest - $clock_balance_window} continue
+    # insert_buffer crashes on a clock gate's pin, so the buffer goes in through the database.
+    set pin [$gate findITerm CLK]
+    set feed [$pin getNet]
+    set buffer [odb::dbInst_create $block $balance_master clkbuf_balance_[incr added]]
+    set net [odb::dbNet_create $block clknet_balance_$added]
+    $net setSigType CLOCK
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    incr delayed
+  }
+
+  set advanced 0
+  foreach inst $srams {
+    set vertex [lindex [[sta::find_pin "[$inst getName]/clk"] vertices] 0]
+    set time [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] $clock_port $slow]]
+    set buffer [clock_driver [[$inst findITerm clk] getNet]]
+    set input [$buffer findITerm A]
+    set upstream [clock_driver [$input getNet]]
+    if {$time <= $mean || $upstream eq "" || ![string match BUF* [[$upstream getMaster] getName]]} continue
+    set feed [$input getNet]
+    $input disconnect
+    $input connect [[$upstream findITerm A] getNet]
+    if {[llength [$feed getITerms]] == 1} {
+      odb::dbInst_destroy $upstream
+      odb::dbNet_destroy $feed
+    }
+    incr advanced
+  }
+
+  utl::info FLW 52 [format "skew round %d: flop mean %.1f ps, latest %.1f ps; %d branches delayed, %d SRAMs advanced" \
+    $round $mean $latest $delayed $advanced]
+  if {$delayed + $advanced == 0} break
+}
+detailed_placement
+
+# Port budgets count from the tree's mean arrival from here on.
+set ::clock_tree_built 1
+read_constraints constraints/$design.func.sdc
+free_scan_enable
+estimate_parasitics -placement
+report_clock_tree
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+require_constrained
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $results/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $results/4_cts_hold.rpt
+report_design_area
+report_stage_summary 4_cts
+
+# the specification's limits on the tree
+set missed 0
+dict for {corner figures} [report_clock_tree] {
+  lassign $figures latency skew
+  if {$latency > $clock_latency_limit || $skew > $clock_skew_limit} {
+    utl::warn FLW 53 [format "%s: latency %.1f ps and skew %.1f ps, the limits are %d and %d ps" $corner $latency \
+      $skew $clock_latency_limit $clock_skew_limit]
+    incr missed
+  }
+}
+if {$missed} {
+  utl::error FLW 54 "the clock tree misses its limits"
+}
+
+write_stage 4_cts

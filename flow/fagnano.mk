@@ -1,0 +1,131 @@
+# Top level flow: the partition's views, then synthesis, floorplan, power grid and placement of fagnano.
+# Included by the top Makefile after flow/flow.mk, whose stamp and run it reuses.
+
+TOP := build/fagnano
+TOP_SETTINGS := flow/fagnano.tcl
+TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) rtl/slice/march_engine.sv $(sort $(wildcard rtl/top/*.sv))
+TOP_ENV := FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_RESULTS=$(TOP) FLOW_THREADS=$(FLOW_THREADS)
+TOP_SESSION := flow/session.tcl flow/kit.tcl $(TOP_SETTINGS)
+TOP_SDC := $(sort $(wildcard constraints/fagnano.*.sdc)) /opt/signoff/sdc.tcl
+TOP_KIT_VIEWS := $(KIT)/lef/fakeram_256x64.lef $(KIT)/lib/NLDM/fakeram_256x64.lib
+
+# Views of the partition from its latest database: the placed one now, 6_final once it is routed.
+SLICE_VIEWS_FROM ?= 3_place
+SLICE_VIEWS := $(SLICE)/views
+SLICE_LEF := $(SLICE_VIEWS)/link_slice.lef
+SLICE_LIBS := $(SLICE_VIEWS)/link_slice_slow.lib $(SLICE_VIEWS)/link_slice_typical.lib \
+  $(SLICE_VIEWS)/link_slice_fast.lib
+
+define top_run
+	@mkdir -p $(TOP)/logs
+	@echo "$(1): log in $(TOP)/logs/$(1).log"
+	@$(TOP_ENV) $(2) > $(TOP)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP)/logs/$(1).log; exit 1; }
+	@grep -h "FLW-0\(05[0-9]\|06[0-9]\|043\|044\|045\|08[0-9]\)" $(TOP)/logs/$(1).log || true
+endef
+
+.PHONY: slice-abstract top-synth top-floorplan top-pdn top-place top-early top-sources top-report
+
+slice-abstract: $(SLICE_LEF) $(SLICE_LIBS)
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/2_pdn.odb
+top-place: $(TOP)/3_place.odb
+
+# partition views, one corner a session
+$(SLICE)/views.stamp: $(SLICE)/$(SLICE_VIEWS_FROM).odb FORCE
+	$(call stamp,flow/abstract.tcl $(SESSION) $(sort $(wildcard constraints/link_slice.*.sdc)) \
+	  /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
+
+$(SLICE_LEF): $(SLICE)/views.stamp
+	$(call run,views_lef,FLOW_ABSTRACT_DB=$(SLICE)/$(SLICE_VIEWS_FROM).odb FLOW_VIEW=lef \
+	  $(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/abstract.tcl)
+	@mv $@.part $@
+
+$(SLICE_VIEWS)/link_slice_%.lib: $(SLICE)/views.stamp
+	$(call run,views_$*,FLOW_ABSTRACT_DB=$(SLICE)/$(SLICE_VIEWS_FROM).odb FLOW_VIEW=$* \
+	  $(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/abstract.tcl)
+	@mv $@.part $@
+
+# top synthesis, the partition and the queue SRAMs as black boxes
+$(TOP)/1_synth.stamp: $(SLICE_VIEWS)/link_slice_slow.lib FORCE
+	$(call stamp,flow/synth.tcl flow/kit.tcl $(TOP_SETTINGS) $(TOP_KIT_VIEWS) $(TOP_RTL) $<,rtl $(TOP_RTL) yosys $(YOSYS_VERSION))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.stamp
+	$(call top_run,1_synth,FLOW_RTL="$(TOP_RTL)" $(YOSYS) -c flow/synth.tcl)
+	@mv $@.part $@
+	@awk '/Count including submodules/ {total = 1} total && / cells$$/ {print "cells:", $$1; exit}' $(TOP)/synth_stat.txt
+	@grep "Chip area for top module" $(TOP)/synth_stat.txt
+
+$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(SLICE_LEF) FORCE
+	$(call stamp,flow/top_floorplan.tcl flow/scan.tcl flow/constraints.tcl $(TOP_SESSION) $(TOP_KIT_VIEWS) $(TOP_SDC) \
+	  $(SLICE_LEF) $(SLICE_VIEWS)/link_slice_slow.lib $<,openroad $(OPENROAD_VERSION))
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
+	$(call top_run,2_floorplan,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/top_floorplan.tcl)
+	$(call top_run,2_floorplan_shift,FLOW_CHECK_DB=$@.part FLOW_MODE=shift $(OPENROAD) -no_splash -exit \
+	  -threads $(FLOW_THREADS) flow/constraints.tcl)
+	@mv $@.part $@
+
+$(TOP)/2_pdn.stamp: $(TOP)/2_floorplan.odb FORCE
+	$(call stamp,flow/top_pdn.tcl $(TOP_SESSION) $<,openroad $(OPENROAD_VERSION))
+
+$(TOP)/2_pdn.odb: $(TOP)/2_pdn.stamp
+	$(call top_run,2_pdn,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/top_pdn.tcl)
+	@mv $@.part $@
+
+$(TOP)/3_place.stamp: $(TOP)/2_pdn.odb FORCE
+	$(call stamp,flow/place.tcl flow/scan.tcl flow/top_scan.tcl flow/top_pins.tcl $(TOP_SESSION) $(TOP_KIT_VIEWS) $(TOP_SDC) \
+	  $(SLICE_VIEWS)/link_slice_slow.lib $<,openroad $(OPENROAD_VERSION))
+
+$(TOP)/3_place.odb: $(TOP)/3_place.stamp
+	$(call top_run,3_place,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/place.tcl)
+	@mv $@.part $@
+
+# paths, congestion and a picture of the placed top
+top-report: $(TOP)/3_place.odb
+	$(call top_run,3_report,FLOW_CHECK_DB=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
+	  -threads $(FLOW_THREADS) flow/top_report.tcl)
+
+# The bump sites of the power grid become the IR sources in the sign-off configuration.
+top-sources: $(TOP)/2_pdn.odb
+	tclsh flow/top_sources.tcl $(TOP)/bumps.tsv signoff/fagnano.toml
+
+# Constraints and port budgets of the top before layout
+top-early: $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/fagnano.toml --early $<
+
+# Each check of the top's stages must stop its stage on a bad input. The trials run on a scratch copy of the
+# flow, and each must stop with the message named.
+TOP_TRIAL := $(TOP)/trial
+
+define top_trial
+	@cd $(TOP_TRIAL) && FLOW_SETTINGS=flow/fagnano.tcl FLOW_RESULTS=. FLOW_THREADS=$(FLOW_THREADS) $(2) \
+	  $(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) $(3) > $(1).log 2>&1 || true
+	@if grep -q "$(4)" $(TOP_TRIAL)/$(1).log; then echo "$(1): stopped with $(4), as it must"; \
+	  else echo "$(1): not stopped with $(4)"; exit 1; fi
+endef
+
+.PHONY: top-checks-trial
+top-checks-trial: $(TOP)/2_floorplan.odb $(SLICE_LEF)
+	@rm -rf $(TOP_TRIAL) && mkdir -p $(TOP_TRIAL)/build/link_slice && cp -r flow constraints $(TOP_TRIAL)/
+	@ln -s $(abspath $(SLICE_VIEWS)) $(TOP_TRIAL)/build/link_slice/views
+	@cp $(TOP)/1_synth.v $(TOP)/2_floorplan.odb $(TOP_TRIAL)/
+	@cp $(SLICE)/$(SLICE_VIEWS_FROM).odb $(TOP_TRIAL)/placed.odb
+	$(call top_trial,view_source,FLOW_SETTINGS=flow/link_slice.tcl FLOW_ABSTRACT_DB=placed.odb FLOW_VIEW=lef,\
+	  flow/abstract.tcl,FLW-0070)
+	@sed -i 's/^set slice_channel .*/set slice_channel -20.0/' $(TOP_TRIAL)/flow/fagnano.tcl
+	$(call top_trial,overlap,,flow/top_floorplan.tcl,FLW-0056)
+	@cp flow/fagnano.tcl $(TOP_TRIAL)/flow/
+	@sed -i 's/^set scan_clock_chains .*/set scan_clock_chains {core_clk {16 17 18 19}}/' $(TOP_TRIAL)/flow/fagnano.tcl
+	@printf 'source flow/session.tcl\nsource flow/scan.tcl\nread_db 2_floorplan.odb\nscan_stitch\n' \
+	  > $(TOP_TRIAL)/stitch.tcl
+	$(call top_trial,chain_clock,,stitch.tcl,FLW-0080)
+	@cp flow/fagnano.tcl $(TOP_TRIAL)/flow/
+	@sed -i 's/^set bump_strap_offset .*/set bump_strap_offset 9.0/' $(TOP_TRIAL)/flow/fagnano.tcl
+	$(call top_trial,bump_strap,,flow/top_pdn.tcl,FLW-0065)
+	@grep -v VSS $(TOP)/bumps.tsv > $(TOP_TRIAL)/bumps.tsv
+	@cp signoff/fagnano.toml $(TOP_TRIAL)/fagnano.toml
+	@if tclsh flow/top_sources.tcl $(TOP_TRIAL)/bumps.tsv $(TOP_TRIAL)/fagnano.toml > $(TOP_TRIAL)/sources.log 2>&1; \
+	  then echo "sources: passed a grid without VSS bumps"; exit 1; fi
+	@grep -h "no bump on VSS" $(TOP_TRIAL)/sources.log
+	@echo "sources: stopped without VSS bumps, as it must"

@@ -1,0 +1,106 @@
+# Fagnano-LFS top level: flow settings
+
+set design fagnano
+set clock_port core_clk
+set clock_period 1000
+
+# partition and queue SRAM views
+# The top is synthesised and placed at SS, so it reads the partition's slow view.
+set slice_master link_slice
+set slice_views build/link_slice/views
+set macro_master fakeram_256x64
+lappend kit_lefs $kit_dir/lef/$macro_master.lef $slice_views/$slice_master.lef
+set kit_macro_libs [list $kit_dir/lib/NLDM/$macro_master.lib $slice_views/${slice_master}_slow.lib]
+
+# synthesis
+set synth_corner SS
+set synth_vts {L}
+set keep_hierarchy_cost 1000
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load 3.9
+
+# floorplan
+set core_margin 1.08
+set slice_channel 12.0
+# Partitions go on a 0.432 um grid in x, where the M5 tracks (0.048) meet the sites (0.054), and macros on a
+# 2.16 um grid in y, where the M4 tracks (0.048) meet the rows (0.27).
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set link_strip_rows 12
+
+# The band is sized for the wires that run along it beside the centre block: the new-request and reissue
+# trunks and about 400 narrower buses. The stations and the centre block take a quarter of M4 for their own
+# wiring, and the M6 supply straps take their share of M6.
+set band_wires 1000
+set band_track_use 0.6
+set band_m4_local_share 0.25
+
+# halo of both kinds of macro, and the space between an SRAM and the home pins
+set macro_halo 0.54
+set sram_gap 2.0
+set home_pin_pitch_tracks 2
+
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_layer M5
+set pin_spacing_tracks 2
+set north_pins {link*}
+set home_pins {home_* core_rst_n}
+set west_pins {s_axi_* irq axi_clk axi_rst_n test_mode scan_*}
+# place.tcl sorts the ports into north and south, and the pin plan then sets each group's edge and span.
+set south_pins [concat $home_pins $west_pins]
+set pin_plan flow/top_pins.tcl
+
+# routing
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+
+# power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_offset 0.300
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_offset 0.513
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set mesh_strap_width 1.6
+set m8_strap_pitch 25.0
+set bump_pitch 50.0
+# The VDD and VSS straps of a bump column lie either side of its centre, both under the 16 um pad.
+set bump_pad 16.0
+set bump_strap_offset 3.2
+
+# scan
+set scan_chains 4
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_cells SDFH*
+set scan_exclude {*first_stage_reg}
+# The top's own chains follow the partitions' 16 on the top ports, by clock.
+set scan_plan flow/top_scan.tcl
+set scan_clock_chains {core_clk {16 17 18} axi_clk {19}}
+
+# placement
+set place_corner SS
+set place_vts {L R SL}
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_* DFFLQ*}
+# The band is mostly empty, so the centre block would pack at the partition's density and crowd the trunks
+# that run through it.
+set place_density 0.40
+set slvt_share_limit 0.35
+set setup_slack_target -50
