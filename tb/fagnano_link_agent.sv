@@ -24,6 +24,7 @@ module fagnano_link_agent #(
   bit withhold;
   bit pause;
   bit credit_stop;
+  int tx_budget;
   int cpl_min;
   int cpl_max;
   int credit_min;
@@ -67,6 +68,7 @@ module fagnano_link_agent #(
     withhold = 0;
     pause = 0;
     credit_stop = 0;
+    tx_budget = -1;
     cpl_min = 8;
     cpl_max = 40;
     credit_min = 1;
@@ -107,6 +109,17 @@ module fagnano_link_agent #(
     held_hdr.delete();
   endfunction
 
+  // one withheld completion goes back after a random delay
+  function automatic void release_line(logic [39:0] line, longint now);
+    foreach (held_hdr[k]) if (held_hdr[k][39:0] == line) begin
+      cpl_time.push_back(now + m.range(cpl_min, cpl_max));
+      cpl_hdr.push_back(held_hdr[k]);
+      held_hdr.delete(k);
+      return;
+    end
+    m.fail($sformatf("bench: link%0d holds no completion for line %h", ID, line));
+  endfunction
+
   function automatic string state();
     return $sformatf("link%0d: up %0d active %0d, %0d tx credits held by the design, %0d receive credits, %0d headers in the design, %0d completions waiting (first due %0d), %0d withheld, %0d flits in, %0d completions sent",
                      ID, up, active, tx_credits, rx_credits, rx_in_design, cpl_time.size(),
@@ -130,6 +143,7 @@ module fagnano_link_agent #(
       if (!active) m.fail($sformatf("link%0d_tx_valid while link%0d_active is low", ID, ID));
       else if (tx_credits <= 0) m.fail($sformatf("link%0d flit sent without a credit", ID));
       else tx_credits--;
+      if (tx_budget > 0) tx_budget--;
       if (active) begin
         longint due;
         due = now + m.range(credit_min, credit_max);
@@ -187,7 +201,8 @@ module fagnano_link_agent #(
       if (grant_left > 0) begin
         nx_tx_credit = 1;
         grant_left--;
-      end else if (!credit_stop && credit_due.size() != 0 && credit_due[0] <= now + 1) begin
+      end else if (!credit_stop && (tx_budget < 0 || tx_credits < tx_budget) && credit_due.size() != 0 &&
+                   credit_due[0] <= now + 1) begin
         nx_tx_credit = 1;
         void'(credit_due.pop_front());
       end

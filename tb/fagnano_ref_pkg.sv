@@ -121,6 +121,12 @@ package fagnano_ref_pkg;
     int bconds[256][$];
     longint chg_end[256];
     int chg_count;
+    // Buckets left on the link they name until a later move, because their move into a failed link was dropped or
+    // because they still have a failure hold, with the links they may be steered to until then
+    bit stays[256];
+    bit dropped[256];
+    bit [3:0] named_ok[256];
+    int dropped_accepts;
 
     // failover and move conditions
     int cond_next;
@@ -133,6 +139,8 @@ package fagnano_ref_pkg;
     longint cond_members[int][$];
     // lines that may have entered a slice ahead of the epoch token
     longint cond_extra[int][$];
+    // moves and failovers that a later move may wait for, so that it also waits for the lines accepted until they end
+    int cond_after[int][$];
     int open_moves[$];
 
     // requests
@@ -264,7 +272,9 @@ package fagnano_ref_pkg;
       cond_start.delete();
       cond_members.delete();
       cond_extra.delete();
+      cond_after.delete();
       open_moves.delete();
+      dropped_accepts = 0;
       chg_count = 0;
       wb_second_due = 0;
       steered_flits = 0;
@@ -282,6 +292,9 @@ package fagnano_ref_pkg;
         reissue_ok[b] = 0;
         bconds[b].delete();
         chg_end[b] = -1000;
+        stays[b] = 0;
+        dropped[b] = 0;
+        named_ok[b] = 0;
       end
       for (int n = 0; n < 4; n++) begin
         st[n] = LIVE;
@@ -351,6 +364,7 @@ package fagnano_ref_pkg;
       cond_start[cid] = now;
       cond_members[cid] = {};
       cond_extra[cid] = {};
+      cond_after[cid] = {};
       return cid;
     endfunction
 
@@ -392,15 +406,52 @@ package fagnano_ref_pkg;
       bit involved;
       int moved;
       int joined;
+      int dropped_count;
+      int later_count;
+      int later_cid;
+      int retargeted;
       bit deferred;
       move_cid = -1;
+      retargeted = 0;
+      later_cid = -1;
       moved = 0;
       joined = 0;
+      dropped_count = 0;
+      later_count = 0;
       // a move that starts while another one runs may wait for it, so its hold can begin late
       deferred = failed < 0 && move_running();
       for (int b = 0; b < 256; b++) begin
         entry = table_entry(b);
-        // a move into the failed link goes to the alternate as a move, a move out of it joins the failover
+
+        // A move into the failed link that has surely started keeps its holds and ends at the new entry, so it
+        // takes the retarget path below. One that may have ended already is dropped with both outcomes allowed, and
+        // one that may not have started yet may be dropped or end at the new entry.
+        if (failed >= 0 && chg[b] && tgt[b] == failed && !early_ok[b][failed] && !in_failover(b)) begin
+          if (release_possible(b, now)) begin
+            if (later_cid < 0) later_cid = new_later_move();
+            drop_move(b, failed, entry, later_cid, from_axi);
+            dropped_count++;
+            continue;
+          end
+          if (now < hold_from[b]) begin
+            drop_unstarted(b, entry);
+            dropped_count++;
+            continue;
+          end
+          retargeted++;
+        end
+
+        // a bucket with a failure hold moves only after its release
+        if (entry != tgt[b] && is_live(tgt[b]) && failure_held(b) &&
+            !(failed >= 0 && (early_ok[b][failed] || reissue_ok[b][failed]))) begin
+          if (later_cid < 0) later_cid = new_later_move();
+          foreach (bconds[b][k]) if (cond_kind[bconds[b][k]] == COND_FAIL) behind(later_cid, bconds[b][k]);
+          leave_for_later(b, 4'b0001 << tgt[b], entry, later_cid);
+          later_count++;
+          continue;
+        end
+
+        // a move out of the failed link joins the failover
         involved = 0;
         if (failed >= 0) begin
           bit in_failover;
@@ -449,9 +500,95 @@ package fagnano_ref_pkg;
           reissue_ok[b] |= 4'b0001 << entry;
         end
       end
-      $display("NOTE cycle %0d: table change (%s), %0d buckets fail over, %0d move; link states %0d%0d%0d%0d degraded %b%b%b%b (3 to 0)",
-               now, failed >= 0 ? $sformatf("failure of link%0d", failed) : "degrade or recovery", joined, moved, st[3], st[2],
-               st[1], st[0], deg_used[3], deg_used[2], deg_used[1], deg_used[0]);
+      $display("NOTE cycle %0d: table change (%s), %0d buckets fail over, %0d move (%0d started moves into the failed link end at the new entry), %0d moves dropped, %0d wait for a failure hold; link states %0d%0d%0d%0d degraded %b%b%b%b (3 to 0)",
+               now, failed >= 0 ? $sformatf("failure of link%0d", failed) : "degrade or recovery", joined, moved,
+               retargeted, dropped_count, later_count, st[3], st[2], st[1], st[0], deg_used[3], deg_used[2], deg_used[1], deg_used[0]);
+    endfunction
+
+    // A dropped move's bucket keeps the link it names and loses its move hold
+    function void drop_move(int b, int failed, int entry, int later_cid, bit from_axi);
+      bit race;
+      race = release_possible(b, now);
+      leave_for_later(b, early_ok[b], entry, later_cid);
+      dropped[b] = 1;
+      reissue_ok[b] |= 4'b0001 << entry;
+      // The move may have ended just before the failure, and then the bucket fails over with the failed link. The
+      // design may take either way, so no hold is required, and the bucket's end also waits for that failover.
+      if (race) begin
+        named_ok[b] |= 4'b0001 << entry;
+        early_ok[b] |= 4'b0001 << failed;
+        hold_from[b] = now + SETTLE + (from_axi ? 4 : 0);
+        behind(later_cid, fail_cond[failed]);
+      end
+    endfunction
+
+    // A move whose hold may not be set yet is either dropped, and a later move waits for the lines outstanding at
+    // the failure, or it has started and ends at the new entry when its own lines are done. The bucket keeps the
+    // move's condition, which bounds both from below, and waits behind every unsettled move so that its end is
+    // late enough for a later move. Neither the move hold nor the link it names is then required.
+    function void drop_unstarted(int b, int entry);
+      foreach (bconds[b][k]) if (cond_kind[bconds[b][k]] == COND_MOVE)
+        foreach (cond_kind[c]) if (c < bconds[b][k] && cond_kind[c] == COND_MOVE && (cond_settle[c] < 0 || cond_settle[c] > now))
+          behind(bconds[b][k], c);
+      stays[b] = 1;
+      dropped[b] = 1;
+      named_ok[b] |= early_ok[b];
+      reissue_ok[b] |= 4'b0001 << entry;
+      tgt[b] = entry;
+    endfunction
+
+    // A later move takes the bucket to its new entry. That move may wait for the moves still running and for the
+    // bucket's failure holds, so it is not known when its move hold is set, and a move hold is never required.
+    function void leave_for_later(int b, bit [3:0] named, int entry, int later_cid);
+      for (int k = 0; k < bconds[b].size(); k++) if (cond_kind[bconds[b][k]] == COND_MOVE) begin
+        bconds[b].delete(k);
+        k--;
+      end
+      bconds[b].push_back(later_cid);
+      stays[b] = 1;
+      named_ok[b] |= named;
+      tgt[b] = entry;
+    endfunction
+
+    function bit failure_held(int b);
+      if (!chg[b]) return 0;
+      foreach (bconds[b][k]) begin
+        int cid;
+        cid = bconds[b][k];
+        if (cond_kind[cid] == COND_FAIL && (cond_settle[cid] < 0 || cond_settle[cid] > now)) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit failure_release_possible(int b, longint at);
+      foreach (bconds[b][k]) begin
+        int cid;
+        cid = bconds[b][k];
+        if (cond_kind[cid] == COND_FAIL && (cond_lb[cid] < 0 || cond_lb[cid] > at)) return 0;
+      end
+      return 1;
+    endfunction
+
+    function int new_later_move();
+      int cid;
+      cid = new_move();
+      foreach (cond_kind[c]) if (c != cid && cond_kind[c] == COND_MOVE && (cond_settle[c] < 0 || cond_settle[c] > now))
+        cond_after[cid].push_back(c);
+      return cid;
+    endfunction
+
+    function void behind(int cid, int ahead);
+      foreach (cond_after[cid][k]) if (cond_after[cid][k] == ahead) return;
+      cond_after[cid].push_back(ahead);
+    endfunction
+
+    function bit behind_open_move(int cid);
+      foreach (cond_after[cid][k]) begin
+        int c;
+        c = cond_after[cid][k];
+        if (cond_settle[c] < 0 || cond_settle[c] > now) return 1;
+      end
+      return 0;
     endfunction
 
     function bit move_running();
@@ -713,7 +850,8 @@ package fagnano_ref_pkg;
         for (int n = 0; n < 4; n++) if (r.t < link_change[n] + SETTLE) settled = 0;
         if (settled) return "no live link";
       end
-      if (chg[b] && r.t >= hold_from[b] && !release_possible(b, now)) return "bucket held";
+      if (chg[b] && r.t >= hold_from[b] && !(stays[b] ? failure_release_possible(b, now) : release_possible(b, now)))
+        return "bucket held";
       if (line_req.exists(r.line)) begin
         req_t o;
         o = reqs[line_req[r.line]];
@@ -757,7 +895,7 @@ package fagnano_ref_pkg;
       r = reqs[id];
       b = bucket_of(r.line);
       if (!chg[b]) return 4'b0001 << tgt[b];
-      mask = 0;
+      mask = named_ok[b];
       if (r.t < hold_from[b]) mask |= early_ok[b];
       if (release_possible(b, now)) mask |= 4'b0001 << tgt[b];
       return mask;
@@ -801,7 +939,10 @@ package fagnano_ref_pkg;
           fail($sformatf("request of cycle %0d (line %h, op %0d, tag %0d) accepted, must be held: %s%s", reqs[id].t, line,
                          reqs[id].op, reqs[id].tag, reason, reason == "bucket held" ? {" (", bucket_info(bucket_of(line)), ")"} : ""));
         if (mbist_on) mbist_accepts.push_back(reqs[id].t);
-        foreach (open_moves[k]) if (reqs[id].t <= cond_start[open_moves[k]] + SETTLE + 4) cond_extra[open_moves[k]].push_back(id);
+        foreach (open_moves[k])
+          if (reqs[id].t <= cond_start[open_moves[k]] + SETTLE + 4 || behind_open_move(open_moves[k]))
+            cond_extra[open_moves[k]].push_back(id);
+        if (dropped[bucket_of(line)]) dropped_accepts++;
         reqs[id].accepted = 1;
         reqs[id].allowed = allowed_links(id);
         accepted_count++;
@@ -1111,6 +1252,8 @@ package fagnano_ref_pkg;
                  st[n] != LIVE || link_change[n] >= s.sent - SETTLE;
       hit_ok = line_possibly_outstanding(line, s.sent);
       miss_ok = !line_surely_outstanding(line, s.sent, owner);
+      // lines of a bucket left for a later move stay with the link it names
+      for (int k = 0; k < 4; k++) if (named_ok[b][k] && line_surely_outstanding(line, s.sent, k)) miss_ok = 0;
       case (hdr[42:40])
         OP_SNOOP_HIT: begin ok = hit_ok; snoop_hits++; end
         OP_SNOOP_MISS: begin ok = miss_ok; snoop_misses++; end
@@ -1171,6 +1314,7 @@ package fagnano_ref_pkg;
             end else returned_all = 0;
           end
           if (now < cond_start[cid] + SETTLE + LATENCY + 8) returned_all = 0;
+          if (behind_open_move(cid)) returned_all = 0;
           // the epoch also waits for the snoops taken before it
           for (int n = 0; n < 4; n++) foreach (snoops[n][j]) if (snoops[n][j].sent <= cond_start[cid]) returned_all = 0;
           if (returned_all) begin
@@ -1196,6 +1340,9 @@ package fagnano_ref_pkg;
             bconds[b].delete();
             early_ok[b] = 0;
             reissue_ok[b] = 0;
+            stays[b] = 0;
+            dropped[b] = 0;
+            named_ok[b] = 0;
           end
         end
       end
@@ -1241,6 +1388,9 @@ package fagnano_ref_pkg;
     function string bucket_info(int b);
       string text;
       text = $sformatf("bucket %0d: link %0d, moving %0d, holds from cycle %0d", b, tgt[b], chg[b], hold_from[b]);
+      if (stays[b])
+        text = {text, $sformatf(", %s, may go to links %b until its later move",
+                                dropped[b] ? "move into a failed link dropped" : "move waits for the failure hold", named_ok[b])};
       foreach (bconds[b][k]) begin
         int cid;
         cid = bconds[b][k];

@@ -478,6 +478,24 @@ module fagnano_tb;
     endcase
   endfunction
 
+  function automatic void set_tx_budget(int n, int flits);
+    case (n)
+      0: u_link0.tx_budget = flits;
+      1: u_link1.tx_budget = flits;
+      2: u_link2.tx_budget = flits;
+      default: u_link3.tx_budget = flits;
+    endcase
+  endfunction
+
+  function automatic void release_completion(int n, logic [39:0] line);
+    case (n)
+      0: u_link0.release_line(line, cycle);
+      1: u_link1.release_line(line, cycle);
+      2: u_link2.release_line(line, cycle);
+      default: u_link3.release_line(line, cycle);
+    endcase
+  endfunction
+
   function automatic void set_withhold(int n, bit value);
     case (n)
       0: begin u_link0.withhold = value; if (!value) u_link0.release_held(cycle); end
@@ -615,7 +633,7 @@ module fagnano_tb;
       if (!entry[k][2 + n] && (!drained || queue[9:0] != 0 || queue[19:16] != 0))
         m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d reads 0x%02h without the failure hold of link%0d, QUEUE_STATUS 0x%08h",
                          what, b, entry[k][6:0], n, queue));
-      if (int'(link) != m.tgt[b] && (drained || int'(link) != old_entry[b]))
+      if (int'(link) != m.tgt[b] && !m.named_ok[b][link] && (drained || int'(link) != old_entry[b]))
         m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d names link%0d, expected link%0d%s", what, b, link, m.tgt[b],
                          drained ? "" : $sformatf(" or link%0d", old_entry[b])));
     end
@@ -636,7 +654,7 @@ module fagnano_tb;
       int old;
       old = -1;
       for (int n = 0; n < 4; n++) if (m.early_ok[b] == (4'b0001 << n)) old = n;
-      if (m.chg[b] && old >= 0 && m.tgt[b] != old && m.hold_from[b] <= cycle && !m.in_failover(b) &&
+      if (m.chg[b] && !m.stays[b] && old >= 0 && m.tgt[b] != old && m.hold_from[b] <= cycle && !m.in_failover(b) &&
           !m.release_possible(b, cycle)) begin
         logic [31:0] data;
         reg_write(REG_TABLE_INDEX, b);
@@ -649,6 +667,179 @@ module fagnano_tb;
     end
     $display("NOTE cycle %0d: %s: %0d moving buckets read", cycle, what, checked);
     if (checked == 0) m.fail($sformatf("%s: no bucket of home link%0d is moving", what, home));
+  endtask
+
+  // Buckets 0 to 47 hold one bucket of every table row class, so they show when each class is released. The
+  // entries must reach the model's table with no hold within the limit.
+  task automatic wait_released(int limit, string what);
+    int buckets[$];
+    longint start;
+    longint last;
+    start = cycle;
+    last = cycle;
+    for (int b = 0; b < 48; b++) if (m.chg[b]) buckets.push_back(b);
+    if (buckets.size() == 0) m.fail($sformatf("%s: no bucket is held", what));
+    while (buckets.size() != 0 && cycle - start < limit) begin
+      for (int k = 0; k < buckets.size(); k++) begin
+        logic [31:0] data;
+        reg_write(REG_TABLE_INDEX, buckets[k]);
+        reg_read(REG_TABLE_ENTRY, data);
+        if (data[6:2] == 0 && int'(data[1:0]) == m.tgt[buckets[k]]) begin
+          buckets.delete(k);
+          k--;
+          last = cycle;
+        end
+      end
+    end
+    if (buckets.size() != 0) begin
+      logic [31:0] data;
+      reg_write(REG_TABLE_INDEX, buckets[0]);
+      reg_read(REG_TABLE_ENTRY, data);
+      m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d reads 0x%02h %0d cycles later, expected link %0d with no holds (%s)",
+                       what, buckets[0], data[6:0], cycle - start, m.tgt[buckets[0]], m.bucket_info(buckets[0])));
+    end else $display("NOTE cycle %0d: %s: every held bucket read released within %0d cycles", cycle, what, last - start);
+  endtask
+
+  // A bucket whose move into a failed link was dropped names the link it had, with no failure hold, until a later
+  // move takes it to its new entry. That move waits for every line outstanding at the drop, so the new entry must
+  // not show before those lines have completed. With settle set, every bucket must reach its new entry within the
+  // limit, counted from the given cycle, and otherwise the buckets are only watched until then.
+  task automatic watch_dropped(int buckets[$], int named[256], longint since, int limit, bit settle, string what);
+    int waiting[$];
+    int held_reads;
+    int reads;
+    longint last;
+    waiting = buckets;
+    held_reads = 0;
+    reads = 0;
+    last = cycle;
+    if (buckets.size() == 0) m.fail($sformatf("%s: no move was dropped", what));
+    while (waiting.size() != 0 && cycle - since < limit) begin
+      for (int k = 0; k < waiting.size(); k++) begin
+        logic [31:0] data;
+        int b;
+        int expected;
+        b = waiting[k];
+        expected = m.table_entry(b);
+        reg_write(REG_TABLE_INDEX, b);
+        reg_read(REG_TABLE_ENTRY, data);
+        reads++;
+        if (data[6:0] === {5'b0, 2'(expected)} && expected != named[b]) begin
+          bit early;
+          early = !m.release_possible(b, cycle);
+          if (early)
+            m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d reads 0x%02h, its new entry, before the lines outstanding at the drop have completed (%s)",
+                             what, b, data[6:0], m.bucket_info(b)));
+          if (settle || early) begin
+            waiting.delete(k);
+            k--;
+            last = cycle;
+          end
+        end else if (data[5:0] === {4'b0, 2'(named[b])}) begin
+          if (data[6]) held_reads++;
+        end else begin
+          m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d reads 0x%02h after its move was dropped, expected link%0d (with or without the move hold) or link%0d with no holds",
+                           what, b, data[6:0], named[b], expected));
+          waiting.delete(k);
+          k--;
+        end
+      end
+    end
+    if (!settle) begin
+      $display("NOTE cycle %0d: %s: %0d buckets whose move was dropped read %0d times, %0d with the move hold", cycle, what,
+               buckets.size(), reads, held_reads);
+    end else if (waiting.size() != 0) begin
+      logic [31:0] data;
+      reg_write(REG_TABLE_INDEX, waiting[0]);
+      reg_read(REG_TABLE_ENTRY, data);
+      m.fail($sformatf("%s: %0d buckets whose move was dropped are not on their new entry %0d cycles later, bucket %0d reads 0x%02h, expected link%0d with no holds",
+                       what, waiting.size(), cycle - since, waiting[0], data[6:0], m.table_entry(waiting[0])));
+    end else
+      $display("NOTE cycle %0d: %s: %0d buckets whose move was dropped reached their new entry within %0d cycles, %0d of %0d reads with the move hold, %0d requests to them accepted",
+               cycle, what, buckets.size(), last - since, held_reads, reads, m.dropped_accepts);
+  endtask
+
+  // A started move into a failed link keeps the old entry and the move hold until the lines outstanding at its
+  // start are done, and then names the new alternate with no holds. Every bucket must get there within the limit.
+  task automatic watch_started(int buckets[$], int named[256], longint since, int limit, string what);
+    int waiting[$];
+    int reads;
+    longint last;
+    waiting = buckets;
+    reads = 0;
+    last = cycle;
+    if (buckets.size() == 0) m.fail($sformatf("%s: no started move into the failed link", what));
+    while (waiting.size() != 0 && cycle - since < limit) begin
+      for (int k = 0; k < waiting.size(); k++) begin
+        logic [31:0] data;
+        int b;
+        b = waiting[k];
+        reg_write(REG_TABLE_INDEX, b);
+        reg_read(REG_TABLE_ENTRY, data);
+        reads++;
+        if (data[6:0] === {5'b0, 2'(m.tgt[b])}) begin
+          if (!m.release_possible(b, cycle))
+            m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d reads 0x%02h, its new entry, before the lines outstanding at the start of its move have completed (%s)",
+                             what, b, data[6:0], m.bucket_info(b)));
+          waiting.delete(k);
+          k--;
+          last = cycle;
+        end else if (data[6:0] !== {1'b1, 4'b0, 2'(named[b])}) begin
+          m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d reads 0x%02h during its started move into the failed link, expected 0x%02h, or link%0d with no holds when the move ends",
+                           what, b, data[6:0], {1'b1, 4'b0, 2'(named[b])}, m.tgt[b]));
+          waiting.delete(k);
+          k--;
+        end
+      end
+    end
+    if (waiting.size() != 0) begin
+      logic [31:0] data;
+      reg_write(REG_TABLE_INDEX, waiting[0]);
+      reg_read(REG_TABLE_ENTRY, data);
+      m.fail($sformatf("%s: %0d buckets of the started move are not on their new entry %0d cycles later, bucket %0d reads 0x%02h, expected link%0d with no holds (%s)",
+                       what, waiting.size(), cycle - since, waiting[0], data[6:0], m.tgt[waiting[0]], m.bucket_info(waiting[0])));
+    end else
+      $display("NOTE cycle %0d: %s: %0d buckets of the started move reached the new alternate within %0d cycles, %0d reads",
+               cycle, what, buckets.size(), last - since, reads);
+  endtask
+
+  // before its later move a bucket whose move was dropped names the link it had, with no failure hold
+  task automatic check_dropped_table(int buckets[$], int named[256], string what);
+    int held;
+    held = 0;
+    foreach (buckets[k]) begin
+      logic [31:0] data;
+      int b;
+      b = buckets[k];
+      reg_write(REG_TABLE_INDEX, b);
+      reg_read(REG_TABLE_ENTRY, data);
+      if (data[5:0] !== {4'b0, 2'(named[b])})
+        m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d reads 0x%02h after its move into the failed link was dropped, expected link%0d with no failure hold",
+                         what, b, data[6:0], named[b]));
+      if (data[6]) held++;
+    end
+    $display("NOTE cycle %0d: %s: %0d buckets whose move was dropped read, %0d with the move hold", cycle, what, buckets.size(), held);
+  endtask
+
+  // The first entries are as the table rule gives them for the present link states, with no holds. Buckets 0 to 47
+  // cover every case of the rule.
+  task automatic check_rule_table(int count, string what);
+    int wrong;
+    wrong = 0;
+    for (int b = 0; b < count; b++) begin
+      logic [31:0] data;
+      int expected;
+      expected = m.table_entry(b);
+      if (m.tgt[b] != expected) m.fail($sformatf("%s: model table names link%0d for bucket %0d, the rule gives link%0d", what, m.tgt[b], b, expected));
+      reg_write(REG_TABLE_INDEX, b);
+      reg_read(REG_TABLE_ENTRY, data);
+      if (data[6:0] !== {5'b0, 2'(expected)}) begin
+        wrong++;
+        if (wrong <= 4)
+          m.fail($sformatf("%s: TABLE_ENTRY of bucket %0d reads 0x%02h, the rule gives link%0d with no holds", what, b, data[6:0], expected));
+      end
+    end
+    if (wrong > 4) m.fail($sformatf("%s: %0d table entries differ from the rule", what, wrong));
   endtask
 
   task automatic check_irq(string what);
@@ -893,6 +1084,27 @@ module fagnano_tb;
     // R1: burst to one slice, longer than its write buffer
     for (int k = 0; k < 20; k++) u_home.push(line_for(0, m.range(0, 63)), k % 2 ? OP_WRITEBACK : OP_READ, 1);
     wait_home_idle(3000, "burst to one slice");
+
+    // Each link in turn returns a burst of 100 completions while the home agent takes every completion. Eight
+    // receive credits carry one header a cycle, so the burst returns in 100 cycles after a start of up to 16.
+    drain_traffic(2000, "before the completion bursts");
+    for (int n = 0; n < 4; n++) set_withhold(n, 1);
+    for (int k = 0; k < 100; k++)
+      for (int n = 0; n < 4; n++) u_home.push(line_for(n, k % 64), OP_READ, 2);
+    wait_home_idle(3000, "completion bursts");
+    for (int n = 0; n < 4; n++) wait_lines(n, 100, 1000, "completion bursts");
+    set_links(0, 0, 0);
+    for (int n = 0; n < 4; n++) begin
+      int target;
+      longint start;
+      target = m.lines_outstanding() - 100;
+      start = cycle;
+      set_withhold(n, 0);
+      while (m.lines_outstanding() > target && cycle - start < 1000) cycles(1);
+      if (cycle - start > 116) m.fail($sformatf("100 completions from link%0d took %0d cycles to reach the home agent", n, cycle - start));
+      $display("NOTE cycle %0d: 100 completions from link%0d returned in %0d cycles", cycle, n, cycle - start);
+    end
+    set_links(8, 40, 0);
 
     // R3: writeback then read of one line, across a freed way
     for (int k = 0; k < 2; k++) begin
@@ -1140,11 +1352,108 @@ module fagnano_tb;
     wait_active(3, 0, 3000, "failure of a move target");
     set_withhold(3, 0);
     wait_settled(6000, "failure of a move target");
+    check_rule_table(48, "failure of a move target");
     set_degraded(2, 0);
     set_up(3, 1);
     wait_active(3, 1, 3000, "recovery of link3");
     wait_settled(6000, "recovery of link3");
     set_links(10, 60, 0);
+
+    // Link1 degrades one cycle before link3 fails, and then in the same cycle. Link1 withholds its completions, so
+    // the move waits for it, and every held bucket is probed by a read. The move must wait only for the live
+    // slices, so it ends once link1's completions return, while link3 fails over.
+    for (int gap = 1; gap >= 0; gap--) begin
+      int old_entry[256];
+      int dropped[$];
+      longint released;
+      string what;
+      what = gap ? "degrade of link1 one cycle before the failure of link3" : "degrade of link1 and failure of link3 in one cycle";
+      set_withhold(1, 1);
+      set_withhold(3, 1);
+      cycles(200);
+      for (int b = 0; b < 256; b++) old_entry[b] = m.tgt[b];
+      m.dropped_accepts = 0;
+      set_degraded(1, 1);
+      cycles(gap);
+      set_up(3, 0);
+      cycles(SETTLE + 4);
+
+      // With one cycle between them, the buckets of link1 whose move points at link3 (candidate 1 of links 2, 3
+      // and 0) have their move dropped. They stay on link1 with no move hold until a later move to link2 or link0.
+      dropped.delete();
+      if (gap) for (int b = 5; b < 256; b += 8) if ((b >> 3) % 3 == 1) dropped.push_back(b);
+      for (int b = 0; b < 256; b++) if (m.dropped[b] != (gap && b % 8 == 5 && (b >> 3) % 3 == 1))
+        m.fail($sformatf("%s: the model has bucket %0d %s", what, b, m.dropped[b] ? "dropped" : "not dropped"));
+
+      for (int b = 0; b < 48; b++) if (m.chg[b]) begin
+        logic [39:0] line;
+        line = m.rand_line();
+        u_home.push(line_in_bucket(line, 8'(b)), OP_READ, 2);
+      end
+      wait_active(3, 0, 3000, what);
+      check_failover_table(3, old_entry, 1, 4, what);
+      check_move_table(1, what);
+      if (gap) check_dropped_table(dropped, old_entry, what);
+      set_withhold(3, 0);
+      set_withhold(1, 0);
+      released = cycle;
+      // completions return within 70 cycles here, which leaves room for the reissue and the table reads
+      wait_released(600, what);
+      // the table reads of the dropped buckets take about 16 cycles each
+      if (gap) watch_dropped(dropped, old_entry, released, 800, 1, what);
+      wait_settled(4000, what);
+      check_rule_table(gap ? 256 : 48, what);
+      wait_home_idle(2000, what);
+      set_degraded(1, 0);
+      set_up(3, 1);
+      wait_active(3, 1, 3000, "recovery of link3");
+      wait_settled(6000, "recovery of link3 and end of degrade of link1");
+    end
+
+    // Link1 degrades 48 cycles before link3 fails, so the move of link1's buckets into link3 has started and ends at
+    // the new alternate. Link0 withholds the completions of the lines it takes after that move has started. They
+    // are not outstanding at its start, so the move must end while link0 still withholds them.
+    begin
+      int old_entry[256];
+      int started[$];
+      string what;
+      what = "degrade of link1 48 cycles before the failure of link3";
+      set_withhold(1, 1);
+      set_withhold(3, 1);
+      cycles(200);
+      for (int b = 0; b < 256; b++) old_entry[b] = m.tgt[b];
+      set_degraded(1, 1);
+      cycles(24);
+      set_withhold(0, 1);
+      for (int k = 0; k < 4; k++) u_home.push(line_for(0, 40 + k), OP_READ, 1);
+      cycles(24);
+      set_up(3, 0);
+      cycles(SETTLE + 4);
+      for (int b = 5; b < 256; b += 8) if ((b >> 3) % 3 == 1) started.push_back(b);
+      for (int b = 0; b < 256; b++) if (m.dropped[b])
+        m.fail($sformatf("%s: the model has bucket %0d dropped", what, b));
+      foreach (started[k]) begin
+        int b;
+        b = started[k];
+        if (!m.chg[b] || m.stays[b] || m.tgt[b] != m.table_entry(b) || m.tgt[b] == 3 || old_entry[b] != 1)
+          m.fail($sformatf("%s: the model does not end the started move of bucket %0d at the new alternate (%s)", what, b,
+                           m.bucket_info(b)));
+      end
+      if (m.lines_on_link(0) == 0) m.fail($sformatf("%s: bench: no line outstanding on link0 at the failure", what));
+      wait_active(3, 0, 3000, what);
+      check_move_table(1, what);
+      set_withhold(3, 0);
+      set_withhold(1, 0);
+      watch_started(started, old_entry, cycle, 800, what);
+      set_withhold(0, 0);
+      wait_settled(4000, what);
+      check_rule_table(48, what);
+      wait_home_idle(2000, what);
+      set_degraded(1, 0);
+      set_up(3, 1);
+      wait_active(3, 1, 3000, "recovery of link3");
+      wait_settled(6000, "recovery of link3 and end of degrade of link1");
+    end
     cycles(300);
     finish_test(10000);
   endtask
@@ -1154,6 +1463,36 @@ module fagnano_tb;
     int waited;
     irq_check = 1;
     set_links(10, 50, 0);
+
+    // Writeback entry reuse while queued writebacks still hold their data. Slice 0 has taken no writeback yet. Link0
+    // takes the flits of 53 writebacks and withholds their completions, and 11 more wait in the transmit queue, so
+    // all 64 entries are in use. One completion, of a line in set 60 way 1, then frees an entry for one more
+    // writeback, and every writeback must leave with its own data once link0 takes flits again.
+    begin
+      logic [39:0] lines[$];
+      logic [39:0] line;
+      set_withhold(0, 1);
+      set_tx_budget(0, 2 * 53);
+      for (int k = 0; k < 64; k++) begin
+        int set;
+        set = k < 50 ? k - 1 : k - 2;
+        if (set >= 60) set++;
+        if (k == 0 || k == 50) set = 60;
+        line = line_for(0, set);
+        lines.push_back(line);
+        u_home.push(line, OP_WRITEBACK, 3);
+      end
+      wait_home_idle(3000, "64 writebacks to link0");
+      wait_lines(0, 53, 500, "writebacks sent on link0");
+      cycles(20);
+      $display("NOTE %0d writebacks sent on link0, %0d held", m.lines_on_link(0), m.held_count);
+      release_completion(0, lines[50]);
+      line = line_for(0, 63);
+      u_home.push(line, OP_WRITEBACK, 1);
+      wait_accepted(line, 1000, "writeback after one completion");
+      set_tx_budget(0, -1);
+      drain_traffic(3000, "writeback entry reuse");
+    end
 
     // R5: the survivor's writeback buffer is full during the reissue
     set_withhold(0, 1);
