@@ -1,6 +1,8 @@
 # Fagnano-LFS build: RTL checks, flow by level and stage, sign-off
 SHELL := /bin/bash
 export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 
 SIGNOFF ?= signoff
 THREADS ?= 4
@@ -31,7 +33,7 @@ ci-flow:
 bench:
 	$(SIGNOFF) run signoff/fagnano.toml --only design,bench --out build/signoff/bench_fagnano
 
-early: slice-place top-synth
+early: slice-place top-synth slice-abstract
 	$(SIGNOFF) run signoff/link_slice.toml --early build/link_slice/3_place.odb --out build/signoff/early_link_slice
 	$(SIGNOFF) run signoff/fagnano.toml --early build/fagnano/1_synth.v --out build/signoff/early_fagnano
 

@@ -18,8 +18,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/fagnano.ports.sdc
 
-# Test ports at the west edge. In function every flop takes its data input and nothing samples the scan
-# outputs, so the test ports get the whole cycle. The flow leaves the enable free, and repairs its tree across
-# the band against this clock.
-set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en scan_in[*]}]
-set_output_delay {*}$core_outside 0 [get_ports {scan_out[*]}]
+# Test ports at the west edge, with the link ports' budget as inside the partition. The flow leaves the
+# enable free, and repairs its tree across the band against this clock.
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$core_outside -max 450 $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
+set_output_delay {*}$core_outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

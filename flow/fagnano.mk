@@ -90,8 +90,9 @@ top-report: $(TOP)/3_place.odb
 top-sources: $(TOP)/2_pdn.odb
 	tclsh flow/top_sources.tcl $(TOP)/bumps.tsv signoff/fagnano.toml
 
-# Constraints and port budgets of the top before layout
-top-early: $(TOP)/1_synth.v
+# Constraints, port budgets and taps of the placed top, with its scan chains stitched. The top Makefile's
+# early target runs the same on the synthesised netlist.
+top-early: $(TOP)/3_place.odb
 	$(SIGNOFF) run signoff/fagnano.toml --early $<
 
 # Each check of the top's stages must stop its stage on a bad input. The trials run on a scratch copy of the

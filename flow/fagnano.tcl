@@ -33,7 +33,8 @@ set link_strip_rows 12
 
 # The band is sized for the wires that run along it beside the centre block: the new-request and reissue
 # trunks and about 400 narrower buses. The stations and the centre block take a quarter of M4 for their own
-# wiring, and the M6 supply straps take their share of M6.
+# wiring, and the M6 supply straps take their share of M6. Where the queue SRAMs stand, the wires must pass
+# above them or over them on M6.
 set band_wires 1000
 set band_track_use 0.6
 set band_m4_local_share 0.25

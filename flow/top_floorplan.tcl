@@ -47,7 +47,18 @@ set m4_tracks [expr {1.0 / ([[$tech findLayer M4] getPitch] / double($dbu))}]
 set m6_tracks [expr {1.0 / ([[$tech findLayer M6] getPitch] / double($dbu))}]
 set m6_strap_share [expr {2 * ($m6_strap_width + $m6_strap_spacing) / $strap_pitch}]
 set band_tracks [expr {$band_track_use * ($m4_tracks * (1 - $band_m4_local_share) + $m6_tracks * (1 - $m6_strap_share))}]
-set band_height [expr {$band_wires / $band_tracks}]
+
+# The queue SRAMs block M1 to M4 over most of the band's height, so where they stand the wires pass above
+# them, or over them on M6. The band must hold them there too.
+set sram_db [$db findMaster $macro_master]
+set sram_width [expr {double([$sram_db getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_db getHeight]) / $dbu}]
+set sram_y [snap_up $core_margin $macro_grid_y]
+set over_sram [expr {$band_track_use * $sram_height * $m6_tracks * (1 - $m6_strap_share)}]
+set sram_top [expr {$sram_y - $core_margin + $sram_height}]
+set band_open [expr {$band_wires / $band_tracks}]
+set band_height [expr {max($band_open, $sram_top + ($band_wires - $over_sram) / $band_tracks)}]
+utl::info FLW 57 [format "band: %.1f um for %d wires, %.1f um where the SRAMs stand" $band_open $band_wires $band_height]
 
 # die
 # The partitions stand a whole number of grid steps apart, with channels no wider than the setting.
@@ -101,11 +112,7 @@ foreach bterm [$block getBTerms] {
 }
 set m5_pitch [expr {double([[$tech findLayer M5] getPitch]) / $dbu}]
 set home_span [expr {($home_count + 1) * $home_pin_pitch_tracks * $m5_pitch}]
-set sram_db [$db findMaster $macro_master]
-set sram_width [expr {double([$sram_db getWidth]) / $dbu}]
-set sram_height [expr {double([$sram_db getHeight]) / $dbu}]
 set centre [expr {$die_width / 2}]
-set sram_y [snap_up $core_margin $macro_grid_y]
 set west_x [snap_down [expr {$centre - $home_span / 2 - $sram_gap - $sram_width}] $site_width]
 set east_x [snap_up [expr {$centre + $home_span / 2 + $sram_gap}] $site_width]
 place_macro_at [lindex $srams 0] $west_x $sram_y MY

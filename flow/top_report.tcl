@@ -31,5 +31,5 @@ global_route -allow_congestion -congestion_iterations 5 -congestion_report_file 
 set hidden [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false}]
 save_image -resolution 0.15 {*}$hidden $results/layout.png
-save_image -resolution 0.15 {*}$hidden -display_option {Heat Maps/Routing Congestion true} $results/congestion.png
+save_image -resolution 0.15 {*}$hidden -display_option {{Heat Maps/Routing Congestion} true} $results/congestion.png
 utl::info FLW 86 "pictures in $results/layout.png and $results/congestion.png"

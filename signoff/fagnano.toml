@@ -44,13 +44,12 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# In function the test ports carry nothing: the scan inputs and enable never switch, and nothing samples the
-# scan outputs.
+# In function the test ports get the link ports' budget, as inside the partition.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "test_mode"
@@ -60,7 +59,7 @@ input_ns = [0.0, 5.0]
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "home_*"
@@ -91,6 +90,237 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [power]
+# bump sites, written by flow/top_sources.tcl (make top-sources) from the power grid
+sources.VDD = [
+  ["M9", 26.582, 33.910],
+  ["M9", 26.582, 36.910],
+  ["M9", 26.582, 39.910],
+  ["M9", 26.582, 42.910],
+  ["M9", 26.582, 45.910],
+  ["M9", 26.582, 133.910],
+  ["M9", 26.582, 136.910],
+  ["M9", 26.582, 139.910],
+  ["M9", 26.582, 142.910],
+  ["M9", 26.582, 145.910],
+  ["M9", 76.582, 83.910],
+  ["M9", 76.582, 86.910],
+  ["M9", 76.582, 89.910],
+  ["M9", 76.582, 92.910],
+  ["M9", 76.582, 95.910],
+  ["M9", 126.582, 33.910],
+  ["M9", 126.582, 36.910],
+  ["M9", 126.582, 39.910],
+  ["M9", 126.582, 42.910],
+  ["M9", 126.582, 45.910],
+  ["M9", 126.582, 133.910],
+  ["M9", 126.582, 136.910],
+  ["M9", 126.582, 139.910],
+  ["M9", 126.582, 142.910],
+  ["M9", 126.582, 145.910],
+  ["M9", 176.582, 83.910],
+  ["M9", 176.582, 86.910],
+  ["M9", 176.582, 89.910],
+  ["M9", 176.582, 92.910],
+  ["M9", 176.582, 95.910],
+  ["M9", 226.582, 33.910],
+  ["M9", 226.582, 36.910],
+  ["M9", 226.582, 39.910],
+  ["M9", 226.582, 42.910],
+  ["M9", 226.582, 45.910],
+  ["M9", 226.582, 133.910],
+  ["M9", 226.582, 136.910],
+  ["M9", 226.582, 139.910],
+  ["M9", 226.582, 142.910],
+  ["M9", 226.582, 145.910],
+  ["M9", 276.582, 83.910],
+  ["M9", 276.582, 86.910],
+  ["M9", 276.582, 89.910],
+  ["M9", 276.582, 92.910],
+  ["M9", 276.582, 95.910],
+  ["M9", 326.582, 33.910],
+  ["M9", 326.582, 36.910],
+  ["M9", 326.582, 39.910],
+  ["M9", 326.582, 42.910],
+  ["M9", 326.582, 45.910],
+  ["M9", 326.582, 133.910],
+  ["M9", 326.582, 136.910],
+  ["M9", 326.582, 139.910],
+  ["M9", 326.582, 142.910],
+  ["M9", 326.582, 145.910],
+  ["M9", 376.582, 83.910],
+  ["M9", 376.582, 86.910],
+  ["M9", 376.582, 89.910],
+  ["M9", 376.582, 92.910],
+  ["M9", 376.582, 95.910],
+  ["M9", 426.582, 33.910],
+  ["M9", 426.582, 36.910],
+  ["M9", 426.582, 39.910],
+  ["M9", 426.582, 42.910],
+  ["M9", 426.582, 45.910],
+  ["M9", 426.582, 133.910],
+  ["M9", 426.582, 136.910],
+  ["M9", 426.582, 139.910],
+  ["M9", 426.582, 142.910],
+  ["M9", 426.582, 145.910],
+  ["M9", 476.582, 83.910],
+  ["M9", 476.582, 86.910],
+  ["M9", 476.582, 89.910],
+  ["M9", 476.582, 92.910],
+  ["M9", 476.582, 95.910],
+  ["M9", 526.582, 33.910],
+  ["M9", 526.582, 36.910],
+  ["M9", 526.582, 39.910],
+  ["M9", 526.582, 42.910],
+  ["M9", 526.582, 45.910],
+  ["M9", 526.582, 133.910],
+  ["M9", 526.582, 136.910],
+  ["M9", 526.582, 139.910],
+  ["M9", 526.582, 142.910],
+  ["M9", 526.582, 145.910],
+  ["M9", 576.582, 83.910],
+  ["M9", 576.582, 86.910],
+  ["M9", 576.582, 89.910],
+  ["M9", 576.582, 92.910],
+  ["M9", 576.582, 95.910],
+  ["M9", 626.582, 33.910],
+  ["M9", 626.582, 36.910],
+  ["M9", 626.582, 39.910],
+  ["M9", 626.582, 42.910],
+  ["M9", 626.582, 45.910],
+  ["M9", 626.582, 133.910],
+  ["M9", 626.582, 136.910],
+  ["M9", 626.582, 139.910],
+  ["M9", 626.582, 142.910],
+  ["M9", 626.582, 145.910],
+  ["M9", 676.582, 83.910],
+  ["M9", 676.582, 86.910],
+  ["M9", 676.582, 89.910],
+  ["M9", 676.582, 92.910],
+  ["M9", 676.582, 95.910],
+  ["M9", 726.582, 33.910],
+  ["M9", 726.582, 36.910],
+  ["M9", 726.582, 39.910],
+  ["M9", 726.582, 42.910],
+  ["M9", 726.582, 45.910],
+  ["M9", 726.582, 133.910],
+  ["M9", 726.582, 136.910],
+  ["M9", 726.582, 139.910],
+  ["M9", 726.582, 142.910],
+  ["M9", 726.582, 145.910],
+]
+sources.VSS = [
+  ["M9", 32.982, 83.910],
+  ["M9", 32.982, 86.910],
+  ["M9", 32.982, 89.910],
+  ["M9", 32.982, 92.910],
+  ["M9", 32.982, 95.910],
+  ["M9", 82.982, 33.910],
+  ["M9", 82.982, 36.910],
+  ["M9", 82.982, 39.910],
+  ["M9", 82.982, 42.910],
+  ["M9", 82.982, 45.910],
+  ["M9", 82.982, 133.910],
+  ["M9", 82.982, 136.910],
+  ["M9", 82.982, 139.910],
+  ["M9", 82.982, 142.910],
+  ["M9", 82.982, 145.910],
+  ["M9", 132.982, 83.910],
+  ["M9", 132.982, 86.910],
+  ["M9", 132.982, 89.910],
+  ["M9", 132.982, 92.910],
+  ["M9", 132.982, 95.910],
+  ["M9", 182.982, 33.910],
+  ["M9", 182.982, 36.910],
+  ["M9", 182.982, 39.910],
+  ["M9", 182.982, 42.910],
+  ["M9", 182.982, 45.910],
+  ["M9", 182.982, 133.910],
+  ["M9", 182.982, 136.910],
+  ["M9", 182.982, 139.910],
+  ["M9", 182.982, 142.910],
+  ["M9", 182.982, 145.910],
+  ["M9", 232.982, 83.910],
+  ["M9", 232.982, 86.910],
+  ["M9", 232.982, 89.910],
+  ["M9", 232.982, 92.910],
+  ["M9", 232.982, 95.910],
+  ["M9", 282.982, 33.910],
+  ["M9", 282.982, 36.910],
+  ["M9", 282.982, 39.910],
+  ["M9", 282.982, 42.910],
+  ["M9", 282.982, 45.910],
+  ["M9", 282.982, 133.910],
+  ["M9", 282.982, 136.910],
+  ["M9", 282.982, 139.910],
+  ["M9", 282.982, 142.910],
+  ["M9", 282.982, 145.910],
+  ["M9", 332.982, 83.910],
+  ["M9", 332.982, 86.910],
+  ["M9", 332.982, 89.910],
+  ["M9", 332.982, 92.910],
+  ["M9", 332.982, 95.910],
+  ["M9", 382.982, 33.910],
+  ["M9", 382.982, 36.910],
+  ["M9", 382.982, 39.910],
+  ["M9", 382.982, 42.910],
+  ["M9", 382.982, 45.910],
+  ["M9", 382.982, 133.910],
+  ["M9", 382.982, 136.910],
+  ["M9", 382.982, 139.910],
+  ["M9", 382.982, 142.910],
+  ["M9", 382.982, 145.910],
+  ["M9", 432.982, 83.910],
+  ["M9", 432.982, 86.910],
+  ["M9", 432.982, 89.910],
+  ["M9", 432.982, 92.910],
+  ["M9", 432.982, 95.910],
+  ["M9", 482.982, 33.910],
+  ["M9", 482.982, 36.910],
+  ["M9", 482.982, 39.910],
+  ["M9", 482.982, 42.910],
+  ["M9", 482.982, 45.910],
+  ["M9", 482.982, 133.910],
+  ["M9", 482.982, 136.910],
+  ["M9", 482.982, 139.910],
+  ["M9", 482.982, 142.910],
+  ["M9", 482.982, 145.910],
+  ["M9", 532.982, 83.910],
+  ["M9", 532.982, 86.910],
+  ["M9", 532.982, 89.910],
+  ["M9", 532.982, 92.910],
+  ["M9", 532.982, 95.910],
+  ["M9", 582.982, 33.910],
+  ["M9", 582.982, 36.910],
+  ["M9", 582.982, 39.910],
+  ["M9", 582.982, 42.910],
+  ["M9", 582.982, 45.910],
+  ["M9", 582.982, 133.910],
+  ["M9", 582.982, 136.910],
+  ["M9", 582.982, 139.910],
+  ["M9", 582.982, 142.910],
+  ["M9", 582.982, 145.910],
+  ["M9", 632.982, 83.910],
+  ["M9", 632.982, 86.910],
+  ["M9", 632.982, 89.910],
+  ["M9", 632.982, 92.910],
+  ["M9", 632.982, 95.910],
+  ["M9", 682.982, 33.910],
+  ["M9", 682.982, 36.910],
+  ["M9", 682.982, 39.910],
+  ["M9", 682.982, 42.910],
+  ["M9", 682.982, 45.910],
+  ["M9", 682.982, 133.910],
+  ["M9", 682.982, 136.910],
+  ["M9", 682.982, 139.910],
+  ["M9", 682.982, 142.910],
+  ["M9", 682.982, 145.910],
+  ["M9", 732.982, 83.910],
+  ["M9", 732.982, 86.910],
+  ["M9", 732.982, 89.910],
+  ["M9", 732.982, 92.910],
+  ["M9", 732.982, 95.910],
+]
+# end of bump sites
 workload = "test=workload"
 from_ns = "failover_start_ns"
 to_ns = "failover_end_ns"
