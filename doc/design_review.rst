@@ -3,8 +3,9 @@ Design review
 
 The architecture plan was reviewed against the requirements before design work began, by working concrete cases
 through it. Rows R1 to R17 are its findings, each fixed in the plan and carried into the specification. Rows S1 to
-S6 are further cases worked through the interface specification, which settles each of them. Rows B1 and B2 are
-faults found in the RTL and fixed there.
+S6 are further cases worked through the interface specification, which settles each of them. Rows B1 to B4 are
+faults found later by the bench and the protocol model, and fixed in the design or settled in the interface
+specification.
 
 The testbench runs are named by their ``+test`` argument: ``workload``, ``full_drain``, ``third_failure``,
 ``directed``, ``degrade``, ``reissue``, ``resets``, ``mbist``, and ``mixed`` with seeds 2, 3 and 4. In every run
@@ -204,5 +205,20 @@ to each line. ``make model`` runs the protocol model and the tracker model.
      - serious
      - The move's epoch token and its wait for acknowledges cover only the links that stay live (specification,
        section Recovery, degrade and moves).
-     - No run yet: all eleven runs pass with the fix taken out. A trial case with a degrade one cycle before a
-       failure fails without the fix and passes with it, and is to be added to the testbench.
+     - ``degrade``, which has a degrade one cycle and 48 cycles before a failure. A trial case of the first
+       failed without the fix and passed with it.
+   * - B3
+     - A bucket that still has a failure hold starts a move. A queued line reissued to the bucket's link after
+       the epoch token is missing from that slice's snapshot, so the move ends while the line is outstanding
+       and, after release, the line can be accepted on a second link.
+     - serious
+     - A bucket with a failure hold doesn't move until the hold is released (interface specification, section
+       Bucket table).
+     - make model (protocol model), which found it; ``degrade`` and ``reissue`` pass with the rule.
+   * - B4
+     - A move into a link that fails is cancelled after it has started, although its buckets have been held
+       since it started and could go straight to the new alternate.
+     - minor
+     - A started move ends at the new alternate; only a move not yet started when the link is marked failing is
+       dropped and redone later (interface specification, section Bucket table).
+     - ``degrade`` (degrade 48 cycles and one cycle before a failure).
