@@ -13,4 +13,5 @@ No  Level        Commit     Stage reached  WNS     TNS     Hold          Overflo
 4   link_slice   4bdd00b    placement      -6.5    -27.9   --            --        --    3,448      04_slice_place_two_ways
 5   link_slice   4bdd00b    clock tree     -1.4    -1.4    17.5 / 3.1    --        --    4,615      04_slice_place_two_ways
 6   fagnano      4bdd00b    placement      -34.7   -37.4   --            --        --    --         05_top_placement
+7   link_slice   4bdd00b    global route   +0.4    0.0     16.1 / 7.9    0         --    4,634      06_slice_global_route
 === ============ ========== ============== ======= ======= ============= ========= ===== ========== =========================

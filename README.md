@@ -19,8 +19,9 @@ partition's ports), `design_review.rst`, `models.rst` and `integration.rst`.
 Nothing is signed off yet. The RTL, the specification, the protocol models, the testbench and the flow through
 placement of both levels have landed, and the partition has a clock tree. What is open:
 
-- No level has been routed to GDS or run through the whole sign-off; the partition's detailed routing was started
-  and had not finished when this landed. Timing figures are from placement and the clock tree, with estimated
+- No level has been routed to GDS or run through the whole sign-off. The partition's global route has no
+  overflow and meets setup and hold at both corners after repair (runs/06), but its detailed routing had not
+  finished when this landed. Timing figures are from placement, the clock tree and global routing, with estimated
   parasitics, so they are estimates.
 - The cell counts are above the plan: 24,933 a partition at two tracker ways against 22,000, and 24,241 in the
   top's own logic against 16,000. The specification records both and the choice of two ways.
@@ -33,7 +34,7 @@ Figures name the commit and the run that made them. Run records are in runs/.
 
 | Target (the requirements) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, slack >= 0 | partition -1.4 ps after the clock tree; top -34.7 ps after placement (estimates) | 4bdd00b, runs/04, runs/05 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, slack >= 0 | partition +0.4 ps after global route and repair (hold +16.1 SS, +7.9 FF); top -34.7 ps after placement (estimates) | 4bdd00b, runs/06, runs/05 |
 | AXI4-Lite clock | 500 MHz | in the top's placed timing above | 4bdd00b, runs/05 |
 | Scan shift | 100 MHz | not timed yet | -- |
 | Accept-or-hold latency | at most 9 cycles | 8 cycles, asserted on every answer in every bench run | 2731e37, signoff bench |
