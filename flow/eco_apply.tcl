@@ -3,25 +3,8 @@
 # or wasn't a threshold flavour of the same cell, or if a net's wire changed.
 source flow/session.tcl
 
-read_corner_libraries
-read_db $results/5_route.odb
-set ::clock_tree_built 1
-read_constraints constraints/$design.func.sdc
-free_scan_enable
-source $kit_dir/setRC.tcl
-set block [ord::get_db_block]
+read_routed_stage $results/5_2_drv.odb
 
-# The wires of every net, as entries of its encoded wire
-proc wire_digest {} {
-  set digest {}
-  foreach net [$::block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set digest [$net getName] [$wire count]
-    }
-  }
-  return $digest
-}
 # Place, orientation and size of every instance
 proc footprints {} {
   set prints {}

@@ -64,10 +64,17 @@ set pin_plan flow/top_pins.tcl
 # routing
 set min_signal_layer M2
 set max_signal_layer M7
-set min_clock_layer M4
-# As in the partition, global routing leaves a quarter of the tracks to the cells' pins. Without that the top's
-# global route showed no overflow, and detailed routing then stalled at 94,000 violations on M2 to M4.
+# The clock nets have M6 and M7 to themselves among few signal wires. On M4 to M7 global routing took the top's
+# clock nets in the band's upper strip, where the wires from the partitions' pins crowd, up to five times their
+# length round in removing overflow (the clock's wire 18,080 um against 9,919 um of half-perimeter), and its
+# flops' clock came up to 145 ps later than the tree's estimate at the slow corner; on M6 and M7 with those two
+# layers' full tracks, 47 ps.
+set min_clock_layer M6
+# As in the partition, global routing leaves a quarter of the tracks on M2 to M5 to the cells' pins. Without that
+# the top's global route showed no overflow, and detailed routing then stalled at 94,000 violations on M2 to M4.
+# M6 and M7 reach no cell pin and keep all their tracks.
 set layer_adjustment 0.25
+set upper_layer_adjustment {M6-M7 0.0}
 # Resistance-aware global routing stops the top with GRT-0183 (heap underflow in 3D maze routing, a known fault
 # of this OpenROAD version's maze router). Without it the top routes with no overflow, but the clock branches to
 # the partitions detour and reach their pins about 140 ps later at SS, so the clock nets need their own layers.
@@ -140,6 +147,9 @@ set clock_pre_plan flow/top_clock_pins.tcl
 set clock_post_plan flow/top_clock_branch.tcl
 set slice_clock_buffer BUFx16f_ASAP7_75t_L
 set slice_clock_segment 100.0
+# Height of the branch's arms above the band's lower edge (um): below the stations' strips and the crowded
+# upper band, above the queue SRAMs' tops (44 um), which the arm to the east pair doesn't reach anyway
+set slice_clock_branch_height 38.0
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_limit 24
 

@@ -107,6 +107,9 @@ if {[info exists slice_master]} {
 set resistance_aware [expr {$grt_resistance_aware ? "-resistance_aware" : ""}]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
+if {[info exists upper_layer_adjustment]} {
+  set_global_routing_layer_adjustment {*}$upper_layer_adjustment
+}
 file delete {*}[glob -nocomplain $results/5_route_congestion*.rpt]
 utl::teeStringBegin
 global_route {*}$resistance_aware -congestion_report_file $results/5_route_congestion.rpt -verbose

@@ -1,12 +1,6 @@
 source flow/session.tcl
 
-read_corner_libraries
-read_db $results/5_1_grt.odb
-set ::clock_tree_built 1
-read_constraints constraints/$design.func.sdc
-free_scan_enable
-source $kit_dir/setRC.tcl
-set block [ord::get_db_block]
+read_routed_stage $results/5_1_grt.odb
 
 # detailed route, from the guides in the global route's database. A marker report every five iterations shows
 # where a slow run is stuck.
@@ -26,13 +20,7 @@ if {$markers > 0} {
 check_antennas -report_file $results/5_route_antennas.rpt
 
 # Every signal net with two or more pins must be routed.
-set open 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr open
-  }
-}
+set open [unrouted_nets]
 if {$open} {
   utl::error FLW 72 "$open nets have no wires after detailed route"
 }

@@ -207,6 +207,42 @@ proc report_stage_summary {stage} {
     $area $utilization]
 }
 
+# A stage after the tree opens its input database with the function mode's constraints, the scan enable free
+# and the kit's wire parasitics.
+proc read_routed_stage {db} {
+  read_corner_libraries
+  read_db $db
+  set ::clock_tree_built 1
+  read_constraints constraints/$::design.func.sdc
+  free_scan_enable
+  source $::kit_dir/setRC.tcl
+  set ::block [ord::get_db_block]
+}
+
+# The wires of every net, as the number of entries of its encoded wire
+proc wire_digest {} {
+  set digest {}
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set digest [$net getName] [$wire count]
+    }
+  }
+  return $digest
+}
+
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+  set open 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr open
+    }
+  }
+  return $open
+}
+
 # The make recipe renames the file once every check of the stage has passed.
 proc write_stage {name} {
   write_db $::results/$name.odb.part

@@ -66,16 +66,19 @@ proc arrival_span {pins clock} {
 }
 
 # branch
-# From the clock pin straight up the middle of the band to below the partitions, then out to the midpoint of
-# each pair of partitions and on to each pin. The arms are equal, since the partitions stand symmetrically about
-# the clock pin. The pin itself drives only two buffers beside it, one for the register tree and one for the
-# branch, since the wire to the tree's root made the branch about 25 ps later at the slow corner.
+# From the clock pin straight up the middle of the band to the branch's height, then out to the midpoint of
+# each pair of partitions, on to below each pin and up to it. The arms are equal, since the partitions stand
+# symmetrically about the clock pin. They run low in the band, where few wires cross it: run just under the
+# partitions, among the stations and the wires to the centre block, global routing took them well round (an
+# arm of 190 um to 525 um of wire) and the partitions' clock pins came 130 to 160 ps late at the slow corner.
+# The pin itself drives only two buffers beside it, one for the register tree and one for the branch, since the
+# wire to the tree's root made the branch about 25 ps later at the slow corner.
 set port_net [[$block findBTerm $clock_port] getNet]
 lassign [centre_of [[$block findBTerm $clock_port] getBBox]] port_x port_y
 set start_y [expr {double([[$block getCoreArea] yMin]) / $dbu + 1.0}]
 set register_loads [delay_ahead $branch_master [$port_net getITerms] $port_x $start_y]
 set pins [lsort -real -index 1 [lmap iterm $slice_clock_pins {list $iterm {*}[centre_of [$iterm getBBox]]}]]
-set branch_y [expr {[lindex $pins 0 2] - 2.0}]
+set branch_y [expr {$start_y + $slice_clock_branch_height}]
 set trunk [clock_run [clock_buffer $branch_master slice_clock_buffer $port_x $start_y $port_net] \
   $port_x $start_y $port_x $branch_y]
 foreach pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
@@ -83,7 +86,8 @@ foreach pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
   set arm [clock_run $trunk $port_x $branch_y $middle $branch_y]
   foreach pin $pair {
     lassign $pin iterm x y
-    $iterm connect [clock_run $arm $middle $branch_y $x $branch_y]
+    set riser [clock_run $arm $middle $branch_y $x $branch_y]
+    $iterm connect [clock_run $riser $x $branch_y $x [expr {$y - 2.0}]]
   }
 }
 set branch_loads {}

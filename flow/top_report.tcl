@@ -26,6 +26,9 @@ utl::info FLW 85 "paths in $report"
 # Congestion at global routing, without repair, with the routing stage's layers and adjustment
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
+if {[info exists upper_layer_adjustment]} {
+  set_global_routing_layer_adjustment {*}$upper_layer_adjustment
+}
 global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $results/3_place_congestion.rpt \
   -verbose
 
