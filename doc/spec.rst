@@ -587,14 +587,8 @@ touches, and a first version of the stage lost 153 nets that way, which the sign
 deciding sessions therefore only write the list of swaps, and a third session applies it to the routed database
 and stops if a cell moved, came, went or changed its size or pins, or if any net's wire changed.
 
-A net over its slew or capacitance limit on the extracted wires that a threshold swap can't mend needs a buffer
-or a larger driver. An electrical ECO ahead of the swaps (``flow/eco_drv.tcl``) takes it: one session extracts
-the routed wires, and a second reads them, runs the resizer's design repair, legalizes the new and resized cells
-with every other cell held, clears the wires of each net whose pins came or moved, and routes those nets again
-(the global router's incremental mode, then detailed routing from the routed database, which keeps every other
-net's wires unless a marker makes it move them). It stops on any marker or on any net left without wires, and
-counts the nets outside the changed set whose wires the router moved. With no net over a limit it writes the
-routed database unchanged. The timing ECO then decides on this database's own extraction.
+A miss that needs a larger cell or a buffer goes back to the stages before detailed routing. An electrical ECO
+with an incremental route on the routed partition was tried and stopped in the detailed router (runs/13).
 
 Port budgets
 ------------

@@ -1,6 +1,5 @@
-# Stage 5_2, timing ECO on the routed database (after the electrical ECO, flow/eco_drv.tcl), first session: it
-# decides the swaps and writes them to 5_2_eco_swaps.tsv, with the SPEF of the routed wires; flow/eco_apply.tcl
-# applies them to the database as routed.
+# Stage 5_2, timing ECO on the routed database, first session: it decides the swaps and writes them to
+# 5_2_eco_swaps.tsv, with the SPEF of the routed wires; flow/eco_apply.tcl applies them to the database as routed.
 # A cell changes only to another threshold flavour of the same function and drive: in the kit these share their
 # size, pins and blockages and differ only in the implant layers, so every wire stays as routed and no net is
 # routed again.
@@ -18,7 +17,7 @@ source flow/session.tcl
 
 read_corner_libraries
 set eco_mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
-read_db $results/5_2_drv.odb
+read_db $results/5_route.odb
 set ::clock_tree_built 1
 read_constraints constraints/$design.$eco_mode.sdc
 free_scan_enable

@@ -3,7 +3,7 @@
 # or wasn't a threshold flavour of the same cell, or if a net's wire changed.
 source flow/session.tcl
 
-read_routed_stage $results/5_2_drv.odb
+read_routed_stage $results/5_route.odb
 
 # Place, orientation and size of every instance
 proc footprints {} {

@@ -123,15 +123,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 	$(call top_run,5_route,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/route.tcl)
 	@mv $@.part $@
 
-$(TOP)/5_2_drv.stamp: $(TOP)/5_route.odb FORCE
-	$(call stamp,flow/eco_drv.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) $<,openroad $(OPENROAD_VERSION))
-
-$(TOP)/5_2_drv.odb: $(TOP)/5_2_drv.stamp
-	$(call top_run,5_2_drv_extract,FLOW_STEP=extract $(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/eco_drv.tcl)
-	$(call top_run,5_2_drv,FLOW_STEP=repair $(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/eco_drv.tcl)
-	@mv $@.part $@
-
-$(TOP)/5_2_eco.stamp: $(TOP)/5_2_drv.odb FORCE
+$(TOP)/5_2_eco.stamp: $(TOP)/5_route.odb FORCE
 	$(call stamp,flow/eco.tcl flow/eco_apply.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) $<,openroad $(OPENROAD_VERSION))
 
 $(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.stamp

@@ -118,19 +118,8 @@ KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT)/lef/fakeram7_64x256.lef
 
-# electrical ECO on the routed database: buffers or larger drivers for nets over a limit on the extracted wires,
-# and only the changed nets routed again
-$(SLICE)/5_2_drv.stamp: $(SLICE)/5_route.odb FORCE
-	$(call stamp,flow/eco_drv.tcl $(SESSION) $(SLICE_SDC) /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
-
-$(SLICE)/5_2_drv.odb: $(SLICE)/5_2_drv.stamp
-	$(call run,5_2_drv_extract,FLOW_STEP=extract $(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/eco_drv.tcl)
-	$(call run,5_2_drv,FLOW_STEP=repair $(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/eco_drv.tcl)
-	@grep -h "FLW-0\(064\|11[0-9]\)" $(SLICE)/logs/5_2_drv.log
-	@mv $@.part $@
-
 # timing ECO on the routed database: threshold swaps only, so the wires stay as routed
-$(SLICE)/5_2_eco.stamp: $(SLICE)/5_2_drv.odb FORCE
+$(SLICE)/5_2_eco.stamp: $(SLICE)/5_route.odb FORCE
 	$(call stamp,flow/eco.tcl flow/eco_apply.tcl $(SESSION) $(SLICE_SDC) /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
 
 $(SLICE)/5_2_eco.odb: $(SLICE)/5_2_eco.stamp
@@ -215,15 +204,14 @@ stage-checks-trial: $(SLICE)/2_floorplan.odb
 	$(call trial,supply,,flow/pdn.tcl,FLW-0031)
 
 # The back-end checks: a tree held to a skew limit that it can't meet must be reported, an ECO that moves a cell
-# or loses a net's wire (as the resizer's own session does) must stop, the electrical ECO must stop when a net is
-# left without wires after its route, and a row with a filler taken out must stop the final stage. (Filling with
-# the two-site filler alone, the earlier trial, now stops in the filler placement itself, DPL-0002, before our
-# count of empty sites.)
+# or loses a net's wire (as the resizer's own session does) must stop, and a row with a filler taken out must stop
+# the final stage. (Filling with the two-site filler alone, the earlier trial, now stops in the filler placement
+# itself, DPL-0002, before our count of empty sites.)
 .PHONY: backend-checks-trial
 backend-checks-trial: $(SLICE)/5_2_eco.odb
 	@rm -rf $(TRIAL) && mkdir -p $(TRIAL) && cp -r flow constraints $(TRIAL)/
-	@cp $(SLICE)/3_place.odb $(SLICE)/5_route.odb $(SLICE)/5_2_drv_in.spef $(SLICE)/5_2_drv.odb \
-	  $(SLICE)/5_2_eco.spef $(SLICE)/5_2_eco_swaps.tsv $(SLICE)/5_2_eco.odb $(TRIAL)/
+	@cp $(SLICE)/3_place.odb $(SLICE)/5_route.odb $(SLICE)/5_2_eco.spef $(SLICE)/5_2_eco_swaps.tsv \
+	  $(SLICE)/5_2_eco.odb $(TRIAL)/
 	@sed -i 's/^set clock_skew_limit .*/set clock_skew_limit 20/' $(TRIAL)/flow/link_slice.tcl
 	$(call trial,tree,,flow/cts.tcl,FLW-0053)
 	@cp flow/link_slice.tcl $(TRIAL)/flow/
@@ -234,11 +222,6 @@ backend-checks-trial: $(SLICE)/5_2_eco.odb
 	  $(TRIAL)/flow/eco_apply.tcl
 	$(call trial,eco_wires,,flow/eco_apply.tcl,the ECO changed the wires)
 	@cp flow/eco_apply.tcl $(TRIAL)/flow/
-	@sed -i 's/^# Every signal net with two or more pins.*/foreach net [$$block getNets] {if {[$$net getWire] ne "NULL" \&\& ![dict exists $$changed [$$net getName]]} {odb::dbWire_destroy [$$net getWire]; break}}\n&/' \
-	  $(TRIAL)/flow/eco_drv.tcl
-	@grep -q dbWire_destroy.*changed $(TRIAL)/flow/eco_drv.tcl
-	$(call trial,drv_open,FLOW_STEP=repair,flow/eco_drv.tcl,FLW-0116)
-	@cp flow/eco_drv.tcl $(TRIAL)/flow/
 	@sed -i 's/^filler_placement .*/&\nforeach inst [$$block getInsts] {if {[string match FILLER* [$$inst getName]]} {odb::dbInst_destroy $$inst; break}}/' \
 	  $(TRIAL)/flow/final.tcl
 	@grep -q dbInst_destroy $(TRIAL)/flow/final.tcl

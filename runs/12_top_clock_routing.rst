@@ -58,3 +58,26 @@ Tree on the new branch (make top-cts, six threads)::
 
 The skew of 129 ps there is the views' (the partition view's earliest clock path ends at a clock gate), as in run
 11; only the flat check on the routed top can judge the skew across the hierarchy.
+
+The route stage's global routing on that tree (make top-grt, six threads, commit 4f4a0c7)::
+
+    [INFO FLW-0075] global route overflow: 0
+    [INFO FLW-0063] SS: flops 457.3 to 556.3 ps, mean 508.6; SRAMs 439.0, 441.7 ps; partition pins 232.7 to
+                    243.8 ps, their flops 402.6 to 542.5 ps; latency 556.3 ps, skew 153.7 ps
+    [INFO FLW-0064] 5_global_route: SS setup -399.0/-66300.7 ps, hold -51.5/-2017.9 ps; FF setup -162.4/-623.9
+                    ps, hold -44.5/-5296.8 ps; 33213 cells, 4273 um2, utilization 46.0%
+    [INFO FLW-0064] 5_global_route_repaired: SS setup -101.4/-10522.8 ps, hold 17.0/0.0 ps; FF setup 131.4/0.0
+                    ps, hold 2.8/0.0 ps; 35441 cells, 4574 um2, utilization 46.2%
+
+The partition pins now come 20 ps earlier than the tree's estimate (M6 has less resistance than the M5 that the
+tree's estimate uses), and the top's flops up to 49 ps later, so the latest sink is 556 ps against the 595 ps
+limit. The worst path before repair was a wire of 112 fF to u_slice0 on a BUFx5 (2,725 ps of slew), which the
+repair buffered. After repair (755 buffers for slew and capacitance, 39 for timing, 892 cells resized, 945 hold
+buffers) setup still misses by 101.4 ps at SS over 190 endpoints. The worst endpoints are the reissue queue's
+clock gates (g_return[0] and [5]): 23 levels of logic from a leaf flop at 521 ps to a gate whose clock arrives
+at 348 ps, near the tree's root. Next come the AXI read data registers from the west edge's s_axi_araddr pins
+(-5.7 ps) and s_axi_arready (-7.8 ps). These need work before the tree (the gates' enable logic and where the
+AXI registers stand), not a swap on the routed database.
+
+Detailed routing was started on this database anyway, to learn whether the new floorplan routes (run 10's
+stalled at 94,118 markers), with the setup miss known and left for the next placement.

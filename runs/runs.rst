@@ -30,4 +30,7 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 21  fagnano      d4f70f6    placement      0.0     0.0      --            607       --     --         11_top_floorplan_band
 22  fagnano      d4f70f6    clock tree     +1.9    0.0      11.6 / 8.7    --        --     4,267      11_top_floorplan_band
 23  fagnano      a079194    global route   -355.7  -174,162 -101 / -101   0         --     4,267      11_top_floorplan_band
+24  fagnano      4f4a0c7    clock tree     +1.1    0.0      11.6 / 8.7    --        --     4,273      12_top_clock_routing
+25  fagnano      4f4a0c7    global route   -101.4  -10,523  17.0 / 2.8    0         --     4,574      12_top_clock_routing
+26  link_slice   4f4a0c7    electrical ECO --      --       --            --        --     4,690      13_slice_electrical_eco
 === ============ ========== ============== ======= ======== ============= ========= ====== ========== ============================
