@@ -193,6 +193,19 @@ if {$eco_mode eq "func" && ![info exists slice_master]} {
 # setup
 if {$eco_mode eq "func"} {
   repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -verbose
+  # On the top the threshold sequence also sized some cells (INVx3 to INVx5, SDFHx1 to SDFHx4), which moves
+  # their pins off the routed wires; each such cell goes back to its cell as routed.
+  set unsized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set was [dict get $masters_before $name]
+    set now [[$inst getMaster] getName]
+    if {[regsub {_(R|L|SL)$} $now {}] ne [regsub {_(R|L|SL)$} $was {}]} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$was] 0]
+      incr unsized
+    }
+  }
+  utl::info FLW 110 "setup: $unsized cells that the resizer sized put back to their routed cell"
   read_wires
 }
 
@@ -263,7 +276,11 @@ set hold_endpoints [lmap path [find_timing_paths -path_delay min -group_path_cou
 set hold_swaps 0
 set hold_left {}
 foreach name $hold_endpoints {
-  set endpoint [get_pins $name]
+  # An endpoint is a cell's pin or, at the top, an output port.
+  set endpoint [get_pins -quiet $name]
+  if {[llength $endpoint] == 0} {
+    set endpoint [get_ports $name]
+  }
   foreach inst_name [path_cells $endpoint] {
     set inst [get_cells $inst_name]
     set hold [get_property $endpoint slack_min]

@@ -20,7 +20,7 @@ define top_run
 	@mkdir -p $(TOP)/logs
 	@echo "$(1): log in $(TOP)/logs/$(1).log"
 	@$(TOP_ENV) $(2) > $(TOP)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP)/logs/$(1).log; exit 1; }
-	@grep -h "FLW-0\(05[0-9]\|06[0-9]\|07[0-9]\|09[0-9]\|043\|044\|045\|08[0-9]\|10[0-9]\)" $(TOP)/logs/$(1).log || true
+	@grep -h "FLW-0\(05[0-9]\|06[0-9]\|07[0-9]\|09[0-9]\|043\|044\|045\|08[0-9]\|1[01][0-9]\)" $(TOP)/logs/$(1).log || true
 endef
 
 .PHONY: slice-abstract top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-early \

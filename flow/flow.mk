@@ -126,7 +126,7 @@ $(SLICE)/5_2_eco.odb: $(SLICE)/5_2_eco.stamp
 	$(call run,5_2_eco,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl)
 	$(call run,5_2_eco_shift,FLOW_MODE=shift $(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl)
 	$(call run,5_2_eco_apply,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/eco_apply.tcl)
-	@grep -h "FLW-0\(064\|10[0-9]\)" $(SLICE)/logs/5_2_eco.log $(SLICE)/logs/5_2_eco_shift.log \
+	@grep -h "FLW-0\(064\|1[01][0-9]\)" $(SLICE)/logs/5_2_eco.log $(SLICE)/logs/5_2_eco_shift.log \
 	  $(SLICE)/logs/5_2_eco_apply.log
 	@mv $@.part $@
 

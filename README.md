@@ -27,23 +27,28 @@ slack among them, after a timing ECO on the routed database that swaps threshold
 tree now meets 350 ps and 80 ps. The project's own checks pass on its final netlist and database: scan shift,
 flat timing in both modes, the tree, the SLVT share and IR at 1.25 times the workload's power (doc/checks.rst).
 
-The top `fagnano` had its tree and global route on the routed partition's views, but its detailed route did not
-converge (94,118 violations after two passes) and was stopped (runs/10). Its floorplan has changed since (runs/11:
-queue SRAMs at the band's east end, stations held under their partitions, a 111.24 um band). On it the tree is
-built, and global routing either stops in the tool (GRT-0183, resistance-aware) or routes with no overflow but
-detours the clock to the partitions by about 140 ps. The top has no detailed route, GDS or sign-off run.
+The top `fagnano` is routed on its new floorplan (runs/11 to 14): the partition clock branch runs low in the band
+and the top's clock nets on M6 and M7, global routing ends with no overflow, and detailed routing reached 0
+markers and 0 antenna violations in seven iterations (run 10's had stalled at 94,118). Its timing is not met:
+setup misses at SS after the tree and global route (reissue queue clock-gate enables, long wires to u_slice0,
+AXI read data), and hold misses at FF after extraction.After the route and the timing ECO (threshold swaps
+only): setup -154.9 ps at SS and hold -29.1 ps at FF, most of the hold misses on the links' tx_flit outputs
+(runs/14).
 
 What is open, each with its figure in signoff/pending or runs/:
 
-- Partition slew: 58 pins over the 320 ps limit at SS on one net of 125 loads (worst 356 ps). A larger driver or a
-  buffer needs the route again.
-- Top routing: on the new floorplan global routing ends with no overflow only without resistance awareness, and
-  then the clock branches to the partitions detour (partition pins 380 to 411 ps at SS against 252 after the
-  tree). The next top run gives the clock nets their own layers (runs/11).
-- Everything measured on the routed top: flat timing, insertion and skew across the hierarchy, IR and power of
-  the whole design, scan shift through the 20 chains and the four-state reset run on final netlists.
+- Top timing: setup at SS and hold at FF on the routed top (figures above and in runs/12, runs/14). The setup
+  misses need work before the tree (the clock-gate enable logic of the reissue queue, where the AXI registers
+  stand, the wires to the far partitions); hold needs the tree's and the route's clock to agree.
+- Partition slew: 58 pins over the 320 ps limit at SS on one net of 125 loads (worst 356 ps). An electrical ECO
+  with an incremental route stopped in the detailed router (DRT-1231, runs/13); the next partition route repairs
+  it before detailed routing.
+- Measured on the routed top and not yet closed: flat timing, insertion and skew across the hierarchy, IR and
+  power of the whole design, scan shift through the 20 chains and the four-state reset run on final netlists
+  (doc/checks.rst gives what ran).
+- `make signoff` end to end from a clean checkout has not been run (every level rebuilt: hours).
 - Detailed routing of the partition takes about three hours at twelve threads, mostly in the wires that cross the
-  tracker SRAM (runs/07).
+  tracker SRAM (runs/07); the top's takes 1 h 23 min at twelve threads (runs/14).
 - The cell counts are above the plan: 24,972 a partition at two tracker ways against 22,000, and 24,546 in the
   top's own logic against 16,000. The specification records both and the choice of two ways.
 
