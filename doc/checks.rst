@@ -148,8 +148,7 @@ Results on the routed partition
 -------------------------------
 
 Run on the partition's final database, netlist and SPEF after its timing ECO (commit ef65857, run 09), two threads
-for Verilator and OpenSTA. The top has no final netlist yet, so its scan shift, the reset run, its flat timing and
-its tree and IR were not run.
+for Verilator and OpenSTA.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +169,34 @@ its tree and IR were not run.
        0.77% on VSS. The command's table gave the first run of this check no usable column (it has ``total_w``,
        not ``power_mw``) and names bus flops without the database's escapes, which the check now reads.
 
+
+Results on the routed top
+-------------------------
+
+Run on the top's final database, netlist and SPEF after its route and timing ECO (commit e252782, runs 12 and 14),
+with the routed partition of run 09, two threads. The top's timing is not closed, and these runs measure how far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - flat-timing (func)
+     - fails: setup -417.3 ps at SS (across u_slice0; -295.7, -59.7 and -169.9 ps across slices 1 to 3; -51.6 ps
+       at the AXI read data inside the top), hold -4.1 ps at SS; setup -111.1 ps and hold -18.1 ps at FF
+   * - flat-timing (shift)
+     - setup +270.8 ps and hold +7.0 ps at SS; at FF setup +524.1 ps, hold fails at -12.0 ps (-10.6 ps across
+       u_slice2)
+   * - clock-tree-fagnano_SS, _FF
+     - insertion delay 581.6 ps at SS and 374.8 ps at FF (limit 595 ps, met); skew across the hierarchy 159.7 ps at
+       SS and 100.6 ps at FF (limit 100 ps, fails). The partitions' clock pins are reached at 207.4, 207.9, 240.9
+       and 220.2 ps at SS; inside each, 67.0 ps of skew and 323.5 to 324.0 ps of insertion delay.
+   * - cell-mix-fagnano
+     - SLVT 2,441 of 35,441 cells (6.9%, limit 35%); 46.1% of the core in cells and macros
+   * - scan-shift-top
+     - 20 chains intact: 16 of 1,531 flops (the partitions'), 1,524, 1,524 and 1,525 on ``core_clk`` and 92 on
+       ``axi_clk``; 29,161 scan flops, all in chains. Verilator build 206 s, shift run 18 s.
+   * - reset-x
+     - all 21 control outputs known after reset, 15 of them unknown before the first edge; Icarus 20 s, run 19 s
+   * - IR of the top (the top's part of ``ir-scaled``)
+     - not run: it needs the power table of the sign-off command's run on this top

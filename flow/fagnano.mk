@@ -35,7 +35,7 @@ top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_2_eco.odb
-top-final: $(TOP)/6_final.gds $(TOP)/layout.png
+top-final: $(TOP)/6_final.gds $(TOP)/layout.png $(TOP)/route.png
 
 # partition views, one corner a session
 $(SLICE)/views.stamp: $(SLICE)/$(SLICE_VIEWS_FROM).odb FORCE
@@ -208,3 +208,8 @@ top-checks-trial: $(TOP)/2_floorplan.odb $(SLICE_LEF)
 	  then echo "sources: passed a grid without VSS bumps"; exit 1; fi
 	@grep -h "no bump on VSS" $(TOP_TRIAL)/sources.log
 	@echo "sources: stopped without VSS bumps, as it must"
+
+# the routed top without its supply nets and fill (runs/fagnano_route.png)
+$(TOP)/route.png: $(TOP)/6_final.odb flow/layout_picture.tcl
+	$(call top_run,route_picture,FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash \
+	  -exit flow/layout_picture.tcl)

@@ -34,5 +34,5 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 25  fagnano      4f4a0c7    global route   -101.4  -10,523  17.0 / 2.8    0         --     4,574      12_top_clock_routing
 26  link_slice   4f4a0c7    electrical ECO --      --       --            --        --     4,690      13_slice_electrical_eco
 27  fagnano      4f4a0c7    detailed route --      --       --            0         0      4,574      14_top_route
-28  fagnano      see record ECO            -154.9  -7,954   -9.3 / -29.1  --        0      4,574      14_top_route
+28  fagnano      e252782    ECO            -154.9  -7,954   -9.3 / -29.1  --        0      4,574      14_top_route
 === ============ ========== ============== ======= ======== ============= ========= ====== ========== ============================

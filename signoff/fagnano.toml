@@ -350,3 +350,18 @@ reason = "at two ways the queue holds every line of four full trackers, so no dr
 what = "unread_input"
 names = ["s_axi_wstrb"]
 reason = "every register write is a full-word write, as the interface specification states, so the byte strobes are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32 bits wide at word addresses (interface specification, section Registers), so the two byte-address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register has a writable field above bit 9 (interface specification, section Registers: IRQ_STATUS and IRQ_ENABLE end at bit 9), so write data bits 31 to 10 are not stored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every response is OKAY (interface specification, section Registers), so both response fields are tied to zero"

@@ -9,8 +9,12 @@ ASAP7 at 1.0 GHz: the top level `fagnano` with one partition `link_slice` placed
 ![Routed partition link_slice: the two writeback SRAMs at the west and east edges, the tracker SRAM east of centre](runs/link_slice_route.png)
 
 The picture is the routed partition after its ECO (runs/09), copied from build/link_slice/route.png, which make
-slice-final draws with flow/layout_picture.tcl. The placed top level on its new floorplan is in runs/fagnano_place.png
-(runs/11).
+slice-final draws with flow/layout_picture.tcl.
+
+![Routed top fagnano: the four partitions above the band, the centre block in the band's middle, the queue SRAMs at its east end](runs/fagnano_route.png)
+
+The routed top after its ECO (runs/14), copied from build/fagnano/route.png (make top-final), supply nets and fill
+not drawn. The placed top is in runs/fagnano_place.png (runs/11).
 
 The specification is in doc/: `spec.rst` (the plan in detail, with floorplan, clocking and the derivation of sizes
 and margins), `interface.rst` (ports and registers, the reference for verification), `partition.rst` (the
@@ -58,19 +62,19 @@ Figures name the commit and the run that made them. Run records are in runs/.
 
 | Target (the requirements) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, slack >= 0 | partition routed and ECO: +2.5 ps setup at SS, +3.4 ps hold at FF (sign-off slack passes); top +1.3 ps setup, +0.8 ps hold after global route on the routed partition's views (estimate) | ef65857, signoff run of link_slice; 7594e11, runs/10 |
-| AXI4-Lite clock | 500 MHz | in the top's placed timing above | 0dfa10d, top placement |
-| Scan shift | 100 MHz | partition's final netlist: 4 chains of 1,531 flops intact; top: 20 chains intact on an older netlist (doc/checks.rst); shift timing passes at both corners in the partition | ef65857, make scan-shift-slice; signoff slack |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, slack >= 0 | partition routed and ECO: +2.5 ps setup at SS, +3.4 ps hold at FF (sign-off slack passes). Top routed and ECO: fails, flat setup -417.3 ps at SS (across u_slice0), hold -18.1 ps at FF; the flow's own timing on the partition views -154.9 ps and -29.1 ps | ef65857, signoff run of link_slice; e252782, make flat-timing (runs/14) |
+| AXI4-Lite clock | 500 MHz | top routed: fails, -51.6 ps setup at SS on the AXI read data from s_axi_araddr (flat) | e252782, make flat-timing |
+| Scan shift | 100 MHz | final netlists: partition 4 chains of 1,531 flops intact; top 20 chains intact, 29,161 scan flops (doc/checks.rst); shift timing passes at both corners in the partition; top shift hold -12.0 ps at FF (flat) | ef65857, make scan-shift-slice; e252782, make scan-shift-top, flat-timing |
 | Accept-or-hold latency | at most 9 cycles | 8 cycles, asserted on every answer in every bench run | 0dfa10d, signoff bench |
 | Steered requests | 1 a cycle (1000 per 1000 cycles) | 1000 | 0dfa10d, signoff bench, test=workload |
 | Drain of a full failed slice | at most 150 cycles | 141 worst over all runs (a drain that waits for another), 78 for a full tracker of 128 lines | 0dfa10d, signoff bench |
 | Insertion delay, partition | at most 350 ps | 344.1 ps SS, 213.3 ps FF, routed and extracted | ef65857, make clock-tree-link_slice_SS |
-| Insertion delay, top pin to any sink | at most 595 ps | 513.8 ps SS after global route, from the partition view's latest tree path (estimate) | 7594e11, runs/10 |
-| Skew in a partition / across | 80 ps / 100 ps | 67.0 ps SS, 40.9 ps FF / not measured on a routed top (the views' earliest path is a clock gate, so the stage's 133.9 ps overstates it) | ef65857, make clock-tree-link_slice_SS; 7594e11, runs/10 |
-| SLVT share | at most 35% | 1.6% partition after the ECO, 0.4% top (placed) | ef65857, make cell-mix-link_slice; 0dfa10d, top placement |
+| Insertion delay, top pin to any sink | at most 595 ps | 581.6 ps SS, 374.8 ps FF, flat on the routed top | e252782, make clock-tree-fagnano_SS, _FF |
+| Skew in a partition / across | 80 ps / 100 ps | 67.0 ps SS, 40.9 ps FF / fails: 159.7 ps SS, 100.6 ps FF flat on the routed top (partition pins reached 33 ps apart) | ef65857, make clock-tree-link_slice_SS; e252782, make clock-tree-fagnano_SS, _FF |
+| SLVT share | at most 35% | 1.6% partition after the ECO, 6.9% top after its ECO | ef65857, make cell-mix-link_slice; e252782, make cell-mix-fagnano |
 | Partition outline and utilization | 2:1, 54% | 178.1 x 89.1 um core, 55.1% placed (floorplan check) | f5a7045, make floorplan-check |
 | Channels between partitions | at most 12 um | 11.99 um; die 759.56 x 207.90 um with a 111.24 um band | d4f70f6, top floorplan (runs/11) |
-| Routing layers | partition M6, top M7, M8-M9 power | partition routed to M6 with no marker; top's detailed route stopped at 94,118 violations on the old floorplan; 607 overflow at placement on the new one (estimate) | f5a7045, runs/07; 7594e11, runs/10; d4f70f6, runs/11 |
+| Routing layers | partition M6, top M7, M8-M9 power | partition routed to M6 and top to M7, each with no marker and no antenna violation | f5a7045, runs/07; 4f4a0c7, runs/14 |
 | Static IR drop at 1.25 x workload power | at most 3% per rail (0.8% of it in a partition at 1 x) | partition 0.79% VDD, 0.77% VSS at 1.25 x (26.8 mW), pictures runs/link_slice_ir_vdd.png and _vss.png; sign-off ir passes at 1 x; the top not run | ef65857, make ir-scaled (partition part) |
 | Cells, partition / top's own | about 22,000 / 16,000 | 24,972 / 24,546 after synthesis | 0dfa10d |
 | Coverage of the RTL | 90% lines and branches | passes at both levels (in CI from the freeze) | f5a7045, signoff coverage |
