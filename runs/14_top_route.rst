@@ -59,7 +59,8 @@ only top cell is the output buffer. The same session's tree report also named a 
 the clock nets that the tree added inside u_reissue_queue for the two SRAMs are written with their hierarchy
 twice (u_reissue_queue/u_reissue_queue/u_bank0.u_macro_clock22270) and are not found when read back, so the SRAMs'
 clock (407.8 ps at SS, against 439 ps at global route) is computed without their wires in the flow's own
-analyses. The sign-off command extracts its own parasitics.
+analyses. The flat check (make flat-timing) reads the same SPEF with the final netlist and found parasitics for
+every loaded net.
 
 Next: balance the partitions' clock against the top's flops at both corners (or give the branch stages that
 scale as the register tree does), and time the link outputs' hold with that.

@@ -35,9 +35,11 @@ The top `fagnano` is routed on its new floorplan (runs/11 to 14): the partition 
 and the top's clock nets on M6 and M7, global routing ends with no overflow, and detailed routing reached 0
 markers and 0 antenna violations in seven iterations (run 10's had stalled at 94,118). Its timing is not met:
 setup misses at SS after the tree and global route (reissue queue clock-gate enables, long wires to u_slice0,
-AXI read data), and hold misses at FF after extraction.After the route and the timing ECO (threshold swaps
+AXI read data), and hold misses at FF after extraction. After the route and the timing ECO (threshold swaps
 only): setup -154.9 ps at SS and hold -29.1 ps at FF, most of the hold misses on the links' tx_flit outputs
-(runs/14).
+(runs/14); flat across the hierarchy, setup -417.3 ps at SS and hold -18.1 ps at FF, insertion delay 581.6 ps
+(met) and skew 159.7 ps (fails). Scan shift through all 20 chains and the four-state reset run pass on the final
+netlists. The top's first whole sign-off run was still running when this landed.
 
 What is open, each with its figure in signoff/pending or runs/:
 
@@ -47,10 +49,16 @@ What is open, each with its figure in signoff/pending or runs/:
 - Partition slew: 58 pins over the 320 ps limit at SS on one net of 125 loads (worst 356 ps). An electrical ECO
   with an incremental route stopped in the detailed router (DRT-1231, runs/13); the next partition route repairs
   it before detailed routing.
-- Measured on the routed top and not yet closed: flat timing, insertion and skew across the hierarchy, IR and
-  power of the whole design, scan shift through the 20 chains and the four-state reset run on final netlists
-  (doc/checks.rst gives what ran).
-- `make signoff` end to end from a clean checkout has not been run (every level rebuilt: hours).
+- Measured on the routed top and not closed: flat timing and skew across the hierarchy (doc/checks.rst). Not
+  yet measured: IR and power of the whole design (the top's sign-off run gives the power table) and the top's
+  sign-off run itself.
+- `make signoff` end to end from a clean checkout has not been run (every level rebuilt: hours). The top's
+  databases of runs 12 to 14 were built stage by stage, with make told (-o) to keep the earlier stages'
+  databases: the placement of run 11 and the partition of run 09.
+- OpenROAD, reading the top's SPEF back onto its database, does not find the clock nets that the tree added
+  inside u_reissue_queue (their names carry the hierarchy twice), so the flow's own timing of the queue SRAMs'
+  clock leaves out their wires (runs/14). The flat check reads the same SPEF with the final netlist and found
+  parasitics for every loaded net.
 - Detailed routing of the partition takes about three hours at twelve threads, mostly in the wires that cross the
   tracker SRAM (runs/07); the top's takes 1 h 23 min at twelve threads (runs/14).
 - The cell counts are above the plan: 24,972 a partition at two tracker ways against 22,000, and 24,546 in the
@@ -75,11 +83,11 @@ Figures name the commit and the run that made them. Run records are in runs/.
 | Partition outline and utilization | 2:1, 54% | 178.1 x 89.1 um core, 55.1% placed (floorplan check) | f5a7045, make floorplan-check |
 | Channels between partitions | at most 12 um | 11.99 um; die 759.56 x 207.90 um with a 111.24 um band | d4f70f6, top floorplan (runs/11) |
 | Routing layers | partition M6, top M7, M8-M9 power | partition routed to M6 and top to M7, each with no marker and no antenna violation | f5a7045, runs/07; 4f4a0c7, runs/14 |
-| Static IR drop at 1.25 x workload power | at most 3% per rail (0.8% of it in a partition at 1 x) | partition 0.79% VDD, 0.77% VSS at 1.25 x (26.8 mW), pictures runs/link_slice_ir_vdd.png and _vss.png; sign-off ir passes at 1 x; the top not run | ef65857, make ir-scaled (partition part) |
+| Static IR drop at 1.25 x workload power | at most 3% per rail (0.8% of it in a partition at 1 x) | partition 0.79% VDD, 0.77% VSS at 1.25 x (26.8 mW), pictures runs/link_slice_ir_vdd.png and _vss.png; sign-off ir passes at 1 x; the top not run (it needs the top sign-off run's power table) | ef65857, make ir-scaled (partition part) |
 | Cells, partition / top's own | about 22,000 / 16,000 | 24,972 / 24,546 after synthesis | 0dfa10d |
 | Coverage of the RTL | 90% lines and branches | passes at both levels (in CI from the freeze) | f5a7045, signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (survivors 8, 23, 98, 105) | 0dfa10d, signoff mutants |
-| Sign-off | SIGNOFF PASS at every level | link_slice: SIGNOFF OPEN, 26 checks pass, electrical (slew) open in signoff/pending; fagnano not run | ef65857, signoff run of link_slice with --record |
+| Sign-off | SIGNOFF PASS at every level | link_slice: SIGNOFF OPEN, 26 checks pass, electrical (slew) open in signoff/pending. fagnano: first whole run (with --record) on the routed top started at e252782's databases; when this landed it had passed lock, size, equiv, design, bench, coverage, gatesim, rtl, mutants and placement and failed structure (the unlisted AXI bits, listed since; structure passes in an --only run), with the layout and timing checks still running | ef65857, signoff run of link_slice with --record; e252782, signoff run of fagnano |
 
 ## Building and testing
 
