@@ -39,7 +39,8 @@ AXI read data), and hold misses at FF after extraction. After the route and the 
 only): setup -154.9 ps at SS and hold -29.1 ps at FF, most of the hold misses on the links' tx_flit outputs
 (runs/14); flat across the hierarchy, setup -417.3 ps at SS and hold -18.1 ps at FF, insertion delay 581.6 ps
 (met) and skew 159.7 ps (fails). Scan shift through all 20 chains and the four-state reset run pass on the final
-netlists. The top's first whole sign-off run was still running when this landed.
+netlists. The top's first whole sign-off run was still running when this landed (its results so far are in the
+table below).
 
 What is open, each with its figure in signoff/pending or runs/:
 
@@ -87,7 +88,7 @@ Figures name the commit and the run that made them. Run records are in runs/.
 | Cells, partition / top's own | about 22,000 / 16,000 | 24,972 / 24,546 after synthesis | 0dfa10d |
 | Coverage of the RTL | 90% lines and branches | passes at both levels (in CI from the freeze) | f5a7045, signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (survivors 8, 23, 98, 105) | 0dfa10d, signoff mutants |
-| Sign-off | SIGNOFF PASS at every level | link_slice: SIGNOFF OPEN, 26 checks pass, electrical (slew) open in signoff/pending. fagnano: first whole run (with --record) on the routed top started at e252782's databases; when this landed it had passed lock, size, equiv, design, bench, coverage, gatesim, rtl, mutants and placement and failed structure (the unlisted AXI bits, listed since; structure passes in an --only run), with the layout and timing checks still running | ef65857, signoff run of link_slice with --record; e252782, signoff run of fagnano |
+| Sign-off | SIGNOFF PASS at every level | link_slice: SIGNOFF OPEN, 26 checks pass, electrical (slew) open in signoff/pending. fagnano: first whole run (with --record) on the routed top, started at e252782's databases, still running when this landed: lock, size, equiv, design, bench, coverage, gatesim, rtl, mutants, placement, lvs and corners passed; slack failed (setup -154.9 ps at SS, hold -24.5 ps at FF on the tx_flit outputs), crossings failed (2,034 crossings with no entry yet) and structure failed (the unlisted AXI bits, listed since; structure passes in an --only run); both open items are in signoff/pending | ef65857, signoff run of link_slice with --record; e252782, signoff run of fagnano |
 
 ## Building and testing
 
