@@ -2,6 +2,9 @@
 include = "signoff/fagnano.limits.toml"
 design = "design.json"
 patience = 4
+# axi_clk is synchronous and edge-aligned with core_clk at the pins, at half its rate (specification, section
+# Clocks, modes and resets), and the SDC times every path between them as a one-cycle path.
+related_clocks = [["axi_clk", "core_clk"]]
 
 [files]
 synth = "build/fagnano/1_synth.v"
@@ -365,3 +368,24 @@ reason = "no register has a writable field above bit 9 (interface specification,
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every response is OKAY (interface specification, section Registers), so both response fields are tied to zero"
+
+# Each reset pin feeds the two synchronisers of its domain (specification, section Resets). The first releases
+# asynchronously through two stages; the second has no asynchronous reset and samples the pin on clock edges.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.first_stage_reg", "u_core_reset.u_sync.q_reg"]
+reason = "core_rst_n is asynchronous at the pin; it clears only the first core reset synchroniser's two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset.u_sync.first_stage_reg", "u_axi_reset.u_sync.q_reg"]
+reason = "axi_rst_n is asynchronous at the pin; it clears only the first register reset synchroniser's two stages"
+
+# The partition ties a completion header's opcode field to the completion opcode, so its timing view has no arc
+# on those outputs and the search takes them for asynchronous inputs of the top.
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.xbar_cpl_hdr[40]", "u_slice*.xbar_cpl_hdr[41]", "u_slice*.xbar_cpl_hdr[42]"]
+reason = "constant outputs of the partition: a completion header always carries the completion opcode in bits 42:40 (interface specification, section Flits and headers)"
