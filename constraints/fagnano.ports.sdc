@@ -10,6 +10,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
+# The kit's slew limit on every pin, the partitions' inputs too: their timing views carry no limit, and a
+# wire to u_slice0 of the first routed top reached 1.95 ns there with no check naming it.
+set_max_transition 320 [current_design]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

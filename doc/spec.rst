@@ -564,6 +564,15 @@ delay and balanced within 100 ps of the core flip-flops that it exchanges data w
 timed as synchronous. A short separate tree would leave about 400 ps of skew on the crossings. The ring stop and
 the link layers are built to the same latency.
 
+The tree stage balances with placement parasitics, which put the wires of the top's clock well off their routed
+values (runs 12 and 14). After the first global route the top's clock is therefore balanced again on global
+route parasitics (``flow/top_clock_rebalance.tcl``): a clock gate's branch whose flip-flops come early is delayed
+ahead of the gate to the mean of the ungated flip-flops, which also gives the gate's enable that much more time,
+and a partition pin that comes early is delayed to the latest one. The top's tree as a whole is not moved
+against the partitions there, since the routed wires moved the two apart in opposite directions. The branch to
+the partitions' clock pins keeps a free track on each side of its wires, so that its neighbours add no
+capacitance that global routing can't see.
+
 Timing ECO
 ----------
 

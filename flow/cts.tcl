@@ -1,4 +1,5 @@
 source flow/session.tcl
+source flow/clock_procs.tcl
 
 read_corner_libraries
 read_db $results/3_place.odb
@@ -42,40 +43,6 @@ if {[info exists clock_pre_plan]} {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets
-
-proc clock_driver {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  return [$driver getInst]
-}
-
-# The clock gate ahead of a flop, through tree buffers
-proc clock_gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {1} {
-    set driver [clock_driver $net]
-    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# Moves a clock input one buffer up the tree; the buffer goes once nothing else hangs on it.
-proc bypass_buffer {input upstream} {
-  set feed [$input getNet]
-  $input disconnect
-  $input connect [[$upstream findITerm A] getNet]
-  if {[llength [$feed getITerms]] == 1} {
-    odb::dbInst_destroy $upstream
-    odb::dbNet_destroy $feed
-  }
-}
 
 # Skew balancing at the slow corner, in rounds. The tree builder balances gated branches coarsely: a branch
 # whose flops all lie early gets one more buffer ahead of its clock gate. An SRAM clocked after the flops' mean

@@ -102,7 +102,7 @@ $(TOP_VIEWS)/slice_latency.tcl: $(TOP)/views.stamp
 	$(call top_run,views,tclsh flow/top_slice_views.tcl $(TOP_VIEWS))
 
 $(TOP)/4_cts.stamp: $(TOP)/3_place.odb $(TOP_VIEWS)/slice_latency.tcl FORCE
-	$(call stamp,flow/cts.tcl flow/top_clock_pins.tcl flow/top_clock_branch.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) \
+	$(call stamp,flow/cts.tcl flow/clock_procs.tcl flow/top_clock_pins.tcl flow/top_clock_branch.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) \
 	  $<,openroad $(OPENROAD_VERSION))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
@@ -110,7 +110,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	@mv $@.part $@
 
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb FORCE
-	$(call stamp,flow/global_route.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) $<,openroad $(OPENROAD_VERSION))
+	$(call stamp,flow/global_route.tcl flow/clock_procs.tcl flow/top_clock_rebalance.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) $<,openroad $(OPENROAD_VERSION))
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	$(call top_run,5_1_grt,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/global_route.tcl)
@@ -208,6 +208,50 @@ top-checks-trial: $(TOP)/2_floorplan.odb $(SLICE_LEF)
 	  then echo "sources: passed a grid without VSS bumps"; exit 1; fi
 	@grep -h "no bump on VSS" $(TOP_TRIAL)/sources.log
 	@echo "sources: stopped without VSS bumps, as it must"
+
+# Trials of the top's clock tree stage
+TOP_TREE_TRIAL := $(TOP)/tree_trial
+
+# Runs the tree stage in the trial folder on one broken input, which must differ from the checkout's copy, and
+# passes only when the stage stops with the message given. The input is restored afterwards.
+define tree_trial
+	@if cmp -s $(2) $(TOP_TREE_TRIAL)/$(2); then echo "$(1): $(2) is not broken in the trial"; exit 1; fi
+	@cd $(TOP_TREE_TRIAL) && if FLOW_SETTINGS=flow/fagnano.tcl FLOW_RESULTS=. FLOW_THREADS=$(FLOW_THREADS) \
+	  $(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/cts.tcl > $(1).log 2>&1; \
+	  then echo "$(1): the stage ran through"; exit 1; fi
+	@grep -h "$(3)" $(TOP_TREE_TRIAL)/$(1).log || { tail -n 5 $(TOP_TREE_TRIAL)/$(1).log; \
+	  echo "$(1): stopped, but not with $(3)"; exit 1; }
+	@echo "$(1): stopped with the expected message, as it must"
+	@cp $(2) $(TOP_TREE_TRIAL)/$(2)
+endef
+
+# The first two trials stop before the tree builder, within minutes, and the other three each build the tree
+# first. The axi_clk balance trial needs the core_clk balance to converge within 6 delay buffers and axi_clk to
+# need more. On the current placed top the tree stage added 3 and 9.
+.PHONY: top-tree-checks-trial
+top-tree-checks-trial: $(TOP)/3_place.odb $(TOP_VIEWS)/slice_latency.tcl $(SLICE_LEF)
+	@rm -rf $(TOP_TREE_TRIAL) && mkdir -p $(TOP_TREE_TRIAL)/build/fagnano $(TOP_TREE_TRIAL)/build/link_slice
+	@cp -r flow constraints $(TOP_TREE_TRIAL)/
+	@cp $(TOP)/3_place.odb $(TOP_TREE_TRIAL)/
+	@ln -s $(abspath $(TOP_VIEWS)) $(TOP_TREE_TRIAL)/build/fagnano/views
+	@ln -s $(abspath $(SLICE_VIEWS)) $(TOP_TREE_TRIAL)/build/link_slice/views
+
+	@sed -i 's/^if {\[info exists clock_pre_plan\]} {$$/set pin [[$$block findInst u_slice2] findITerm $$clock_port]; $$pin disconnect; $$pin connect [[$$block findBTerm axi_clk] getNet]\n&/' \
+	  $(TOP_TREE_TRIAL)/flow/cts.tcl
+	$(call tree_trial,clock_pin_net,flow/cts.tcl,ERROR FLW-0090)
+
+	@sed -i 's/^if {\[info exists clock_pre_plan\]} {$$/odb::dbInst_destroy [$$block findInst u_slice3]\n&/' \
+	  $(TOP_TREE_TRIAL)/flow/cts.tcl
+	$(call tree_trial,clock_pin_count,flow/cts.tcl,ERROR FLW-0091)
+
+	@sed -i 's/^set clock_delay_limit .*/set clock_delay_limit 0/' $(TOP_TREE_TRIAL)/flow/fagnano.tcl
+	$(call tree_trial,partition_balance,flow/fagnano.tcl,ERROR FLW-0095.*partitions)
+
+	@sed -i 's/^set clock_delay_limit .*/set clock_delay_limit 6/' $(TOP_TREE_TRIAL)/flow/fagnano.tcl
+	$(call tree_trial,axi_balance,flow/fagnano.tcl,ERROR FLW-0095.*axi_clk is still)
+
+	@echo 'set_clock_groups -asynchronous -group core_clk -group axi_clk' >> $(TOP_TREE_TRIAL)/constraints/fagnano.func.sdc
+	$(call tree_trial,axi_partners,constraints/fagnano.func.sdc,ERROR FLW-0096)
 
 # the routed top without its supply nets and fill (runs/fagnano_route.png)
 $(TOP)/route.png: $(TOP)/6_final.odb flow/layout_picture.tcl

@@ -159,6 +159,32 @@ set clock_delay_limit 24
 set slice_tree_latency {SS {263 325} FF {155 199}}
 set slice_clock_pin_cap 10.0
 
+# Clock balance again after the first global route (flow/top_clock_rebalance.tcl): the delay of one delay
+# buffer in a chain at the slow corner (ps), the most rounds, and the spread of the partition's flops from its
+# clock pin, earliest and latest (ps), from the partition's clock tree check on its routed database (run 09:
+# 277.1 to 344.1 ps at SS, 172.3 to 213.3 ps at FF).
+set grt_clock_plan flow/top_clock_rebalance.tcl
+set clock_delay_step 25.0
+set clock_rebalance_rounds 4
+set slice_flop_latency {SS {277.1 344.1} FF {172.3 213.3}}
+
+# The branch to the partitions' clock pins, spaced by a free track on each side in routing. On run 14 the
+# routed branch reached u_slice0 and u_slice1 at 207 ps and u_slice2 at 241 ps at SS, though the arms are of one
+# length and global routing had them 11 ps apart: on the same layers the east arm's wires carried more
+# capacitance than the west arm's, from their neighbours (37.2 against 29.2 fF on the 192 um M6 segments, 15.2
+# against 10.1 fF on the 70 um M7 risers to u_slice2 and u_slice0).
+set branch_ndr {slice_clock_buffer_net_* {M6:0.096 M7:0.096}}
+
+# Repair margins at global route (percent): the routed top of run 14 had 549 pins over the 320 ps slew limit
+# at SS after extraction, most at 390 to 410 ps, where global route parasitics had them within it.
+set grt_slew_margin 25
+set grt_cap_margin 10
+
+# The links' outputs are launched inside a partition and checked against a top flop near the mean arrival. On
+# run 14 their hold went from +2.8 ps at FF after this stage's repair to -29.1 ps on the routed wires, so the
+# repair here holds them to 25 ps more; the SDC's minimum output delay on them is 0.
+set output_hold_margin {{link*_tx_valid link*_tx_flit[*] link*_rx_credit link*_active} core_clk 25 0}
+
 # From the tree on, each corner reads its own view of the partition, with the latency above when that has no tree.
 set top_views build/fagnano/views
 set corner_macro_libs [dict create \

@@ -89,7 +89,7 @@ $(SLICE)/3_place.odb: $(SLICE)/3_place.stamp
 	@mv $@.part $@
 
 $(SLICE)/4_cts.stamp: $(SLICE)/3_place.odb FORCE
-	$(call stamp,flow/cts.tcl $(SESSION) $(SLICE_SDC) /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
+	$(call stamp,flow/cts.tcl flow/clock_procs.tcl $(SESSION) $(SLICE_SDC) /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
 
 $(SLICE)/4_cts.odb: $(SLICE)/4_cts.stamp
 	$(call run,4_cts,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/cts.tcl)

@@ -98,7 +98,32 @@ if {[info exists slice_master]} {
     }
   }
   detailed_placement
+
+  # The partitions' clock branch keeps a free track on either side: {net pattern, spacing by layer (um)}
+  if {[info exists branch_ndr]} {
+    lassign $branch_ndr pattern spacing
+    create_ndr -name clock_branch -spacing $spacing
+    set count 0
+    foreach net [$block getNets] {
+      if {[string match $pattern [$net getName]]} {
+        assign_ndr -ndr clock_branch -net [$net getName]
+        incr count
+      }
+    }
+    utl::info FLW 78 "$count partition clock branch nets spaced by $spacing"
+  }
 }
+
+# Nets over the slew or capacitance limit are buffered first on placement parasitics, where no route has to
+# follow each new buffer. Done after global route alone, with the routes updated for each buffer, the top's
+# repair of its partitions' inputs ran for over 45 minutes without finishing.
+estimate_parasitics -placement
+if {[info exists grt_slew_margin]} {
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+} else {
+  repair_design
+}
+detailed_placement
 
 # global route
 # global_route stops with an error on any overflow left after its own repair, so detailed routing never starts
@@ -118,15 +143,45 @@ estimate_parasitics -global_routing
 report_clock_tree
 report_stage_summary 5_global_route
 
+# The top balances its clock again on these wires (flow/top_clock_rebalance.tcl).
+if {[info exists grt_clock_plan]} {
+  source flow/clock_procs.tcl
+  source $grt_clock_plan
+  # The buffers went in through the database, whose edits leave the estimator's record of nets to update
+  # behind (repair_design then stopped with EST-0104). A placement estimate clears it; the global route one
+  # then comes back.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  report_clock_tree
+  report_stage_summary 5_global_route_rebalanced
+}
+
 # repair with global route parasitics
-repair_design
+# A level may ask for slew and capacitance margins (percent) here: on the routed top of run 14, pins that this
+# repair had left at the 320 ps limit came to 390 to 410 ps after extraction.
+if {[info exists grt_slew_margin]} {
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+} else {
+  repair_design
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$resistance_aware -congestion_report_file $results/5_route_congestion_repair.rpt
 check_overflow "" $results/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
+# A level may hold some output ports to a larger hold margin for the hold repair only, by a minimum output
+# delay that much below the SDC's: {ports clock margin sdc} (ps), where sdc is the minimum output delay that the
+# SDC gives them and that is set again after the repair.
+if {[info exists output_hold_margin]} {
+  lassign $output_hold_margin ports clock margin sdc_min
+  set_output_delay {*}[at_mean_arrival $clock] -min [expr {$sdc_min - $margin}] [get_ports $ports]
+  utl::info FLW 116 "hold margin $margin ps on [llength [get_ports $ports]] output ports"
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+if {[info exists output_hold_margin]} {
+  set_output_delay {*}[at_mean_arrival $clock] -min $sdc_min [get_ports $ports]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$resistance_aware -congestion_report_file $results/5_route_congestion_timing.rpt

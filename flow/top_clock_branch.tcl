@@ -6,26 +6,6 @@ set slow [lindex $corners 0]
 set fast [lindex $corners 1]
 set branch_count 0
 
-proc centre_of {box} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# A clock buffer at x, y (um) fed by the net given; returns the net that it drives
-proc clock_buffer {master prefix x y input} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set index [incr ::branch_count]
-  set inst [odb::dbInst_create $block $master ${prefix}_$index]
-  set net [odb::dbNet_create $block ${prefix}_net_$index]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
 # Buffers spread evenly along a straight run, the last one at its end
 proc clock_run {input x0 y0 x1 y1} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -36,33 +16,6 @@ proc clock_run {input x0 y0 x1 y1} {
       [expr {$y0 + ($y1 - $y0) * $step / $count}] $net]
   }
   return $net
-}
-
-# One more buffer ahead of the loads, which share a net; returns its input pin, the new load
-proc delay_ahead {master loads x y} {
-  set feed [[lindex $loads 0] getNet]
-  set net [clock_buffer $master clock_delay_buffer $x $y $feed]
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
-  }
-  return [list [[[$net getFirstOutput] getInst] findITerm A]]
-}
-
-# Clock arrival (ps) at each corner over a list of clock pins: {mean earliest latest}
-proc arrival_span {pins clock} {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach pin $pins {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    dict for {corner time} [dict get $arrivals $clock] {
-      dict lappend times $corner [sta::time_sta_ui $time]
-    }
-  }
-  return [dict map {corner values} $times {
-    list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
-      [tcl::mathfunc::max {*}$values]
-  }]
 }
 
 # branch

@@ -1,0 +1,141 @@
+# Top clock balance on global route parasitics, sourced by global_route.tcl after the first global route
+#
+# The tree stage balances with placement parasitics. On the routed top of run 14 the clock came out otherwise
+# (flat clock tree check at SS): the reissue queue's gated branches at 450 to 470 ps against the register
+# tree's 500 to 582 ps, the partition pins 33 ps apart, and the top's flops spread over 160 ps where the tree's
+# estimate had 60. Global route parasitics came within 25 ps of the routed ones there (run 12), so the same
+# three moves are made again here, in rounds, each measured on the wires that global routing gives:
+#
+# - every partition pin is delayed to the latest one, by delay buffers beside the pin;
+# - a clock gate's branch whose flops come early is delayed to the mean of the ungated flops, by delay buffers
+#   ahead of the gate, which also gives the gate's enable that much more time.
+#
+# The top's tree as a whole is not moved against the partitions here. On run 14 the routed wires put the top's
+# flops 27 ps later than global route parasitics did and the partitions' pins 25 ps earlier (those of u_slice0
+# and u_slice1 35 ps earlier, u_slice2's 7 ps later), so a balance of the two on these wires would have moved the
+# tree the wrong way. The report gives the partitions' flops as their pin's arrival plus the partition's own
+# spread (slice_flop_latency), from the partition's clock tree check on its routed database.
+
+set slow [lindex $corners 0]
+set fast [lindex $corners 1]
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock arrival of the top's core flops by clock gate ("" for ungated ones) and corner, and of each partition's
+# clock pin by corner (ps)
+proc rebalance_measure {} {
+  set flops [dict get [::clock_arrival::latencies [list $::macro_master $::slice_master]] $::clock_port]
+  array set times {}
+  dict for {pin by_corner} $flops {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $::rebalance_gates [$inst getName]]} {
+      set gate [clock_gate_of $inst]
+      dict set ::rebalance_gates [$inst getName] [expr {$gate eq "" ? "" : [$gate getName]}]
+    }
+    set gate [dict get $::rebalance_gates [$inst getName]]
+    dict for {corner time} $by_corner {
+      lappend times($gate,$corner) [sta::time_sta_ui $time]
+    }
+  }
+  set gated {}
+  foreach key [lsort [array names times]] {
+    regexp {^(.*),([^,]*)$} $key -> gate corner
+    dict set gated $gate $corner $times($key)
+  }
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $::slice_master} continue
+    set vertex [lindex [[sta::find_pin "[$inst getName]/$::clock_port"] vertices] 0]
+    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise 1] $::clock_port] {
+      dict set pins [$inst getName] $corner [sta::time_sta_ui $time]
+    }
+  }
+  return [list $gated $pins]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# {first last} of the top's flops and of the partitions' flops at a corner
+proc rebalance_spans {gated pins corner} {
+  set top {}
+  dict for {gate by_corner} $gated {
+    lappend top {*}[dict get $by_corner $corner]
+  }
+  set at [lmap {name by_corner} $pins {dict get $by_corner $corner}]
+  lassign [dict get $::slice_flop_latency $corner] early late
+  return [list [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] \
+    [expr {[tcl::mathfunc::min {*}$at] + $early}] [expr {[tcl::mathfunc::max {*}$at] + $late}]]
+}
+
+proc rebalance_report {label gated pins} {
+  set figures {}
+  foreach corner $::corners {
+    lassign [rebalance_spans $gated $pins $corner] top_first top_last slice_first slice_last
+    set at [lmap {name by_corner} $pins {format %.1f [dict get $by_corner $corner]}]
+    set ungated [dict get $gated "" $corner]
+    lappend figures [format "%s top flops %.1f to %.1f (ungated mean %.1f), partition pins %s, their flops %.1f to %.1f, span %.1f" \
+      $corner $top_first $top_last [mean $ungated] [join $at /] $slice_first $slice_last \
+      [expr {max($top_last, $slice_last) - min($top_first, $slice_first)}]]
+  }
+  utl::info FLW 111 "clock rebalance $label: [join $figures {; }] ps"
+}
+
+set rebalance_gates {}
+set step $clock_delay_step
+set rebalance_added 0
+for {set round 0} {1} {incr round} {
+  lassign [rebalance_measure] gated pins
+  rebalance_report $round $gated $pins
+  if {$round >= $clock_rebalance_rounds} break
+  global_route -start_incremental
+  set changes 0
+
+  # partition pins to the latest
+  set latest [tcl::mathfunc::max {*}[lmap {name by_corner} $pins {dict get $by_corner $slow}]]
+  dict for {name by_corner} $pins {
+    set count [expr {int(round(($latest - [dict get $by_corner $slow]) / $step))}]
+    if {$count < 1} continue
+    set iterm [[$block findInst $name] findITerm $clock_port]
+    lassign [centre_of [$iterm getBBox]] x y
+    set loads [list $iterm]
+    for {set index 0} {$index < $count} {incr index} {
+      set loads [delay_ahead $delay_master $loads $x [expr {$y - 2.0}] clock_rebalance_buffer]
+    }
+    incr rebalance_added $count
+    incr changes
+    utl::info FLW 112 [format "%s: %d delay buffers ahead of its clock pin (%.1f ps before the latest pin)" $name \
+      $count [expr {$latest - [dict get $by_corner $slow]}]]
+  }
+
+  # early gated branches to the ungated flops' mean
+  set ungated [mean [dict get $gated "" $slow]]
+  set top_latest [tcl::mathfunc::max {*}[lmap {gate by_corner} $gated {tcl::mathfunc::max {*}[dict get $by_corner $slow]}]]
+  dict for {gate by_corner} $gated {
+    if {$gate eq ""} continue
+    set times [dict get $by_corner $slow]
+    set count [expr {int(round(($ungated - [mean $times]) / $step))}]
+    set count [expr {min($count, int(floor(($top_latest - [tcl::mathfunc::max {*}$times]) / $step)))}]
+    if {$count < 1} continue
+    set inst [$block findInst $gate]
+    lassign [$inst getLocation] x y
+    set loads [list [$inst findITerm CLK]]
+    for {set index 0} {$index < $count} {incr index} {
+      set loads [delay_ahead $delay_master $loads [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        clock_rebalance_buffer]
+    }
+    incr rebalance_added $count
+    incr changes
+    utl::info FLW 113 [format "%s: %d delay buffers ahead of the gate (its %d flops %.1f ps, ungated %.1f ps)" $gate \
+      $count [llength $times] [mean $times] $ungated]
+  }
+
+  detailed_placement
+  global_route -end_incremental {*}$resistance_aware \
+    -congestion_report_file $results/5_route_congestion_rebalance.rpt
+  check_overflow "" $results/5_route_congestion_rebalance.rpt
+  estimate_parasitics -global_routing
+  if {!$changes} break
+}
+utl::info FLW 115 "clock rebalance: $rebalance_added delay buffers added"
