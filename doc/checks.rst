@@ -198,5 +198,10 @@ with the routed partition of run 09, two threads. The top's timing is not closed
        ``axi_clk``; 29,161 scan flops, all in chains. Verilator build 206 s, shift run 18 s.
    * - reset-x
      - all 21 control outputs known after reset, 15 of them unknown before the first edge; Icarus 20 s, run 19 s
-   * - IR of the top (the top's part of ``ir-scaled``)
-     - not run: it needs the power table of the sign-off command's run on this top
+   * - ir-scaled (the top)
+     - fails: with the power table of the top's sign-off run (commit 75242fd, run 15), the top's own cells and
+       SRAMs take 28.6 mW at the workload, analysed at 35.8 mW (1.25 times). The top's grid drops 16.2 mV on VDD
+       (2.31%) and 22.4 mV on VSS (3.20%), worst at the queue SRAMs and, on VDD, in the band's middle under
+       ``u_slice1`` and ``u_slice2``. With the partition's own worst drop added, 3.10% and 3.97% (limit 3%).
+       Pictures runs/fagnano_ir_vdd.png and _vss.png. The sum adds the partition's worst drop to a top drop that
+       lies outside the partitions, so it overstates the drop there; the top's VSS alone is over the limit anyway.

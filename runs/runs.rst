@@ -35,4 +35,6 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 26  link_slice   4f4a0c7    electrical ECO --      --       --            --        --     4,690      13_slice_electrical_eco
 27  fagnano      4f4a0c7    detailed route --      --       --            0         0      4,574      14_top_route
 28  fagnano      e252782    ECO            -154.9  -7,954   -9.3 / -29.1  --        0      4,574      14_top_route
+29  fagnano      75242fd    sign-off       -154.9  -8,031   -1.5 / -24.5  --        0      4,574      15_top_signoff_and_clock_rebalance
+30  fagnano      48f247b    global route   -72.2   -7,627   14.4 / -9.2   0         --     5,518      15_top_signoff_and_clock_rebalance
 === ============ ========== ============== ======= ======== ============= ========= ====== ========== ============================
