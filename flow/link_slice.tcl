@@ -40,6 +40,10 @@ set layer_adjustment 0.25
 # Resistance-aware global routing keeps the clock branches between the channels on M6 over the tracker SRAM.
 set grt_resistance_aware 1
 set antenna_iterations 5
+# Repair margins at global route (percent): the routed partition of run 09 had 58 pins over the 320 ps slew limit
+# after extraction (worst 356 ps, one net of 125 loads) that global route parasitics had within it.
+set grt_slew_margin 25
+set grt_cap_margin 10
 
 # power grid
 set rail_width 0.018
