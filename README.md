@@ -64,7 +64,7 @@ What is open, each with its figure in signoff/pending or runs/:
   routing.
 - Partition slew: 58 pins over the 320 ps limit at SS on one net of 125 loads (worst 356 ps). An electrical ECO
   with an incremental route stopped in the detailed router (DRT-1231, runs/13). The partition's global route
-  stage now repairs to a 25% slew margin (commit after 7750315), which its database of run 09 predates; the next
+  stage now repairs to a 25% slew margin (commit 32c750c), which its database of run 09 predates; the next
   partition route applies it.
 - Measured on the routed top of run 14 and not closed: flat timing and skew across the hierarchy
   (doc/checks.rst).
