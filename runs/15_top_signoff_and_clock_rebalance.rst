@@ -123,10 +123,27 @@ enable was among them, where in run 12 they were the worst. The stage ran for 2 
 of it in ``repair_design`` (2,787 buffers, each followed by an update of the global routes) and the hold repair.
 That is too slow to repeat: the next run should repair hold before routing as far as placement parasitics allow.
 
-Not done in this run: the detailed route, the timing ECO and the final stage of the rebalanced top were started
-after its global route and had not finished when this landed, so the routed figures of this run are not known.
-The partitions' pins were not moved by the rebalance (global routing had them within half a delay buffer), so
-whether the spaced branch reaches them together shows only on the routed wires.
+Detailed route and the extracted wires
+--------------------------------------
+
+``make top-final`` went on from that global route (twelve threads, run with make told to keep 4_cts.odb)::
+
+    [INFO DRT-0199]   Number of violations = 23448.   (then 5272, 4391, 406, 40, 6, 6, 0)
+    [INFO DRT-0267] cpu time = 14:44:27, elapsed time = 01:29:44, memory = 22416.43 (MB), peak = 27825.58 (MB)
+    [INFO FLW-0070] detailed route: 0 markers
+    [INFO ANT-0002] Found 0 net violations.
+
+Wire: 1,280,172 um and 599,922 vias. The timing ECO's first session then read the routed wires::
+
+    [INFO FLW-0064] 5_2_eco_func_start: SS setup -169.0/-20966.0 ps, hold -4.3/-77.4 ps; FF setup 131.5/0.0 ps,
+                    hold -32.8/-23776.7 ps; 41888 cells, 5518 um2, utilization 46.8%
+
+That is no better than run 14 at the same point (setup -164.9/-21,799 ps at SS, hold -32.3/-23,803 ps at FF):
+what the rebalance and the repairs gained on global route parasitics (setup -72.2 ps) did not hold on the
+extracted wires. The paths behind it were not read before this landed, nor were the ECO's swaps and the final
+stage, which were still running. Reading them, with the flat clock tree check on the routed database, comes
+first in the next run: whether the clock moved away from its global route figures again (as the top's flops did
+by 27 ps and the partition pins by 25 ps in run 14) or the data wires did.
 
 The top tree stage's four checks
 --------------------------------

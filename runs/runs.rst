@@ -37,4 +37,5 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 28  fagnano      e252782    ECO            -154.9  -7,954   -9.3 / -29.1  --        0      4,574      14_top_route
 29  fagnano      75242fd    sign-off       -154.9  -8,031   -1.5 / -24.5  --        0      4,574      15_top_signoff_and_clock_rebalance
 30  fagnano      48f247b    global route   -72.2   -7,627   14.4 / -9.2   0         --     5,518      15_top_signoff_and_clock_rebalance
+31  fagnano      48f247b    detailed route -169.0  -20,966  -4.3 / -32.8  0         0      5,518      15_top_signoff_and_clock_rebalance
 === ============ ========== ============== ======= ======== ============= ========= ====== ========== ============================

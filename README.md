@@ -45,7 +45,9 @@ Run 15 balances the top's clock again on global route parasitics (the reissue qu
 75 ps early on run 14's routed wires, and with them its clock gates' enables missed setup), spaces the
 partitions' clock branch from its neighbours, puts the kit's slew limit on every pin and repairs to margins. At
 global route, after repair, setup is -72.2 ps at SS (run 12: -101.4 ps) and hold -9.2 ps on one endpoint at FF.
-Its detailed route, timing ECO and final stage were running when this landed; the routed figures of the README
+Its detailed route ended with 0 markers and 0 antenna violations, but on the extracted wires setup is -169.0 ps
+at SS and hold -32.8 ps at FF, no better than run 14: the gain at global route did not hold, and why is not yet
+read. Its timing ECO and final stage were running when this landed, so the other routed figures of this README
 are still those of run 14.
 
 What is open, each with its figure in signoff/pending or runs/:
@@ -87,7 +89,7 @@ Figures name the commit and the run that made them. Run records are in runs/.
 
 | Target (the requirements) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, slack >= 0 | partition routed and ECO: +2.5 ps setup at SS, +3.4 ps hold at FF (sign-off slack passes). Top routed and ECO: fails, flat setup -417.3 ps at SS (across u_slice0), hold -18.1 ps at FF; sign-off slack -154.9 ps and -24.5 ps. Run 15 at global route, repaired: -72.2 ps setup at SS, -9.2 ps hold at FF (estimate) | ef65857, signoff run of link_slice; e252782, make flat-timing (runs/14); 75242fd, signoff run of fagnano; 48f247b, make top-grt (runs/15) |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, slack >= 0 | partition routed and ECO: +2.5 ps setup at SS, +3.4 ps hold at FF (sign-off slack passes). Top routed and ECO: fails, flat setup -417.3 ps at SS (across u_slice0), hold -18.1 ps at FF; sign-off slack -154.9 ps and -24.5 ps. Run 15 at global route, repaired: -72.2 ps setup at SS, -9.2 ps hold at FF (estimate); on its routed wires before the ECO -169.0 ps and -32.8 ps | ef65857, signoff run of link_slice; e252782, make flat-timing (runs/14); 75242fd, signoff run of fagnano; 48f247b, make top-grt (runs/15) |
 | AXI4-Lite clock | 500 MHz | top routed: fails, -51.6 ps setup at SS on the AXI read data from s_axi_araddr (flat) | e252782, make flat-timing |
 | Scan shift | 100 MHz | final netlists: partition 4 chains of 1,531 flops intact; top 20 chains intact, 29,161 scan flops (doc/checks.rst); shift timing passes at both corners in the partition; top shift hold -12.0 ps at FF (flat) | ef65857, make scan-shift-slice; e252782, make scan-shift-top, flat-timing |
 | Accept-or-hold latency | at most 9 cycles | 8 cycles, asserted on every answer in every bench run | 0dfa10d, signoff bench |
