@@ -138,10 +138,15 @@ Wire: 1,280,172 um and 599,922 vias. The timing ECO's first session then read th
     [INFO FLW-0064] 5_2_eco_func_start: SS setup -169.0/-20966.0 ps, hold -4.3/-77.4 ps; FF setup 131.5/0.0 ps,
                     hold -32.8/-23776.7 ps; 41888 cells, 5518 um2, utilization 46.8%
 
-That is no better than run 14 at the same point (setup -164.9/-21,799 ps at SS, hold -32.3/-23,803 ps at FF):
-what the rebalance and the repairs gained on global route parasitics (setup -72.2 ps) did not hold on the
-extracted wires. The paths behind it were not read before this landed, nor were the ECO's swaps and the final
-stage, which were still running. Reading them, with the flat clock tree check on the routed database, comes
+After its threshold swaps were decided::
+
+    [INFO FLW-0064] 5_2_eco_func_decided: SS setup -157.0/-11001.2 ps, hold 1.3/0.0 ps; FF setup 131.5/0.0 ps,
+                    hold -29.6/-21588.9 ps; 41888 cells, 5518 um2, utilization 46.8%
+
+That is no better than run 14 at the same points (setup -164.9 ps and hold -32.3 ps at the start, -154.9 ps
+and -29.1 ps after its decisions). What the rebalance and the repairs gained on global route parasitics (setup
+-72.2 ps) did not hold on the extracted wires. The paths behind it were not read before this landed, and the ECO's apply session and the final
+stage were still running. Reading them, with the flat clock tree check on the routed database, comes
 first in the next run: whether the clock moved away from its global route figures again (as the top's flops did
 by 27 ps and the partition pins by 25 ps in run 14) or the data wires did.
 
