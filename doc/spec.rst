@@ -410,8 +410,14 @@ Bits      Queue entry field
 47:0      header with the home tag
 53:48     writeback index in the failed slice
 55:54     failed link, added by the top
-63:56     zero
+61:56     table row of the line's bucket, added by the top
+63:62     zero
 ========= =====================================================
+
+The top writes the table row of each entry's bucket with the entry, one cycle after it collects the entry, so
+that the head's table read starts from a register instead of the line's hash. On run 18's routed top the hash,
+the table's 48-way select, the schedule decision and the head buffer's update took about 1.0 ns at SS in one
+cycle (runs/19).
 
 Each bank does one access a cycle. Drain writes come first, then writes from the return buffer, then the one
 reissue read a cycle. A writeback's reissue also needs a fetch from the failed slice (at most one every two
@@ -662,6 +668,19 @@ The inputs of both levels are driven by ``BUFx4_ASAP7_75t_L``. The partition's o
 buffer input and 20 um of wire), and its link outputs with 10 fF, as the top's outputs. The outputs include
 ``xbar_rsp``, so the 400 ps also bounds the decision path to the home port register (section Steering and the answer
 pipeline). All of these budgets are checked again in the top's placed timing.
+
+The centre registers that feed a partition's inputs hold one copy for each partition, so that each copy can be
+placed near its own partition: the slices' core reset, the memory test start, the ready of each drain port and
+the writeback fetch and free indices. The copies are kept through synthesis, which would otherwise merge them.
+Run 18 had one register for all four (or one shared with the centre's own logic), placed in the centre, and the
+paths from it into ``u_slice0`` missed setup by up to 176 ps at SS on the routed top (runs/19).
+
+The 400 ps after a partition's outputs leave room for merge logic and a register, not for a count. The reissue
+queue's place and line counts therefore lag the drain take by one cycle: the entries taken in the last cycle,
+then in the crossbar's collect stage, are added wherever a count is read, and the queue gives the crossbar the
+room left for a take of none, one or two entries, so that the take only selects beside the drain port's ready
+registers. A count read in any cycle equals the one that an update in the take cycle would give, so the ports see
+the same behaviour, and the testbench's figures did not change (runs/19).
 
 Floorplan
 ---------

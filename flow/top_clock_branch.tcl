@@ -1,4 +1,4 @@
-# Partition clock branch and latency balance, sourced by cts.tcl once the tree is built
+# Partition clock branch, latency balance and the test mode net, sourced by cts.tcl once the tree is built
 
 set branch_master [[ord::get_db] findMaster $slice_clock_buffer]
 
@@ -7,10 +7,12 @@ set branch_master [[ord::get_db] findMaster $slice_clock_buffer]
 # spanned 288 um (clknet_leaf_288_core_clk_regs), and its flops were the latest of the top's tree on placement
 # and global route wires alike (540.9 and 563.6 ps at SS). A sink farther than leaf_reach (um, Manhattan) from
 # its leaf buffer moves to the leaf net of the same tree (the same clock gate, or none) whose buffer is nearest
-# to it, if that is less than half as far and has room for it.
+# to it, if that is less than half as far and has room for it. The axi_clk tree is small enough for the tree
+# builder to end it in an H-tree level, whose leaf nets are named clknet_L_N__leaf; one of them reached 68 um
+# to the AXI reset synchroniser in run 18, with a clock slew of 88 ps there at TT (limit 60 ps).
 set leaves {}
 foreach net [$block getNets] {
-  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} continue
+  if {![regexp {^clknet_(?:leaf_[0-9]+|[0-9]+_[0-9]+__leaf)_(.+)$} [$net getName] -> tree]} continue
   set driver [clock_driver $net]
   if {$driver eq ""} continue
   dict lappend leaves $tree [list $net {*}[centre_of [$driver getBBox]]]
@@ -220,4 +222,13 @@ for {set added 0} {1} {incr added} {
   set previous $now
 }
 
+detailed_placement
+
+# Test mode net
+# test_mode is held constant in both modes, and the repairs leave a constant net alone, so its wire from the west
+# edge to the four partitions had no buffer (run 18: 2.35 ns at u_slice3/test_mode, where the limit is 320 ps).
+# Its case analysis is lifted for one repair here; cts.tcl reads the constraints again next.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin $pre_grt_slew_margin -cap_margin $pre_grt_cap_margin
 detailed_placement

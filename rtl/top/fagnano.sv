@@ -106,9 +106,12 @@ module fagnano
     .rst_n_out (axi_reset_n)
   );
 
-  // each slice gets its own copy of the core reset, placed near its pins
-  always_ff @(posedge core_clk) begin
-    slice_rst_n <= {4{core_reset_n}};
+  // Each slice gets its own copy of the core reset, placed near its pins. Each copy is a register of its own
+  // and kept, or synthesis would merge them into one.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice_reset
+    (* keep *) always_ff @(posedge core_clk) begin
+      slice_rst_n[slice] <= core_reset_n;
+    end
   end
 
   // slice ports
@@ -124,11 +127,11 @@ module fagnano
   logic [3:0][2*ENTRY_WIDTH-1:0] xbar_drain_entry;
   logic [3:0]                   xbar_drain_ready;
   logic [3:0]                   xbar_fetch_valid;
-  logic [5:0]                   xbar_fetch_index;
+  logic [3:0][5:0]              xbar_fetch_index;
   logic [3:0]                   xbar_fetch_data_valid;
   logic [3:0][DATA_WIDTH-1:0]   xbar_fetch_data;
   logic [3:0]                   xbar_free_valid;
-  logic [5:0]                   xbar_free_index;
+  logic [3:0][5:0]              xbar_free_index;
   logic [3:0]                   xbar_snoop_valid;
   logic [3:0][HEADER_WIDTH-1:0] xbar_snoop_hdr;
   logic [3:0]                   xbar_snoop_ready;
@@ -304,34 +307,35 @@ module fagnano
   // Shared table read port: the snoop lookup first, then a TABLE_ENTRY read, then the reissue
   // head. A lookup comes at most every fourth cycle, so a register read waits at most one cycle.
   logic       snoop_lookup;
-  logic [7:0] snoop_bucket;
+  logic [5:0] snoop_row_index;
   logic       entry_request;
   logic [7:0] entry_index;
   logic       entry_grant;
-  logic [7:0] head_bucket;
+  logic [5:0] head_row_index;
   logic       head_row_valid;
-  logic [7:0] shared_bucket;
+  logic [5:0] shared_row_index;
   table_row_t shared_row;
 
+  // The snoop and the head come with their table row already found; only the register read maps its bucket here.
   always_comb begin
     if (snoop_lookup) begin
-      shared_bucket = snoop_bucket;
+      shared_row_index = snoop_row_index;
     end else if (entry_request) begin
-      shared_bucket = entry_index;
+      shared_row_index = bucket_row(entry_index);
     end else begin
-      shared_bucket = head_bucket;
+      shared_row_index = head_row_index;
     end
   end
 
-  assign shared_row = table_rows[bucket_row(shared_bucket)];
+  assign shared_row = table_rows[shared_row_index];
   assign entry_grant = entry_request && !snoop_lookup;
   assign head_row_valid = !snoop_lookup && !entry_request;
 
   // reissue
   logic [3:0]                  drain_grant;
-  logic                        drain_room;
-  logic [1:0]                  take_valid;
-  logic [1:0]                  take_origin;
+  logic [2:0]                  drain_room_next;
+  logic [1:0]                  collect_valid;
+  logic [1:0]                  collect_origin;
   logic [1:0]                  write_valid;
   logic [1:0][ENTRY_WIDTH-1:0] write_entry;
   logic                        head_valid;
@@ -356,9 +360,9 @@ module fagnano
     .xbar_drain_entry       (xbar_drain_entry),
     .xbar_drain_ready       (xbar_drain_ready),
     .drain_grant            (drain_grant),
-    .drain_room             (drain_room),
-    .take_valid             (take_valid),
-    .take_origin            (take_origin),
+    .drain_room_next        (drain_room_next),
+    .collect_valid          (collect_valid),
+    .collect_origin         (collect_origin),
     .write_valid            (write_valid),
     .write_entry            (write_entry),
     .head_valid             (head_valid),
@@ -370,7 +374,7 @@ module fagnano
     .return_read_entry      (return_read_entry),
     .decide_valid           (decide_valid),
     .decide_hold            (decide_hold),
-    .head_bucket            (head_bucket),
+    .head_row_index         (head_row_index),
     .head_row               (shared_row),
     .head_row_valid         (head_row_valid),
     .link_live              (link_live),
@@ -413,11 +417,11 @@ module fagnano
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
-    .take_valid        (take_valid),
-    .take_origin       (take_origin),
+    .collect_valid     (collect_valid),
+    .collect_origin    (collect_origin),
     .write_valid       (write_valid),
     .write_entry       (write_entry),
-    .drain_room        (drain_room),
+    .drain_room_next   (drain_room_next),
     .head_valid        (head_valid),
     .head_entry        (head_entry),
     .issue             (issue),
@@ -497,7 +501,7 @@ module fagnano
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .lookup_valid      (snoop_lookup),
-    .lookup_bucket     (snoop_bucket),
+    .lookup_row_index  (snoop_row_index),
     .lookup_row        (shared_row),
     .link_live         (link_live),
     .link_failed       (link_failed),
@@ -627,11 +631,11 @@ module fagnano
     .xbar_drain_entry      (xbar_drain_entry[0]),
     .xbar_drain_ready      (xbar_drain_ready[0]),
     .xbar_fetch_valid      (xbar_fetch_valid[0]),
-    .xbar_fetch_index      (xbar_fetch_index),
+    .xbar_fetch_index      (xbar_fetch_index[0]),
     .xbar_fetch_data_valid (xbar_fetch_data_valid[0]),
     .xbar_fetch_data       (xbar_fetch_data[0]),
     .xbar_free_valid       (xbar_free_valid[0]),
-    .xbar_free_index       (xbar_free_index),
+    .xbar_free_index       (xbar_free_index[0]),
     .xbar_snoop_valid      (xbar_snoop_valid[0]),
     .xbar_snoop_hdr        (xbar_snoop_hdr[0]),
     .xbar_snoop_ready      (xbar_snoop_ready[0]),
@@ -682,11 +686,11 @@ module fagnano
     .xbar_drain_entry      (xbar_drain_entry[1]),
     .xbar_drain_ready      (xbar_drain_ready[1]),
     .xbar_fetch_valid      (xbar_fetch_valid[1]),
-    .xbar_fetch_index      (xbar_fetch_index),
+    .xbar_fetch_index      (xbar_fetch_index[1]),
     .xbar_fetch_data_valid (xbar_fetch_data_valid[1]),
     .xbar_fetch_data       (xbar_fetch_data[1]),
     .xbar_free_valid       (xbar_free_valid[1]),
-    .xbar_free_index       (xbar_free_index),
+    .xbar_free_index       (xbar_free_index[1]),
     .xbar_snoop_valid      (xbar_snoop_valid[1]),
     .xbar_snoop_hdr        (xbar_snoop_hdr[1]),
     .xbar_snoop_ready      (xbar_snoop_ready[1]),
@@ -737,11 +741,11 @@ module fagnano
     .xbar_drain_entry      (xbar_drain_entry[2]),
     .xbar_drain_ready      (xbar_drain_ready[2]),
     .xbar_fetch_valid      (xbar_fetch_valid[2]),
-    .xbar_fetch_index      (xbar_fetch_index),
+    .xbar_fetch_index      (xbar_fetch_index[2]),
     .xbar_fetch_data_valid (xbar_fetch_data_valid[2]),
     .xbar_fetch_data       (xbar_fetch_data[2]),
     .xbar_free_valid       (xbar_free_valid[2]),
-    .xbar_free_index       (xbar_free_index),
+    .xbar_free_index       (xbar_free_index[2]),
     .xbar_snoop_valid      (xbar_snoop_valid[2]),
     .xbar_snoop_hdr        (xbar_snoop_hdr[2]),
     .xbar_snoop_ready      (xbar_snoop_ready[2]),
@@ -792,11 +796,11 @@ module fagnano
     .xbar_drain_entry      (xbar_drain_entry[3]),
     .xbar_drain_ready      (xbar_drain_ready[3]),
     .xbar_fetch_valid      (xbar_fetch_valid[3]),
-    .xbar_fetch_index      (xbar_fetch_index),
+    .xbar_fetch_index      (xbar_fetch_index[3]),
     .xbar_fetch_data_valid (xbar_fetch_data_valid[3]),
     .xbar_fetch_data       (xbar_fetch_data[3]),
     .xbar_free_valid       (xbar_free_valid[3]),
-    .xbar_free_index       (xbar_free_index),
+    .xbar_free_index       (xbar_free_index[3]),
     .xbar_snoop_valid      (xbar_snoop_valid[3]),
     .xbar_snoop_hdr        (xbar_snoop_hdr[3]),
     .xbar_snoop_ready      (xbar_snoop_ready[3]),

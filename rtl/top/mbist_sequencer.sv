@@ -60,12 +60,10 @@ module mbist_sequencer
       done <= 1'b0;
       refused <= 1'b0;
       done_event <= 1'b0;
-      mbist_start <= '0;
       engine_start <= '0;
     end else begin
       start_seen <= start_pulse;
       done_event <= 1'b0;
-      mbist_start <= '0;
       engine_start <= '0;
       case (state)
         STATE_IDLE: begin
@@ -82,7 +80,6 @@ module mbist_sequencer
             if ((&ctl_idle) && queue_empty) begin
               state <= STATE_RUN;
               done_seen <= '0;
-              mbist_start <= 4'b1111;
               engine_start <= 2'b11;
             end else begin
               state <= STATE_IDLE;
@@ -100,6 +97,22 @@ module mbist_sequencer
         end
         default: state <= STATE_IDLE;
       endcase
+    end
+  end
+
+  // One start register for each slice, placed near its pins. Each copy is a register of its own and kept, or
+  // synthesis would merge them into one.
+  logic run_start;
+
+  assign run_start = state == STATE_FLUSH && flush_count == 4'd0 && (&ctl_idle) && queue_empty;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_start
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mbist_start[slice] <= 1'b0;
+      end else begin
+        mbist_start[slice] <= run_start;
+      end
     end
   end
 

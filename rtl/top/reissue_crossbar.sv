@@ -14,9 +14,9 @@ module reissue_crossbar
   input  logic [3:0][2*ENTRY_WIDTH-1:0]    xbar_drain_entry,
   output logic [3:0]                       xbar_drain_ready,
   input  logic [3:0]                       drain_grant,
-  input  logic                             drain_room,
-  output logic [1:0]                       take_valid,
-  output logic [1:0]                       take_origin,
+  input  logic [2:0]                       drain_room_next,
+  output logic [1:0]                       collect_valid,
+  output logic [1:0]                       collect_origin,
   output logic [1:0]                       write_valid,
   output logic [1:0][ENTRY_WIDTH-1:0]      write_entry,
 
@@ -36,7 +36,7 @@ module reissue_crossbar
   output logic                             decide_hold,
 
   // table row of the head, read on the shared port when it is free
-  output logic [7:0]                       head_bucket,
+  output logic [5:0]                       head_row_index,
   /* verilator lint_off UNUSEDSIGNAL */
   input  table_row_t                       head_row,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -66,7 +66,7 @@ module reissue_crossbar
 
   // writeback data fetch and decisions
   output logic [3:0]                       xbar_fetch_valid,
-  output logic [5:0]                       xbar_fetch_index,
+  output logic [3:0][5:0]                  xbar_fetch_index,
   input  logic [3:0]                       xbar_fetch_data_valid,
   input  logic [3:0][DATA_WIDTH-1:0]       xbar_fetch_data,
   input  logic [3:0]                       xbar_rsp_valid,
@@ -79,48 +79,75 @@ module reissue_crossbar
   localparam logic [1:0] KIND_EPOCH = 2'd2;
 
   // drain collection
-  logic [1:0]                   take_valid_any;
+  logic [1:0]                   take_valid;
+  logic [1:0]                   take_origin;
   logic [1:0][ENTRY_WIDTH-1:0]  take_entry;
+  logic [1:0]                   take_count;
+  logic                         drain_room;
+
+  // The take logic has its own copy of the ready registers, so that the copy driving each partition's
+  // pin can be placed near that partition.
+  logic [3:0] drain_ready_local;
 
   always_comb begin
-    take_valid_any = '0;
+    take_valid = '0;
     take_entry = '0;
     take_origin = '0;
     for (int slice = 0; slice < 4; slice++) begin
-      if (xbar_drain_ready[slice]) begin
-        take_valid_any = take_valid_any | xbar_drain_valid[slice];
+      if (drain_ready_local[slice]) begin
+        take_valid = take_valid | xbar_drain_valid[slice];
         take_entry = take_entry | xbar_drain_entry[slice];
         take_origin = take_origin | 2'(slice);
       end
     end
   end
 
-  assign take_valid = take_valid_any;
+  // The queue gives the room left after this cycle for each number of entries taken in it, so the late take
+  // only selects, next to the ready registers.
+  assign take_count = {1'b0, take_valid[0]} + {1'b0, take_valid[1]};
+  assign drain_room = drain_room_next[take_count];
 
   // The walker pulses ctl_drain_done in the cycle after its last entry is taken, and link_active
   // falls two cycles after that. Entries are written to the queue two cycles after they are
   // taken, so link_active falls in the cycle after the last write.
-  logic [1:0]                  collect_valid;
   logic [1:0][ENTRY_WIDTH-1:0] collect_entry;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xbar_drain_ready <= '0;
+    end else begin
+      xbar_drain_ready <= drain_grant & {4{drain_room}};
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_ready_local <= '0;
+    end else begin
+      drain_ready_local <= drain_grant & {4{drain_room}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      xbar_drain_ready <= '0;
       collect_valid <= '0;
       write_valid <= '0;
     end else begin
-      xbar_drain_ready <= drain_grant & {4{drain_room}};
       collect_valid <= take_valid;
       write_valid <= collect_valid;
     end
   end
 
-  // the origin link goes into the unused entry bits 55:54
+  assign collect_origin = collect_entry[0][55:54];
+
+  // The origin link goes into the unused entry bits 55:54 and the table row of the line's bucket into bits
+  // 61:56, so that the head's table read needs no hash.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       collect_entry[slot] <= {8'd0, take_origin, take_entry[slot][53:0]};
+      write_entry[slot] <= {2'd0, bucket_row(line_bucket(collect_entry[slot][LINE_WIDTH-1:0])),
+                            collect_entry[slot][55:0]};
     end
-    write_entry <= collect_entry;
   end
 
   // schedule decision
@@ -135,7 +162,6 @@ module reissue_crossbar
   stage_t [STAGES:1] stage;
   stage_t            decision;
 
-  logic [LINE_WIDTH-1:0] head_line;
   logic [1:0]            head_origin;
   logic                  head_writeback;
   logic [1:0]            head_link;
@@ -143,10 +169,9 @@ module reissue_crossbar
   logic                  schedule_free;
   logic [3:0]            drain_pick;
 
-  assign head_line = head_entry[LINE_WIDTH-1:0];
   assign head_origin = head_entry[55:54];
   assign head_writeback = head_entry[OPCODE_LSB +: 3] == OPCODE_WRITEBACK;
-  assign head_bucket = line_bucket(head_line);
+  assign head_row_index = head_entry[61:56];
   assign head_link = head_row.link;
   assign head_ready = head_valid && head_row_valid && link_failed[head_origin]
                       && link_live[head_link] && !slice_busy[head_link] && !head_row.move_hold
@@ -204,8 +229,9 @@ module reissue_crossbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    xbar_fetch_index <= head_entry[53:48];
+  // one copy of the index for each partition, placed near its pins
+  (* keep *) always_ff @(posedge clk) begin
+    xbar_fetch_index <= {4{head_entry[53:48]}};
   end
 
   // path claims in front of the station cycle

@@ -11,11 +11,11 @@ module reissue_queue
   input  logic                             scan_en,
 
   // drain entries
-  input  logic [1:0]                       take_valid,
-  input  logic [1:0]                       take_origin,
+  input  logic [1:0]                       collect_valid,
+  input  logic [1:0]                       collect_origin,
   input  logic [1:0]                       write_valid,
   input  logic [1:0][ENTRY_WIDTH-1:0]      write_entry,
-  output logic                             drain_room,
+  output logic [2:0]                       drain_room_next,
 
   // head and return buffer
   output logic                             head_valid,
@@ -30,7 +30,7 @@ module reissue_queue
 
   // writeback entry free at the origin slice
   output logic [3:0]                       xbar_free_valid,
-  output logic [5:0]                       xbar_free_index,
+  output logic [3:0][5:0]                  xbar_free_index,
 
   // status
   output logic                             reissued,
@@ -292,31 +292,47 @@ module reissue_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    xbar_free_index <= decided_entry[53:48];
+  // one copy of the index for each partition, placed near its pins
+  (* keep *) always_ff @(posedge clk) begin
+    xbar_free_index <= {4{decided_entry[53:48]}};
   end
 
   // places and lines of each link
+  // The counts lag the take by one cycle: the entries taken in the last cycle, now in the crossbar's collect
+  // stage, are added wherever a count is read. The take itself comes late from the partitions' drain outputs,
+  // so the room is given for each number of entries that it can take, and the crossbar selects.
+  logic [9:0]      places_counted;
   logic [9:0]      places_used;
-  logic [9:0]      places_next;
-  logic [1:0]      take_count;
+  logic [9:0]      places_kept;
+  logic [1:0]      collect_count;
+  logic [3:0][8:0] lines_counted;
   logic [3:0][8:0] link_lines;
 
-  assign take_count = {1'b0, take_valid[0]} + {1'b0, take_valid[1]};
-  assign places_next = places_used + 10'(take_count) - 10'(accept);
-  assign drain_room = places_next <= 10'(PLACES - 2);
+  assign collect_count = {1'b0, collect_valid[0]} + {1'b0, collect_valid[1]};
+  assign places_used = places_counted + 10'(collect_count);
+  assign places_kept = places_used - 10'(accept);
+
+  for (genvar count = 0; count < 3; count++) begin : g_room
+    assign drain_room_next[count] = places_kept + 10'(count) <= 10'(PLACES - 2);
+  end
+
   assign queue_empty = places_used == 10'd0;
+
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      link_lines[link] = lines_counted[link] + (collect_origin == 2'(link) ? 9'(collect_count) : 9'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      places_used <= '0;
-      link_lines <= '0;
+      places_counted <= '0;
+      lines_counted <= '0;
     end else begin
-      places_used <= places_next;
+      places_counted <= places_kept;
       for (int link = 0; link < 4; link++) begin
-        link_lines[link] <= link_lines[link]
-                            + (take_origin == 2'(link) ? 9'(take_count) : 9'd0)
-                            - (accept && decided_entry[55:54] == 2'(link) ? 9'd1 : 9'd0);
+        lines_counted[link] <= link_lines[link]
+                               - (accept && decided_entry[55:54] == 2'(link) ? 9'd1 : 9'd0);
       end
     end
   end

@@ -12,7 +12,7 @@ module snoop_router
 
   // table row of the snoop's bucket, read on the shared port in the lookup state
   output logic                          lookup_valid,
-  output logic [7:0]                    lookup_bucket,
+  output logic [5:0]                    lookup_row_index,
   input  table_row_t                    lookup_row,
 
   input  logic [3:0]                    link_live,
@@ -52,6 +52,9 @@ module snoop_router
   logic [3:0]              pick;
   logic                    taken;
   logic [HEADER_WIDTH-1:0] taken_hdr;
+  logic [3:0][5:0]         offered_row;
+  logic [5:0]              taken_row;
+  logic [5:0]              snoop_row;
   logic [1:0]              answer_code;
 
   // round robin pick, starting after the last source
@@ -75,8 +78,20 @@ module snoop_router
     end
   end
 
+  // The table row is found from each slice's offer before the take, so that the lookup reads the table
+  // straight from a register.
+  always_comb begin
+    taken_row = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      offered_row[slice] = bucket_row(line_bucket(xbar_snoop_hdr[slice][LINE_WIDTH-1:0]));
+      if (xbar_snoop_ready[slice]) begin
+        taken_row = taken_row | offered_row[slice];
+      end
+    end
+  end
+
   assign lookup_valid = state == STATE_LOOKUP;
-  assign lookup_bucket = line_bucket(snoop_hdr[LINE_WIDTH-1:0]);
+  assign lookup_row_index = snoop_row;
 
   // the source link has failed since the snoop was taken
   assign lost = source_lost || (|(source & link_failed));
@@ -156,6 +171,7 @@ module snoop_router
   always_ff @(posedge clk) begin
     if (state == STATE_IDLE) begin
       snoop_hdr <= taken_hdr;
+      snoop_row <= taken_row;
       source <= xbar_snoop_ready;
       // A slice can still offer a snoop in the cycle its link is marked failed, and the link can
       // recover one cycle later, so the take cycle is checked too.
