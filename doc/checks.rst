@@ -149,8 +149,8 @@ Timing, clock tree, cells and IR
 Results on the routed partition
 -------------------------------
 
-Run on the partition's final database, netlist and SPEF after its timing ECO (commit ef65857, run 09), two threads
-for Verilator and OpenSTA.
+Run on the partition's final database, netlist and SPEF after its timing ECO (commit c6d2d07, run 18), two threads
+for Verilator and OpenSTA; the IR check in the session of run 19.
 
 .. list-table::
    :header-rows: 1
@@ -160,23 +160,21 @@ for Verilator and OpenSTA.
    * - scan-shift-slice
      - 4 chains of 1,531 flops, inverting, intact; 6,124 scan flops
    * - flat-timing-slice (the partition alone)
-     - function: setup +2.5 ps at SS, hold +3.4 ps at FF; shift: hold +14.2 ps at SS and +1.0 ps at FF. Before
-       the ECO's shift session, hold in shift at FF was -0.6 ps on an input port (``xbar_reply_hdr``).
+     - function: setup +21.7 ps at SS, hold +3.1 ps at FF; shift: hold +14.0 ps at SS and +1.9 ps at FF
    * - clock-tree-link_slice_SS, _FF
-     - 344.1 ps and 67.0 ps at SS, 213.3 ps and 40.9 ps at FF
+     - 345.5 ps and 58.2 ps at SS, 215.1 ps and 41.2 ps at FF
    * - cell-mix-link_slice
-     - SLVT 521 of 32,941 cells (1.6%); 59.0% of the core in cells and macros
+     - SLVT 626 of 33,374 cells (1.9%); 59.1% of the core in cells and macros
    * - IR of the partition at 1.25 times (the partition's part of ``ir-scaled``)
-     - the table sums to 13.92 mW and the command reports 21.42 mW, so 26.78 mW were analysed: 0.79% on VDD,
-       0.77% on VSS. The command's table gave the first run of this check no usable column (it has ``total_w``,
-       not ``power_mw``) and names bus flops without the database's escapes, which the check now reads.
+     - 21.50 mW at the workload (the table and the command agree), 26.87 mW analysed: 0.41% on VDD, 0.61% on VSS
 
 
 Results on the routed top
 -------------------------
 
-Run on the top's final database, netlist and SPEF after its route and timing ECO (commit e252782, runs 12 and 14),
-with the routed partition of run 09, two threads. The top's timing is not closed, and these runs measure how far.
+Run on the top's final database, netlist and SPEF after its route and timing ECO (commit fc7bb7f, run 19), with
+the routed partition of run 18, two threads; the IR check on run 18's routed top (commit c6d2d07), whose grid run
+19 keeps. The top's timing is not closed, and these runs measure how far.
 
 .. list-table::
    :header-rows: 1
@@ -184,28 +182,25 @@ with the routed partition of run 09, two threads. The top's timing is not closed
    * - Target
      - Result
    * - flat-timing (func)
-     - fails: setup -417.3 ps at SS (across u_slice0; -295.7, -59.7 and -169.9 ps across slices 1 to 3; -51.6 ps
-       at the AXI read data inside the top), hold -4.1 ps at SS; setup -111.1 ps and hold -18.1 ps at FF
+     - fails: setup -200.3 ps at SS (total -18,612 ps; -200.3, -47.7, -9.7 and -93.7 ps across slices 0 to 3; the
+       AXI read data +12.1 ps), hold -13.8 ps at SS on home-port inputs; setup +116.4 ps and hold -27.5 ps at FF
+       (across u_slice2, its fetch data into the reissue trunk)
    * - flat-timing (shift)
-     - setup +270.8 ps and hold +7.0 ps at SS; at FF setup +524.1 ps, hold fails at -12.0 ps (-10.6 ps across
-       u_slice2)
+     - setup +272.0 ps and hold -7.7 ps at SS; at FF setup +540.2 ps, hold -27.5 ps (across u_slice2)
    * - clock-tree-fagnano_SS, _FF
-     - insertion delay 581.6 ps at SS and 374.8 ps at FF (limit 595 ps, met); skew across the hierarchy 159.7 ps at
-       SS and 100.6 ps at FF (limit 100 ps, fails). The partitions' clock pins are reached at 207.4, 207.9, 240.9
-       and 220.2 ps at SS; inside each, 67.0 ps of skew and 323.5 to 324.0 ps of insertion delay.
+     - fails: insertion delay 636.0 ps at SS and 409.7 ps at FF (limit 595 ps); skew across the hierarchy 201.5 ps
+       at SS and 137.8 ps at FF (limit 100 ps), from the queue SRAMs at 434.5 ps to the stations' and home port's
+       flops at up to 636.0 ps. The partitions' clock pins are reached at 214.3, 214.4, 230.5 and 221.5 ps at SS;
+       inside each, 57.6 ps of skew and 324.8 ps of insertion delay.
    * - cell-mix-fagnano
-     - SLVT 2,441 of 35,441 cells (6.9%, limit 35%); 46.1% of the core in cells and macros
+     - SLVT 1,696 of 39,728 cells (4.3%, limit 35%); 46.5% of the core in cells and macros
    * - scan-shift-top
-     - 20 chains intact: 16 of 1,531 flops (the partitions'), 1,524, 1,524 and 1,525 on ``core_clk`` and 92 on
-       ``axi_clk``; 29,161 scan flops, all in chains. Verilator build 206 s, shift run 18 s.
+     - 20 chains intact: 16 of 1,531 flops (the partitions'), 3 of 1,546 on ``core_clk`` and 92 on ``axi_clk``;
+       29,226 scan flops, all in chains. Verilator build 141 s, shift run 17 s.
    * - reset-x
-     - all 21 control outputs known after reset, 15 of them unknown before the first edge; Icarus 20 s, run 19 s
+     - all 21 control outputs known after reset; Icarus 20 s, run 18 s
    * - ir-scaled (the top)
-     - wrong, and not a result: the check took the partitions at the 0 W of the top's power table, and the
-       sign-off configuration's bump sites were those of an older floorplan (runs/16). What it reported: with the
-       power table of the top's sign-off run (commit 75242fd, run 15), the top's own cells and SRAMs take 28.6 mW
-       at the workload, analysed at 35.8 mW (1.25 times). The top's grid drops 16.2 mV on VDD
-       (2.31%) and 22.4 mV on VSS (3.20%), worst at the queue SRAMs and, on VDD, in the band's middle under
-       ``u_slice1`` and ``u_slice2``. With the partition's own worst drop added, 3.10% and 3.97% (limit 3%).
-       Pictures runs/fagnano_ir_vdd.png and _vss.png (withdrawn with the figures). The sum adds the partition's worst drop to a top drop that
-       lies outside the partitions, so it overstates the drop there; the top's VSS alone is over the limit anyway.
+     - 119.64 mW at the workload, analysed at 149.55 mW (1.25 times). The top's grid drops 9.73 mV on VDD (1.39%)
+       and 11.30 mV on VSS (1.61%); with the partition's worst drop added, 1.80% and 2.23% (limit 3%). Pictures
+       runs/fagnano_ir_vdd.png and _vss.png. The sum adds the partition's worst drop to a top drop that may lie
+       outside the partitions, so it can overstate the drop there.

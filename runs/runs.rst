@@ -56,4 +56,9 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 47  fagnano      c6d2d07    global route   -179.3  -33,244  11.7 / -4.0   0         --     5,170      18_latency_views_fanout
 48  fagnano      c6d2d07    ECO            -176.1  -24,268  11.7 / -4.1   --        0      5,170      18_latency_views_fanout
 49  fagnano      0e245cf    sign-off       -176.1  -24,190  -- / -4.1     --        0      5,170      18_latency_views_fanout
+50  fagnano      74efa06+   clock tree     -203.5  -12,279  10.6 / 8.9    --        --     4,674      19_top_centre_registers
+51  fagnano      fc7bb7f    clock tree     -133.7  -941     12.5 / 7.7    --        --     4,615      19_top_centre_registers
+52  fagnano      fc7bb7f    global route   -199.4  -18,864  2.4 / -1.1    0         --     5,268      19_top_centre_registers
+53  fagnano      fc7bb7f    ECO            -206.4  -8,865   4.7 / -17.6   --        0      5,268      19_top_centre_registers
+54  fagnano      fc7bb7f    sign-off       -206.4  -8,623   -- / -17.6    --        0      5,268      19_top_centre_registers
 === ============ ========== ============== ======= ======== ============= ========= ====== ========== ============================
