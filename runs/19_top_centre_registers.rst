@@ -109,7 +109,7 @@ Hold at FF after the ECO is -17.6 ps on 149 endpoints, most of them the fetch da
 reissue trunk registers, which the global route stage had repaired to -1.1 ps; the routed wires moved them by
 16 ps. The ECO swaps thresholds only and cannot add a buffer.
 
-Other checks on run 19's databases, this session: SLVT 4.3% (1,696 of 39,728 cells); scan shift through the 20
+Other checks on run 19's databases: SLVT 4.3% (1,696 of 39,728 cells); scan shift through the 20
 chains intact (29,226 scan flops); flat shift timing met for setup, hold -7.7 ps at SS and -27.5 ps at FF (the
 same trunk paths); the AXI read data +12.1 ps at SS (flat). The project's IR check at 1.25 x ran on run 18's
 routed top before this run overwrote it (the grid is the same): 1.80% on VDD and 2.23% on VSS with the
