@@ -138,8 +138,12 @@ signoff/fagnano.toml -j 10 --record`` (82 minutes)::
 
 Equivalence, the RTL and gate-level checks, crossings, LVS, DRC, grid, IR, routing and power (119.74 mW) pass.
 The ``test_mode`` net is no longer among the slew misses. The 21 pins over the slew limit are new: each is the one
-load of a net behind an x12 to x24 buffer, routed far slower than global routing estimated; they were not
-analysed further. Port skew, which passed on run 18, fails on 17 home-port registers, because the top's tree
+load of a net behind an x12 to x24 buffer. Four of them read from the final database: ``place15944``
+(BUFx24 at x = 551.6 um) drives ``u_reissue_queue/xbar_free_valid[0]_reg`` at x = 131.6 um, 420 um away, and
+the nets into ``u_slice0/ctl_link_enable`` and ``xbar_fetch_valid`` and into ``u_reissue_crossbar/_1772_`` span
+230 to 390 um, each with one buffer and with many of their segments on M2 and M3. So the repairs left wires of
+up to 420 um unbuffered where the per-partition copies now sit near their partitions; a limit on wire length in
+the repairs was not tried. Port skew, which passed on run 18, fails on 17 home-port registers, because the top's tree
 spread on the routed wires. ``levels`` fails because the partition's sign-off record names the top's RTL among
 its inputs, and that changed; the partition's sign-off was run again afterwards (below).
 
@@ -161,6 +165,12 @@ tree came out later and wider on the routed wires than in run 18. The drain read
 take of the same cycle from whichever partition drains, so the path crosses the band from ``u_slice0``; an
 exact change of the logic has not been found, and a registered handshake would change the drain timing at the
 ports. The tree needs the upper strip's leaf nets and the tree stage's extra repair looked at first.
+
+The partition's drain pins sit 42 um from its west edge (``xbar_drain_valid``, ``xbar_drain_ready``; its
+``ctl_link_enable`` and fetch pins at 75 to 77 um, the free pins at 128 um), where its own logic put them. For
+``u_slice0`` that makes the drain wire about 340 um long to the band's middle, against about 240 um for
+``u_slice3``; pins at the middle of the partition's south edge would bring the farthest to about 290 um. That
+needs the partition built again.
 
 The partition's sign-off run again on its unchanged database of run 18 (``signoff run signoff/link_slice.toml
 -j 8 --record``, 9 minutes): SIGNOFF PASS, 27 checks passing, with the same figures (setup +21.7 ps at SS, hold

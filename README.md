@@ -70,8 +70,8 @@ What is open, each with its figure in signoff/pending or runs/:
   579.2 ps and 112.5 ps.
 - Top clock slew and port skew: at TT 7 sinks over 60 ps of clock slew (worst 85.8 ps; run 18: 18, 100.4 ps),
   and 17 home-port registers more than 50 ps from the mean arrival (66.4 ps at SS; run 18 passed).
-- Top slew: 21 pins over the 320 ps limit at SS (worst 1.255 ns), each the one load of a net behind a large
-  buffer whose routed wire is far slower than global routing estimated; not analysed yet.
+- Top slew: 21 pins over the 320 ps limit at SS (worst 1.255 ns), each the one load of a net of up to 420 um
+  behind one large buffer (the repairs left them so once the copies sat near their partitions).
 - The global route stage's repairs update the global routes after every buffer and take most of its time (run 19:
   53 minutes for the stage, 2,331 slew buffers and 1,534 hold buffers).
 - The flow's own timing chooses the register at the mean clock arrival, which port budgets count from, with both
