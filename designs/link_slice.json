@@ -61,6 +61,7 @@
    "+test=directed",
    "+test=degrade",
    "+test=reissue",
+   "+test=reissue_rows",
    "+test=resets",
    "+test=mbist",
    "+test=mixed +seed=2",

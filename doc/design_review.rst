@@ -8,7 +8,9 @@ faults found later by the bench and the protocol model, and fixed in the design 
 specification.
 
 The testbench runs are named by their ``+test`` argument: ``workload``, ``full_drain``, ``third_failure``,
-``directed``, ``degrade``, ``reissue``, ``resets``, ``mbist``, and ``mixed`` with seeds 2, 3 and 4. In every run
+``directed``, ``degrade``, ``reissue``, ``reissue_rows``, ``resets``, ``mbist``, and ``mixed`` with seeds 2, 3 and 4.
+``reissue_rows`` fails each link once towards each other link as the only survivor (the other two degraded), with
+lines in all twelve of the failed link's table rows, so every row is reissued to each link but its home. In every run
 the reference model checks the answer latency, the link that each line goes out on and the order of the requests
 to each line. ``make model`` runs the protocol model and the tracker model.
 

@@ -419,6 +419,15 @@ that the head's table read starts from a register instead of the line's hash. On
 the table's 48-way select, the schedule decision and the head buffer's update took about 1.0 ns at SS in one
 cycle (runs/19).
 
+The head's readiness does not wait for the shared table port's select either. For each link the top keeps the
+rows that name it and hold no move, straight from the table's registers, and the head's row index picks one bit
+from each of these four; the late ``slice_busy`` of each link meets them only in the last gates. The head
+buffer's entry 0 loads from entry 1 when that is valid and from the bank otherwise, so the issue decision is only
+its load enable. On run 19's routed top the loop from the head buffer through the table, the schedule and back
+missed setup by 75 ps at SS on 121 of its registers and by 102 ps at the return buffer's clock gates, 520 ps of it
+before the decision (runs/20). Both are rewritten forms of the same logic, with the reasoning in the RTL's
+comments; no formal comparison of the old and new forms was run, and the testbench's figures did not change.
+
 Each bank does one access a cycle. Drain writes come first, then writes from the return buffer, then the one
 reissue read a cycle. A writeback's reissue also needs a fetch from the failed slice (at most one every two
 cycles) and two cycles of the survivor's request path, and the top holds new requests for that slice in those
@@ -681,6 +690,16 @@ then in the crossbar's collect stage, are added wherever a count is read, and th
 room left for a take of none, one or two entries, so that the take only selects beside the drain port's ready
 registers. A count read in any cycle equals the one that an update in the take cycle would give, so the ports see
 the same behaviour, and the testbench's figures did not change (runs/19).
+
+Even that select missed: on run 19's routed top the drain valid from ``u_slice0`` reached the centre at 775 ps
+and the ready registers 206 ps late at SS, because the ready of the next cycle still waited for the number of
+entries taken in this one. The crossbar now counts a cycle in which a drain port is ready as a take of two
+entries, whatever the partition sends, and the queue gives the room for a take of none and of two. The ready then
+starts from registers only, and the drain outputs go only to the collect registers. The count is exact in every
+cycle in which the partition sends two entries; only where it sends fewer (a row with one valid way) near a full
+queue does the ready fall for one cycle where the exact count would have kept it, and the next cycle, with no
+port ready, counts exactly again. The queue therefore fills to the same number of places, and the testbench's
+figures did not change (runs/20).
 
 Floorplan
 ---------

@@ -186,12 +186,19 @@ set slice_clock_pin_cap 10.0
 
 # Clock balance again after the first global route (flow/top_clock_rebalance.tcl): the delay of one delay
 # buffer in a chain at the slow corner (ps), the most rounds, and the spread of the partition's flops from its
-# clock pin, earliest and latest (ps), from the partition's clock tree check on its routed database (run 09:
-# 277.1 to 344.1 ps at SS, 172.3 to 213.3 ps at FF).
+# clock pin, earliest and latest (ps), from the partition's clock tree check on its routed database (run 18:
+# 287.3 to 345.5 ps at SS, 173.9 to 215.1 ps at FF).
 set grt_clock_plan flow/top_clock_rebalance.tcl
 set clock_delay_step 25.0
 set clock_rebalance_rounds 4
-set slice_flop_latency {SS {277.1 344.1} FF {172.3 213.3}}
+set slice_flop_latency {SS {287.3 345.5} FF {173.9 215.1}}
+# A tree buffer with a slower edge than this at SS on global route wires gets the strong buffer (ps). On run 19's
+# global route the leaf buffers took 42 ps behind a 23 ps edge and 106 ps behind an 80 ps one.
+set clock_grt_slew 50.0
+set clock_strong_buffer BUFx24_ASAP7_75t_L
+# An SRAM may be clocked this far ahead of the ungated flops' mean on global route wires (ps): its read path had
+# 459 ps to spare on run 19's routed top, and the routed wires put the SRAMs 43 ps earlier than these did.
+set clock_grt_sram_window 40.0
 
 # The branch to the partitions' clock pins, spaced by a free track on each side in routing. On run 14 the
 # routed branch reached u_slice0 and u_slice1 at 207 ps and u_slice2 at 241 ps at SS, though the arms are of one

@@ -8,7 +8,14 @@
 #
 # - every partition pin is delayed to the latest one, by delay buffers beside the pin;
 # - a clock gate's branch whose flops come early is delayed to the mean of the ungated flops, by delay buffers
-#   ahead of the gate, which also gives the gate's enable that much more time.
+#   ahead of the gate, which also gives the gate's enable that much more time;
+# - a tree buffer whose output slew at the slow corner exceeds clock_grt_slew gets the strong buffer in its place
+#   (run 19: clkbuf_5_31_0 drove 16 leaf buffers over 202 um of M6 and M7, 61 fF; its 80 ps edge made the leaf
+#   buffers under it take 106 ps where others take 42, and their 200 flops the latest of the tree at 636 ps once
+#   routed, against 519 ps at the tree stage);
+# - an SRAM clocked more than clock_grt_sram_window ahead of the ungated flops' mean is delayed towards it, by
+#   delay buffers ahead of its own clock buffer (run 19: the queue SRAMs at 469 ps on these wires and 426 ps
+#   once routed, against the top's flops at 505 to 636 ps; their read paths had 459 ps to spare).
 #
 # The top's tree as a whole is not moved against the partitions here. On run 14 the routed wires put the top's
 # flops 27 ps later than global route parasitics did and the partitions' pins 25 ps earlier (those of u_slice0
@@ -51,6 +58,24 @@ proc rebalance_measure {} {
     }
   }
   return [list $gated $pins]
+}
+
+# The strong buffer in a tree buffer's place, under its name, location and nets; the database's connect and
+# destroy calls keep the timer and the incremental global route informed, as for the delay buffers.
+proc strengthen_clock_buffer {inst master} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  set strong [odb::dbInst_create $block $master $name]
+  [$strong findITerm A] connect $input
+  [$strong findITerm Y] connect $output
+  $strong setOrient $orient
+  $strong setLocation {*}$location
+  $strong setPlacementStatus PLACED
 }
 
 proc mean {values} {
@@ -129,6 +154,49 @@ for {set round 0} {1} {incr round} {
     incr changes
     utl::info FLW 113 [format "%s: %d delay buffers ahead of the gate (its %d flops %.1f ps, ungated %.1f ps)" $gate \
       $count [llength $times] [mean $times] $ungated]
+  }
+
+  # slow edges in the tree
+  if {[info exists clock_grt_slew]} {
+    set strong_master [[ord::get_db] findMaster $clock_strong_buffer]
+    set slow_buffers {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      set slew [get_property [sta::find_pin "[$inst getName]/Y"] slew_max]
+      if {$slew > $clock_grt_slew} {
+        lappend slow_buffers [list $inst $slew]
+      }
+    }
+    foreach item $slow_buffers {
+      lassign $item inst slew
+      utl::info FLW 118 [format "%s: %.1f ps edge on %d loads at %s, %s in its place" [$inst getName] $slew \
+        [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}] $slow $clock_strong_buffer]
+      strengthen_clock_buffer $inst $strong_master
+      incr changes
+    }
+  }
+
+  # early SRAMs towards the ungated flops' mean
+  if {[info exists clock_grt_sram_window]} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $macro_master} continue
+      set vertex [lindex [[sta::find_pin "[$inst getName]/clk"] vertices] 0]
+      set time [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] $clock_port $slow]]
+      set count [expr {int(round(($ungated - $clock_grt_sram_window - $time) / $step))}]
+      if {$count < 1} continue
+      set buffer [clock_driver [[$inst findITerm clk] getNet]]
+      lassign [centre_of [$buffer getBBox]] x y
+      set loads [list [$buffer findITerm A]]
+      for {set index 0} {$index < $count} {incr index} {
+        set loads [delay_ahead $delay_master $loads $x $y clock_rebalance_buffer]
+      }
+      incr rebalance_added $count
+      incr changes
+      utl::info FLW 119 [format "%s: %d delay buffers ahead of its clock buffer (clocked at %.1f ps, ungated flops %.1f ps)" \
+        [$inst getName] $count $time $ungated]
+    }
   }
 
   detailed_placement

@@ -1591,6 +1591,50 @@ module fagnano_tb;
     finish_test(10000);
   endtask
 
+  // Every table row through the reissue path to every survivor other than its home link. With the other two links
+  // degraded, the failed link's one alternate is the only link that is live and not degraded (interface
+  // specification, section Bucket table), so each of its twelve rows names that link when its lines are reissued.
+  // Each link fails once with each of the other three as the survivor: 48 rows, three survivors each.
+  task automatic test_reissue_rows();
+    irq_check = 1;
+    set_links(10, 40, 0);
+    for (int failed = 0; failed < 4; failed++) begin
+      for (int k = 1; k < 4; k++) begin
+        int survivor;
+        logic [39:0] line;
+        survivor = (failed + k) % 4;
+        for (int n = 0; n < 4; n++) if (n != failed && n != survivor) set_degraded(n, 1);
+        wait_settled(6000, $sformatf("degrade around link%0d and link%0d", failed, survivor));
+        // Two lines in each of the failed link's rows, one a writeback, held outstanding on it, each in a set of its
+        // own. Its rows are bucket bits 2:0 (bit 2 the degrade half, bits 1:0 the home link) and (bucket >> 3) mod 6.
+        set_withhold(failed, 1);
+        for (int half = 0; half < 2; half++) begin
+          for (int spread = 0; spread < 6; spread++) begin
+            for (int copy = 0; copy < 2; copy++) begin
+              line = m.rand_line();
+              line[5:0] = 6'((half * 6 + spread) * 2 + copy);
+              line = line_in_bucket(line, 8'(((spread + 6 * m.range(0, 4)) << 3) | (half << 2) | failed));
+              u_home.push(line, copy ? OP_WRITEBACK : OP_READ, 1);
+            end
+          end
+        end
+        wait_home_idle(3000, "lines in every row");
+        wait_lines(failed, 24, 3000, "lines in every row");
+        set_up(failed, 0);
+        wait_active(failed, 0, 3000, $sformatf("failure of link%0d towards link%0d", failed, survivor));
+        cycles(50);
+        set_withhold(failed, 0);
+        wait_settled(8000, $sformatf("reissue of link%0d's rows to link%0d", failed, survivor));
+        drain_traffic(4000, $sformatf("reissue of link%0d's rows to link%0d", failed, survivor));
+        set_up(failed, 1);
+        wait_active(failed, 1, 3000, $sformatf("recovery of link%0d", failed));
+        for (int n = 0; n < 4; n++) set_degraded(n, 0);
+        wait_settled(6000, $sformatf("recovery of link%0d and end of degrade", failed));
+      end
+    end
+    finish_test(10000);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     set_links(10, 50, 3);
@@ -1778,6 +1822,7 @@ module fagnano_tb;
       "directed": test_directed();
       "degrade": test_degrade();
       "reissue": test_reissue();
+      "reissue_rows": test_reissue_rows();
       "resets": test_resets();
       "mbist": test_mbist();
       "mixed": test_mixed();

@@ -328,12 +328,27 @@ module fagnano
   end
 
   assign shared_row = table_rows[shared_row_index];
+
+  // For each link, the rows that name it and hold no move, straight from the table's registers. The head's
+  // readiness then takes one bit of four 48-way selects by its own row index, not the whole row behind the shared
+  // port's select; on run 19's routed top that path took 520 ps of the head buffer's loop (runs/20).
+  logic [3:0][TABLE_ROWS-1:0] row_free_link;
+  logic [3:0]                 head_free_link;
+
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      for (int row = 0; row < TABLE_ROWS; row++) begin
+        row_free_link[link][row] = table_rows[row].link == 2'(link) && !table_rows[row].move_hold;
+      end
+      head_free_link[link] = row_free_link[link][head_row_index];
+    end
+  end
   assign entry_grant = entry_request && !snoop_lookup;
   assign head_row_valid = !snoop_lookup && !entry_request;
 
   // reissue
   logic [3:0]                  drain_grant;
-  logic [2:0]                  drain_room_next;
+  logic [1:0]                  drain_room_next;
   logic [1:0]                  collect_valid;
   logic [1:0]                  collect_origin;
   logic [1:0]                  write_valid;
@@ -377,6 +392,7 @@ module fagnano
     .head_row_index         (head_row_index),
     .head_row               (shared_row),
     .head_row_valid         (head_row_valid),
+    .head_free_link         (head_free_link),
     .link_live              (link_live),
     .link_failed            (link_failed),
     .slice_busy             (ctl_busy),

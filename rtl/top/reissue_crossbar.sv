@@ -14,7 +14,7 @@ module reissue_crossbar
   input  logic [3:0][2*ENTRY_WIDTH-1:0]    xbar_drain_entry,
   output logic [3:0]                       xbar_drain_ready,
   input  logic [3:0]                       drain_grant,
-  input  logic [2:0]                       drain_room_next,
+  input  logic [1:0]                       drain_room_next,
   output logic [1:0]                       collect_valid,
   output logic [1:0]                       collect_origin,
   output logic [1:0]                       write_valid,
@@ -41,6 +41,8 @@ module reissue_crossbar
   input  table_row_t                       head_row,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                             head_row_valid,
+  // for each link, whether the head's row names it and holds no move
+  input  logic [3:0]                       head_free_link,
 
   // state
   input  logic [3:0]                       link_live,
@@ -82,7 +84,6 @@ module reissue_crossbar
   logic [1:0]                   take_valid;
   logic [1:0]                   take_origin;
   logic [1:0][ENTRY_WIDTH-1:0]  take_entry;
-  logic [1:0]                   take_count;
   logic                         drain_room;
 
   // The take logic has its own copy of the ready registers, so that the copy driving each partition's
@@ -102,10 +103,11 @@ module reissue_crossbar
     end
   end
 
-  // The queue gives the room left after this cycle for each number of entries taken in it, so the late take
-  // only selects, next to the ready registers.
-  assign take_count = {1'b0, take_valid[0]} + {1'b0, take_valid[1]};
-  assign drain_room = drain_room_next[take_count];
+  // The queue gives the room left after this cycle for a take of none and of two entries. A cycle in which a
+  // drain port is ready counts as a take of two, whatever the partition sends, so the ready registers do not
+  // wait for the partitions' late drain outputs. Near a full queue the ready then falls for one cycle where an
+  // exact count would have kept it; the places that can be filled are the same.
+  assign drain_room = drain_room_next[|drain_ready_local];
 
   // The walker pulses ctl_drain_done in the cycle after its last entry is taken, and link_active
   // falls two cycles after that. Entries are written to the queue two cycles after they are
@@ -173,9 +175,10 @@ module reissue_crossbar
   assign head_writeback = head_entry[OPCODE_LSB +: 3] == OPCODE_WRITEBACK;
   assign head_row_index = head_entry[61:56];
   assign head_link = head_row.link;
+  // head_free_link gives the head row's link and move hold one bit a link, so the late slice_busy and the
+  // head's row index meet only in the last gates; with the shared port free it equals the head row's fields.
   assign head_ready = head_valid && head_row_valid && link_failed[head_origin]
-                      && link_live[head_link] && !slice_busy[head_link] && !head_row.move_hold
-                      && return_room;
+                      && |(head_free_link & link_live & ~slice_busy) && return_room;
   assign schedule_free = !stage[1].valid && !memory_test;
 
   always_comb begin

@@ -15,7 +15,7 @@ module reissue_queue
   input  logic [1:0]                       collect_origin,
   input  logic [1:0]                       write_valid,
   input  logic [1:0][ENTRY_WIDTH-1:0]      write_entry,
-  output logic [2:0]                       drain_room_next,
+  output logic [1:0]                       drain_room_next,
 
   // head and return buffer
   output logic                             head_valid,
@@ -204,11 +204,18 @@ module reissue_queue
     end
   end
 
+  // Entry 0 loads on an issue or when empty, from entry 1 when that is valid (entry 1 is valid only behind a valid
+  // entry 0) and else from the bank. The late issue is only the load enable, not a select of the data, since it
+  // comes at the end of the head's loop through the table and the schedule.
+  logic [ENTRY_WIDTH-1:0] buffer_next;
+  logic                   buffer_load;
+
+  assign buffer_next = buffer_valid[1] ? buffer_entry[1] : bank_rdata[read_bank];
+  assign buffer_load = issue || !buffer_valid[0];
+
   always_ff @(posedge clk) begin
-    if (issue) begin
-      buffer_entry[0] <= buffer_valid[1] ? buffer_entry[1] : bank_rdata[read_bank];
-    end else if (!buffer_valid[0]) begin
-      buffer_entry[0] <= bank_rdata[read_bank];
+    if (buffer_load) begin
+      buffer_entry[0] <= buffer_next;
     end
     if (read_pending && buffer_valid[0] && !issue) begin
       buffer_entry[1] <= bank_rdata[read_bank];
@@ -300,7 +307,8 @@ module reissue_queue
   // places and lines of each link
   // The counts lag the take by one cycle: the entries taken in the last cycle, now in the crossbar's collect
   // stage, are added wherever a count is read. The take itself comes late from the partitions' drain outputs,
-  // so the room is given for each number of entries that it can take, and the crossbar selects.
+  // so the room is given for a take of none (bit 0) and of two entries (bit 1), and the crossbar selects by
+  // its ready registers alone: a cycle with a drain port ready counts as a take of two.
   logic [9:0]      places_counted;
   logic [9:0]      places_used;
   logic [9:0]      places_kept;
@@ -312,9 +320,8 @@ module reissue_queue
   assign places_used = places_counted + 10'(collect_count);
   assign places_kept = places_used - 10'(accept);
 
-  for (genvar count = 0; count < 3; count++) begin : g_room
-    assign drain_room_next[count] = places_kept + 10'(count) <= 10'(PLACES - 2);
-  end
+  assign drain_room_next[0] = places_kept <= 10'(PLACES - 2);
+  assign drain_room_next[1] = places_kept + 10'd2 <= 10'(PLACES - 2);
 
   assign queue_empty = places_used == 10'd0;
 
