@@ -107,6 +107,47 @@ proc rebalance_report {label gated pins} {
   utl::info FLW 111 "clock rebalance $label: [join $figures {; }] ps"
 }
 
+# Tree buffers ({inst slew loads}) whose output edge at the slow corner is slower than clock_grt_slew. A pin
+# that the timer can't find stops the stage: a buffer would be left unjudged.
+proc rebalance_slow_buffers {} {
+  set found {}
+  if {![info exists ::clock_grt_slew]} {
+    return $found
+  }
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set pin [sta::find_pin "[$inst getName]/Y"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 114 "clock rebalance: no timing pin for [$inst getName]/Y"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $::clock_grt_slew} {
+      lappend found [list $inst $slew [expr {[llength [$output getITerms]] - 1}]]
+    }
+  }
+  return $found
+}
+
+# SRAMs ({inst time}) with their clock arrival at the slow corner (ps)
+proc rebalance_sram_times {} {
+  set found {}
+  if {![info exists ::clock_grt_sram_window]} {
+    return $found
+  }
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $::macro_master} continue
+    set vertex [lindex [[sta::find_pin "[$inst getName]/clk"] vertices] 0]
+    lappend found [list $inst [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] $::clock_port \
+      [lindex $::corners 0]]]]
+  }
+  return $found
+}
+
+if {[info exists clock_grt_slew]} {
+  set strong_master [[ord::get_db] findMaster $clock_strong_buffer]
+}
 set rebalance_gates {}
 set step $clock_delay_step
 set rebalance_added 0
@@ -114,6 +155,9 @@ for {set round 0} {1} {incr round} {
   lassign [rebalance_measure] gated pins
   rebalance_report $round $gated $pins
   if {$round >= $clock_rebalance_rounds} break
+  # tree buffers' edges and SRAM clocks, read before this round's edits
+  set slow_buffers [rebalance_slow_buffers]
+  set sram_times [rebalance_sram_times]
   global_route -start_incremental
   set changes 0
 
@@ -156,47 +200,30 @@ for {set round 0} {1} {incr round} {
       $count [llength $times] [mean $times] $ungated]
   }
 
-  # slow edges in the tree
-  if {[info exists clock_grt_slew]} {
-    set strong_master [[ord::get_db] findMaster $clock_strong_buffer]
-    set slow_buffers {}
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-      set slew [get_property [sta::find_pin "[$inst getName]/Y"] slew_max]
-      if {$slew > $clock_grt_slew} {
-        lappend slow_buffers [list $inst $slew]
-      }
-    }
-    foreach item $slow_buffers {
-      lassign $item inst slew
-      utl::info FLW 118 [format "%s: %.1f ps edge on %d loads at %s, %s in its place" [$inst getName] $slew \
-        [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}] $slow $clock_strong_buffer]
-      strengthen_clock_buffer $inst $strong_master
-      incr changes
-    }
+  # slow edges in the tree, as measured at the round's start
+  foreach item $slow_buffers {
+    lassign $item inst slew loads
+    utl::info FLW 118 [format "%s: %.1f ps edge on %d loads at %s, %s in its place" [$inst getName] $slew $loads \
+      $slow $clock_strong_buffer]
+    strengthen_clock_buffer $inst $strong_master
+    incr changes
   }
 
   # early SRAMs towards the ungated flops' mean
-  if {[info exists clock_grt_sram_window]} {
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $macro_master} continue
-      set vertex [lindex [[sta::find_pin "[$inst getName]/clk"] vertices] 0]
-      set time [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] $clock_port $slow]]
-      set count [expr {int(round(($ungated - $clock_grt_sram_window - $time) / $step))}]
-      if {$count < 1} continue
-      set buffer [clock_driver [[$inst findITerm clk] getNet]]
-      lassign [centre_of [$buffer getBBox]] x y
-      set loads [list [$buffer findITerm A]]
-      for {set index 0} {$index < $count} {incr index} {
-        set loads [delay_ahead $delay_master $loads $x $y clock_rebalance_buffer]
-      }
-      incr rebalance_added $count
-      incr changes
-      utl::info FLW 119 [format "%s: %d delay buffers ahead of its clock buffer (clocked at %.1f ps, ungated flops %.1f ps)" \
-        [$inst getName] $count $time $ungated]
+  foreach item $sram_times {
+    lassign $item inst time
+    set count [expr {int(round(($ungated - $clock_grt_sram_window - $time) / $step))}]
+    if {$count < 1} continue
+    set buffer [clock_driver [[$inst findITerm clk] getNet]]
+    lassign [centre_of [$buffer getBBox]] x y
+    set loads [list [$buffer findITerm A]]
+    for {set index 0} {$index < $count} {incr index} {
+      set loads [delay_ahead $delay_master $loads $x $y clock_rebalance_buffer]
     }
+    incr rebalance_added $count
+    incr changes
+    utl::info FLW 119 [format "%s: %d delay buffers ahead of its clock buffer (clocked at %.1f ps, ungated flops %.1f ps)" \
+      [$inst getName] $count $time $ungated]
   }
 
   detailed_placement
