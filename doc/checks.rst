@@ -172,9 +172,8 @@ for Verilator and OpenSTA; the IR check in the session of run 19.
 Results on the routed top
 -------------------------
 
-Run on the top's final database, netlist and SPEF after its route and timing ECO (commit fc7bb7f, run 19), with
-the routed partition of run 18, two threads; the IR check on run 18's routed top (commit c6d2d07), whose grid run
-19 keeps. The top's timing is not closed, and these runs measure how far.
+Run on the top's final database, netlist and SPEF after its route and timing ECO (commit 581ccc6, run 20), with
+the routed partition of run 18, two threads. The top's timing is not closed, and these runs measure how far.
 
 .. list-table::
    :header-rows: 1
@@ -182,25 +181,26 @@ the routed partition of run 18, two threads; the IR check on run 18's routed top
    * - Target
      - Result
    * - flat-timing (func)
-     - fails: setup -200.3 ps at SS (total -18,612 ps; -200.3, -47.7, -9.7 and -93.7 ps across slices 0 to 3; the
-       AXI read data +12.1 ps), hold -13.8 ps at SS on home-port inputs; setup +116.4 ps and hold -27.5 ps at FF
-       (across u_slice2, its fetch data into the reissue trunk)
+     - fails: setup -209.7 ps at SS (total -25,161 ps; -160.9, -55.7, -32.0 and -209.7 ps across slices 0 to 3;
+       the worst across u_slice3 is ``scan_in[14]`` into a scan flop's scan input, which the timer checks with
+       ``scan_en`` held at 0; the worst functional path is the fetch valid into u_slice0's header clock gate),
+       hold +6.3 ps at SS; setup +4.3 ps and hold -11.7 ps at FF (run 19: -200.3, -27.5)
    * - flat-timing (shift)
-     - setup +272.0 ps and hold -7.7 ps at SS; at FF setup +540.2 ps, hold -27.5 ps (across u_slice2)
+     - setup +222.7 ps and hold +7.7 ps at SS; at FF setup +504.3 ps, hold -11.7 ps
    * - clock-tree-fagnano_SS, _FF
-     - fails: insertion delay 636.0 ps at SS and 409.7 ps at FF (limit 595 ps); skew across the hierarchy 201.5 ps
-       at SS and 137.8 ps at FF (limit 100 ps), from the queue SRAMs at 434.5 ps to the stations' and home port's
-       flops at up to 636.0 ps. The partitions' clock pins are reached at 214.3, 214.4, 230.5 and 221.5 ps at SS;
-       inside each, 57.6 ps of skew and 324.8 ps of insertion delay.
+     - fails: core_clk 443.5 to 574.1 ps at SS, insertion met (run 19: 636.0 ps), 369.6 ps at FF; axi_clk 583.7 to
+       639.4 ps at SS and up to 423.9 ps at FF, over the 595 ps limit; skew across the hierarchy 195.9 ps at SS
+       and 146.8 ps at FF (limit 100 ps), from the queue SRAMs at 443.5 ps to the axi_clk flops. The partitions'
+       clock pins are reached at 210.5, 213.4, 229.2 and 219.3 ps at SS; inside each, 57.6 ps of skew and
+       324.8 ps of insertion delay.
    * - cell-mix-fagnano
-     - SLVT 1,696 of 39,728 cells (4.3%, limit 35%); 46.5% of the core in cells and macros
+     - SLVT 2,526 of 39,979 cells (6.3%, limit 35%); 46.5% of the core in cells and macros
    * - scan-shift-top
-     - 20 chains intact: 16 of 1,531 flops (the partitions'), 3 of 1,546 on ``core_clk`` and 92 on ``axi_clk``;
-       29,226 scan flops, all in chains. Verilator build 141 s, shift run 17 s.
+     - 20 chains intact, 29,226 scan flops, all in chains. Verilator build 114 s, shift run 16 s.
    * - reset-x
-     - all 21 control outputs known after reset; Icarus 20 s, run 18 s
+     - all 21 control outputs known after reset; Icarus 12 s, run 11 s
    * - ir-scaled (the top)
-     - 119.64 mW at the workload, analysed at 149.55 mW (1.25 times). The top's grid drops 9.73 mV on VDD (1.39%)
-       and 11.30 mV on VSS (1.61%); with the partition's worst drop added, 1.80% and 2.23% (limit 3%). Pictures
-       runs/fagnano_ir_vdd.png and _vss.png. The sum adds the partition's worst drop to a top drop that may lie
+     - 119.29 mW at the workload, analysed at 149.12 mW (1.25 times). With the partition's worst drop added,
+       1.79% on VDD and 2.26% on VSS (limit 3%); run 18's routed top, whose pictures are runs/fagnano_ir_vdd.png
+       and _vss.png, gave 1.80% and 2.23%. The sum adds the partition's worst drop to a top drop that may lie
        outside the partitions, so it can overstate the drop there.

@@ -61,4 +61,8 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 52  fagnano      fc7bb7f    global route   -199.4  -18,864  2.4 / -1.1    0         --     5,268      19_top_centre_registers
 53  fagnano      fc7bb7f    ECO            -206.4  -8,865   4.7 / -17.6   --        0      5,268      19_top_centre_registers
 54  fagnano      fc7bb7f    sign-off       -206.4  -8,623   -- / -17.6    --        0      5,268      19_top_centre_registers
+55  fagnano      eb0afa0    clock tree     -101.8  -10,636  11.8 / 8.2    --        --     4,727      20_top_drain_ready_tree_edges
+56  fagnano      581ccc6    global route   -115.7  -12,108  11.1 / 6.6    0         --     5,274      20_top_drain_ready_tree_edges
+57  fagnano      581ccc6    ECO            -123.6  -3,326   5.7 / -11.0   --        0      5,274      20_top_drain_ready_tree_edges
+58  fagnano      581ccc6    sign-off       -123.6  -3,290   -- / -6.1     --        0      5,274      20_top_drain_ready_tree_edges
 === ============ ========== ============== ======= ======== ============= ========= ====== ========== ============================

@@ -8,11 +8,12 @@ ASAP7 at 1.0 GHz: the top level `fagnano` with one partition `link_slice` placed
 
 ![Routed top fagnano: the four partitions above the band, the centre block in the band's middle, the queue SRAMs at its east end](runs/fagnano_route.png)
 
-The routed top of run 19 after its ECO (runs/19), copied from build/fagnano/route.png (make top-final), supply
+The routed top of run 20 after its ECO (runs/20), copied from build/fagnano/route.png (make top-final), supply
 nets and fill not drawn. The routed partition of run 18 is in runs/link_slice_route.png (make slice-final draws
 both with flow/layout_picture.tcl). The placed top is in runs/fagnano_place.png (runs/11). The IR pictures
 runs/fagnano_ir_vdd.png and runs/fagnano_ir_vss.png are the project's IR check at 1.25 x the workload's power on
-run 18's routed top, and runs/link_slice_ir_vdd.png and _vss.png the same check on run 18's partition (runs/19).
+run 18's routed top, and runs/link_slice_ir_vdd.png and _vss.png the same check on run 18's partition (runs/19);
+the same check on run 20's routed top gives the same figures within 0.03 points (runs/20).
 
 The specification is in doc/: `spec.rst` (the plan in detail, with floorplan, clocking and the derivation of sizes
 and margins), `interface.rst` (ports and registers, the reference for verification), `partition.rst` (the
@@ -24,7 +25,9 @@ checks).
 The partition `link_slice` is signed off and meets every target of its own (run 18). The top `fagnano` is not
 signed off: its setup at SS, hold at FF, clock tree and clock slew are open. The RTL was frozen at commit
 0dfa10d (the specification, section Outline at RTL freeze, gives the outline it sets). Run 19 changed the top's
-RTL at fc7bb7f with run 18's sign-off timing report as the reason, without a change at the ports (runs/19).
+RTL at fc7bb7f with run 18's sign-off timing report as the reason, without a change at the ports (runs/19), and
+run 20 at eb0afa0 with run 19's: the drain ready now counts a ready cycle as a take of two, so near a full queue
+it can fall one cycle earlier than before (the specification, section Port budgets; runs/20).
 
 Closed, each with its run:
 
@@ -40,51 +43,51 @@ Closed, each with its run:
 - The testbench's targets (accept-or-hold in 8 cycles, one request a cycle, drain within 141 cycles), coverage
   and mutants (29 of 30 caught, 18 of 20 control) pass at both levels on the RTL of fc7bb7f.
 
-Run 19 of the top (runs/19) read run 18's 263 setup misses by cause and changed the top's RTL for four of them:
-the head's and the snoop's table reads now start from a table row found ahead instead of the line's hash; the
-centre registers that drive a partition's inputs have one kept copy for each partition (synthesis had merged the
-slices' reset and memory test start into one register); and the queue's drain counts lag the take by one cycle,
-with the room given for each take count. The tree stage now also repairs the `test_mode` net, which the repairs
-had left without a buffer. At the tree stage setup was -133.7 ps at SS with a total of -941 ps (run 18: -113.7
-and -8,763 ps); the paths into the partitions came to +16.3 ps and better (run 18's sign-off: -176.1 ps). After
-global route, routing (0 markers) and the ECO the flow reads -206.4 ps setup at SS (total -8,865 ps; run 18:
--176.1 and -24,268 ps) and -17.6 ps hold at FF (run 18: -4.1 ps). The whole sign-off run on it
-(`signoff run signoff/fagnano.toml -j 10 --record`) ends SIGNOFF FAIL with 25 checks passing: slack and
-electrical open, clocks failing on port skew and clock slew, and levels failing because the partition's sign-off
-record named the top's RTL among its inputs; signed off again, the partition passes and `--only levels` passes
-(runs/19). Scan shift through all 20 chains and the four-state reset
-run pass on run 19's final netlists.
+Run 20 of the top (runs/20) read run 19's 154 setup misses and changed the top's RTL for the two largest groups:
+the crossbar's drain ready registers start from registers only (a cycle with a port ready counts as a take of
+two entries), the head's readiness takes one bit a link from the table's registers by its row index, and the
+issue decision is only the head buffer's load enable. A new bench run, `reissue_rows`, reissues every table row
+to each link but its home; it catches a mutant in the new logic that the other runs missed. After global route
+the clock rebalance now gives slow tree buffers the strong cell. The whole top took 1 h 41 min at twelve threads
+(run 19: 2 h 25 min). The flow reads -123.6 ps setup at SS (total -3,326 ps; run 19: -206.4 and -8,865 ps) and
+-11.0 ps hold at FF (run 19: -17.6 ps) after routing (0 markers) and the ECO. The sign-off run
+(`signoff run signoff/fagnano.toml -j 10 --record`) ends SIGNOFF FAIL with 26 checks passing (port skew and
+levels pass again): slack open (-123.6 ps setup at SS on 170 endpoints, -6.1 ps hold at FF on 4), electrical
+open (25 pins), clocks failing on clock slew at TT (22 sinks, the axi_clk tree). The core clock's insertion delay
+is met on the routed top (574.1 ps at SS, limit 595). Scan shift through all 20 chains and the four-state reset
+run pass on run 20's final netlists.
 
 What is open, each with its figure in signoff/pending or runs/:
 
-- Top setup at SS: the worst paths are the drain handshake from `u_slice0` and `u_slice1` (their drain valid to
-  the crossbar's ready registers, -206.4 ps), then the scan inputs into `u_slice3` in function mode (-128.6 ps)
-  and the reissue queue's head loop through the table (-102.4 ps at the return buffer's clock gates). The drain
-  ready depends on the take of the same cycle from whichever partition drains, so its path spans the band; a
-  registered handshake would change the drain timing at the ports and is not made.
-- Top hold at FF: -17.6 ps in the flow (149 endpoints after the ECO, the fetch data from `u_slice2` into the
-  reissue trunk); the flat check reads -27.5 ps there, and -13.8 ps at SS on home-port inputs.
-- Top clock tree: on run 19's routed top the top's flops come at 504.7 to 636.0 ps at SS and the queue SRAMs at
-  434.5 ps (flat check: insertion 636.0 ps against 595, skew across the hierarchy 201.5 ps SS and 137.8 ps FF
-  against 100). On global route wires the top's latest flop moved from 518 to 603 ps. Run 18's routed top had
-  579.2 ps and 112.5 ps.
-- Top clock slew and port skew: at TT 7 sinks over 60 ps of clock slew (worst 85.8 ps; run 18: 18, 100.4 ps),
-  and 17 home-port registers more than 50 ps from the mean arrival (66.4 ps at SS; run 18 passed).
-- Top slew: 21 pins over the 320 ps limit at SS (worst 1.255 ns), each the one load of a net of up to 420 um
-  behind one large buffer (the repairs left them so once the copies sat near their partitions).
-- The global route stage's repairs update the global routes after every buffer and take most of its time (run 19:
-  53 minutes for the stage, 2,331 slew buffers and 1,534 hold buffers).
+- Top setup at SS: the worst paths now are the crossbar's drain ready copies selecting 130 bits of drain entry
+  into the collect registers (-123.6 ps), the drain entry from `u_slice0` (-109.0 ps), and the fetch valid and
+  completion ready into `u_slice0` (-104.6 and -80.2 ps; flat, the fetch valid into its header clock gate reads
+  -160.9 ps). The partition's drain, fetch and completion pins are 42 to 128 um from its west edge; moving them
+  needs the partition rebuilt. Flat timing also checks the scan inputs of `u_slice3`'s scan flops in function mode
+  with `scan_en` held at 0 (-209.7 ps), and sign-off has `scan_out[14]` at -36.9 ps.
+- Top hold at FF: -6.1 ps at sign-off on 4 endpoints (`scan_in[16]` into `u_station0`); the flat check reads
+  -11.7 ps (run 19: -27.5 ps).
+- Top clock tree: the core clock's flops and SRAMs come at 443.5 to 574.1 ps at SS (insertion met), but the
+  axi_clk flops at 583.7 to 639.4 ps, where the tree stage had 540 ps, so insertion (639.4 ps) and skew across
+  the hierarchy (195.9 ps SS, 146.8 ps FF, limit 100) fail. The queue SRAMs at 443.5 ps are the earliest sinks.
+- Top clock slew at TT: 22 sinks over 60 ps, worst 168.1 ps at the axi_clk reset synchroniser, 104 um from its
+  leaf buffer.
+- Top slew: 25 pins over the 320 ps limit at SS (worst `u_slice3/scan_in[2]`, 1.308 ns); in run 19 each was the
+  one load of a long net behind one buffer, left so by the repairs that follow the global route stage's
+  `repair_design`. The fix is in the flow script that the partition shares and waits for its next build.
+- The global route stage's repairs update the global routes after every buffer and take most of its time (run 20:
+  28 minutes for the stage and 647 hold buffers; run 19: 53 minutes and 1,534).
 - The flow's own timing chooses the register at the mean clock arrival, which port budgets count from, with both
   corners loaded, where the sign-off command loads one (12.7 ps of setup on the partition's input ports in run
   18); the partition's ECO aims 18 ps above its margin to cover it.
 - `make signoff` end to end from a clean checkout has not run to its end in one command; each level has been
-  rebuilt from an empty build folder (runs 17 and 18) and run 19 rebuilt the top from synthesis.
+  rebuilt from an empty build folder (runs 17 and 18) and runs 19 and 20 rebuilt the top from synthesis.
 - OpenROAD, reading the top's SPEF back onto its database, does not find the clock nets that the tree added
   inside u_reissue_queue (their names carry the hierarchy twice), so the flow's own clock report gives the queue
   SRAMs without their wires (426.3 ps in run 19's final stage); the flat check reads the same SPEF with the final
   netlist and found parasitics for every loaded net (434.5 ps).
-- The cell counts are above the plan: 24,972 a partition at two tracker ways against 22,000, and 24,842 in the
-  top's own logic at fc7bb7f against 16,000. The specification records both and the choice of two ways.
+- The cell counts are above the plan: 24,972 a partition at two tracker ways against 22,000, and 25,632 in the
+  top's own logic at eb0afa0 against 16,000. The specification records both and the choice of two ways.
 
 ## Targets and measured results
 
@@ -92,24 +95,24 @@ Figures name the commit and the run that made them. Run records are in runs/.
 
 | Target (the requirements) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, slack >= 0 | partition run 18 routed and ECO: sign-off passes, +21.7 ps setup at SS, +3.1 ps hold at FF. Top: fails. Run 19 routed and ECO: -206.4 ps setup at SS (total -8,865 ps), -17.6 ps hold at FF in the flow's timing; flat -200.3 ps setup at SS (total -18,612 ps), hold -27.5 ps at FF and -13.8 ps at SS; sign-off -206.4 ps setup at SS on 154 endpoints (total -8.62 ns), -17.6 ps hold at FF on 147. Run 18 routed and ECO: sign-off -176.1 ps setup at SS, -4.1 ps hold at FF; flat -224.5 ps (total -163,410 ps) and -11.9 ps. Earlier runs in runs/ | c6d2d07, signoff run of link_slice (runs/18); fc7bb7f, make top-final, flat-timing-func_SS, _FF and signoff run of fagnano (runs/19); 0e245cf, signoff run of fagnano (runs/18) |
-| AXI4-Lite clock | 500 MHz | run 19's routed top: met, +12.1 ps setup at SS on the AXI read data (flat; run 14's top: -51.6 ps) | fc7bb7f, make flat-timing-func_SS (runs/19) |
-| Scan shift | 100 MHz | final netlists: partition (run 18) 4 chains of 1,531 flops intact; top (run 19) 20 chains intact, 29,226 scan flops; shift timing passes at both corners in the partition; top shift hold -27.5 ps at FF and -7.7 ps at SS (flat, run 19; run 18: -11.9 ps at FF, SS met) | c6d2d07, make scan-shift-slice (runs/18); fc7bb7f, make scan-shift-top, flat-timing-shift_SS, _FF (runs/19) |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, slack >= 0 | partition run 18 routed and ECO: sign-off passes, +21.7 ps setup at SS, +3.1 ps hold at FF. Top: fails. Run 20 routed and ECO: sign-off -123.6 ps setup at SS on 170 endpoints (total -3.29 ns), -6.1 ps hold at FF on 4; flow -123.6 ps (total -3,326 ps) and -11.0 ps; flat -209.7 ps setup at SS (scan inputs checked in function mode; worst functional path -160.9 ps), hold -11.7 ps at FF. Run 19: sign-off -206.4 ps on 154 endpoints (-8.62 ns), -17.6 ps hold at FF. Earlier runs in runs/ | c6d2d07, signoff run of link_slice (runs/18); 581ccc6, make top-final, flat-timing-func_SS, _FF and signoff run of fagnano (runs/20) |
+| AXI4-Lite clock | 500 MHz | run 20's routed top: met, the AXI read data +12.8 ps setup at SS at sign-off (run 19: +12.1 ps flat) | 581ccc6, signoff run of fagnano (runs/20) |
+| Scan shift | 100 MHz | final netlists: partition (run 18) 4 chains of 1,531 flops intact; top (run 20) 20 chains intact, 29,226 scan flops; shift timing passes at both corners in the partition; top shift setup met, hold +7.7 ps at SS and -11.7 ps at FF (flat, run 20; run 19: -7.7 and -27.5 ps) | c6d2d07, make scan-shift-slice (runs/18); 581ccc6, make scan-shift-top, flat-timing-shift_SS, _FF (runs/20) |
 | Accept-or-hold latency | at most 9 cycles | 8 cycles, asserted on every answer in every bench run | 0dfa10d, signoff bench |
 | Steered requests | 1 a cycle (1000 per 1000 cycles) | 1000 | 0dfa10d, signoff bench, test=workload |
 | Drain of a full failed slice | at most 150 cycles | 141 worst over all runs (a drain that waits for another), 78 for a full tracker of 128 lines | 0dfa10d, signoff bench |
 | Insertion delay, partition | at most 350 ps | run 18: 345.5 ps SS, 215.1 ps FF, routed and extracted (run 17: 347.0, 212.4) | c6d2d07, make clock-tree-link_slice_SS, _FF (runs/18) |
-| Insertion delay, top pin to any sink | at most 595 ps | fails: run 19's routed top 636.0 ps SS, 409.7 ps FF, flat (run 18: 579.2 ps SS) | fc7bb7f, make clock-tree-fagnano_SS, _FF (runs/19) |
-| Skew in a partition / across | 80 ps / 100 ps | partition run 18: 58.2 ps SS, 41.2 ps FF; in the top 57.6 ps SS / fails: 201.5 ps SS, 137.8 ps FF flat on run 19's routed top, the queue SRAMs at 434.5 ps and the latest flop at 636.0 ps (run 18: 112.5 ps SS, 64.1 ps FF) | c6d2d07, make clock-tree-link_slice_SS, _FF (runs/18); fc7bb7f, make clock-tree-fagnano_SS, _FF (runs/19) |
-| SLVT share | at most 35% | 1.9% partition after the ECO (run 18; 626 of 33,374 cells), 4.3% top after its ECO (run 19; 1,696 of 39,728) | c6d2d07, make cell-mix-link_slice (runs/18); fc7bb7f, make cell-mix-fagnano (runs/19) |
+| Insertion delay, top pin to any sink | at most 595 ps | core_clk met: 574.1 ps SS, 369.6 ps FF on run 20's routed top, flat (run 19: 636.0 ps SS); axi_clk fails: 639.4 ps SS, 423.9 ps FF | 581ccc6, make clock-tree-fagnano_SS, _FF (runs/20) |
+| Skew in a partition / across | 80 ps / 100 ps | partition run 18: 58.2 ps SS, 41.2 ps FF; in the top 57.6 ps SS / fails: 195.9 ps SS, 146.8 ps FF flat on run 20's routed top, the queue SRAMs at 443.5 ps and the axi_clk flops up to 639.4 ps (run 19: 201.5 ps SS, 137.8 ps FF) | c6d2d07, make clock-tree-link_slice_SS, _FF (runs/18); 581ccc6, make clock-tree-fagnano_SS, _FF (runs/20) |
+| SLVT share | at most 35% | 1.9% partition after the ECO (run 18; 626 of 33,374 cells), 6.3% top after its ECO (run 20; 2,526 of 39,979) | c6d2d07, make cell-mix-link_slice (runs/18); 581ccc6, make cell-mix-fagnano (runs/20) |
 | Partition outline and utilization | 2:1, 54% | 178.1 x 89.1 um core, 55.1% placed (floorplan check) | f5a7045, make floorplan-check |
 | Channels between partitions | at most 12 um | 11.99 um; die 759.56 x 207.90 um with a 111.24 um band | d4f70f6, top floorplan (runs/11) |
 | Routing layers | partition M6, top M7, M8-M9 power | partition routed to M6 and top to M7, each with no marker and no antenna violation (the top again in run 16, on its denser grid) | f5a7045, runs/07; 4f4a0c7, runs/14; 155f431, runs/16 |
-| Static IR drop at 1.25 x workload power | at most 3% per rail (0.8% of it in a partition at 1 x) | partition 0.41% VDD, 0.61% VSS at 1.25 x (26.87 mW, run 18's database), pictures runs/link_slice_ir_vdd.png and _vss.png; top 1.80% VDD, 2.23% VSS at 1.25 x (149.55 mW) with the partition's drop added, on run 18's routed top, pictures runs/fagnano_ir_vdd.png and _vss.png; sign-off ir passes at 1 x at both levels (runs 18 and 19) | c6d2d07, make ir-scaled on run 18's databases (runs/19); signoff run of both levels (runs/18, runs/19) |
-| Cells, partition / top's own | about 22,000 / 16,000 | 24,972 / 24,842 after synthesis (top's own 24,546 at 0dfa10d) | 0dfa10d; fc7bb7f (runs/19) |
+| Static IR drop at 1.25 x workload power | at most 3% per rail (0.8% of it in a partition at 1 x) | partition 0.41% VDD, 0.61% VSS at 1.25 x (26.87 mW, run 18's database), pictures runs/link_slice_ir_vdd.png and _vss.png; top 1.79% VDD, 2.26% VSS at 1.25 x with the partition's drop added on run 20's routed top (run 18's: 1.80% and 2.23%, pictures runs/fagnano_ir_vdd.png and _vss.png); sign-off ir passes at 1 x at both levels (runs 18 to 20) | c6d2d07, make ir-scaled (runs/19); 581ccc6, make ir-scaled (runs/20); signoff run of both levels (runs/18 to 20) |
+| Cells, partition / top's own | about 22,000 / 16,000 | 24,972 / 25,632 after synthesis (top's own 24,546 at 0dfa10d, 24,842 at fc7bb7f) | 0dfa10d; eb0afa0 (runs/20) |
 | Coverage of the RTL | 90% lines and branches | passes at both levels (in CI from the freeze) | f5a7045, signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (survivors 23, 98, 105) | fc7bb7f, signoff mutants (runs/19) |
-| Sign-off | SIGNOFF PASS at every level | link_slice: SIGNOFF PASS, 27 checks pass, power 21.50 mW (run 18). fagnano: SIGNOFF FAIL on run 19's databases, 25 checks pass (DRC, LVS, IR, grid, routing, equivalence, crossings, power 119.74 mW among them); slack open (setup -206.4 ps at SS, hold -17.6 ps at FF), electrical open (21 pins over the slew limit, worst 1.255 ns; the test_mode net is repaired), clocks fail (port skew 66.4 ps on 17 home-port registers, clock slew at TT on 7 sinks, worst 85.8 ps), levels fails (the partition's record predated the top's RTL change; with the partition signed off again, `--only levels` passes) | c6d2d07, signoff run of link_slice with --record (runs/18); fc7bb7f, signoff run of fagnano with --record (runs/19) |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (survivors 23, 98, 105); mutant 13 of the new draw is caught by the bench run reissue_rows | eb0afa0, signoff mutants (runs/20) |
+| Sign-off | SIGNOFF PASS at every level | link_slice: SIGNOFF PASS, 27 checks pass, power 21.50 mW (run 18's database, signed off again at 581ccc6). fagnano: SIGNOFF FAIL on run 20's databases, 26 checks pass (DRC, LVS, IR, grid, routing, equivalence, crossings, levels, power 119.29 mW among them); slack open (setup -123.6 ps at SS, hold -6.1 ps at FF), electrical open (25 pins over the slew limit, worst 1.308 ns), clocks fail (clock slew at TT on 22 sinks, worst 168.1 ps; port skew passes) | c6d2d07, signoff run of link_slice (runs/18), again at 581ccc6 with --record (runs/20); 581ccc6, signoff run of fagnano with --record (runs/20) |
 
 ## Building and testing
 
