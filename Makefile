@@ -42,14 +42,16 @@ early: slice-place top-synth slice-abstract
 # Whole sign-off: every level rebuilt to GDS (the top from the routed partition's views), the sign-off command on
 # each level, then the project's own checks. Every make after the first names the routed partition's views: a make
 # without it rebuilds the views from the placed partition, which the top's sign-off then reads (run 18). Every part runs even when one before it fails, and the target fails
-# when any did. It takes hours.
+# when any did. It takes hours. Both sign-off runs write their figures to runs/signoff.csv (SIGNOFF_RECORD= leaves
+# that out).
+SIGNOFF_RECORD ?= --record
 signoff:
 	$(MAKE) slice-final
 	$(MAKE) SLICE_VIEWS_FROM=6_final slice-abstract top-final
 	@status=0; \
-	  $(SIGNOFF) run signoff/link_slice.toml -j $(THREADS) --out build/signoff/link_slice || status=1; \
+	  $(SIGNOFF) run signoff/link_slice.toml -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/link_slice || status=1; \
 	  $(MAKE) SLICE_VIEWS_FROM=6_final top-sources-check || status=1; \
-	  $(SIGNOFF) run signoff/fagnano.toml -j $(THREADS) --out build/signoff/fagnano || status=1; \
+	  $(SIGNOFF) run signoff/fagnano.toml -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/fagnano || status=1; \
 	  $(MAKE) -k SLICE_VIEWS_FROM=6_final gate-checks gate-checks-trial metrics metrics-trials views-checks-trial || status=1; \
 	  exit $$status
 

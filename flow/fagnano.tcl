@@ -196,9 +196,11 @@ set slice_flop_latency {SS {287.3 345.5} FF {173.9 215.1}}
 # global route the leaf buffers took 42 ps behind a 23 ps edge and 106 ps behind an 80 ps one.
 set clock_grt_slew 50.0
 set clock_strong_buffer BUFx24_ASAP7_75t_L
-# An SRAM may be clocked this far ahead of the ungated flops' mean on global route wires (ps): its read path had
-# 459 ps to spare on run 19's routed top, and the routed wires put the SRAMs 43 ps earlier than these did.
-set clock_grt_sram_window 40.0
+# An SRAM may be clocked this far ahead of the ungated flops' mean on global route wires (ps). The routed wires
+# put the SRAMs 43 ps (run 19) and 38 ps (run 20) earlier than these did, so that with a window of 40 ps they
+# stayed the earliest sinks of the top (443.5 ps at SS in run 20, against flops from 469 ps); their read paths
+# had 459 ps to spare on run 19's routed top. With no window they go to the mean on these wires.
+set clock_grt_sram_window 0.0
 
 # The branch to the partitions' clock pins, spaced by a free track on each side in routing. On run 14 the
 # routed branch reached u_slice0 and u_slice1 at 207 ps and u_slice2 at 241 ps at SS, though the arms are of one

@@ -185,6 +185,15 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 if {[info exists output_hold_margin]} {
   set_output_delay {*}[at_mean_arrival $clock] -min $sdc_min [get_ports $ports]
 }
+# The timing repairs check no slew or capacitance limit on what they change: on the routed top of run 19 the 25
+# pins over the 320 ps slew limit at sign-off were each the one load of a long net behind one buffer, the
+# buffers there 183 to 402 um from their loads on these wires against 80 to 194 um after the tree. The limits
+# are repaired once more behind them, with the same margins.
+if {[info exists grt_slew_margin]} {
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+} else {
+  repair_design
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$resistance_aware -congestion_report_file $results/5_route_congestion_timing.rpt
