@@ -20,7 +20,7 @@ define top_run
 	@mkdir -p $(TOP)/logs
 	@echo "$(1): log in $(TOP)/logs/$(1).log"
 	@$(TOP_ENV) $(2) > $(TOP)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP)/logs/$(1).log; exit 1; }
-	@grep -h "FLW-0\(05[0-9]\|06[0-9]\|07[0-9]\|09[0-9]\|043\|044\|045\|08[0-9]\|1[01][0-9]\)" $(TOP)/logs/$(1).log || true
+	@grep -h "FLW-0\(05[0-9]\|06[0-9]\|07[0-9]\|09[0-9]\|043\|044\|045\|08[0-9]\|1[01][0-9]\|12[56]\)" $(TOP)/logs/$(1).log || true
 endef
 
 .PHONY: slice-abstract top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-early \
@@ -102,7 +102,7 @@ $(TOP_VIEWS)/slice_latency.tcl: $(TOP)/views.stamp
 	$(call top_run,views,tclsh flow/top_slice_views.tcl $(TOP_VIEWS))
 
 $(TOP)/4_cts.stamp: $(TOP)/3_place.odb $(TOP_VIEWS)/slice_latency.tcl FORCE
-	$(call stamp,flow/cts.tcl flow/clock_procs.tcl flow/top_clock_pins.tcl flow/top_clock_branch.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) \
+	$(call stamp,flow/cts.tcl flow/clock_procs.tcl flow/top_clock_pins.tcl flow/top_clock_branch.tcl flow/top_clock_axi.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) \
 	  $<,openroad $(OPENROAD_VERSION))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
@@ -110,7 +110,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	@mv $@.part $@
 
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb FORCE
-	$(call stamp,flow/global_route.tcl flow/clock_procs.tcl flow/top_clock_rebalance.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) $<,openroad $(OPENROAD_VERSION))
+	$(call stamp,flow/global_route.tcl flow/clock_procs.tcl flow/top_clock_rebalance.tcl flow/top_clock_axi.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) $<,openroad $(OPENROAD_VERSION))
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	$(call top_run,5_1_grt,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/global_route.tcl)

@@ -201,6 +201,9 @@ set clock_strong_buffer BUFx24_ASAP7_75t_L
 # stayed the earliest sinks of the top (443.5 ps at SS in run 20, against flops from 469 ps); their read paths
 # had 459 ps to spare on run 19's routed top. With no window they go to the mean on these wires.
 set clock_grt_sram_window 0.0
+# axi_clk's tree is balanced again on these wires to the core flops that it exchanges data with, by the delay
+# buffers behind its port (run 20: 540 ps against 532.5 at the tree stage, 583.7 to 639.4 ps once routed).
+set clock_grt_axi_balance 1
 
 # The branch to the partitions' clock pins, spaced by a free track on each side in routing. On run 14 the
 # routed branch reached u_slice0 and u_slice1 at 207 ps and u_slice2 at 241 ps at SS, though the arms are of one

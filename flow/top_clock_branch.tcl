@@ -174,6 +174,7 @@ for {set added 0} {1} {incr added} {
 }
 
 # axi_clk against the core flops that it exchanges data with
+source flow/top_clock_axi.tcl
 set axi_net [[$block findBTerm axi_clk] getNet]
 set axi_loads [$axi_net getITerms]
 lassign [centre_of [[$block findBTerm axi_clk] getBBox]] axi_x axi_y
@@ -182,25 +183,7 @@ set axi_pins {}
 dict for {pin times} [dict get [::clock_arrival::latencies [list $macro_master $slice_master]] axi_clk] {
   lappend axi_pins $pin
 }
-set partners {}
-foreach {from to} {axi_clk core_clk core_clk axi_clk} {
-  foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    if {$to eq $clock_port} {
-      set pin [$end pin]
-    } else {
-      set pin [[[$end path] start_path] pin]
-    }
-    dict set partners [get_full_name [$pin instance]] 1
-  }
-}
-set partner_pins [lmap pin $flop_pins {
-  if {![dict exists $partners [get_full_name [$pin instance]]]} continue
-  set pin
-}]
-if {![llength $partner_pins]} {
-  utl::error FLW 96 "no core_clk flop exchanges data with axi_clk"
-}
+set partner_pins [axi_partner_pins $flop_pins]
 set previous ""
 set step 10.0
 for {set added 0} {1} {incr added} {

@@ -16,6 +16,8 @@
 # - an SRAM clocked more than clock_grt_sram_window ahead of the ungated flops' mean is delayed towards it, by
 #   delay buffers ahead of its own clock buffer (run 19: the queue SRAMs at 469 ps on these wires and 426 ps
 #   once routed, against the top's flops at 505 to 636 ps; their read paths had 459 ps to spare).
+# - axi_clk's tree is moved to the mean of the core flops that it exchanges data with, by taking delay buffers
+#   out of the chain behind its port, or adding some (clock_grt_axi_balance; flow/top_clock_axi.tcl).
 #
 # The top's tree as a whole is not moved against the partitions here. On run 14 the routed wires put the top's
 # flops 27 ps later than global route parasitics did and the partitions' pins 25 ps earlier (those of u_slice0
@@ -148,6 +150,15 @@ proc rebalance_sram_times {} {
 if {[info exists clock_grt_slew]} {
   set strong_master [[ord::get_db] findMaster $clock_strong_buffer]
 }
+# axi_clk's flops and the core flops that they exchange data with
+if {[info exists clock_grt_axi_balance] && $clock_grt_axi_balance} {
+  source flow/top_clock_axi.tcl
+  set latencies [::clock_arrival::latencies [list $macro_master $slice_master]]
+  set axi_pins [dict keys [dict get $latencies axi_clk]]
+  set axi_partners [axi_partner_pins [dict keys [dict get $latencies $clock_port]]]
+  lassign [centre_of [[$block findBTerm axi_clk] getBBox]] axi_x axi_y
+  set axi_x [expr {max($axi_x, double([[$block getCoreArea] xMin]) / $dbu + 1.0)}]
+}
 set rebalance_gates {}
 set step $clock_delay_step
 set rebalance_added 0
@@ -158,6 +169,12 @@ for {set round 0} {1} {incr round} {
   # tree buffers' edges and SRAM clocks, read before this round's edits
   set slow_buffers [rebalance_slow_buffers]
   set sram_times [rebalance_sram_times]
+  if {[info exists axi_partners]} {
+    set axi_mean [lindex [dict get [arrival_span $axi_pins axi_clk] $slow] 0]
+    set partner_mean [lindex [dict get [arrival_span $axi_partners $clock_port] $slow] 0]
+    utl::info FLW 125 [format "clock rebalance %d: %d axi_clk flops %.1f ps, %d core flops that they exchange data with %.1f ps, %d delay buffers behind axi_clk" \
+      $round [llength $axi_pins] $axi_mean [llength $axi_partners] $partner_mean [llength [axi_root_chain]]]
+  }
   global_route -start_incremental
   set changes 0
 
@@ -226,6 +243,32 @@ for {set round 0} {1} {incr round} {
       [$inst getName] $count $time $ungated]
   }
 
+  # axi_clk's tree to the mean of the core flops that it exchanges data with, by the delay buffers behind its
+  # port (run 20: the tree stage had them at 540 ps against 532.5 on placement parasitics; on these wires their
+  # latest was 616.8 ps, and 639.4 ps once routed)
+  if {[info exists axi_partners]} {
+    set count [expr {int(round(($axi_mean - $partner_mean) / $step))}]
+    if {$count > 0} {
+      set chain [axi_root_chain]
+      set count [expr {min($count, [llength $chain])}]
+      foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+        axi_chain_remove $inst
+      }
+      incr rebalance_added [expr {-$count}]
+    } elseif {$count < 0} {
+      set loads [[[$block findBTerm axi_clk] getNet] getITerms]
+      for {set index 0} {$index < -$count} {incr index} {
+        set loads [delay_ahead $delay_master $loads $axi_x $axi_y clock_delay_buffer]
+      }
+      incr rebalance_added [expr {-$count}]
+    }
+    if {$count != 0} {
+      incr changes
+      utl::info FLW 126 [format "axi_clk: %+d delay buffers behind its port (its flops %.1f ps, their core partners %.1f ps)" \
+        [expr {-$count}] $axi_mean $partner_mean]
+    }
+  }
+
   detailed_placement
   global_route -end_incremental {*}$resistance_aware \
     -congestion_report_file $results/5_route_congestion_rebalance.rpt
@@ -233,4 +276,4 @@ for {set round 0} {1} {incr round} {
   estimate_parasitics -global_routing
   if {!$changes} break
 }
-utl::info FLW 115 "clock rebalance: $rebalance_added delay buffers added"
+utl::info FLW 115 "clock rebalance: $rebalance_added delay buffers added (net of those taken out)"
