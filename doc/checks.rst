@@ -172,8 +172,9 @@ for Verilator and OpenSTA; the IR check in the session of run 19.
 Results on the routed top
 -------------------------
 
-Run on the top's final database, netlist and SPEF after its route and timing ECO (commit 581ccc6, run 20), with
-the routed partition of run 18, two threads. The top's timing is not closed, and these runs measure how far.
+Run on the top's final database, netlist and SPEF after its route and timing ECO (commit be7865b, run 21), with
+the routed partition of the same run, inside ``make -j3 THREADS=12 signoff``. The top's timing is not closed, and
+these runs measure how far.
 
 .. list-table::
    :header-rows: 1
@@ -181,26 +182,25 @@ the routed partition of run 18, two threads. The top's timing is not closed, and
    * - Target
      - Result
    * - flat-timing (func)
-     - fails: setup -209.7 ps at SS (total -25,161 ps; -160.9, -55.7, -32.0 and -209.7 ps across slices 0 to 3;
-       the worst across u_slice3 is ``scan_in[14]`` into a scan flop's scan input, which the timer checks with
-       ``scan_en`` held at 0; the worst functional path is the fetch valid into u_slice0's header clock gate),
-       hold +6.3 ps at SS; setup +4.3 ps and hold -11.7 ps at FF (run 19: -200.3, -27.5)
+     - fails: setup -169.1 ps at SS (total -37,370 ps; -169.1, -56.2, -32.6 and -90.8 ps across slices 0 to 3;
+       the worst is the fetch valid into u_slice0's header clock gate), hold +6.1 ps at SS; setup +152.4 ps and
+       hold -12.1 ps at FF (u_slice2's fetch data into the crossbar's trunk registers; run 20: -209.7, -11.7)
    * - flat-timing (shift)
-     - setup +222.7 ps and hold +7.7 ps at SS; at FF setup +504.3 ps, hold -11.7 ps
+     - setup +222.8 ps and hold +7.4 ps at SS; at FF setup +504.6 ps, hold -12.1 ps
    * - clock-tree-fagnano_SS, _FF
-     - fails: core_clk 443.5 to 574.1 ps at SS, insertion met (run 19: 636.0 ps), 369.6 ps at FF; axi_clk 583.7 to
-       639.4 ps at SS and up to 423.9 ps at FF, over the 595 ps limit; skew across the hierarchy 195.9 ps at SS
-       and 146.8 ps at FF (limit 100 ps), from the queue SRAMs at 443.5 ps to the axi_clk flops. The partitions'
-       clock pins are reached at 210.5, 213.4, 229.2 and 219.3 ps at SS; inside each, 57.6 ps of skew and
+     - fails: core_clk 476.2 to 573.2 ps at SS, insertion met, 368.5 ps at FF; axi_clk 582.1 to 632.7 ps at SS
+       and up to 418.0 ps at FF, over the 595 ps limit; skew across the hierarchy 156.4 ps at SS and 129.1 ps at
+       FF (limit 100 ps; run 20: 195.9 and 146.8 ps), from the core flops to the axi_clk flops. The partitions'
+       clock pins are reached at 210.5, 213.4, 229.1 and 219.3 ps at SS; inside each, 57.6 ps of skew and
        324.8 ps of insertion delay.
    * - cell-mix-fagnano
-     - SLVT 2,526 of 39,979 cells (6.3%, limit 35%); 46.5% of the core in cells and macros
+     - SLVT 2,470 of 40,047 cells (6.2%, limit 35%); 46.5% of the core in cells and macros
    * - scan-shift-top
-     - 20 chains intact, 29,226 scan flops, all in chains. Verilator build 114 s, shift run 16 s.
+     - 20 chains intact, 29,226 scan flops, all in chains. Verilator build 213 s, shift run 19.6 s.
    * - reset-x
-     - all 21 control outputs known after reset; Icarus 12 s, run 11 s
+     - all 21 control outputs known after reset; Icarus 16 s, run 16 s
    * - ir-scaled (the top)
-     - 119.29 mW at the workload, analysed at 149.12 mW (1.25 times). With the partition's worst drop added,
-       1.79% on VDD and 2.26% on VSS (limit 3%); run 18's routed top, whose pictures are runs/fagnano_ir_vdd.png
-       and _vss.png, gave 1.80% and 2.23%. The sum adds the partition's worst drop to a top drop that may lie
-       outside the partitions, so it can overstate the drop there.
+     - 119.30 mW at the workload, analysed at 149.12 mW (1.25 times). With the partition's worst drop added,
+       1.79% on VDD and 2.26% on VSS (limit 3%); pictures runs/fagnano_ir_vdd.png and _vss.png. The sum adds the
+       partition's worst drop to a top drop that may lie outside the partitions, so it can overstate the drop
+       there.

@@ -751,8 +751,10 @@ line FLW-0051).
 
 The band holds a station under each partition, the centre block (home port, steering, controller, snoop router,
 reissue queue) under the middle channel at x = 378.5 um, and the register, memory test and test logic at the west
-end. Each station is held by a placement region to a 20 um strip of the band under its partition, because without
-one the placer put all four in the centre. The band's height is set by the horizontal wires beside the centre
+end. Each station's cells are put in a placement region of a 20 um strip of the band under its partition. The
+placers hold a region's cells only through a group of it, which the flow does not make: in run 21 half of
+u_station0's cells lay outside its strip, up to 202 um away, and holding the stations in their strips by groups
+made the placed top's setup worse (-142.5 against -60.9 ps at SS, runs/21). The band's height is set by the horizontal wires beside the centre
 block. The plan counted the new-request trunk and the reissue trunk (304 bits each) and about 400 narrower wires
 for drain entries, completions, snoops and control, about 1,000 in all. The placed top had 1,404 nets across a
 vertical cut of the band at x = 280 um and 1,864 at x = 380 um, mostly nets inside the centre block, which spreads

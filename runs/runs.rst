@@ -65,4 +65,8 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 56  fagnano      581ccc6    global route   -115.7  -12,108  11.1 / 6.6    0         --     5,274      20_top_drain_ready_tree_edges
 57  fagnano      581ccc6    ECO            -123.6  -3,326   5.7 / -11.0   --        0      5,274      20_top_drain_ready_tree_edges
 58  fagnano      581ccc6    sign-off       -123.6  -3,290   -- / -6.1     --        0      5,274      20_top_drain_ready_tree_edges
+59  link_slice   be7865b    sign-off       +21.7   0.0      -- / +3.1     --        0      4,713      21_make_signoff_rebuild
+60  fagnano      be7865b    global route   -115.8  -13,060  11.1 / 6.6    0         --     5,287      21_make_signoff_rebuild
+61  fagnano      be7865b    ECO            -113.0  -4,955   7.4 / -8.4    --        0      5,287      21_make_signoff_rebuild
+62  fagnano      be7865b    sign-off       -113.0  -4,917   -- / -4.6     --        0      5,287      21_make_signoff_rebuild
 === ============ ========== ============== ======= ======== ============= ========= ====== ========== ============================

@@ -10,19 +10,19 @@ fagnano,bench_failover_start_ns,2648.5
 fagnano,bench_steered_per_kcycle,1000
 fagnano,bench_third_failure_drain_cycles,79
 fagnano,bench_waited_drain_cycles,141
-fagnano,cell_area_um2,5274.18
+fagnano,cell_area_um2,5287.31
 fagnano,core_area_um2,155828
 fagnano,die_area_um2,157913
 fagnano,excepted_endpoints,16
 fagnano,exceptions,6
-fagnano,hold_slack_ns,-0.006072
+fagnano,hold_slack_ns,-0.004558
 fagnano,max_delays_ns,1
 fagnano,period_ns,1
-fagnano,power_mw,119.294
-fagnano,setup_slack_ns,-0.123605
+fagnano,power_mw,119.295
+fagnano,setup_slack_ns,-0.113038
 fagnano,synth_cells,25626
 fagnano,timed_endpoints,25714
-fagnano,wire_length_um,1.29045e+06
+fagnano,wire_length_um,1.28918e+06
 link_slice,bench_accepted_per_kcycle,269.6
 link_slice,bench_cycles,4822
 link_slice,bench_degraded_accepted_per_kcycle,581.5
