@@ -73,3 +73,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_drain_cycles"
 max = 150
+
+# outline at RTL freeze: 759.56 x 207.90 um, four partitions and three channels across, the partitions, the link strip and the band down
+[[goal]]
+figure = "die_area_um2"
+max = 157913

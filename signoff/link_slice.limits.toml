@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 180.25 x 91.26 um, a 2:1 core at 54% utilization with a 1.08 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 16450

@@ -79,9 +79,25 @@ module slice_writeback_buffer (
     write_index <= free_index;
   end
 
+  // The fetch is registered at the pin before it reaches the bank port, so that the wire from the
+  // top's station has the whole cycle.
+  logic       fetch_request;
+  logic [5:0] fetch_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fetch_request <= 1'b0;
+    else
+      fetch_request <= xbar_fetch_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_index <= xbar_fetch_index;
+  end
+
   // bank port
-  assign bank_slot_free = ~write_pending & ~decision_writeback & ~xbar_fetch_valid;
-  assign bank_ce = write_pending | xbar_fetch_valid | transmit_read;
+  assign bank_slot_free = ~write_pending & ~decision_writeback & ~fetch_request;
+  assign bank_ce = write_pending | fetch_request | transmit_read;
   assign bank_we = write_pending;
   assign bank0_wdata = writeback_low;
   assign bank1_wdata = writeback_high;
@@ -89,8 +105,8 @@ module slice_writeback_buffer (
   always_comb begin
     if (write_pending)
       bank_addr = write_index;
-    else if (xbar_fetch_valid)
-      bank_addr = xbar_fetch_index;
+    else if (fetch_request)
+      bank_addr = fetch_index;
     else
       bank_addr = transmit_index;
   end
@@ -105,7 +121,7 @@ module slice_writeback_buffer (
       fetch_second <= 1'b0;
       xbar_fetch_data_valid <= 1'b0;
     end else begin
-      fetch_first <= xbar_fetch_valid;
+      fetch_first <= fetch_request;
       fetch_second <= fetch_first;
       xbar_fetch_data_valid <= fetch_first | fetch_second;
     end
