@@ -23,7 +23,7 @@
   "rtl/top/mbist_sequencer.sv",
   "rtl/top/reissue_crossbar.sv",
   "rtl/top/reissue_queue.sv",
-  "rtl/top/request_station.sv",
+  "rtl/top/slice_station.sv",
   "rtl/top/snoop_router.sv",
   "rtl/top/steering.sv"
  ],

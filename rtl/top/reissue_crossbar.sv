@@ -75,7 +75,7 @@ module reissue_crossbar
   input  logic [3:0]                       xbar_rsp_hold
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
   localparam logic [1:0] KIND_REISSUE = 2'd0;
   localparam logic [1:0] KIND_DRAIN = 2'd1;
   localparam logic [1:0] KIND_EPOCH = 2'd2;
@@ -241,27 +241,27 @@ module reissue_crossbar
   logic [3:0] first_flit_stations;
   logic [3:0] second_flit_stations;
 
-  assign first_flit_stations = stage[4].valid && stage[4].kind == KIND_REISSUE
-                               ? stage[4].stations : 4'b0000;
-  assign second_flit_stations = stage[5].valid && stage[5].kind == KIND_REISSUE
-                                && stage[5].two_flits ? stage[5].stations : 4'b0000;
+  assign first_flit_stations = stage[5].valid && stage[5].kind == KIND_REISSUE
+                               ? stage[5].stations : 4'b0000;
+  assign second_flit_stations = stage[6].valid && stage[6].kind == KIND_REISSUE
+                                && stage[6].two_flits ? stage[6].stations : 4'b0000;
 
-  assign path_claimed_writeback = stage[2].valid ? stage[2].stations : 4'b0000;
-  assign path_claimed = (stage[3].valid ? stage[3].stations : 4'b0000)
-                        | (stage[4].two_flits ? first_flit_stations : 4'b0000);
+  assign path_claimed_writeback = stage[3].valid ? stage[3].stations : 4'b0000;
+  assign path_claimed = (stage[4].valid ? stage[4].stations : 4'b0000)
+                        | (stage[5].two_flits ? first_flit_stations : 4'b0000);
 
   // station use
   assign reissue_first = first_flit_stations;
   assign reissue_second = second_flit_stations;
-  assign drain_token = stage[4].valid && stage[4].kind == KIND_DRAIN ? stage[4].stations : 4'b0000;
-  assign epoch_token = stage[4].valid && stage[4].kind == KIND_EPOCH ? stage[4].stations : 4'b0000;
+  assign drain_token = stage[5].valid && stage[5].kind == KIND_DRAIN ? stage[5].stations : 4'b0000;
+  assign epoch_token = stage[5].valid && stage[5].kind == KIND_EPOCH ? stage[5].stations : 4'b0000;
 
   // data trunk, bank 0 three cycles after the decision and bank 1 one cycle later
   logic [HEADER_WIDTH-1:0] trunk_header;
   logic [DATA_WIDTH-1:0]   trunk_data;
   logic [DATA_WIDTH-1:0]   fetch_data;
 
-  assign return_read_slot = stage[3].slot;
+  assign return_read_slot = stage[4].slot;
 
   always_comb begin
     fetch_data = '0;
@@ -273,7 +273,7 @@ module reissue_crossbar
   end
 
   always_ff @(posedge clk) begin
-    if (stage[3].valid) begin
+    if (stage[4].valid) begin
       trunk_header <= return_read_entry[HEADER_WIDTH-1:0];
     end
     trunk_data <= fetch_data;
