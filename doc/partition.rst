@@ -90,8 +90,10 @@ written to the tracker SRAM, so the row it holds stays current while it waits fo
 stays drained, holding every request, until ``ctl_link_enable`` has fallen and risen again.
 
 The top fetches a drained writeback's data only after ``ctl_drain_done``. A fetch in cycle *f* gives bank 0 in
-cycle *f* + 2 and bank 1 in cycle *f* + 3, with ``xbar_fetch_data_valid`` high in both. The top sends at most one
-fetch every two cycles.
+cycle *f* + 3 and bank 1 in cycle *f* + 4, with ``xbar_fetch_data_valid`` high in both. The fetch is registered at
+the pin before it reaches the bank port, so no partition input drives a clock-gate enable in the cycle that it
+arrives (the first full pass had the fetch at the bank port and the transmitter's header gate in that cycle). The
+top sends at most one fetch every two cycles.
 
 An epoch token snapshots the valid bits when it reaches the decision stage. ``ctl_epoch_ack`` pulses once every
 line of the snapshot has retired (by completion or by the walker) and every query that arrived before the token has

@@ -490,6 +490,58 @@ owner's slice, which answers hit, miss or retry through the tracker bypass, and 
 that received the snoop. During a memory test no line is outstanding, so a slice answers a query miss without
 reading the tracker.
 
+Boundary stations
+-----------------
+
+Every signal between the centre block and a slice passes a register in that slice's station, in both
+directions, with nothing but buffers between the register and the partition pin. A station is placed in the band
+under its partition's crossbar pins, so the long wire across the band runs from a centre register to a station
+register, or back, and has the whole cycle. The first full pass had only the request path's output register in
+the stations, and its routed top missed setup at SS by 113 ps on paths that ran from centre logic straight to a
+partition pin (runs/21).
+
+A station register adds one cycle in each direction. A centre register's value in cycle *t* is at the
+partition pin in cycle *t* + 1, and a partition output in cycle *t* is at the centre in cycle *t* + 1. The
+sections below give what each interface does with the added cycles. Two rules hold for all of them. A
+ready/valid interface keeps one transfer a cycle, by a ready that the centre computes from its own room with
+every transfer in flight reserved, and any buffer that this needs is shared at the centre. A slice output that
+feeds more than a few gates at the centre is registered again at the centre before that logic.
+
+The station register of the slice's reset is the slice's reset copy, driven from the core reset synchroniser, so
+the slices still leave reset one cycle after the top. The station also keeps its own copy of
+``ctl_link_enable``. While that copy is low the link layer discards everything, so the station drops the snoops
+that it takes and the replies that it holds in those cycles.
+
+Completions
+~~~~~~~~~~~
+
+.. completions: to be written with the home port's change
+
+Drain entries
+~~~~~~~~~~~~~
+
+.. drain: to be written with the reissue crossbar's change
+
+Writeback fetch and free
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. fetch and free: to be written with the reissue crossbar's change
+
+Reissue schedule
+~~~~~~~~~~~~~~~~
+
+.. schedule: to be written with the reissue crossbar's change
+
+Snoops, queries and replies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. snoops: to be written with the snoop router's change
+
+Link control and memory test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. control: to be written with the failover controller's change
+
 Registers and memory test
 -------------------------
 
