@@ -18,10 +18,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/fagnano.ports.sdc
 
-# Test ports at the west edge. A partition gives its own scan ports 450 ps, and the wire across the band to the
-# farthest partition comes on top of that (at 450 ps here, scan_out[15] missed by 196 ps after placement), so
-# the top's ports get 100 ps. In function they carry no traffic. The flow leaves the enable free, and repairs
-# its tree across the band against this clock.
+# Test ports at the west edge. In function they carry no traffic, and the budget of 100 ps is our own choice:
+# the scan inputs fan out across the band, where a partition gives its own scan ports 450 ps, so the top's ports
+# get that less the wire to the farthest partition (at 450 ps here, scan_out[15] missed by 196 ps after
+# placement). The partitions' chain outputs are held low while scan_en is low, so in function only the top's
+# own chains reach scan_out (run 21 had scan_out[14] at -39.8 ps from u_slice3 across the die). The flow
+# leaves the enable free, and repairs its tree across the band against this clock.
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max 100 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs

@@ -80,7 +80,7 @@ $(TOP)/2_pdn.odb: $(TOP)/2_pdn.stamp
 	@mv $@.part $@
 
 $(TOP)/3_place.stamp: $(TOP)/2_pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/scan.tcl flow/top_scan.tcl flow/top_pins.tcl $(TOP_SESSION) $(TOP_KIT_VIEWS) $(TOP_SDC) \
+	$(call stamp,flow/place.tcl flow/scan.tcl flow/top_scan.tcl flow/top_pins.tcl flow/top_stations.tcl $(TOP_SESSION) $(TOP_KIT_VIEWS) $(TOP_SDC) \
 	  $(SLICE_VIEWS)/link_slice_slow.lib $<,openroad $(OPENROAD_VERSION))
 
 $(TOP)/3_place.odb: $(TOP)/3_place.stamp

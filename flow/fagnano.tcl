@@ -131,13 +131,13 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_* DFFL
 # The band is mostly empty, so the centre block would pack at the partition's density and crowd the trunks
 # that run through it.
 set place_density 0.40
-# Each station's cells are put in a region of a 20 um strip of the band under its partition. The placers keep a
-# region's cells inside it only through a group of the region: on run 21's placed top 158 of u_station0's 308
-# cells lay outside its strip, up to 202 um away, and 344 more cells added to each region left the placement's
-# slack unchanged. With the stations' cells in groups the functional setup at placement went from -60.9 to
-# -142.5 ps (runs/21), so no groups are made.
-set station_regions {u_slice0 u_station0 u_slice1 u_station1 u_slice2 u_station2 u_slice3 u_station3}
-set station_region_height 20.0
+# Each station is held by a group in a strip of the band under its partition's crossbar pins, so that the wire
+# between a station register and its partition pin is short and the wire across the band to the centre gets the
+# whole cycle (specification, section Boundary stations). A region alone holds nothing: on run 21's placed top
+# 158 of u_station0's 308 cells lay outside its strip. Groups made run 21's placement worse (-142.5 against
+# -60.9 ps), because the stations then held centre logic as well; now they hold only their registers.
+set station_groups {u_slice0 u_station0 u_slice1 u_station1 u_slice2 u_station2 u_slice3 u_station3}
+set station_strip_height 20.0
 set slvt_share_limit 0.35
 set setup_slack_target -50
 

@@ -52,3 +52,6 @@ set_io_pin_constraint -pin_names [ports_matching $home_pins] -region bottom:$hom
 set slice_bottom [[[$block findInst [lindex [instances_of $slice_master] 0]] getBBox] yMin]
 set_io_pin_constraint -pin_names [ports_matching $west_pins] \
   -region left:[expr {double([[$block getCoreArea] yMin]) / $dbu}]-[expr {double($slice_bottom) / $dbu}]
+
+# stations
+source flow/top_stations.tcl

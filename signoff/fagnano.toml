@@ -47,7 +47,8 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# In function the test ports get the partitions' 450 ps less the wire across the band to the farthest one.
+# In function the test ports get the partitions' 450 ps less the wire across the band to the farthest one, our own
+# choice for ports that carry no traffic; the partitions' chain outputs are held low while scan_en is low.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]

@@ -107,6 +107,7 @@ module fagnano
   );
 
   // slice ports
+  logic [15:0]                  slice_scan_out;
   logic [3:0]                   xbar_req_valid;
   logic [3:0][2:0]              xbar_req_type;
   logic [3:0][FLIT_WIDTH-1:0]   xbar_req_flit;
@@ -942,7 +943,7 @@ module fagnano
     .test_mode             (test_mode),
     .scan_en               (scan_en),
     .scan_in               (scan_in[3:0]),
-    .scan_out              (scan_out[3:0]),
+    .scan_out              (slice_scan_out[3:0]),
     .link_tx_valid         (link0_tx_valid),
     .link_tx_flit          (link0_tx_flit),
     .link_tx_credit        (link0_tx_credit),
@@ -997,7 +998,7 @@ module fagnano
     .test_mode             (test_mode),
     .scan_en               (scan_en),
     .scan_in               (scan_in[7:4]),
-    .scan_out              (scan_out[7:4]),
+    .scan_out              (slice_scan_out[7:4]),
     .link_tx_valid         (link1_tx_valid),
     .link_tx_flit          (link1_tx_flit),
     .link_tx_credit        (link1_tx_credit),
@@ -1052,7 +1053,7 @@ module fagnano
     .test_mode             (test_mode),
     .scan_en               (scan_en),
     .scan_in               (scan_in[11:8]),
-    .scan_out              (scan_out[11:8]),
+    .scan_out              (slice_scan_out[11:8]),
     .link_tx_valid         (link2_tx_valid),
     .link_tx_flit          (link2_tx_flit),
     .link_tx_credit        (link2_tx_credit),
@@ -1107,7 +1108,7 @@ module fagnano
     .test_mode             (test_mode),
     .scan_en               (scan_en),
     .scan_in               (scan_in[15:12]),
-    .scan_out              (scan_out[15:12]),
+    .scan_out              (slice_scan_out[15:12]),
     .link_tx_valid         (link3_tx_valid),
     .link_tx_flit          (link3_tx_flit),
     .link_tx_credit        (link3_tx_credit),
@@ -1156,6 +1157,10 @@ module fagnano
     .mbist_done            (mbist_done[3]),
     .mbist_fail            (mbist_fail[3])
   );
+
+  // The partitions' chain outputs are held low outside shift, so that in function no path runs from a
+  // partition across the die to the test ports on the west edge.
+  assign scan_out[15:0] = slice_scan_out & {16{scan_en}};
 
   // the top's own scan chains are stitched in the layout
   assign scan_out[19:16] = 4'b0000;

@@ -124,8 +124,8 @@ module slice_station
   localparam int SNOOP = 4;
   localparam int CONTROL = 5;
 
-  // reset copy of the slice
-  always_ff @(posedge clk) begin
+  // Reset copy of the slice. The four copies are kept apart, or synthesis would merge them into one.
+  (* keep *) always_ff @(posedge clk) begin
     slice_rst_n <= core_reset_n;
   end
 
