@@ -218,9 +218,10 @@ module fagnano
     .answer_tag      (answer_tag),
     .xbar_rsp_valid  (xbar_rsp_valid),
     .xbar_rsp_hold   (xbar_rsp_hold),
-    .xbar_cpl_valid  (cpl_offer),
-    .xbar_cpl_hdr    (cpl_hdr),
-    .xbar_cpl_ready  (cpl_grant),
+    .cpl_offer       (cpl_offer),
+    .cpl_taken       (cpl_taken),
+    .cpl_hdr         (cpl_hdr),
+    .cpl_grant       (cpl_grant),
     .steered_count   (steered_count),
     .accepted_count  (accepted_count),
     .held_count      (held_count)
@@ -265,7 +266,7 @@ module fagnano
   );
 
   // Stations. STATION_STAGED selects the interfaces that pass a station register (development only).
-  localparam logic [5:0] STATION_STAGED = 6'b000000;
+  localparam logic [5:0] STATION_STAGED = 6'b000001;
 
   logic [3:0]            reissue_first;
   logic [3:0]            reissue_second;
