@@ -98,7 +98,7 @@ Two ``fakeram_256x64`` SRAMs and these units. The flip-flop counts are taken fro
 ========================== ========================================================================= ===========
 Unit                       Contents                                                                  Flip-flops
 ========================== ========================================================================= ===========
-Home port                  request input register, answer pipeline, completion merge of four slices, about 560
+Home port                  request input register, answer pipeline, completion merge of four slices, about 670
                            request counters
 Steering                   XOR fold of the line address, row select and read of the bucket table,    about 650
                            hold check, held-line filter
@@ -515,7 +515,49 @@ that it takes and the replies that it holds in those cycles.
 Completions
 ~~~~~~~~~~~
 
-.. completions: to be written with the home port's change
+The home port grants the completion port to one slice at a time, round robin among the slices whose station
+offers a completion, and the grant (``cpl_grant``) is a register. The station copies it to ``xbar_cpl_ready`` and
+registers the slice's side of the transfer. A grant then takes these steps.
+
+======= =====================================================================================================
+Cycle   Step
+======= =====================================================================================================
+*t*     ``cpl_grant`` of slice N is high in the home port
+*t* + 1 ``xbar_cpl_ready`` is high at the pin, and the slice's completion moves if ``xbar_cpl_valid`` is high
+*t* + 2 ``cpl_taken`` and ``cpl_hdr`` at the home port, and the completion is written into the buffer
+*t* + 3 the completion is in the ``home_cpl`` register and can leave if ``home_cpl_ready`` is high
+======= =====================================================================================================
+
+The slice holds its valid and header until they are taken and offers its next completion in the cycle after. A
+slice that is granted in every cycle therefore sends one completion a cycle. Its completions pass the pin in order,
+each takes the same two cycles to the buffer, and the buffer is first in first out, which keeps them in the order
+that the slice offered them. Completions of different slices may pass each other.
+
+The buffer holds four completions, the ``home_cpl`` register and a queue of three behind it. A grant is only given
+while the completions held, the grants of the last three cycles and the new grant fit into the four places. The pop
+of the present cycle is counted, but no later one, and the buffer has room for every grant in flight whatever
+``home_cpl_ready`` does afterwards. Four places are the length of the loop. A completion granted in cycle *t*
+leaves the ``home_cpl`` register in *t* + 3 at the earliest, and the decision made in that cycle gives its place to
+the grant of *t* + 4. Each place thus carries one completion every four cycles, and with three places a slice
+streaming completions would get three every four cycles. The testbench's directed run at commit e0a86cf returns
+each burst of 100 completions from one link in 109 cycles, against 106 at commit 28e9b65 with the station bypassed
+and 142 in a trial of e0a86cf with three places.
+
+The home port sees the offer one cycle late (``cpl_offer`` is the pin's valid of the cycle before) and can grant
+a slice whose last completion has just been taken. That grant finds ``xbar_cpl_valid`` low and moves nothing. Its
+place is given back in the cycle after its write would have come, because the held count then does not grow.
+For example, a slice with a single completion that is alone in offering gets it taken by the first of four grants,
+and the other three are lost. A lost grant costs only a cycle in which another slice could have been granted.
+
+At the centre ``cpl_offer`` feeds only the round robin in front of the grant register, and ``cpl_taken`` and
+``cpl_hdr`` only the buffer's write. The header is selected by the home port's own copy of the grant two cycles
+back, and ``cpl_taken`` enables the write. Two assertions in the home port check that
+the queue never overflows and that a completion is only taken from the slice granted two cycles before.
+Because ``home_cpl_ready`` is a late input, the room check takes the pop in its last gate.
+
+``home_cpl_valid`` is low while the core reset is asserted. In the first cycle of a core reset the station's ready
+can still be high, because the slices enter reset one cycle after the top. A completion taken in that cycle is lost
+with the rest of the core's state, which is allowed because a core reset forgets every outstanding line.
 
 Drain entries
 ~~~~~~~~~~~~~
