@@ -2,7 +2,8 @@
 // reissued lines onto the request stations, fetches writeback data from the origin slice and
 // carries it on one data trunk to the survivor's station, and collects the survivor's
 // decision. A schedule decision is taken at most every second cycle; its flits reach the
-// station four and five cycles later, and the decision returns eight cycles later.
+// station five and six cycles later, and the decision returns nine cycles later. The queue's head is
+// issued from the decision's register, one cycle after the decision.
 module reissue_crossbar
   import fagnano_pkg::*;
 (
@@ -211,7 +212,10 @@ module reissue_crossbar
     end
   end
 
-  assign issue = decision.valid && decision.kind == KIND_REISSUE;
+  // The head leaves the queue from the decision's register, so the head's loop through the table and the
+  // schedule ends at that register and not at the return buffer's clock gates. No decision can follow in
+  // that cycle, and the next head is in place for the one after it.
+  assign issue = stage[1].valid && stage[1].kind == KIND_REISSUE;
   assign drain_token_sent = decision.valid && decision.kind == KIND_DRAIN ? drain_pick : 4'b0000;
   assign epoch_token_sent = decision.valid && decision.kind == KIND_EPOCH;
 
@@ -223,12 +227,13 @@ module reissue_crossbar
     end
   end
 
-  // fetch of writeback data, one cycle after the decision
+  // fetch of writeback data, from the decision
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xbar_fetch_valid <= '0;
     end else begin
-      xbar_fetch_valid <= issue && head_writeback ? 4'b0001 << head_origin : 4'b0000;
+      xbar_fetch_valid <= decision.valid && decision.kind == KIND_REISSUE && decision.two_flits
+                          ? 4'b0001 << head_origin : 4'b0000;
     end
   end
 

@@ -205,8 +205,7 @@ module reissue_queue
   end
 
   // Entry 0 loads on an issue or when empty, from entry 1 when that is valid (entry 1 is valid only behind a valid
-  // entry 0) and else from the bank. The late issue is only the load enable, not a select of the data, since it
-  // comes at the end of the head's loop through the table and the schedule.
+  // entry 0) and else from the bank.
   logic [ENTRY_WIDTH-1:0] buffer_next;
   logic                   buffer_load;
 
