@@ -265,7 +265,7 @@ module fagnano
   );
 
   // Stations. STATION_STAGED selects the interfaces that pass a station register (development only).
-  localparam logic [5:0] STATION_STAGED = 6'b000000;
+  localparam logic [5:0] STATION_STAGED = 6'b001110;
 
   logic [3:0]            reissue_first;
   logic [3:0]            reissue_second;
@@ -665,7 +665,8 @@ module fagnano
 
   // reissue
   logic [3:0]                  drain_grant;
-  logic [1:0]                  drain_room_next;
+  logic [3:0]                  drain_room_next;
+  logic [3:0]                  drain_in_flight;
   logic [1:0]                  collect_valid;
   logic [1:0]                  collect_origin;
   logic [1:0]                  write_valid;
@@ -679,20 +680,27 @@ module fagnano
   logic [ENTRY_WIDTH-1:0]      return_read_entry;
   logic                        decide_valid;
   logic                        decide_hold;
+  logic [3:0]                  steer_writeback;
   logic [3:0]                  drain_token_request;
   logic                        epoch_token_request;
   logic [3:0]                  epoch_mask;
   logic [3:0]                  drain_token_sent;
   logic                        epoch_token_sent;
 
+  // stations that take the first flit of a writeback in this cycle
+  assign steer_writeback = steer_valid && !steer_second
+                           && steer_flit[FLIT_WIDTH-HEADER_WIDTH+OPCODE_LSB +: 3] == OPCODE_WRITEBACK
+                           ? steer_slice : 4'b0000;
+
   reissue_crossbar u_reissue_crossbar (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
-    .xbar_drain_valid       (drain_valid),
-    .xbar_drain_entry       (drain_entry),
-    .xbar_drain_ready       (drain_ready),
+    .drain_valid            (drain_valid),
+    .drain_entry            (drain_entry),
+    .drain_ready            (drain_ready),
     .drain_grant            (drain_grant),
     .drain_room_next        (drain_room_next),
+    .drain_in_flight        (drain_in_flight),
     .collect_valid          (collect_valid),
     .collect_origin         (collect_origin),
     .write_valid            (write_valid),
@@ -714,6 +722,7 @@ module fagnano
     .link_failed            (link_failed),
     .slice_busy             (station_busy),
     .memory_test            (memory_test),
+    .steer_writeback        (steer_writeback),
     .drain_token_request    (drain_token_request),
     .epoch_token_request    (epoch_token_request),
     .epoch_mask             (epoch_mask),
@@ -726,13 +735,20 @@ module fagnano
     .drain_token            (drain_token),
     .epoch_token            (epoch_token),
     .trunk_flit             (trunk_flit),
-    .xbar_fetch_valid       (fetch_valid),
-    .xbar_fetch_index       (fetch_index),
-    .xbar_fetch_data_valid  (fetch_data_valid),
-    .xbar_fetch_data        (fetch_data),
+    .fetch_valid            (fetch_valid),
+    .fetch_index            (fetch_index),
+    .fetch_data_valid       (fetch_data_valid),
+    .fetch_data             (fetch_data),
     .xbar_rsp_valid         (xbar_rsp_valid),
     .xbar_rsp_hold          (xbar_rsp_hold)
   );
+
+  // one use of each request path a cycle
+  for (genvar slice = 0; slice < 4; slice++) begin : g_path_check
+    a_path: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+                             $onehot0({steer_valid && steer_slice[slice], reissue_first[slice],
+                                       reissue_second[slice], drain_token[slice], epoch_token[slice]}));
+  end
 
   logic                        reissued;
   logic [3:0]                  link_lines_zero;
@@ -754,6 +770,7 @@ module fagnano
     .collect_origin    (collect_origin),
     .write_valid       (write_valid),
     .write_entry       (write_entry),
+    .drain_in_flight   (drain_in_flight),
     .drain_room_next   (drain_room_next),
     .head_valid        (head_valid),
     .head_entry        (head_entry),
@@ -764,8 +781,8 @@ module fagnano
     .return_read_entry (return_read_entry),
     .decide_valid      (decide_valid),
     .decide_hold       (decide_hold),
-    .xbar_free_valid   (free_valid),
-    .xbar_free_index   (free_index),
+    .free_valid        (free_valid),
+    .free_index        (free_index),
     .reissued          (reissued),
     .link_lines_zero   (link_lines_zero),
     .queue_empty       (queue_empty),

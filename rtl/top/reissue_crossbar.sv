@@ -1,9 +1,9 @@
-// The reissue crossbar collects drain entries from the draining slice, schedules tokens and
-// reissued lines onto the request stations, fetches writeback data from the origin slice and
-// carries it on one data trunk to the survivor's station, and collects the survivor's
-// decision. A schedule decision is taken at most every second cycle; its flits reach the
-// station five and six cycles later, and the decision returns nine cycles later. The queue's head is
-// issued from the decision's register, one cycle after the decision.
+// The reissue crossbar collects drain entries from the draining slice's station, schedules tokens and
+// reissued lines onto the request stations, fetches writeback data from the origin slice and carries it on
+// one data trunk to the survivor's station, and collects the survivor's decision. A schedule decision is
+// taken at most every second cycle, and the queue's head is issued from its register one cycle later. A drain
+// token reaches its station one cycle after the decision, a reissued line or an epoch token seven cycles
+// after it, when the fetched data is on the trunk, and the survivor's decision is sampled at the eleventh.
 module reissue_crossbar
   import fagnano_pkg::*;
 (
@@ -11,11 +11,12 @@ module reissue_crossbar
   input  logic                             rst_n,
 
   // drain collection
-  input  logic [3:0][1:0]                  xbar_drain_valid,
-  input  logic [3:0][2*ENTRY_WIDTH-1:0]    xbar_drain_entry,
-  output logic [3:0]                       xbar_drain_ready,
+  input  logic [3:0][1:0]                  drain_valid,
+  input  logic [3:0][2*ENTRY_WIDTH-1:0]    drain_entry,
+  output logic [3:0]                       drain_ready,
   input  logic [3:0]                       drain_grant,
-  input  logic [1:0]                       drain_room_next,
+  input  logic [3:0]                       drain_room_next,
+  output logic [3:0]                       drain_in_flight,
   output logic [1:0]                       collect_valid,
   output logic [1:0]                       collect_origin,
   output logic [1:0]                       write_valid,
@@ -52,6 +53,7 @@ module reissue_crossbar
   input  logic                             memory_test,
 
   // tokens
+  input  logic [3:0]                       steer_writeback,
   input  logic [3:0]                       drain_token_request,
   input  logic                             epoch_token_request,
   input  logic [3:0]                       epoch_mask,
@@ -68,68 +70,85 @@ module reissue_crossbar
   output logic [FLIT_WIDTH-1:0]            trunk_flit,
 
   // writeback data fetch and decisions
-  output logic [3:0]                       xbar_fetch_valid,
-  output logic [3:0][5:0]                  xbar_fetch_index,
-  input  logic [3:0]                       xbar_fetch_data_valid,
-  input  logic [3:0][DATA_WIDTH-1:0]       xbar_fetch_data,
+  output logic [3:0]                       fetch_valid,
+  output logic [3:0][5:0]                  fetch_index,
+  input  logic [3:0]                       fetch_data_valid,
+  input  logic [3:0][DATA_WIDTH-1:0]       fetch_data,
   input  logic [3:0]                       xbar_rsp_valid,
   input  logic [3:0]                       xbar_rsp_hold
 );
 
-  localparam int STAGES = 9;
+  localparam int STAGES = 11;
+  localparam int DRAIN_STAGE = 1;
+  localparam int FLIT_STAGE = 7;
   localparam logic [1:0] KIND_REISSUE = 2'd0;
   localparam logic [1:0] KIND_DRAIN = 2'd1;
   localparam logic [1:0] KIND_EPOCH = 2'd2;
 
-  // drain collection
-  logic [1:0]                   take_valid;
-  logic [1:0]                   take_origin;
-  logic [1:0][ENTRY_WIDTH-1:0]  take_entry;
-  logic                         drain_room;
-
-  // The take logic has its own copy of the ready registers, so that the copy driving each partition's
-  // pin can be placed near that partition.
+  // drain ready registers
+  // The take logic has its own copy of the ready registers, so that the copy driving each station can be
+  // placed near that station. A ready in cycle t is at the pin in t + 1, and the entries taken there come
+  // from the station in t + 2.
   logic [3:0] drain_ready_local;
+  logic [3:0] drain_ready_pin;
+  logic [3:0] drain_ready_taken;
+  logic [1:0] readies_in_flight;
+  logic       drain_room;
 
-  always_comb begin
-    take_valid = '0;
-    take_entry = '0;
-    take_origin = '0;
-    for (int slice = 0; slice < 4; slice++) begin
-      if (drain_ready_local[slice]) begin
-        take_valid = take_valid | xbar_drain_valid[slice];
-        take_entry = take_entry | xbar_drain_entry[slice];
-        take_origin = take_origin | 2'(slice);
-      end
-    end
-  end
-
-  // The queue gives the room left after this cycle for a take of none and of two entries. A cycle in which a
-  // drain port is ready counts as a take of two, whatever the partition sends, so the ready registers do not
-  // wait for the partitions' late drain outputs. Near a full queue the ready then falls for one cycle where an
-  // exact count would have kept it; the places that can be filled are the same.
-  assign drain_room = drain_room_next[|drain_ready_local];
-
-  // The walker pulses ctl_drain_done in the cycle after its last entry is taken, and link_active
-  // falls two cycles after that. Entries are written to the queue two cycles after they are
-  // taken, so link_active falls in the cycle after the last write.
-  logic [1:0][ENTRY_WIDTH-1:0] collect_entry;
+  // The queue gives the room left after this cycle for none to three readies in flight. Each ready counts as
+  // a take of two entries, whatever the partition sends, because its entries reach the centre two cycles
+  // after it. Near a full queue the ready then falls for a few cycles where an exact count would have kept
+  // it; the places that can be filled are the same.
+  assign readies_in_flight = 2'(|drain_ready_local) + 2'(|drain_ready_pin) + 2'(|drain_ready_taken);
+  assign drain_room = drain_room_next[readies_in_flight];
+  assign drain_in_flight = drain_ready_local | drain_ready_pin | drain_ready_taken;
 
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
-      xbar_drain_ready <= '0;
+      drain_ready <= '0;
     end else begin
-      xbar_drain_ready <= drain_grant & {4{drain_room}};
+      drain_ready <= drain_grant & {4{drain_room}};
     end
   end
 
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_ready_local <= '0;
+      drain_ready_pin <= '0;
+      drain_ready_taken <= '0;
     end else begin
       drain_ready_local <= drain_grant & {4{drain_room}};
+      drain_ready_pin <= drain_ready_local;
+      drain_ready_taken <= drain_ready_pin;
     end
   end
+
+  // drain collection
+  logic [1:0]                   take_valid;
+  logic [1:0]                   take_origin;
+  logic [1:0][ENTRY_WIDTH-1:0]  take_entry;
+
+  // The station's entries pass only this select before the collect register.
+  always_comb begin
+    take_valid = '0;
+    take_entry = '0;
+    take_origin = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (drain_ready_taken[slice]) begin
+        take_valid = take_valid | drain_valid[slice];
+        take_entry = take_entry | drain_entry[slice];
+        take_origin = take_origin | 2'(slice);
+      end
+    end
+  end
+
+  // entries come from a station only for a ready two cycles earlier
+  for (genvar slice = 0; slice < 4; slice++) begin : g_take_check
+    a_take: assert property (@(posedge clk) disable iff (!rst_n)
+                             drain_valid[slice] != 2'b00 |-> drain_ready_taken[slice]);
+  end
+
+  logic [1:0][ENTRY_WIDTH-1:0] collect_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,7 +189,6 @@ module reissue_crossbar
   logic [1:0]            head_link;
   logic                  head_ready;
   logic                  schedule_free;
-  logic [3:0]            drain_pick;
 
   assign head_origin = head_entry[55:54];
   assign head_writeback = head_entry[OPCODE_LSB +: 3] == OPCODE_WRITEBACK;
@@ -182,21 +200,50 @@ module reissue_crossbar
                       && |(head_free_link & link_live & ~slice_busy) && return_room;
   assign schedule_free = !stage[1].valid && !memory_test;
 
+  // Flits still to come on each request path from decisions in flight: first flits and epoch tokens at
+  // FLIT_STAGE, second flits one stage later.
+  function automatic logic [3:0] first_uses(input stage_t entry);
+    return entry.valid && entry.kind != KIND_DRAIN ? entry.stations : 4'b0000;
+  endfunction
+
+  function automatic logic [3:0] second_uses(input stage_t entry);
+    return entry.valid && entry.kind == KIND_REISSUE && entry.two_flits ? entry.stations : 4'b0000;
+  endfunction
+
+  // A drain token goes to its station in the cycle after the decision, long before the flits of earlier
+  // decisions, so it waits while its station still has a reissued flit or an epoch token to come in or after
+  // the token's cycle. It also waits one cycle behind a writeback's first flit, whose second flit takes the
+  // station in the token's cycle. The token then never meets another use of the path and arrives behind
+  // every line already sent or scheduled to the failing slice.
+  logic [3:0] flits_due;
+  logic [3:0] drain_clear;
+  logic [3:0] drain_pick;
+
+  always_comb begin
+    flits_due = steer_writeback | second_uses(stage[FLIT_STAGE - DRAIN_STAGE + 1]);
+    for (int j = 1; j <= FLIT_STAGE - DRAIN_STAGE; j++) begin
+      flits_due = flits_due | first_uses(stage[j]);
+    end
+  end
+
+  assign drain_clear = drain_token_request & ~flits_due;
+
   always_comb begin
     drain_pick = '0;
     for (int link = 3; link >= 0; link--) begin
-      if (drain_token_request[link]) begin
+      if (drain_clear[link]) begin
         drain_pick = 4'b0001 << link;
       end
     end
   end
 
+  // While a drain token waits nothing else is scheduled, so it goes in the first cycle its path is clear.
   always_comb begin
     decision = '0;
     decision.slot = allocate_slot;
     if (schedule_free) begin
       if (|drain_token_request) begin
-        decision.valid = 1'b1;
+        decision.valid = |drain_clear;
         decision.kind = KIND_DRAIN;
         decision.stations = drain_pick;
       end else if (epoch_token_request) begin
@@ -212,10 +259,6 @@ module reissue_crossbar
     end
   end
 
-  // The head leaves the queue from the decision's register, so the head's loop through the table and the
-  // schedule ends at that register and not at the return buffer's clock gates. No decision can follow in
-  // that cycle, and the next head is in place for the one after it.
-  assign issue = stage[1].valid && stage[1].kind == KIND_REISSUE;
   assign drain_token_sent = decision.valid && decision.kind == KIND_DRAIN ? drain_pick : 4'b0000;
   assign epoch_token_sent = decision.valid && decision.kind == KIND_EPOCH;
 
@@ -227,66 +270,76 @@ module reissue_crossbar
     end
   end
 
+  // The head leaves the queue from the decision's register, so the head's loop through the table and the
+  // schedule ends at that register and not at the return buffer's clock gates. No decision can follow in
+  // that cycle, and the next head is in place for the one after it.
+  assign issue = stage[1].valid && stage[1].kind == KIND_REISSUE;
+
   // fetch of writeback data, from the decision
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      xbar_fetch_valid <= '0;
+      fetch_valid <= '0;
     end else begin
-      xbar_fetch_valid <= decision.valid && decision.kind == KIND_REISSUE && decision.two_flits
-                          ? 4'b0001 << head_origin : 4'b0000;
+      fetch_valid <= decision.valid && decision.kind == KIND_REISSUE && decision.two_flits
+                     ? 4'b0001 << head_origin : 4'b0000;
     end
   end
 
-  // one copy of the index for each partition, placed near its pins
+  // one copy of the index for each station
   (* keep *) always_ff @(posedge clk) begin
-    xbar_fetch_index <= {4{head_entry[53:48]}};
+    fetch_index <= {4{head_entry[53:48]}};
   end
 
-  // path claims in front of the station cycle
-  logic [3:0] first_flit_stations;
-  logic [3:0] second_flit_stations;
-
-  assign first_flit_stations = stage[5].valid && stage[5].kind == KIND_REISSUE
-                               ? stage[5].stations : 4'b0000;
-  assign second_flit_stations = stage[6].valid && stage[6].kind == KIND_REISSUE
-                                && stage[6].two_flits ? stage[6].stations : 4'b0000;
-
-  assign path_claimed_writeback = stage[3].valid ? stage[3].stations : 4'b0000;
-  assign path_claimed = (stage[4].valid ? stage[4].stations : 4'b0000)
-                        | (stage[5].two_flits ? first_flit_stations : 4'b0000);
+  // Path claims one and two cycles ahead of the station cycle. Drain tokens need none, because their
+  // slice is no longer live when they are requested, so the only new flit that can still reach its
+  // station is the second flit of a writeback, which the token waits for.
+  assign path_claimed = first_uses(stage[FLIT_STAGE - 1]) | second_uses(stage[FLIT_STAGE]);
+  assign path_claimed_writeback = first_uses(stage[FLIT_STAGE - 2]);
 
   // station use
-  assign reissue_first = first_flit_stations;
-  assign reissue_second = second_flit_stations;
-  assign drain_token = stage[5].valid && stage[5].kind == KIND_DRAIN ? stage[5].stations : 4'b0000;
-  assign epoch_token = stage[5].valid && stage[5].kind == KIND_EPOCH ? stage[5].stations : 4'b0000;
+  assign reissue_first = stage[FLIT_STAGE].valid && stage[FLIT_STAGE].kind == KIND_REISSUE
+                         ? stage[FLIT_STAGE].stations : 4'b0000;
+  assign reissue_second = second_uses(stage[FLIT_STAGE + 1]);
+  assign epoch_token = stage[FLIT_STAGE].valid && stage[FLIT_STAGE].kind == KIND_EPOCH
+                       ? stage[FLIT_STAGE].stations : 4'b0000;
+  assign drain_token = stage[DRAIN_STAGE].valid && stage[DRAIN_STAGE].kind == KIND_DRAIN
+                       ? stage[DRAIN_STAGE].stations : 4'b0000;
 
-  // data trunk, bank 0 three cycles after the decision and bank 1 one cycle later
+  // Data trunk. Bank 0 of a fetch reaches the centre five cycles after the fetch register, which is loaded
+  // with the decision, and is on the trunk at FLIT_STAGE. Bank 1 follows one cycle later.
   logic [HEADER_WIDTH-1:0] trunk_header;
   logic [DATA_WIDTH-1:0]   trunk_data;
-  logic [DATA_WIDTH-1:0]   fetch_data;
+  logic [DATA_WIDTH-1:0]   fetched;
 
-  assign return_read_slot = stage[4].slot;
+  assign return_read_slot = stage[FLIT_STAGE - 1].slot;
 
   always_comb begin
-    fetch_data = '0;
+    fetched = '0;
     for (int slice = 0; slice < 4; slice++) begin
-      if (xbar_fetch_data_valid[slice]) begin
-        fetch_data = fetch_data | xbar_fetch_data[slice];
+      if (fetch_data_valid[slice]) begin
+        fetched = fetched | fetch_data[slice];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage[4].valid) begin
+    if (stage[FLIT_STAGE - 1].valid) begin
       trunk_header <= return_read_entry[HEADER_WIDTH-1:0];
     end
-    trunk_data <= fetch_data;
+    trunk_data <= fetched;
   end
 
   assign trunk_flit = {trunk_header, trunk_data};
 
-  // survivor decision
+  // fetched data arrives one cycle ahead of each flit of a reissued writeback
+  a_fetch_first: assert property (@(posedge clk) disable iff (!rst_n)
+                                  second_uses(stage[FLIT_STAGE - 1]) != 4'b0000
+                                  |-> fetch_data_valid != 4'b0000);
+  a_fetch_second: assert property (@(posedge clk) disable iff (!rst_n)
+                                   second_uses(stage[FLIT_STAGE]) != 4'b0000
+                                   |-> fetch_data_valid != 4'b0000);
+
+  // survivor decision, three cycles after the first flit at the pin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decide_valid <= 1'b0;

@@ -15,7 +15,8 @@ module reissue_queue
   input  logic [1:0]                       collect_origin,
   input  logic [1:0]                       write_valid,
   input  logic [1:0][ENTRY_WIDTH-1:0]      write_entry,
-  output logic [1:0]                       drain_room_next,
+  input  logic [3:0]                       drain_in_flight,
+  output logic [3:0]                       drain_room_next,
 
   // head and return buffer
   output logic                             head_valid,
@@ -29,8 +30,8 @@ module reissue_queue
   input  logic                             decide_hold,
 
   // writeback entry free at the origin slice
-  output logic [3:0]                       xbar_free_valid,
-  output logic [3:0][5:0]                  xbar_free_index,
+  output logic [3:0]                       free_valid,
+  output logic [3:0][5:0]                  free_index,
 
   // status
   output logic                             reissued,
@@ -289,25 +290,26 @@ module reissue_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      xbar_free_valid <= '0;
+      free_valid <= '0;
       reissued <= 1'b0;
     end else begin
-      xbar_free_valid <= accept && decided_entry[OPCODE_LSB +: 3] == OPCODE_WRITEBACK
-                         ? 4'b0001 << decided_entry[55:54] : 4'b0000;
+      free_valid <= accept && decided_entry[OPCODE_LSB +: 3] == OPCODE_WRITEBACK
+                    ? 4'b0001 << decided_entry[55:54] : 4'b0000;
       reissued <= accept;
     end
   end
 
-  // one copy of the index for each partition, placed near its pins
+  // one copy of the index for each station
   (* keep *) always_ff @(posedge clk) begin
-    xbar_free_index <= {4{decided_entry[53:48]}};
+    free_index <= {4{decided_entry[53:48]}};
   end
 
   // places and lines of each link
-  // The counts lag the take by one cycle: the entries taken in the last cycle, now in the crossbar's collect
-  // stage, are added wherever a count is read. The take itself comes late from the partitions' drain outputs,
-  // so the room is given for a take of none (bit 0) and of two entries (bit 1), and the crossbar selects by
-  // its ready registers alone: a cycle with a drain port ready counts as a take of two.
+  // The counts take the entries from the crossbar's collect stage on, so they lag the take at the pin by
+  // two cycles. The room is given for none to three readies in flight (bit k for k of them), each a take of
+  // two entries, and the crossbar selects by its ready registers alone. An entry taken at the pin but not
+  // yet collected has its ready still in flight, which keeps queue_empty and its link's
+  // link_lines_zero low.
   logic [9:0]      places_counted;
   logic [9:0]      places_used;
   logic [9:0]      places_kept;
@@ -319,10 +321,11 @@ module reissue_queue
   assign places_used = places_counted + 10'(collect_count);
   assign places_kept = places_used - 10'(accept);
 
-  assign drain_room_next[0] = places_kept <= 10'(PLACES - 2);
-  assign drain_room_next[1] = places_kept + 10'd2 <= 10'(PLACES - 2);
+  for (genvar readies = 0; readies < 4; readies++) begin : g_room
+    assign drain_room_next[readies] = places_kept <= 10'(PLACES - 2 - 2 * readies);
+  end
 
-  assign queue_empty = places_used == 10'd0;
+  assign queue_empty = places_used == 10'd0 && drain_in_flight == 4'b0000;
 
   always_comb begin
     for (int link = 0; link < 4; link++) begin
@@ -344,7 +347,7 @@ module reissue_queue
   end
 
   for (genvar link = 0; link < 4; link++) begin : g_lines
-    assign link_lines_zero[link] = link_lines[link] == 9'd0;
+    assign link_lines_zero[link] = link_lines[link] == 9'd0 && !drain_in_flight[link];
   end
 
 endmodule
