@@ -104,7 +104,7 @@ Steering                   XOR fold of the line address, row select and read of 
                            hold check, held-line filter
 Request crossbar           a station under each partition, selecting a new or a reissued flit,       about 1,230
                            with its output register, and the new-request trunk from the centre
-Reissue crossbar           reissue schedule, drain entry collection, writeback fetch, one shared     about 620
+Reissue crossbar           reissue schedule, drain entry collection, writeback fetch, one shared     about 690
                            data trunk between the failed slice's station and the survivor's station
 Reissue queue              two SRAM banks of 256 x 64 bits, return buffer of eight lines, counts     about 750
                            of queued, returned and in-flight lines for each link
@@ -337,14 +337,14 @@ Sequence
    failure hold and is rewritten to its alternate, so its buckets stay held but already name a survivor. From
    then on nothing is steered, reissued or released towards the failing link.
 2. It sends a drain token through the reissue schedule to the slice's request path, behind the last request
-   steered there. The schedule claims the path ahead of the station, so a token can't come between the two flits
-   of a writeback. The slice holds everything that arrives after the token.
+   steered there and the last line scheduled there (section Reissue schedule), so a token can't come between the
+   two flits of a writeback. The slice holds everything that arrives after the token.
 3. When the token reaches the decision stage the walker starts. It reads every set through the bypass, sends each
    valid way as a drain entry with its home tag and writeback index, and clears its valid bit. At two ways a row
    gives two entries, so the walker reads one row a cycle and sends two entries a cycle while
    ``xbar_drain_ready`` is high.
 4. The top writes the entries into the reissue queue, two a cycle. On the walker's ``ctl_drain_done`` the
-   controller drops ``ctl_link_enable``, and ``linkN_active`` falls at the edge that writes the last pair.
+   controller drops ``ctl_link_enable``, and ``linkN_active`` falls (section Drain time gives the edges).
 5. The top reissues each queued line to the slice that the table names, fetching writeback data from the failed
    slice. A reissued line waits in the return buffer until the survivor decides, and goes back into the queue if it
    is held. When a survivor accepts a reissued writeback, the top frees the entry in the failed slice.
@@ -374,25 +374,30 @@ Edge       Event
 ========== ===================================================================================================
 1          the slice registers ``linkN_up`` low (``ctl_link_up``)
 2          the controller marks the link failing, sets the failure holds and rewrites the table rows
-3 to 6     the drain token passes the first four stages of the reissue schedule
-7          the token is in the station output register
-8          the token is in the partition's input register
-9          the token is in the decision stage and starts the walker
-11         the tracker SRAM reads set 0
-12 to 75   a pair of entries each cycle in the drain output register, 64 cycles for 128 entries
-76         last pair in the station register (the 128-bit drain bus is registered under the partition),
+3          the drain token is in the reissue schedule's decision register
+4          the token is in the station output register
+5          the token is in the partition's input register
+6          the token is in the decision stage and starts the walker
+8          the tracker SRAM reads set 0
+9 to 72    a pair of entries each cycle in the drain output register, 64 cycles for 128 entries
+73         last pair in the station register (the 128-bit drain bus is registered under the partition),
            ``ctl_drain_done``
-77         last pair in the collection register at the centre, ``ctl_link_enable`` low
-78         last pair written to the queue banks, ``linkN_active`` low
+74         last pair in the collection register at the centre, ``ctl_link_enable`` low
+75         last pair in the queue's write register, ``linkN_active`` low
+76         last pair written to the queue banks
 ========== ===================================================================================================
 
-A full tracker drains in 78 cycles. The schedule takes a decision at most every other cycle, so the token waits one
-more cycle when a reissued line was scheduled in the cycle before, and the worst single drain is 79 cycles against
-the limit of 150 in the requirements. The walker doesn't stop, because the queue has room whenever at most one other
-failed link has lines in it. A failure forced through FAIL_SET starts at edge 2 in the same way. The testbench
-(``signoff run signoff/fagnano.toml --only design,bench`` at commit 14b4ccc) measured 78 cycles for a full tracker
-and at most 81 over all runs. The 81-cycle drains are forced failures, which the testbench counts from its register
-write, a few cycles before the core sees it.
+A full tracker drains in 75 cycles. The schedule takes a decision at most every other cycle, so the token waits one
+more cycle when a reissued line was scheduled in the cycle before. It also waits while a line or an epoch token
+scheduled to the slice before the failure is still to reach its station, up to seven cycles, and one cycle behind
+the first flit of a writeback steered there in the cycle of the failure (section Reissue schedule). The worst
+single drain is therefore 82 cycles against the limit of 150 in the requirements. The walker doesn't stop, because
+the queue has room whenever at most one other failed link has lines in it. A failure forced through FAIL_SET
+starts at edge 2 in the same way. The testbench (``signoff run signoff/fagnano.toml --only design,bench`` at commit
+17178d0) measured 75 cycles for a full tracker and at most 79 over all runs for drains that did not wait for
+another. The 78-cycle drains are forced failures, which the testbench counts from its register write, a few
+cycles before the core sees it, and the 79-cycle one is the ``third_failure`` run's, whose token waited four cycles
+for lines scheduled to its link.
 
 A failure during a memory test has nothing to drain, because a test runs only with no line outstanding, but its
 walker waits for the test to release the SRAM ports. ``linkN_active`` then falls only after the test ends: a bench
@@ -426,7 +431,9 @@ buffer's entry 0 loads from entry 1 when that is valid and from the bank otherwi
 its load enable. On run 19's routed top the loop from the head buffer through the table, the schedule and back
 missed setup by 75 ps at SS on 121 of its registers and by 102 ps at the return buffer's clock gates, 520 ps of it
 before the decision (runs/20). Both are rewritten forms of the same logic, with the reasoning in the RTL's
-comments; no formal comparison of the old and new forms was run, and the testbench's figures did not change.
+comments; no formal comparison of the old and new forms was run, and the testbench's figures did not change. The
+loop still missed on run 21's routed top, so the issue now comes from the schedule's decision register (section
+Reissue schedule).
 
 Each bank does one access a cycle. Drain writes come first, then writes from the return buffer, then the one
 reissue read a cycle. A writeback's reissue also needs a fetch from the failed slice (at most one every two
@@ -441,10 +448,11 @@ reserved places, so a held reissued line always has a place to go back to, and a
 queue while lines are in flight. Without the reservation the queue and the return buffer could both fill, and
 reissue would stop for good.
 
-The schedule takes a reissued line at most every other cycle, and the line takes about nine cycles from its
-schedule to the survivor's decision reaching the top (four schedule stages, station register, partition stages 3
-to 5, return to the centre). So at most five lines are in flight, and eight return buffer entries keep reissue
-going at full rate.
+The schedule takes a reissued line at most every other cycle, and a line holds its return buffer entry for twelve
+cycles, from the end of the schedule's stage 1 until the cycle after ``decide_valid`` (section Reissue schedule).
+So at most six lines are in flight, and eight entries keep reissue going at full rate with two to spare for held
+lines that wait for a write port. A trial of the bench at commit 17178d0 with a monitor on the return buffer (not
+part of the testbench) saw at most seven entries in use and no cycle without room.
 
 Second and third failures
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,9 +463,9 @@ writeback buffer. Each bucket keeps one failure hold for each link, so a bucket 
 released while its lines are caught in the second drain.
 
 At two ways the queue holds the lines of four full slices, so a third failure always finds room and drains in the
-usual time (the testbench's ``third_failure`` run measured 78 cycles). At three or four ways it holds only two,
-and a third failure while it holds them waits for room. Two failures seen close together drain one after the
-other, because the queue takes two entries a cycle. See section Limits.
+usual time (the testbench's ``third_failure`` run measured 79 cycles at commit 17178d0). At three or four ways it
+holds only two, and a third failure while it holds them waits for room. Two failures seen close together drain one
+after the other, because the queue takes two entries a cycle. See section Limits.
 
 Recovery, degrade and moves
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -520,17 +528,125 @@ Completions
 Drain entries
 ~~~~~~~~~~~~~
 
-.. drain: to be written with the reissue crossbar's change
+The ready for the draining slice is a centre register (``drain_ready``), and the station puts it on the pin one
+cycle later. A pair that the walker offers while the pin's ready is high is transferred in that cycle. The
+station registers the pair and masks its valid bits with its own copy of the ready, so only transferred pairs
+reach the centre. There the pair passes an AND-OR select by slice, driven by a copy of the ready two cycles
+older, into the collect register, which adds the origin link. The write register then adds the table row.
+
+========= ===========================================================================
+Cycle     Drain pair
+========= ===========================================================================
+*t*       ``drain_ready`` high at the centre
+*t* + 1   ready at the pin, pair transferred from the walker's output register
+*t* + 2   pair in the station register, at the centre as ``drain_valid`` and ``drain_entry``
+*t* + 3   collect register, origin link added
+*t* + 4   write register, table row added, banks written at the end of the cycle
+========= ===========================================================================
+
+No buffer is added, because the queue is the buffer. Its counts take a pair from the collect register on, so
+three readies can have takes that no count holds yet: the one in the station register, the one at the pin and the
+one that the ready register holds now. Each counts as a take of two entries whatever the walker sends. The next
+ready is given only if the places counted, two for each of those readies and two for the next take, fit in the
+512 places. With the ready high all along it therefore falls once 505 places are counted, four places earlier
+than before the station, and near a full queue it can drop for up to three cycles where an exact count would keep
+it. This never stops a drain at two ways while a survivor is left, because the queue then holds the lines of at
+most three slices (384 places).
+
+Two counts must also hold the pairs on their way. The failure holds are released and a failed link recovers only
+when ``link_lines_zero`` is high, and a memory test starts only when ``queue_empty`` is high. Both are held low
+while the ready to the slice (to any slice for ``queue_empty``) was high in any of the last three cycles, so a pair
+taken at the pin can't be missed whatever the timing of ``ctl_drain_done``. For a drained link with lines this
+costs nothing, because their reissue takes far longer, and for one with none it delays the release by three
+cycles.
+
+A drain that waits for another starts when the grant moves to it, and its ready reaches the pin one cycle later
+than before the station, so a waited drain is one cycle longer (section Limits). An assertion in the crossbar
+checks that entries arrive from a slice only two cycles after its ready.
 
 Writeback fetch and free
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. fetch and free: to be written with the reissue crossbar's change
+The fetch register (``fetch_valid``, ``fetch_index``) is loaded with the schedule decision, so a decision in
+cycle *d* has its fetch at the pin in *d* + 2. The partition gives bank 0 at the pin three cycles later and bank 1
+in the cycle after (link slice partition specification, section Timing at the ports), and the station delivers
+them to the centre in *d* + 6 and *d* + 7. The centre takes the data through an AND-OR select by
+``fetch_data_valid`` into the trunk register, so bank 0 is on the trunk in *d* + 7 and bank 1 in *d* + 8. These
+are the cycles in which the survivor's station loads the two flits (section Reissue schedule). The data path is
+three cycles longer than before the stations and the partition's fetch register (the fetch station, the
+partition's register and the data station).
+
+The fetch needs no buffer, because the data comes back at a fixed latency. After the drain the failed slice's bank
+port serves only fetches, and the schedule sends at most one fetch every two cycles, as the partition requires. An
+assertion in the crossbar checks that fetched data arrives one cycle ahead of each flit of a reissued writeback.
+
+The free of an accepted writeback is loaded into the free register (``free_valid``, ``free_index``) one cycle
+after ``decide_valid`` and reaches the pin one cycle later. It is the last thing the top sends to the failed slice
+about that line, and it reaches the pin no later than the ``ctl_link_enable`` of a recovery. The last accepted line
+makes ``link_lines_zero`` high in the cycle after ``decide_valid``, together with its free register, so the enable
+register that a recovery raises is loaded at the same edge as the free's station register. The slice's free map
+takes a free in any cycle, so a recovered slice has its writeback buffer empty before it takes a request.
 
 Reissue schedule
 ~~~~~~~~~~~~~~~~
 
-.. schedule: to be written with the reissue crossbar's change
+The schedule takes a decision at most every other cycle: a drain token first, then an epoch token, then the
+queue's head. The decision is registered in the stage pipeline, and each use of a station is taken from one
+stage register.
+
+======= ==========================================================================================
+Stage   Use (cycles after the decision)
+======= ==========================================================================================
+0       decision, fetch register loaded for a writeback
+1       decision register: a drain token at its station's input, the head leaves the queue for the
+        return buffer (``issue``)
+5       claim of the station for a new writeback's second flit (``path_claimed_writeback``)
+6       claim of the station for a new flit (``path_claimed``), return buffer read for the trunk header
+7       first flit or epoch token at the station's input, bank 0 on the trunk
+8       second flit of a writeback at the station's input, bank 1 on the trunk
+11      survivor's decision at its pin (``xbar_rsp``), sampled by the crossbar
+12      ``decide_valid`` to the return buffer
+======= ==========================================================================================
+
+The flit stage follows from the fetch (section Writeback fetch and free). A flit at the station's input in stage 7
+is at the pin in stage 8, and the slice decides three cycles later, so the crossbar samples ``xbar_rsp`` in stage
+11, straight from the slice's decision register like the home port.
+
+A drain token carries no data, so it goes to its station from the decision register. The worst drain is the
+tightest budget of the design, and a token at the flit stage would make every drain six cycles longer. The token
+needs no path claim, because its slice is no longer live from the cycle in which the token is requested. The only
+new flit that can still reach that station is the second flit of a writeback whose first flit was steered in the
+cycle of the failure, and the token waits one cycle behind such a first flit. Decisions taken before the failure
+can still have reissued flits or an epoch token on their way to the slice, up to stage 8. The token waits while
+any of them would reach the station in or after the token's cycle, so it never meets one on the path and arrives
+behind every line scheduled to the slice. A waiting token holds the schedule, so it leaves in the first cycle
+that is clear. The wait is at most seven cycles, after a writeback scheduled to the slice in the cycle in which
+its failure is seen. A trial of the bench at commit 17178d0 with a monitor on the schedule (not part of the
+testbench) saw waits of two and four cycles in the ``reissue`` and ``third_failure`` runs and one cycle behind a
+new writeback in a ``mixed`` run. An assertion in the top checks that no request path has two uses in one cycle.
+
+Epoch tokens use the flit stage, so they stay in order with the reissued flits. A line scheduled before an epoch
+token reaches the slice before the token and is in the slice's snapshot. An earlier token would let a move finish
+while a line scheduled before it was still on its way, because the slice takes its snapshot when the token
+reaches its decision stage. A move's buckets stay held two cycles longer than with the token at stage 5, where it
+was before the stations.
+
+The steering keeps new requests off the cycles that the schedule has taken. It sees a claim one cycle ahead of the
+station for a first flit (stage 6 for first flits and epoch tokens, stage 7 for second flits) and two cycles
+ahead for a writeback, whose second flit would need the station in the following cycle (stage 5).
+
+The head leaves the queue from the decision register. On run 21's routed top the loop from the head buffer's row
+bits through the link select, the head's readiness, the schedule and ``issue`` to the return buffer's clock gate
+enables and the head buffer's load missed setup by 81.9 ps at SS (runs/21). Now the loop ends at the decision
+register, and the gate enables and the head buffer's load start from registers. This costs no cycle. The head is
+replaced one cycle later, at the end of stage 1, but no decision can be taken in stage 1, so the next head is in
+place for the next possible decision and the rate stays one line every other cycle. The fetch and the flits are
+timed from the decision, so the line's latency is unchanged too. The bench at commit 9be70aa, which has only this
+change, gives every figure of the base commit.
+
+The head's readiness reads each slice's busy from its station, one cycle later than the slice raises it and two
+once it is registered again at the centre. A head scheduled to a slice that has just turned busy is decided by
+the slice as usual, and a hold sends the line back to the queue, so the staler busy costs at most a retry.
 
 Snoops, queries and replies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -934,18 +1050,19 @@ Limits
 ------
 
 - The requirements accept 2 to 8 tracker ways, but the design accepts 2 to 4, and the specification takes two
-  (section Tracker ways). A full tracker holds 64 x ``WAYS`` lines. The drain has 15 cycles of fixed latency
-  (section Drain time), which leaves 135 cycles for entries at two a cycle, 270 lines, so five ways (320 lines)
-  miss the drain limit. The queue also holds two full slices only up to four ways, and the SRAM row and the link
-  tag's two way bits hold four ways. A testbench run with ``WAYS`` set to 4 drained a full tracker in 142 cycles.
+  (section Tracker ways). A full tracker holds 64 x ``WAYS`` lines. The drain has 11 cycles of fixed latency, and
+  its token can wait up to seven more (section Drain time), which leaves 132 cycles for entries at two a cycle, 264
+  lines, so five ways (320 lines) miss the drain limit. The queue also holds two full slices only up to four ways,
+  and the SRAM row and the link tag's two way bits hold four ways. A trial of the testbench with ``WAYS`` set to 4
+  drained a full tracker in 139 cycles at commit 17178d0.
 - At three or four ways a third failure while the queue holds the lines of two failed links waits for room, and
   its drain can exceed 150 cycles. The ``third_failure`` run with ``WAYS`` set to 4 measured 997 cycles. At two
   ways the queue always has room.
 - Two failures seen less than a drain apart drain one after the other, because the queue takes two entries a
-  cycle. At two ways the second drain ends about 66 cycles after the first and stays within 150 cycles. The
-  ``reissue`` run measured 141 cycles for two failures three cycles apart, and a trial testbench case with both
-  failures in the same cycle 144. A third failure in that window, or two failures at three or four ways, exceeds
-  150 cycles.
+  cycle. At two ways the second drain ends about 67 cycles after the first and stays within 150 cycles. At commit
+  17178d0 the ``reissue`` run measured 139 cycles for two failures three cycles apart, and a trial of that run with
+  both failures in the same cycle 142. A third failure in that window, or two failures at three or four ways,
+  exceeds 150 cycles.
 - With two links failed each survivor takes half the stream, which needs every tracker port cycle at one request
   a cycle, so snoop queries wait until busy holds requests (section Port use). With three links failed the one
   survivor takes the whole stream and accepts at most one request every two cycles.
