@@ -265,7 +265,7 @@ module fagnano
   );
 
   // Stations. STATION_STAGED selects the interfaces that pass a station register (development only).
-  localparam logic [5:0] STATION_STAGED = 6'b000000;
+  localparam logic [5:0] STATION_STAGED = 6'b010000;
 
   logic [3:0]            reissue_first;
   logic [3:0]            reissue_second;
@@ -831,25 +831,25 @@ module fagnano
 
   // snoops
   snoop_router u_snoop_router (
-    .clk               (core_clk),
-    .rst_n             (core_reset_n),
-    .lookup_valid      (snoop_lookup),
-    .lookup_row_index  (snoop_row_index),
-    .lookup_row        (shared_row),
-    .link_live         (link_live),
-    .link_failed       (link_failed),
-    .memory_test       (memory_test),
-    .xbar_snoop_valid  (snoop_offer),
-    .xbar_snoop_hdr    (snoop_hdr),
-    .xbar_snoop_ready  (snoop_grant),
-    .xbar_query_valid  (query_load),
-    .xbar_query_hdr    (query_hdr),
-    .xbar_query_ready  (query_ready_pin),
-    .xbar_answer_valid (answer_valid_slice),
-    .xbar_answer_code  (answer_code),
-    .xbar_reply_valid  (reply_load),
-    .xbar_reply_hdr    (reply_hdr),
-    .xbar_reply_ready  (reply_ready_pin)
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .lookup_valid     (snoop_lookup),
+    .lookup_row_index (snoop_row_index),
+    .lookup_row       (shared_row),
+    .link_live        (link_live),
+    .link_enable      (link_enable),
+    .memory_test      (memory_test),
+    .snoop_offer      (snoop_offer),
+    .snoop_taken      (snoop_taken),
+    .snoop_hdr        (snoop_hdr),
+    .snoop_grant      (snoop_grant),
+    .query_load       (query_load),
+    .query_hdr        (query_hdr),
+    .answer_valid     (answer_valid_slice),
+    .answer_code      (answer_code),
+    .reply_load       (reply_load),
+    .reply_hdr        (reply_hdr),
+    .reply_pending    (reply_pending)
   );
 
   // memory test

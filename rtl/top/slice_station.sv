@@ -337,14 +337,15 @@ module slice_station
   assign answer_valid = STAGED[SNOOP] ? answer_valid_copy : xbar_answer_valid;
   assign answer_code = STAGED[SNOOP] ? answer_code_copy : xbar_answer_code;
 
-  // replies, held until the slice takes them and dropped while the link is disabled
+  // Replies, held until the slice takes them. A reply is dropped in every cycle in which the slice sees its
+  // enable low, so that none passes in the cycle after a one-cycle low while control bypasses the station.
   logic                    reply_valid_copy;
   logic [HEADER_WIDTH-1:0] reply_hdr_copy;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       reply_valid_copy <= 1'b0;
-    end else if (!enable_copy) begin
+    end else if (!ctl_link_enable) begin
       reply_valid_copy <= 1'b0;
     end else if (reply_load) begin
       reply_valid_copy <= 1'b1;
