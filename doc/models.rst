@@ -83,7 +83,13 @@ What we had to decide
 - An accepted line goes on its link at once. A line that the transmitter had not
   started when the drain token came is the same as a copy that the link layer
   discards.
-- The snoop router reads the table and hands the query to the owner in one step.
+- The snoop router reads the table and hands the query to the owner in one step. In the
+  design the query passes the owner's station and reaches the slice two cycles after the
+  table read, while a drain or epoch token for a change that the read did not see enters
+  the slice at least seven cycles after it, so no token can come between the two and the
+  single step loses no case. Which link received the snoop, and the dropping of its reply
+  when that link's enable falls meanwhile, are timing of the link layer and are not in the
+  model.
 - Epoch tokens go to all three slices, and a drained slice acknowledges at once.
 - A move starts whenever a live link's bucket differs from the table rule, one move
   at a time, and the table rule is applied again when the move ends.

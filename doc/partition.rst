@@ -108,5 +108,9 @@ time and answers queries in order.
 A completion header from the link is retired in the slice and offered on ``xbar_cpl``. A snoop header from the link
 is offered on ``xbar_snoop``. The receive buffer entry and its credit are freed when the header has been taken.
 
+An offered snoop stays on ``xbar_snoop`` with the same header until it is taken. It is withdrawn in the cycle after
+``ctl_link_enable`` is low, and no snoop is offered while ``link_active`` is low. The top uses the header that
+the pin carries two cycles before the transfer and relies on this.
+
 ``mbist_start`` is given only while the slice is idle and the top holds every request. The test takes the SRAM
 ports for its whole run.

@@ -535,7 +535,71 @@ Reissue schedule
 Snoops, queries and replies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. snoops: to be written with the snoop router's change
+The router still takes one snoop at a time, round robin over the four slices, but it now sees each slice
+through its station. It grants a slice by a one-cycle pulse on ``snoop_grant``, which the station turns into
+``xbar_snoop_ready`` in the next cycle, and two cycles after the grant ``snoop_taken`` tells it whether the
+snoop was transferred. A grant that finds nothing (the snoop was withdrawn, or the station dropped it) sends
+the router back to its idle state. The query and the reply are loaded into the station's query and reply
+registers by one-cycle pulses (``query_load``, ``reply_load``), and each register holds its transfer until
+the slice takes it.
+
+The table below follows a snoop that finds the router idle, with cycle *O* the first in which the slice
+offers it.
+
+======= ====================== ===========================================================================
+Cycle   Place                  Event
+======= ====================== ===========================================================================
+O       partition pin          ``xbar_snoop_valid`` rises
+O+1     centre                 ``snoop_offer``, the router picks the slice
+O+2     centre                 ``snoop_grant``, the router takes the header from the station
+O+3     partition pin          ``xbar_snoop_ready``, transfer; the router finds the table row
+O+4     centre                 ``snoop_taken``, lookup on the shared table port
+O+5     centre                 ``query_load`` (or ``reply_load`` for a retry)
+O+6     partition pin          ``xbar_query_valid``, the owner's slice takes the query
+O+9     partition pin          ``xbar_answer_valid``
+O+10    centre                 ``answer_valid``
+O+11    centre                 ``reply_load``
+O+12    partition pin          ``xbar_reply_valid``, the source slice takes the reply
+======= ====================== ===========================================================================
+
+A queried snoop therefore takes 12 cycles from offer to reply at the partition pins, where it took 7 before the
+stations, and a snoop answered retry by the router takes 6 (3 before). The router starts a queried snoop every
+10 cycles (8 before) and a retried one every 4, as before, so a lookup still comes at most every fourth cycle.
+In the testbench's degrade run the mean snoop wait, counted at the link pins, went from 50.3 to 66.9 cycles and
+the longest from 142 to 183 (the bench at commits 28e9b65 and 6dd7eb6).
+
+No buffer is added. The router's own header register holds the one snoop it is working on, and it is reserved
+from the grant on, so a snoop that the slice transfers always has a place. The station's query register is
+always free when the router loads it, because the router loads no query before the last one has been answered,
+and a slice answers only a query it has taken. The reply register can still hold the last reply to a link whose
+credits have run out, so the router loads a reply only while ``reply_pending`` of that station is low and waits
+otherwise.
+
+The router takes the header in the grant cycle, from the slice's pin one cycle earlier, so that the row is found
+in the transfer cycle and the lookup reads the table from a register. This is safe because the slice keeps an
+offered snoop with the same header until it is taken. A snoop withdrawn while the slice's enable is low can't be
+replaced in time for the transfer, since the link restarts with no credits.
+
+A reply must not reach the slice if the slice saw its enable low at any cycle from the snoop's transfer to the
+reply's transfer, because the link layer discards the snoop while ``linkN_active`` is low. Once control passes
+the station the slice sees the centre's ``link_enable`` one cycle later. Three checks cover the window.
+
+- The station drops a snoop transferred while its copy of the enable is low.
+- The router marks the snoop lost if the source's ``link_enable`` is low in any cycle from the grant to the one
+  in which it decides to load the reply, and then drops the reply.
+- The station drops a held reply in every cycle in which the slice sees its enable low.
+
+For example, link 2 fails with an empty tracker and its forced failure is cleared during the drain. The centre's
+enable is then low for two cycles and the slice's one cycle later. A snoop that slice 2 transferred just before
+may be taken by the router after the centre's enable has risen again, so a check that starts at the take, as the
+router's did without the stations, lets its reply out on the re-enabled link. A link that names no table row when
+it fails (its buckets are still moving back after a recovery) gets no failure hold and recovers in the cycle after
+its drain, so its enable is low for one cycle only. The station's drop of a held reply follows the enable that
+the slice sees, so that no reply passes in the cycle after such a low while control still bypasses the station.
+
+The query reaches the owner's slice two cycles after the table read. A drain or epoch token for a failure or move
+that the read did not see enters the slice at least seven cycles after it, so the slice takes the query before the
+token, and an epoch acknowledge still waits for it.
 
 Link control and memory test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
