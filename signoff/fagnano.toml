@@ -415,11 +415,6 @@ text = ["default: state <= STATE_IDLE"]
 reason = "no input leads to an unused state code"
 
 [[coverage.exclude]]
-module = "snoop_router"
-text = ["if (|(xbar_query_valid & xbar_query_ready)) begin"]
-reason = "the router is the only source of queries and sends one only after the owner has answered the last, and the slice raises xbar_query_ready in the cycle after its answer"
-
-[[coverage.exclude]]
 module = "failover_controller"
 text = ["return sum[16] ? 16'hffff : sum[15:0];"]
 reason = "at two ways the queue holds every line of four full trackers, so no drain stalls and the 16-bit drain count can't saturate"
