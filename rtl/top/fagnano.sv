@@ -226,6 +226,17 @@ module fagnano
     .held_count      (held_count)
   );
 
+  // Busy is registered again at the centre, since it feeds the steering's hold and the reissue head's readiness.
+  logic [3:0] slice_busy;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      slice_busy <= '0;
+    end else begin
+      slice_busy <= station_busy;
+    end
+  end
+
   // steering
   table_row_t [TABLE_ROWS-1:0] table_rows;
   logic [3:0]                  link_live;
@@ -249,7 +260,7 @@ module fagnano
     .in_flit                (in_flit),
     .table_rows             (table_rows),
     .link_live              (link_live),
-    .slice_busy             (station_busy),
+    .slice_busy             (slice_busy),
     .path_claimed           (path_claimed),
     .path_claimed_writeback (path_claimed_writeback),
     .memory_test            (memory_test),
@@ -265,7 +276,7 @@ module fagnano
   );
 
   // Stations. STATION_STAGED selects the interfaces that pass a station register (development only).
-  localparam logic [5:0] STATION_STAGED = 6'b000000;
+  localparam logic [5:0] STATION_STAGED = 6'b100000;
 
   logic [3:0]            reissue_first;
   logic [3:0]            reissue_second;
@@ -712,7 +723,7 @@ module fagnano
     .head_free_link         (head_free_link),
     .link_live              (link_live),
     .link_failed            (link_failed),
-    .slice_busy             (station_busy),
+    .slice_busy             (slice_busy),
     .memory_test            (memory_test),
     .drain_token_request    (drain_token_request),
     .epoch_token_request    (epoch_token_request),

@@ -61,23 +61,30 @@ module failover_controller
     end
   end
 
-  // The slices leave reset one cycle after the top and report link_up one cycle later, so
-  // their status is ignored for the first two cycles. The links' state at reset comes from the
-  // slices' ctl_link_up, which samples the pin in reset too, one cycle later (no wire from the
-  // link pins crosses a partition to this block).
-  logic [1:0] settle;
+  // The slices' status comes through their stations and is registered again here, ahead of the table rule.
+  // link_up is not reset on the way (the slice samples the pin in reset too), so the links' state at reset is
+  // the pin three cycles earlier. The other status bits leave reset with the slices, one cycle after the top,
+  // and are valid here four cycles after the top's reset, so until then only the forced failures are seen.
+  logic [3:0] link_up_seen;
+  logic [3:0] degraded_seen;
+  logic [3:0] settle;
   logic       settled;
+
+  always_ff @(posedge clk) begin
+    link_up_seen <= ctl_link_up;
+    degraded_seen <= ctl_link_degraded;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle <= '0;
     end else begin
-      settle <= {settle[0], 1'b1};
+      settle <= {settle[2:0], 1'b1};
     end
   end
 
-  assign settled = settle[1];
-  assign link_degraded = settled ? ctl_link_degraded : 4'b0000;
+  assign settled = settle[3];
+  assign link_degraded = settled ? degraded_seen : 4'b0000;
 
   // link states
   logic [3:0] fail_event;
@@ -85,18 +92,18 @@ module failover_controller
   logic [3:0] hold_any;
   logic [3:0] release_hold;
 
-  assign fail_event = link_live & (forced | (settled ? ~ctl_link_up : 4'b0000));
+  assign fail_event = link_live & (forced | (settled ? ~link_up_seen : 4'b0000));
   assign drain_done_event = link_failing & ctl_drain_done;
-  assign recover_event = link_failed & ctl_link_up & ~forced & link_lines_zero & ~hold_any
+  assign recover_event = link_failed & link_up_seen & ~forced & link_lines_zero & ~hold_any
                          & {4{settled}};
   assign release_hold = link_failed & link_lines_zero & hold_any;
   assign link_failed_event = fail_event;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_live <= ctl_link_up & ~forced;
+      link_live <= link_up_seen & ~forced;
       link_failing <= '0;
-      link_failed <= ~ctl_link_up | forced;
+      link_failed <= ~link_up_seen | forced;
       ctl_link_enable <= '0;
     end else begin
       link_live <= (link_live & ~fail_event) | recover_event;
@@ -146,8 +153,9 @@ module failover_controller
     end
   end
 
-  // Drain time as seen at the pins. link_up fell one cycle before ctl_link_up, and link_active
-  // falls two cycles after the drain ends.
+  // Drain time as seen at the pins. The failure mark is the fourth edge to see link_up low (slice, station, the
+  // copy above, the mark), and link_active falls three edges after the drain done arrives (enable, station,
+  // slice).
   logic [3:0][15:0] drain_count;
 
   function automatic logic [15:0] saturating_add(input logic [15:0] value,
@@ -160,7 +168,7 @@ module failover_controller
   always_ff @(posedge clk) begin
     for (int link = 0; link < 4; link++) begin
       if (fail_event[link]) begin
-        drain_count[link] <= settled && !ctl_link_up[link] ? 16'd2 : 16'd1;
+        drain_count[link] <= settled && !link_up_seen[link] ? 16'd4 : 16'd1;
       end else begin
         drain_count[link] <= saturating_add(drain_count[link], 16'd1);
       end
@@ -173,7 +181,7 @@ module failover_controller
     end else begin
       for (int link = 0; link < 4; link++) begin
         if (drain_done_event[link]) begin
-          drain_cycles <= saturating_add(drain_count[link], 16'd2);
+          drain_cycles <= saturating_add(drain_count[link], 16'd3);
         end
       end
     end
