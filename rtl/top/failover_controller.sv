@@ -134,22 +134,41 @@ module failover_controller
     end
   end
 
+  // The drain port passes to the next failing link in the cycle that the draining link's ctl_drain_done
+  // arrives, so that the handoff waits for no register of its own. The done link's grant falls in the same
+  // cycle, because the crossbar merges the entries of every ready port.
+  logic [3:0] draining;
+
+  assign draining = link_failing & ~ctl_drain_done;
+
   always_comb begin
     for (int link = 0; link < 4; link++) begin
-      drain_grant[link] = link_failing[link];
+      drain_grant[link] = draining[link];
       for (int other = 0; other < 4; other++) begin
-        if (other != link && link_failing[other] && older[other][link]) begin
+        if (other != link && draining[other] && older[other][link]) begin
           drain_grant[link] = 1'b0;
         end
       end
     end
   end
 
+  // A failure of link_up asks for its drain token from the station's copy, one cycle ahead of the failure mark.
+  // The mark follows in the next cycle in every case, and neither it nor the station's copy, still low then,
+  // may ask again: a second token would restart the walker. The token still reaches the station after the last
+  // request steered to the link, since it spends five cycles in the schedule.
+  logic [3:0] token_early;
+  logic [3:0] token_early_seen;
+
+  assign token_early = link_live & ~ctl_link_up & ~token_early_seen & {4{settle[2]}};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_token_request <= '0;
+      token_early_seen <= '0;
     end else begin
-      drain_token_request <= (drain_token_request & ~drain_token_sent) | fail_event;
+      drain_token_request <= (drain_token_request & ~drain_token_sent) | (fail_event & ~token_early_seen)
+                             | token_early;
+      token_early_seen <= token_early;
     end
   end
 
