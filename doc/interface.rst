@@ -229,7 +229,7 @@ failed     its drain has ended; ``linkN_active`` is low until it recovers
 A live link fails when ``linkN_up`` is low or the link's forced-failure bit is set. From then on nothing is steered,
 reissued or released towards it. A failing link's slice finishes the requests already on their way to it, and then
 holds every request that reaches it. Its drain walker sends every outstanding line to the reissue queue, and
-``linkN_active`` falls in the cycle after the last line has been written to the queue. The drain time is counted
+``linkN_active`` falls a few cycles after the last line has been written to the queue. The drain time is counted
 from the cycle in which ``linkN_up`` is first seen low (or the forced-failure bit is set) to the cycle in which
 ``linkN_active`` falls, and is at most 150 cycles for a full tracker (64 x ``WAYS`` lines, 128 at two ways) when no
 other drain is running and at most one other failed link still has lines in the queue. Drains run one at a time, in
@@ -338,8 +338,10 @@ top's own logic. No port accepts a transfer while the logic behind it is in rese
 
 A reset of the core alone clears the slices, the reissue queue, the bucket table (to every bucket on its home link,
 no holds) and the link states (every link live unless its ``linkN_up`` is low or its forced-failure bit is set, in
-which case it starts failed with nothing to drain). Every outstanding line is forgotten and no completion is sent
-for it. The registers keep their values, and the counters restart from zero.
+which case it starts failed with nothing to drain). The link states are taken from ``linkN_up`` as it was two
+cycles before ``core_rst_n`` rises, and a change after that is handled after the reset like any other failure or
+recovery. Every outstanding line is forgotten and no completion is sent for it. The registers keep their values,
+and the counters restart from zero.
 
 A reset of the register port alone clears the registers and the AXI4-Lite port, and leaves the core running on its
 current table. A forced failure is kept in the core and stays in force until it is cleared by a write to

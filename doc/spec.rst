@@ -264,13 +264,35 @@ Write buffer and busy
 The slice raises ``ctl_busy`` when six or fewer write buffer entries are free, and the top holds new requests for
 that slice until it falls. Busy can only reach requests that have not yet passed the top's hold check at edge 1.
 When the decision at edge 5 uses an entry, the requests already past edge 1 are the ones at edges 1 to 4 of their
-own pipelines, four of them, and one more passes while busy is registered from the free count. So up to five
-requests are in flight when busy is seen, and six free entries cover them with one spare.
+own pipelines, four of them, and one more passes while busy is registered from the free count. Busy then passes
+the slice's station and is registered again at the centre before the hold check, and two more requests pass in
+those cycles. So up to seven requests are in flight when busy is seen, one more than the six free entries.
 
 The slice also holds an allocating request itself when no entry is free, counting the rows of requests already
-decided. This hold is the one that keeps rows from being lost, and busy only keeps it from acting in normal
-traffic. With eight entries, two rows can wait for a free port cycle before busy rises. Each entry is a whole
-row, so each entry beyond that costs about 100 flip-flops at two ways.
+decided. This hold is the one that keeps rows from being lost, and it takes the seventh request whenever the
+buffer has not written a row back in the meantime. That request is held either way, by the slice instead of by
+the top. With eight entries, two rows can wait for a free port cycle before busy rises. Keeping a spare as well
+would need busy at eight free entries, which would hold every request, or two more entries at about 100
+flip-flops each (every entry is a whole row). The partition is signed off with its thresholds this round, so
+we keep six and let the slice's hold take the seventh.
+
+The cost is small. We counted the holds by reason with a probe in a copy of the testbench (a trial, not part
+of the bench). None of the bench's runs reaches the slice's write buffer hold at commit 1446a07. The ``directed``
+run's burst of 20 requests to one slice (review finding R1) has 11 requests held with busy set, as at commit
+28e9b65, and ends two cycles later. A trial burst of 40 reads back to back to one slice has the slice hold 4 of
+them, and ends sooner, because the later busy also lets more requests through before it rises.
+
+============================================== ================ ================
+Case                                           Commit 28e9b65   Commit 1446a07
+============================================== ================ ================
+``workload``, ``accepted_per_kcycle``          266.4            269.0
+``degrade``, ``degraded_accepted_per_kcycle``  576.5            581.5
+R1 burst, held by the top for busy             11               11
+R1 burst, cycles until every request is taken  58               60
+40 reads (trial), held by the top for busy     47               51
+40 reads (trial), held by the slice            0                4
+40 reads (trial), cycles                       111              105
+============================================== ================ ================
 
 Busy is also raised when the transmit queue has four or fewer free entries, and when a snoop query has waited 16
 cycles for the port.
@@ -311,8 +333,8 @@ credits.
 The transmit queue holds 16 accepted lines (header with link tag and writeback index). A writeback leaves as two
 flits read from bank 0 and bank 1. Snoop replies go out ahead of queued lines. With busy raised at four free
 entries, a slice at 44% of the stream rides out a credit stall of about 27 cycles (12 lines) before the top holds
-its requests. Up to five requests can still be in flight when busy is seen, so in a long stall the slice holds one
-of them itself as transmit queue full. That hold is legal and has no other effect.
+its requests. Up to seven requests can still be in flight when busy is seen, so in a long stall the slice holds up
+to three of them itself as transmit queue full. That hold is legal and has no other effect.
 
 The receive buffer holds eight headers, which is the credit grant after ``link_active`` rises. A credit goes back
 when a header leaves the buffer. The loop from a credit to the header that uses it and back is about seven cycles
@@ -344,7 +366,7 @@ Sequence
    gives two entries, so the walker reads one row a cycle and sends two entries a cycle while
    ``xbar_drain_ready`` is high.
 4. The top writes the entries into the reissue queue, two a cycle. On the walker's ``ctl_drain_done`` the
-   controller drops ``ctl_link_enable``, and ``linkN_active`` falls at the edge that writes the last pair.
+   controller drops ``ctl_link_enable``, and ``linkN_active`` falls after the last pair has been written.
 5. The top reissues each queued line to the slice that the table names, fetching writeback data from the failed
    slice. A reissued line waits in the return buffer until the survivor decides, and goes back into the queue if it
    is held. When a survivor accepts a reissued writeback, the top frees the entry in the failed slice.
@@ -373,26 +395,33 @@ time as the interface specification counts it.
 Edge       Event
 ========== ===================================================================================================
 1          the slice registers ``linkN_up`` low (``ctl_link_up``)
-2          the controller marks the link failing, sets the failure holds and rewrites the table rows
+2          the station registers ``ctl_link_up``, and the controller asks for the drain token from it
+3          the controller's own copy of ``ctl_link_up`` is low
+4          the controller marks the link failing, sets the failure holds and rewrites the table rows
 3 to 6     the drain token passes the first four stages of the reissue schedule
 7          the token is in the station output register
 8          the token is in the partition's input register
 9          the token is in the decision stage and starts the walker
 11         the tracker SRAM reads set 0
 12 to 75   a pair of entries each cycle in the drain output register, 64 cycles for 128 entries
-76         last pair in the station register (the 128-bit drain bus is registered under the partition),
-           ``ctl_drain_done``
-77         last pair in the collection register at the centre, ``ctl_link_enable`` low
-78         last pair written to the queue banks, ``linkN_active`` low
+76         last pair in the station register (the 128-bit drain bus is registered under the partition)
+77         last pair in the collection register at the centre
+78         last pair written to the queue banks
+78         ``ctl_drain_done``, in the cycle after the walker's last pair is taken
+79         ``ctl_drain_done`` reaches the centre through the station, and the drain port passes to the next
+           failing link
+80         ``ctl_link_enable`` low at the centre
+81         ``ctl_link_enable`` low at the partition, through the station
+82         ``linkN_active`` low
 ========== ===================================================================================================
 
-A full tracker drains in 78 cycles. The schedule takes a decision at most every other cycle, so the token waits one
-more cycle when a reissued line was scheduled in the cycle before, and the worst single drain is 79 cycles against
+A full tracker drains in 82 cycles. The schedule takes a decision at most every other cycle, so the token waits one
+more cycle when a reissued line was scheduled in the cycle before, and the worst single drain is 83 cycles against
 the limit of 150 in the requirements. The walker doesn't stop, because the queue has room whenever at most one other
-failed link has lines in it. A failure forced through FAIL_SET starts at edge 2 in the same way. The testbench
-(``signoff run signoff/fagnano.toml --only design,bench`` at commit 14b4ccc) measured 78 cycles for a full tracker
-and at most 81 over all runs. The 81-cycle drains are forced failures, which the testbench counts from its register
-write, a few cycles before the core sees it.
+failed link has lines in it. A failure forced through FAIL_SET is marked failing at the edge after the core sees the
+write, and asks for its token at that edge. The testbench (``signoff run signoff/fagnano.toml --only design,bench``
+at commit 1446a07) measured 82 cycles for a full tracker and at most 84 over all runs. The 84-cycle drains are
+forced failures, which the testbench counts from its register write, a few cycles before the core sees it.
 
 A failure during a memory test has nothing to drain, because a test runs only with no line outstanding, but its
 walker waits for the test to release the SRAM ports. ``linkN_active`` then falls only after the test ends: a bench
@@ -540,7 +569,96 @@ Snoops, queries and replies
 Link control and memory test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. control: to be written with the failover controller's change
+The link control and memory test signals are levels and pulses with no handshake, so the station only adds its
+register and the interface needs no buffer. The table gives each signal's timing against the centre and what the
+centre does with it.
+
+=============================== ========== ==============================================================
+Signal                          Station    At the centre
+=============================== ========== ==============================================================
+``ctl_link_enable``             to slice   driven from the controller's register, at the pin one cycle
+                                           later, and ``link_active`` follows one cycle after the pin
+``ctl_link_up``                 from slice registered again in the controller before the table rule, and
+                                           the drain token is asked for from the station's copy
+``ctl_link_degraded``           from slice registered again in the controller before the table rule
+``ctl_busy``                    from slice registered again at the centre before the steering hold and the
+                                           reissue head's readiness
+``ctl_drain_done``              from slice straight into the link state registers and the drain grant
+``ctl_epoch_ack``               from slice straight into the move's acknowledge register
+``ctl_idle``                    from slice straight into the memory test sequencer's state
+``mbist_start``                 to slice   driven from the sequencer's start registers, one cycle later
+``mbist_done``, ``mbist_fail``  from slice straight into the sequencer, one cycle after the pin
+=============================== ========== ==============================================================
+
+``ctl_link_up`` and ``ctl_link_degraded`` feed the table rule, which rewrites every row in one cycle, so they get a
+second register in the controller. A failure of ``linkN_up`` is then marked at edge 4 (section Drain time) and a
+degrade starts its move two cycles later than before. The copies of ``ctl_link_up`` are not reset anywhere, so the
+links' state at a core reset is the pin as it was three cycles before the reset ends, which is two cycles before
+``core_rst_n`` rises. The other status bits leave reset with the slices, one cycle after the top, and reach the
+controller's copy four cycles after the top's reset ends. The controller therefore sees only forced failures in its
+first four cycles, where it used to wait two.
+
+The second register would add a cycle to every drain, so a failure of ``linkN_up`` asks for its drain token from the
+station's copy, one cycle ahead of the failure mark. The mark comes in the next cycle in every case, since the
+controller's copy is the station's one cycle later. Its own request for a token is dropped, and so is a second
+request from the station's copy, which is still low then. A second token would restart the walker at set 0, which
+the testbench showed in a first version of this change as drains two cycles longer. The token still reaches the
+station after the last request steered to the link, because it spends five cycles in the schedule and the link is
+marked failing one cycle after the token is decided. A forced failure asks for its token at the mark, as before.
+
+``ctl_busy`` feeds the steering's hold and the reissue head's readiness, so it also gets a second register, at the
+centre, and is two cycles staler than before. Section Write buffer and busy gives what that costs the early throttle
+(review finding C6) and why the slice's threshold stays. ``ctl_drain_done``, ``ctl_epoch_ack`` and ``ctl_idle`` each
+pass a few gates into a register, and we take them straight from the station to keep the drain short.
+
+The worst drain is the second of two failures in one cycle (review finding C4). Its chain crosses a station five
+times: ``ctl_link_up``, the first slice's ``ctl_drain_done``, the drain ready, its own ``ctl_drain_done`` and
+``ctl_link_enable``. The drain port now passes to the next failing link in the cycle that the first link's
+``ctl_drain_done`` arrives, and the done link's grant falls in that cycle. The crossbar merges the entries of every
+port that is ready, so two grants must never be high together. A failing slice with nothing to drain walks its sets
+without a ready and pulses ``ctl_drain_done`` while an older drain runs. Its grant was never high, so the older
+drain keeps the port. With the handoff in the done cycle the first slice's last pair is taken at the pin in cycle
+*L*, its ``ctl_drain_done`` is registered at *L* + 1 and reaches the centre at *L* + 2, the ready register is loaded
+at *L* + 3, and the second slice's first pair is taken in cycle *L* + 3.
+
+We also looked at granting the next link from the centre's count of collected entries, before the first slice's
+``ctl_drain_done``. The centre would need the number of lines that the walker will send, and it doesn't have it,
+because completions retire lines in the slice before the centre sees them, and a completion can wait in the receive
+buffer for as long as ``home_cpl_ready`` stays low. In the worst case, a last line in set 63, such a count would
+gain one cycle over the done at most. The grant therefore stays on ``ctl_drain_done``.
+
+======================================================== ============== ============== ==============
+Drain, in cycles at the pins                             Commit 28e9b65 Commit 0d85e2c Commit 1446a07
+======================================================== ============== ============== ==============
+full tracker (``full_drain``)                            79             83             82
+worst single drain over the bench                        82             84             84
+second of two failures three cycles apart (``reissue``)  142            147            145
+second of two failures in one cycle (trial)              145                           148
+full tracker at ``WAYS`` = 4 (trial)                     143                           146
+======================================================== ============== ============== ==============
+
+Commit 0d85e2c has the second registers without the early token and the handoff, and the third row is the bench's
+``waited_drain_cycles``. The trials are copies of the ``reissue`` and ``full_drain`` runs, with the three cycles
+between the two failures removed or ``WAYS`` set to 4. The station of the drain interface will add its ready
+register to the handoff, one cycle, and its entry register does not lengthen the drain, because ``linkN_active``
+follows the done, which already comes two edges after the last queue write. We expect the second of two failures in
+one cycle to drain in about 149 cycles with it, within the 150 of the requirements.
+
+DRAIN_CYCLES must equal the drain time at the pins (review finding C5). The controller loads a link's count with 4
+at the failure mark of a ``linkN_up`` failure, the fourth edge to see the pin low, and adds 3 when the drain done
+arrives, for the enable register, the station and the slice's ``link_active``. A forced failure counts from the
+core's forced-failure bit, as before. In a trial copy of the ``full_drain`` run DRAIN_CYCLES read 82, the same as
+the pins.
+
+The memory test start passes the station too, and done and fail come back one cycle later, together, since the slice
+holds its fail bits until the next start. If the core sees the start in cycle *s*, the sequencer holds every request
+and every reissue from cycle *s* + 1 and checks at cycle *s* + 9. The last request that passed the hold check is at
+the station at edge *s* + 2 and decided at *s* + 5, its slice's ``ctl_idle`` falls at *s* + 6, and the station's
+copy at *s* + 7, two cycles before the check. A reissued line keeps its queue place until the survivor accepts it.
+The freed place and the survivor's ``ctl_idle`` both reach the sequencer two cycles after the survivor's decision
+register, so the check never sees both the queue empty and the survivor idle while the line is in flight. The margin
+for reissued lines is zero cycles, and it holds for any schedule length because both paths start at the survivor's
+decision. The ``mbist`` run passes with a test on an idle unit, a refused test and a test with stuck bits.
 
 Registers and memory test
 -------------------------
@@ -548,12 +666,13 @@ Registers and memory test
 The register map is in the interface specification, section Registers. The register file runs on ``axi_clk`` and
 the forced-failure bits are kept in the core domain, so a reset of the register port alone leaves them in force.
 
-The memory test sequencer starts when MBIST_CONTROL is written. It starts the test only if in that cycle every
-slice reports idle, the queue and return buffer are empty and no request was steered in the last six cycles.
-Otherwise it sets ``refused``. While the test runs the top holds all requests. The sequencer then pulses
-``mbist_start`` to the four slices and starts the top's engine on the queue banks. Every engine runs March C-
-(ten operations a word). A slice tests its three 64-word SRAMs together in about 640 cycles, and the queue banks
-take about 2,560 cycles, so a test takes about 2.6 us. The results of all five engines are collected into
+The memory test sequencer starts when MBIST_CONTROL is written. From the next core cycle it holds every request and
+schedules no reissue, and nine cycles after the core sees the write it starts the test only if every slice reports
+idle and the queue and return buffer are empty (section Link control and memory test shows that this covers every
+request in flight). Otherwise it sets ``refused``. While the test runs the top holds all requests. The sequencer
+then pulses ``mbist_start`` to the four slices and starts the top's engine on the queue banks. Every engine runs
+March C- (ten operations a word). A slice tests its three 64-word SRAMs together in about 640 cycles, and the queue
+banks take about 2,560 cycles, so a test takes about 2.6 us. The results of all five engines are collected into
 MBIST_STATUS.
 
 Clocks, modes and resets
@@ -934,18 +1053,19 @@ Limits
 ------
 
 - The requirements accept 2 to 8 tracker ways, but the design accepts 2 to 4, and the specification takes two
-  (section Tracker ways). A full tracker holds 64 x ``WAYS`` lines. The drain has 15 cycles of fixed latency
-  (section Drain time), which leaves 135 cycles for entries at two a cycle, 270 lines, so five ways (320 lines)
-  miss the drain limit. The queue also holds two full slices only up to four ways, and the SRAM row and the link
-  tag's two way bits hold four ways. A testbench run with ``WAYS`` set to 4 drained a full tracker in 142 cycles.
+  (section Tracker ways). A full tracker holds 64 x ``WAYS`` lines. The drain has 18 cycles of fixed latency
+  (section Drain time), which leaves 132 cycles for entries at two a cycle, 264 lines, so five ways (320 lines) miss
+  the drain limit. The queue also holds two full slices only up to four ways, and the SRAM row and the link tag's
+  two way bits hold four ways. A trial of the ``full_drain`` run with ``WAYS`` set to 4 drained a full tracker in
+  146 cycles at commit 1446a07 (143 at commit 28e9b65).
 - At three or four ways a third failure while the queue holds the lines of two failed links waits for room, and
   its drain can exceed 150 cycles. The ``third_failure`` run with ``WAYS`` set to 4 measured 997 cycles. At two
   ways the queue always has room.
-- Two failures seen less than a drain apart drain one after the other, because the queue takes two entries a
-  cycle. At two ways the second drain ends about 66 cycles after the first and stays within 150 cycles. The
-  ``reissue`` run measured 141 cycles for two failures three cycles apart, and a trial testbench case with both
-  failures in the same cycle 144. A third failure in that window, or two failures at three or four ways, exceeds
-  150 cycles.
+- Two failures seen less than a drain apart drain one after the other, because the queue takes two entries a cycle.
+  At two ways the second drain ends about 66 cycles after the first and stays within 150 cycles. The ``reissue`` run
+  measured 145 cycles at commit 1446a07 for two failures three cycles apart, and a trial copy of it with both
+  failures in the same cycle 148 (145 at commit 28e9b65), see section Link control and memory test. A third failure
+  in that window, or two failures at three or four ways, exceeds 150 cycles.
 - With two links failed each survivor takes half the stream, which needs every tracker port cycle at one request
   a cycle, so snoop queries wait until busy holds requests (section Port use). With three links failed the one
   survivor takes the whole stream and accepts at most one request every two cycles.
