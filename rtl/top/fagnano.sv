@@ -168,13 +168,11 @@ module fagnano
   logic [3:0]                   query_load;
   logic [HEADER_WIDTH-1:0]      query_hdr;
   logic [3:0]                   query_pending;
-  logic [3:0]                   query_ready_pin;
   logic [3:0]                   answer_valid_slice;
   logic [3:0][1:0]              answer_code;
   logic [3:0]                   reply_load;
   logic [HEADER_WIDTH-1:0]      reply_hdr;
   logic [3:0]                   reply_pending;
-  logic [3:0]                   reply_ready_pin;
   logic [3:0]                   link_enable;
   logic [3:0]                   station_link_up;
   logic [3:0]                   station_link_degraded;
@@ -277,8 +275,7 @@ module fagnano
     .bad_opcode             (bad_opcode)
   );
 
-  // Stations. STATION_STAGED selects the interfaces that pass a station register (development only).
-  localparam logic [5:0] STATION_STAGED = 6'b111111;
+  // stations
 
   logic [3:0]            reissue_first;
   logic [3:0]            reissue_second;
@@ -286,7 +283,7 @@ module fagnano
   logic [3:0]            epoch_token;
   logic [FLIT_WIDTH-1:0] trunk_flit;
 
-  slice_station #(.STAGED(STATION_STAGED)) u_station0 (
+  slice_station u_station0 (
     .clk                   (core_clk),
     .core_reset_n          (core_reset_n),
     .slice_rst_n           (slice_rst_n[0]),
@@ -339,7 +336,6 @@ module fagnano
     .xbar_query_valid      (xbar_query_valid[0]),
     .xbar_query_hdr        (xbar_query_hdr[0]),
     .xbar_query_ready      (xbar_query_ready[0]),
-    .query_ready_pin       (query_ready_pin[0]),
     .xbar_answer_valid     (xbar_answer_valid[0]),
     .xbar_answer_code      (xbar_answer_code[0]),
     .answer_valid          (answer_valid_slice[0]),
@@ -350,7 +346,6 @@ module fagnano
     .xbar_reply_valid      (xbar_reply_valid[0]),
     .xbar_reply_hdr        (xbar_reply_hdr[0]),
     .xbar_reply_ready      (xbar_reply_ready[0]),
-    .reply_ready_pin       (reply_ready_pin[0]),
     .link_enable           (link_enable[0]),
     .ctl_link_enable       (ctl_link_enable[0]),
     .ctl_link_up           (ctl_link_up[0]),
@@ -373,7 +368,7 @@ module fagnano
     .mbist_failed          (mbist_failed_slice[0])
   );
 
-  slice_station #(.STAGED(STATION_STAGED)) u_station1 (
+  slice_station u_station1 (
     .clk                   (core_clk),
     .core_reset_n          (core_reset_n),
     .slice_rst_n           (slice_rst_n[1]),
@@ -426,7 +421,6 @@ module fagnano
     .xbar_query_valid      (xbar_query_valid[1]),
     .xbar_query_hdr        (xbar_query_hdr[1]),
     .xbar_query_ready      (xbar_query_ready[1]),
-    .query_ready_pin       (query_ready_pin[1]),
     .xbar_answer_valid     (xbar_answer_valid[1]),
     .xbar_answer_code      (xbar_answer_code[1]),
     .answer_valid          (answer_valid_slice[1]),
@@ -437,7 +431,6 @@ module fagnano
     .xbar_reply_valid      (xbar_reply_valid[1]),
     .xbar_reply_hdr        (xbar_reply_hdr[1]),
     .xbar_reply_ready      (xbar_reply_ready[1]),
-    .reply_ready_pin       (reply_ready_pin[1]),
     .link_enable           (link_enable[1]),
     .ctl_link_enable       (ctl_link_enable[1]),
     .ctl_link_up           (ctl_link_up[1]),
@@ -460,7 +453,7 @@ module fagnano
     .mbist_failed          (mbist_failed_slice[1])
   );
 
-  slice_station #(.STAGED(STATION_STAGED)) u_station2 (
+  slice_station u_station2 (
     .clk                   (core_clk),
     .core_reset_n          (core_reset_n),
     .slice_rst_n           (slice_rst_n[2]),
@@ -513,7 +506,6 @@ module fagnano
     .xbar_query_valid      (xbar_query_valid[2]),
     .xbar_query_hdr        (xbar_query_hdr[2]),
     .xbar_query_ready      (xbar_query_ready[2]),
-    .query_ready_pin       (query_ready_pin[2]),
     .xbar_answer_valid     (xbar_answer_valid[2]),
     .xbar_answer_code      (xbar_answer_code[2]),
     .answer_valid          (answer_valid_slice[2]),
@@ -524,7 +516,6 @@ module fagnano
     .xbar_reply_valid      (xbar_reply_valid[2]),
     .xbar_reply_hdr        (xbar_reply_hdr[2]),
     .xbar_reply_ready      (xbar_reply_ready[2]),
-    .reply_ready_pin       (reply_ready_pin[2]),
     .link_enable           (link_enable[2]),
     .ctl_link_enable       (ctl_link_enable[2]),
     .ctl_link_up           (ctl_link_up[2]),
@@ -547,7 +538,7 @@ module fagnano
     .mbist_failed          (mbist_failed_slice[2])
   );
 
-  slice_station #(.STAGED(STATION_STAGED)) u_station3 (
+  slice_station u_station3 (
     .clk                   (core_clk),
     .core_reset_n          (core_reset_n),
     .slice_rst_n           (slice_rst_n[3]),
@@ -600,7 +591,6 @@ module fagnano
     .xbar_query_valid      (xbar_query_valid[3]),
     .xbar_query_hdr        (xbar_query_hdr[3]),
     .xbar_query_ready      (xbar_query_ready[3]),
-    .query_ready_pin       (query_ready_pin[3]),
     .xbar_answer_valid     (xbar_answer_valid[3]),
     .xbar_answer_code      (xbar_answer_code[3]),
     .answer_valid          (answer_valid_slice[3]),
@@ -611,7 +601,6 @@ module fagnano
     .xbar_reply_valid      (xbar_reply_valid[3]),
     .xbar_reply_hdr        (xbar_reply_hdr[3]),
     .xbar_reply_ready      (xbar_reply_ready[3]),
-    .reply_ready_pin       (reply_ready_pin[3]),
     .link_enable           (link_enable[3]),
     .ctl_link_enable       (ctl_link_enable[3]),
     .ctl_link_up           (ctl_link_up[3]),

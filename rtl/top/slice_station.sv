@@ -5,11 +5,6 @@
 // transfer until the slice takes it.
 module slice_station
   import fagnano_pkg::*;
-#(
-  // development only: interfaces with their station stage (bit 0 completion, 1 drain, 2 fetch,
-  // 3 free, 4 snoop, query, answer and reply, 5 control and memory test)
-  parameter logic [5:0] STAGED = 6'b111111
-)
 (
   input  logic                    clk,
   input  logic                    core_reset_n,
@@ -77,7 +72,6 @@ module slice_station
   output logic                    xbar_query_valid,
   output logic [HEADER_WIDTH-1:0] xbar_query_hdr,
   input  logic                    xbar_query_ready,
-  output logic                    query_ready_pin,
   input  logic                    xbar_answer_valid,
   input  logic [1:0]              xbar_answer_code,
   output logic                    answer_valid,
@@ -90,7 +84,6 @@ module slice_station
   output logic                    xbar_reply_valid,
   output logic [HEADER_WIDTH-1:0] xbar_reply_hdr,
   input  logic                    xbar_reply_ready,
-  output logic                    reply_ready_pin,
 
   // control
   input  logic                    link_enable,
@@ -117,12 +110,6 @@ module slice_station
   output logic [2:0]              mbist_failed
 );
 
-  localparam int CPL = 0;
-  localparam int DRAIN = 1;
-  localparam int FETCH = 2;
-  localparam int FREE = 3;
-  localparam int SNOOP = 4;
-  localparam int CONTROL = 5;
 
   // Reset copy of the slice. The four copies are kept apart, or synthesis would merge them into one.
   (* keep *) always_ff @(posedge clk) begin
@@ -193,10 +180,10 @@ module slice_station
     cpl_hdr_copy <= xbar_cpl_hdr;
   end
 
-  assign xbar_cpl_ready = STAGED[CPL] ? cpl_ready_copy : cpl_grant;
-  assign cpl_offer = STAGED[CPL] ? cpl_offer_copy : xbar_cpl_valid;
-  assign cpl_taken = STAGED[CPL] ? cpl_taken_copy : xbar_cpl_valid && cpl_grant;
-  assign cpl_hdr = STAGED[CPL] ? cpl_hdr_copy : xbar_cpl_hdr;
+  assign xbar_cpl_ready = cpl_ready_copy;
+  assign cpl_offer = cpl_offer_copy;
+  assign cpl_taken = cpl_taken_copy;
+  assign cpl_hdr = cpl_hdr_copy;
 
   // drain entries
   logic                     drain_ready_copy;
@@ -217,9 +204,9 @@ module slice_station
     drain_entry_copy <= xbar_drain_entry;
   end
 
-  assign xbar_drain_ready = STAGED[DRAIN] ? drain_ready_copy : drain_ready;
-  assign drain_valid = STAGED[DRAIN] ? drain_valid_copy : (drain_ready ? xbar_drain_valid : 2'b00);
-  assign drain_entry = STAGED[DRAIN] ? drain_entry_copy : xbar_drain_entry;
+  assign xbar_drain_ready = drain_ready_copy;
+  assign drain_valid = drain_valid_copy;
+  assign drain_entry = drain_entry_copy;
 
   // writeback fetch
   logic                  fetch_valid_copy;
@@ -242,10 +229,10 @@ module slice_station
     fetch_data_copy <= xbar_fetch_data;
   end
 
-  assign xbar_fetch_valid = STAGED[FETCH] ? fetch_valid_copy : fetch_valid;
-  assign xbar_fetch_index = STAGED[FETCH] ? fetch_index_copy : fetch_index;
-  assign fetch_data_valid = STAGED[FETCH] ? fetch_data_valid_copy : xbar_fetch_data_valid;
-  assign fetch_data = STAGED[FETCH] ? fetch_data_copy : xbar_fetch_data;
+  assign xbar_fetch_valid = fetch_valid_copy;
+  assign xbar_fetch_index = fetch_index_copy;
+  assign fetch_data_valid = fetch_data_valid_copy;
+  assign fetch_data = fetch_data_copy;
 
   // writeback free
   logic       free_valid_copy;
@@ -263,8 +250,8 @@ module slice_station
     free_index_copy <= free_index;
   end
 
-  assign xbar_free_valid = STAGED[FREE] ? free_valid_copy : free_valid;
-  assign xbar_free_index = STAGED[FREE] ? free_index_copy : free_index;
+  assign xbar_free_valid = free_valid_copy;
+  assign xbar_free_index = free_index_copy;
 
   // snoops
   logic                    snoop_ready_copy;
@@ -288,10 +275,10 @@ module slice_station
     snoop_hdr_copy <= xbar_snoop_hdr;
   end
 
-  assign xbar_snoop_ready = STAGED[SNOOP] ? snoop_ready_copy : snoop_grant;
-  assign snoop_offer = STAGED[SNOOP] ? snoop_offer_copy : xbar_snoop_valid;
-  assign snoop_taken = STAGED[SNOOP] ? snoop_taken_copy : xbar_snoop_valid && snoop_grant;
-  assign snoop_hdr = STAGED[SNOOP] ? snoop_hdr_copy : xbar_snoop_hdr;
+  assign xbar_snoop_ready = snoop_ready_copy;
+  assign snoop_offer = snoop_offer_copy;
+  assign snoop_taken = snoop_taken_copy;
+  assign snoop_hdr = snoop_hdr_copy;
 
   // queries, held until the slice takes them
   logic                    query_valid_copy;
@@ -313,10 +300,9 @@ module slice_station
     end
   end
 
-  assign xbar_query_valid = STAGED[SNOOP] ? query_valid_copy : query_load;
-  assign xbar_query_hdr = STAGED[SNOOP] ? query_hdr_copy : query_hdr;
+  assign xbar_query_valid = query_valid_copy;
+  assign xbar_query_hdr = query_hdr_copy;
   assign query_pending = query_valid_copy;
-  assign query_ready_pin = xbar_query_ready;
 
   // answers
   logic       answer_valid_copy;
@@ -334,8 +320,8 @@ module slice_station
     answer_code_copy <= xbar_answer_code;
   end
 
-  assign answer_valid = STAGED[SNOOP] ? answer_valid_copy : xbar_answer_valid;
-  assign answer_code = STAGED[SNOOP] ? answer_code_copy : xbar_answer_code;
+  assign answer_valid = answer_valid_copy;
+  assign answer_code = answer_code_copy;
 
   // Replies, held until the slice takes them. A reply is dropped in every cycle in which the slice sees its
   // enable low, so that none passes in the cycle after a one-cycle low while control bypasses the station.
@@ -360,10 +346,9 @@ module slice_station
     end
   end
 
-  assign xbar_reply_valid = STAGED[SNOOP] ? reply_valid_copy : reply_load;
-  assign xbar_reply_hdr = STAGED[SNOOP] ? reply_hdr_copy : reply_hdr;
+  assign xbar_reply_valid = reply_valid_copy;
+  assign xbar_reply_hdr = reply_hdr_copy;
   assign reply_pending = reply_valid_copy;
-  assign reply_ready_pin = xbar_reply_ready;
 
   // control
   logic link_up_copy;
@@ -394,13 +379,13 @@ module slice_station
     end
   end
 
-  assign ctl_link_enable = STAGED[CONTROL] ? enable_copy : link_enable;
-  assign link_up = STAGED[CONTROL] ? link_up_copy : ctl_link_up;
-  assign link_degraded = STAGED[CONTROL] ? link_degraded_copy : ctl_link_degraded;
-  assign busy = STAGED[CONTROL] ? busy_copy : ctl_busy;
-  assign drain_done = STAGED[CONTROL] ? drain_done_copy : ctl_drain_done;
-  assign epoch_ack = STAGED[CONTROL] ? epoch_ack_copy : ctl_epoch_ack;
-  assign idle = STAGED[CONTROL] ? idle_copy : ctl_idle;
+  assign ctl_link_enable = enable_copy;
+  assign link_up = link_up_copy;
+  assign link_degraded = link_degraded_copy;
+  assign busy = busy_copy;
+  assign drain_done = drain_done_copy;
+  assign epoch_ack = epoch_ack_copy;
+  assign idle = idle_copy;
 
   // memory test
   logic       mbist_start_copy;
@@ -421,8 +406,8 @@ module slice_station
     mbist_fail_copy <= mbist_fail;
   end
 
-  assign mbist_start = STAGED[CONTROL] ? mbist_start_copy : mbist_start_request;
-  assign mbist_finished = STAGED[CONTROL] ? mbist_done_copy : mbist_done;
-  assign mbist_failed = STAGED[CONTROL] ? mbist_fail_copy : mbist_fail;
+  assign mbist_start = mbist_start_copy;
+  assign mbist_finished = mbist_done_copy;
+  assign mbist_failed = mbist_fail_copy;
 
 endmodule
