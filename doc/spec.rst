@@ -93,7 +93,9 @@ total                                               24,933    6,124
 Top
 ~~~
 
-Two ``fakeram_256x64`` SRAMs and these units. The flip-flop counts are taken from the RTL.
+Two ``fakeram_256x64`` SRAMs and these units. The flip-flop counts are taken from the RTL. The counts of the
+stations and the failover controller, which the station change altered, are generic counts at commit 7b6684f
+(Yosys after ``proc``, ``opt``, ``memory`` and ``techmap``, without the kit's cells).
 
 ========================== ========================================================================= ===========
 Unit                       Contents                                                                  Flip-flops
@@ -102,15 +104,17 @@ Home port                  request input register, answer pipeline, completion m
                            request counters
 Steering                   XOR fold of the line address, row select and read of the bucket table,    about 650
                            hold check, held-line filter
-Request crossbar           a station under each partition, selecting a new or a reissued flit,       about 1,230
-                           with its output register, and the new-request trunk from the centre
+Stations                   a station under each partition with a register for every signal between   3,704
+                           the centre and the slice (926 each), its request output register
+                           selecting a new flit, a reissued flit or a token, and the new-request
+                           trunk from the centre
 Reissue crossbar           reissue schedule, drain entry collection, writeback fetch, one shared     about 690
                            data trunk between the failed slice's station and the survivor's station
 Reissue queue              two SRAM banks of 256 x 64 bits, return buffer of eight lines, counts     about 750
                            of queued, returned and in-flight lines for each link
-Failover controller        link states, fail, degrade and recovery sequencing, drain and epoch       about 610
+Failover controller        link states, fail, degrade and recovery sequencing, drain and epoch       576
                            tokens, the 48-row bucket table (link, four failure holds, move hold)
-                           and its rule
+                           and its rule, second registers of the slices' link status
 Snoop router               routes each snoop to the owner's slice and its answer back                about 120
 AXI4-Lite registers        register file, interrupt, core and register clock crossings               about 120
 Memory test                March C- engine for the queue banks, sequencer for all 14 SRAMs           about 70
@@ -294,6 +298,9 @@ R1 burst, cycles until every request is taken  58               60
 40 reads (trial), cycles                       111              105
 ============================================== ================ ================
 
+At commit 7b6684f the bench gives 302.7 and 558.5 for the first two rows. They include the station changes of the
+completions and the snoops as well, so they don't measure the cost of busy alone.
+
 Busy is also raised when the transmit queue has four or fewer free entries, and when a snoop query has waited 16
 cycles for the port.
 
@@ -389,28 +396,57 @@ Drain time
 ~~~~~~~~~~
 
 Edge 1 is the first edge that samples ``linkN_up`` low, so the edge at which ``linkN_active`` falls is the drain
-time as the interface specification counts it.
+time as the interface specification counts it. The edges below were measured at commit 7b6684f in a trial with
+probes, on a scratch copy of the testbench's ``full_drain`` run (link 1 with a full tracker of 128 lines). The
+probes are not part of the testbench.
 
 ========== ===================================================================================================
 Edge       Event
 ========== ===================================================================================================
 1          the slice registers ``linkN_up`` low (``ctl_link_up``)
-2          the controller marks the link failing, sets the failure holds and rewrites the table rows
-3          the drain token is in the reissue schedule's decision register
-4          the token is in the station output register
-5          the token is in the partition's input register
-6          the token is in the decision stage and starts the walker
-8          the tracker SRAM reads set 0
-9 to 72    a pair of entries each cycle in the drain output register, 64 cycles for 128 entries
-73         last pair in the station register (the 128-bit drain bus is registered under the partition),
-           ``ctl_drain_done``
-74         last pair in the collection register at the centre, ``ctl_link_enable`` low
-75         last pair in the queue's write register, ``linkN_active`` low
-76         last pair written to the queue banks
-========== ============================================================================================
+2          the station registers ``ctl_link_up``
+3          the controller's own copy of ``ctl_link_up`` is low, and the failure is seen (``fail_event``)
+4          the controller marks the link failing, sets the failure holds, rewrites the table rows and asks for
+           the drain token (``drain_token_request``), which the schedule decides in the cycle after this edge
+5          the token is in the schedule's decision register (stage 1), the drain ready register is high at the
+           centre
+6          the token is in the station output register (``xbar_req_valid``, type drain), the ready is high at the
+           partition pin
+7          the token is in the partition's input register
+8          the token is in the decision stage and starts the walker
+10         the tracker SRAM reads set 0
+11 to 74   a pair of entries each cycle in the walker's output register, taken at the pin, 64 cycles for 128
+           entries
+75         last pair in the station register, ``ctl_drain_done`` at the partition pin
+76         last pair in the collect register, ``ctl_drain_done`` at the centre (the station's copy), and the drain
+           port passes to the next failing link in this cycle
+77         last pair in the queue's write register, ``link_enable`` low at the centre, DRAIN_CYCLES loaded
+78         last pair written to the queue banks, ``ctl_link_enable`` low at the partition pin
+79         ``linkN_active`` low
+========== ===================================================================================================
+
+A full tracker drains in 79 cycles, against the limit of 150 in the requirements. The walk itself takes 64 of them
+and the rest is fixed, 15 cycles. ``linkN_active`` falls one edge after the last queue write. The drain done reaches
+the centre in the cycle that the last pair reaches the collect register, and from there the enable passes three
+registers to ``linkN_active`` while the pair passes two to the banks. The schedule takes a decision at most every
+other cycle, and a token waits behind reissued flits that would reach its station in or after its own cycle (section
+Reissue schedule), by up to seven cycles, so a single drain takes at most 86 cycles. The walker doesn't stop,
+because the queue has room whenever at most one other failed link has lines in it. A failure forced through FAIL_SET
+is marked failing at the edge after its forced-failure bit is set, and asks for its token at that edge.
+
+The testbench at commit 7b6684f (``signoff run signoff/fagnano.toml --only design,bench``, the figures from the run
+logs) measured 79 cycles for a full tracker and in the ``workload`` run (``bench_drain_cycles``), and single drains
+of 79 to 85 cycles over all runs. The 85-cycle drain is in the ``reissue`` run, where the trial with probes shows
+the token waiting six cycles behind reissued lines. The forced failures drain in 80 cycles, because the testbench
+counts them from its register write. The ``reissue`` run's second of two failures three cycles apart drained in 143
+cycles (``bench_waited_drain_cycles``) and the ``third_failure`` run's third failure in 84
+(``bench_third_failure_drain_cycles``). In a trial at the same commit, a scratch copy of the ``reissue`` run with
+both failures in the same cycle, the second drained in 146 cycles.
+
 A failure during a memory test has nothing to drain, because a test runs only with no line outstanding, but its
-walker waits for the test to release the SRAM ports. ``linkN_active`` then falls only after the test ends: a bench
-trial with a forced failure of link 0 during a test measured 2,544 cycles. Section Limits lists it.
+walker waits for the test to release the SRAM ports, so ``linkN_active`` falls only after the test ends. In a
+trial at commit 7b6684f on a scratch copy of the testbench's ``mbist`` run, with ``link0_up`` falling about 100
+cycles after MBIST_CONTROL was written, the drain took 2,554 cycles. Section Limits lists it.
 
 Reissue queue
 ~~~~~~~~~~~~~
@@ -444,11 +480,11 @@ comments; no formal comparison of the old and new forms was run, and the testben
 loop still missed on run 21's routed top, so the issue now comes from the schedule's decision register (section
 Reissue schedule).
 
-Each bank does one access a cycle. Drain writes come first, then writes from the return buffer, then the one
-reissue read a cycle. A writeback's reissue also needs a fetch from the failed slice (at most one every two
-cycles) and two cycles of the survivor's request path, and the top holds new requests for that slice in those
-cycles (hold reason reissue). The fetched data travels on the shared reissue trunk from the failed slice's station
-to the survivor's station, where the header from the queue joins it.
+Each bank does one access a cycle. Drain writes come first, then writes from the return buffer, then the one reissue
+read a cycle. A writeback's reissue also needs a fetch from the failed slice (at most one every two cycles) and two
+cycles of the survivor's request path, and the top holds new requests for that slice in those cycles (hold reason
+path taken in the interface specification, section Answers). The fetched data travels on the shared reissue trunk
+from the failed slice's station to the survivor's station, where the header from the queue joins it.
 
 A line read from the queue waits in the return buffer while it is on its way to a survivor. It leaves when the
 survivor accepts it, and is written back to the queue tail when the survivor holds it, after any drain writes.
@@ -461,7 +497,9 @@ The schedule takes a reissued line at most every other cycle, and a line holds i
 cycles, from the end of the schedule's stage 1 until the cycle after ``decide_valid`` (section Reissue schedule).
 So at most six lines are in flight, and eight entries keep reissue going at full rate with two to spare for held
 lines that wait for a write port. A trial of the bench at commit 17178d0 with a monitor on the return buffer (not
-part of the testbench) saw at most seven entries in use and no cycle without room.
+part of the testbench) saw at most seven entries in use and no cycle without room. The same trial at commit 7b6684f,
+with a probe in a scratch copy of the testbench over its twelve runs, saw at most six and no cycle with the buffer
+full.
 
 Second and third failures
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,7 +510,8 @@ writeback buffer. Each bucket keeps one failure hold for each link, so a bucket 
 released while its lines are caught in the second drain.
 
 At two ways the queue holds the lines of four full slices, so a third failure always finds room and drains in the
-usual time (the testbench's ``third_failure`` run measured 79 cycles at commit 17178d0). At three or four ways it
+usual time. The testbench's ``third_failure`` run measured 84 cycles at commit 7b6684f, and the trial with probes
+of section Drain time shows its token waiting five cycles behind reissued lines. At three or four ways the queue
 holds only two, and a third failure while it holds them waits for room. Two failures seen close together drain one
 after the other, because the queue takes two entries a cycle. See section Limits.
 
@@ -504,18 +543,21 @@ Snoops
 The snoop router takes a snoop from any slice's receiver and looks up its line's bucket on the shared table read
 port. A held bucket or a failing or failed owner is answered retry by the top. Otherwise the query goes to the
 owner's slice, which answers hit, miss or retry through the tracker bypass, and the reply goes back to the slice
-that received the snoop. During a memory test no line is outstanding, so a slice answers a query miss without
-reading the tracker.
+that received the snoop. During a memory test no line is outstanding, so the router sends no query and answers miss
+itself, or retry for a held bucket or an owner that is not live.
 
 Boundary stations
 -----------------
 
-Every signal between the centre block and a slice passes a register in that slice's station, in both
-directions, with nothing but buffers between the register and the partition pin. A station is placed in the band
-under its partition's crossbar pins, so the long wire across the band runs from a centre register to a station
-register, or back, and has the whole cycle. The first full pass had only the request path's output register in
-the stations, and its routed top missed setup at SS by 113 ps on paths that ran from centre logic straight to a
-partition pin (runs/21).
+Every signal between the centre block and a slice passes a register in that slice's station, in both directions,
+except the slice's decision (``xbar_rsp``). The decision goes from the slice's decision register straight to the
+home port's output register and the reissue crossbar, as the answer pipeline's fixed latency needs (section Steering
+and the answer pipeline). A station register drives its partition pin through buffers only, and a slice output
+reaches its station register through buffers and at most the one or two gates of the register's load or valid mask.
+A station is placed in the band under its partition's crossbar pins, so the long wire across the band runs from a
+centre register to a station register, or back, and has the whole cycle. The first full pass had only the request
+path's output register in the stations, and its routed top missed setup at SS by 113 ps on paths that ran from
+centre logic straight to a partition pin (runs/21).
 
 A station register adds one cycle in each direction. A centre register's value in cycle *t* is at the
 partition pin in cycle *t* + 1, and a partition output in cycle *t* is at the centre in cycle *t* + 1. The
@@ -525,9 +567,9 @@ every transfer in flight reserved, and any buffer that this needs is shared at t
 feeds more than a few gates at the centre is registered again at the centre before that logic.
 
 The station register of the slice's reset is the slice's reset copy, driven from the core reset synchroniser, so
-the slices still leave reset one cycle after the top. The station also keeps its own copy of
-``ctl_link_enable``. While that copy is low the link layer discards everything, so the station drops the snoops
-that it takes and the replies that it holds in those cycles.
+the slices still leave reset one cycle after the top. The station's enable register drives ``ctl_link_enable`` at
+the pin. While it is low the slice and the link layer discard everything, so the station drops the snoops that it
+takes and the replies that it holds in those cycles.
 
 Completions
 ~~~~~~~~~~~
@@ -674,7 +716,9 @@ behind every line scheduled to the slice. A waiting token holds the schedule, so
 that is clear. The wait is at most seven cycles, after a writeback scheduled to the slice in the cycle in which
 its failure is seen. A trial of the bench at commit 17178d0 with a monitor on the schedule (not part of the
 testbench) saw waits of two and four cycles in the ``reissue`` and ``third_failure`` runs and one cycle behind a
-new writeback in a ``mixed`` run. An assertion in the top checks that no request path has two uses in one cycle.
+new writeback in a ``mixed`` run. In the trial with probes at commit 7b6684f (section Drain time) the waits were
+six cycles in the ``reissue`` run, four and five in the ``third_failure`` run and one behind a new writeback in
+the ``mixed`` run with seed 3. An assertion in the top checks that no request path has two uses in one cycle.
 
 Epoch tokens use the flit stage, so they stay in order with the reissued flits. A line scheduled before an epoch
 token reaches the slice before the token and is in the slice's snapshot. An earlier token would let a move finish
@@ -695,9 +739,10 @@ place for the next possible decision and the rate stays one line every other cyc
 timed from the decision, so the line's latency is unchanged too. The bench at commit 9be70aa, which has only this
 change, gives every figure of the base commit.
 
-The head's readiness reads each slice's busy from its station, one cycle later than the slice raises it and two
-once it is registered again at the centre. A head scheduled to a slice that has just turned busy is decided by
-the slice as usual, and a hold sends the line back to the queue, so the staler busy costs at most a retry.
+The head's readiness reads each slice's busy from the centre's busy register, two cycles after the slice raises it
+(the station and the centre's register, section Link control and memory test). A head scheduled to a slice that has
+just turned busy is decided by the slice as usual, and a hold sends the line back to the queue, so the staler busy
+costs at most a retry.
 
 Snoops, queries and replies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,7 +778,8 @@ A queried snoop therefore takes 12 cycles from offer to reply at the partition p
 stations, and a snoop answered retry by the router takes 6 (3 before). The router starts a queried snoop every
 10 cycles (8 before) and a retried one every 4, as before, so a lookup still comes at most every fourth cycle.
 In the testbench's degrade run the mean snoop wait, counted at the link pins, went from 50.3 to 66.9 cycles and
-the longest from 142 to 183 (the bench at commits 28e9b65 and 6dd7eb6).
+the longest from 142 to 183 (the bench at commits 28e9b65 and 6dd7eb6). At commit 7b6684f the bench gives 67.2 and
+177.
 
 No buffer is added. The router's own header register holds the one snoop it is working on, and it is reserved
 from the grant on, so a snoop that the slice transfers always has a place. The station's query register is
@@ -748,8 +794,8 @@ offered snoop with the same header until it is taken. A snoop withdrawn while th
 replaced in time for the transfer, since the link restarts with no credits.
 
 A reply must not reach the slice if the slice saw its enable low at any cycle from the snoop's transfer to the
-reply's transfer, because the link layer discards the snoop while ``linkN_active`` is low. Once control passes
-the station the slice sees the centre's ``link_enable`` one cycle later. Three checks cover the window.
+reply's transfer, because the link layer discards the snoop while ``linkN_active`` is low. The slice sees the
+centre's ``link_enable`` one cycle later, through the station. Three checks cover the window.
 
 - The station drops a snoop transferred while its copy of the enable is low.
 - The router marks the snoop lost if the source's ``link_enable`` is low in any cycle from the grant to the one
@@ -762,11 +808,13 @@ may be taken by the router after the centre's enable has risen again, so a check
 router's did without the stations, lets its reply out on the re-enabled link. A link that names no table row when
 it fails (its buckets are still moving back after a recovery) gets no failure hold and recovers in the cycle after
 its drain, so its enable is low for one cycle only. The station's drop of a held reply follows the enable that
-the slice sees, so that no reply passes in the cycle after such a low while control still bypasses the station.
+the slice sees, so a reply loaded just before such a low is dropped as well.
 
-The query reaches the owner's slice two cycles after the table read. A drain or epoch token for a failure or move
-that the read did not see enters the slice at least seven cycles after it, so the slice takes the query before the
-token, and an epoch acknowledge still waits for it.
+The query reaches the owner's slice two cycles after the table read. A drain token for a failure that the read did
+not see reaches the slice's pin at least three cycles after the read, because it leaves the schedule from the
+decision register (section Reissue schedule), and an epoch token for such a move at least nine cycles after it. The
+slice therefore takes the query before the token, one cycle ahead at the least, and an epoch acknowledge still
+waits for it.
 
 Link control and memory test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -780,8 +828,8 @@ Signal                          Station    At the centre
 =============================== ========== ==============================================================
 ``ctl_link_enable``             to slice   driven from the controller's register, at the pin one cycle
                                            later, and ``link_active`` follows one cycle after the pin
-``ctl_link_up``                 from slice registered again in the controller before the table rule, and
-                                           the drain token is asked for from the station's copy
+``ctl_link_up``                 from slice registered again in the controller before the table rule, which
+                                           marks the failure and asks for the drain token
 ``ctl_link_degraded``           from slice registered again in the controller before the table rule
 ``ctl_busy``                    from slice registered again at the centre before the steering hold and the
                                            reissue head's readiness
@@ -800,13 +848,13 @@ links' state at a core reset is the pin as it was three cycles before the reset 
 controller's copy four cycles after the top's reset ends. The controller therefore sees only forced failures in its
 first four cycles, where it used to wait two.
 
-The second register would add a cycle to every drain, so a failure of ``linkN_up`` asks for its drain token from the
-station's copy, one cycle ahead of the failure mark. The mark comes in the next cycle in every case, since the
-controller's copy is the station's one cycle later. Its own request for a token is dropped, and so is a second
-request from the station's copy, which is still low then. A second token would restart the walker at set 0, which
-the testbench showed in a first version of this change as drains two cycles longer. The token still reaches the
-station after the last request steered to the link, because it spends five cycles in the schedule and the link is
-marked failing one cycle after the token is decided. A forced failure asks for its token at the mark, as before.
+The second register adds a cycle to every failure of ``linkN_up``. The drain token is asked for at the failure
+mark, as for a forced failure, and the schedule decides it in the next cycle. The request steered last to the link
+is then in the steering register, so it reaches the station one cycle ahead of the token. Commit 1446a07 asked for
+the token from the station's copy, one cycle ahead of the mark, to save that cycle. The token then met a new
+request steered in the cycle before the mark (the top's path assertion failed in ``mixed`` runs), since after the
+reissue path's change the token leaves the schedule from its decision register. The early request was therefore
+left out at the merge of the control change (commit a9aeedf).
 
 ``ctl_busy`` feeds the steering's hold and the reissue head's readiness, so it also gets a second register, at the
 centre, and is two cycles staler than before. Section Write buffer and busy gives what that costs the early throttle
@@ -821,7 +869,8 @@ port that is ready, so two grants must never be high together. A failing slice w
 without a ready and pulses ``ctl_drain_done`` while an older drain runs. Its grant was never high, so the older
 drain keeps the port. With the handoff in the done cycle the first slice's last pair is taken at the pin in cycle
 *L*, its ``ctl_drain_done`` is registered at *L* + 1 and reaches the centre at *L* + 2, the ready register is loaded
-at *L* + 3, and the second slice's first pair is taken in cycle *L* + 3.
+at *L* + 3 and reaches the pin through the station at *L* + 4, and the second slice's first pair is taken in cycle
+*L* + 4. The trial copy of the ``reissue`` run at commit 7b6684f (section Drain time) shows these cycles.
 
 We also looked at granting the next link from the centre's count of collected entries, before the first slice's
 ``ctl_drain_done``. The centre would need the number of lines that the walker will send, and it doesn't have it,
@@ -829,28 +878,32 @@ because completions retire lines in the slice before the centre sees them, and a
 buffer for as long as ``home_cpl_ready`` stays low. In the worst case, a last line in set 63, such a count would
 gain one cycle over the done at most. The grant therefore stays on ``ctl_drain_done``.
 
-======================================================== ============== ============== ==============
-Drain, in cycles at the pins                             Commit 28e9b65 Commit 0d85e2c Commit 1446a07
-======================================================== ============== ============== ==============
-full tracker (``full_drain``)                            79             83             82
-worst single drain over the bench                        82             84             84
-second of two failures three cycles apart (``reissue``)  142            147            145
-second of two failures in one cycle (trial)              145                           148
-full tracker at ``WAYS`` = 4 (trial)                     143                           146
-======================================================== ============== ============== ==============
+======================================================== ============== ============== ============== ==============
+Drain, in cycles at the pins                             Commit 28e9b65 Commit 0d85e2c Commit 1446a07 Commit 7b6684f
+======================================================== ============== ============== ============== ==============
+full tracker (``full_drain``)                            79             83             82             79
+worst single drain over the bench                        82             84             84             85
+second of two failures three cycles apart (``reissue``)  142            147            145            143
+second of two failures in one cycle (trial)              145                           148            146
+full tracker at ``WAYS`` = 4 (trial)                     143                           146            143
+======================================================== ============== ============== ============== ==============
 
-Commit 0d85e2c has the second registers without the early token and the handoff, and the third row is the bench's
+Commit 0d85e2c has the second registers without the early token and the handoff, and commit 1446a07 adds both.
+Commit 7b6684f is the merged design, with the drain token leaving the schedule from its decision register (section
+Reissue schedule), the drain interface behind its station and no early token. The third row is the bench's
 ``waited_drain_cycles``. The trials are copies of the ``reissue`` and ``full_drain`` runs, with the three cycles
-between the two failures removed or ``WAYS`` set to 4. The station of the drain interface will add its ready
-register to the handoff, one cycle, and its entry register does not lengthen the drain, because ``linkN_active``
-follows the done, which already comes two edges after the last queue write. We expect the second of two failures in
-one cycle to drain in about 149 cycles with it, within the 150 of the requirements.
+between the two failures removed or ``WAYS`` set to 4, and at commit 7b6684f they are the scratch copies with
+probes of section Drain time. The drain station adds its ready register to the handoff, one cycle, and its entry
+register does not lengthen the drain, because ``linkN_active`` follows the done, which reaches the centre with the
+last pair. The second of two failures in one cycle ends 67 cycles after the first, in 146 cycles, within the 150 of
+the requirements. The worst single drain at commit 7b6684f is a token that waited six cycles behind reissued lines
+(section Drain time).
 
 DRAIN_CYCLES must equal the drain time at the pins (review finding C5). The controller loads a link's count with 4
 at the failure mark of a ``linkN_up`` failure, the fourth edge to see the pin low, and adds 3 when the drain done
 arrives, for the enable register, the station and the slice's ``link_active``. A forced failure counts from the
-core's forced-failure bit, as before. In a trial copy of the ``full_drain`` run DRAIN_CYCLES read 82, the same as
-the pins.
+core's forced-failure bit, as before. In the trial with probes at commit 7b6684f the ``full_drain`` run loaded
+DRAIN_CYCLES with 79, the same as the pins, and the run's own check of the register passes in the bench.
 
 The memory test start passes the station too, and done and fail come back one cycle later, together, since the slice
 holds its fail bits until the next start. If the core sees the start in cycle *s*, the sequencer holds every request
@@ -872,10 +925,10 @@ The memory test sequencer starts when MBIST_CONTROL is written. From the next co
 schedules no reissue, and nine cycles after the core sees the write it starts the test only if every slice reports
 idle and the queue and return buffer are empty (section Link control and memory test shows that this covers every
 request in flight). Otherwise it sets ``refused``. While the test runs the top holds all requests. The sequencer
-then pulses ``mbist_start`` to the four slices and starts the top's engine on the queue banks. Every engine runs
-March C- (ten operations a word). A slice tests its three 64-word SRAMs together in about 640 cycles, and the queue
-banks take about 2,560 cycles, so a test takes about 2.6 us. The results of all five engines are collected into
-MBIST_STATUS.
+then pulses ``mbist_start`` to the four slices and starts the top's two engines, one for each queue bank. Every
+engine runs March C- (ten operations a word). A slice tests its three 64-word SRAMs together in about 640 cycles,
+and the queue banks take about 2,560 cycles, so a test takes about 2.6 us. The results of all 14 SRAMs are collected
+into MBIST_STATUS.
 
 Clocks, modes and resets
 ------------------------
@@ -1026,9 +1079,10 @@ Ports                                      Input delay   Output delay  Clock
 ========================================== ============= ============= =====================
 
 The partition's budgets are derived from the top's floorplan. The ``link_`` pins face the top's own link pins
-across the strip on the north edge, so they take the top's link budget. Every other signal port is timed against a
-register in the top band, either the station under the partition or a register in the centre block, up to 280 um
-away along the band.
+across the strip on the north edge, so they take the top's link budget. Every other signal pin faces a register of
+the partition's station, in the 20 um strip of the band under the partition (section Boundary stations), except
+``xbar_rsp``. The decision goes straight to the home port's output register and the reissue crossbar in the centre
+block, up to 280 um away along the band, so its budget keeps the centre derivation.
 
 =================================================== ============= ============= ================================
 Partition ports                                     Input delay   Output delay  Derivation
@@ -1037,42 +1091,46 @@ Partition ports                                     Input delay   Output delay  
 ``xbar_req_*``                                      150 ps                      station register: clock to
                                                                                 output 60, buffer and 20 um 50,
                                                                                 margin 40
-other signal inputs, ``core_rst_n``                 300 ps                      centre register: clock to
-                                                                                output 60, 280 um of buffered
-                                                                                wire 200, margin 40
-``xbar_*``, ``ctl_*``, ``mbist_*`` outputs                        400 ps        280 um to the centre 200, merge
+other signal inputs, ``core_rst_n``                 300 ps                      station register: clock to
+                                                                                output 60, buffer and 20 um 50,
+                                                                                margin 190
+``xbar_rsp_*``                                                    400 ps        280 um to the centre 200, merge
                                                                                 logic 75, setup 25, margin 100
+other ``xbar_*``, ``ctl_*``, ``mbist_*`` outputs                  400 ps        buffer and 20 um 50, load or
+                                                                                mask gates 80, setup 25,
+                                                                                margin 245
 ``test_mode``, ``scan_*``                           450 ps        450 ps        func, as the link ports
 ``scan_en``, ``scan_in``, ``scan_out``              4,000 ps      4,000 ps      shift, 40% of the 10 ns period
 =================================================== ============= ============= ================================
+
+The budgets were derived for a centre register 280 um away, before every interface passed its station. They are
+unchanged, and against the station registers they leave the margins above, 190 ps on the inputs and 245 ps on the
+outputs. The load or mask gates are the one or two gates in front of a station register (a valid masked with the
+ready copy, or a held register's load and clear), at the stage delays of section Decision cycle budget. The request
+path's 150 ps leaves its 40 ps as before, since its station register was already under the partition. The top has
+not been placed with every interface behind its station yet, so these margins are derived and not measured.
 
 The inputs of both levels are driven by ``BUFx4_ASAP7_75t_L``. The partition's outputs are loaded with 4 fF (a
 buffer input and 20 um of wire), and its link outputs with 10 fF, as the top's outputs. The outputs include
 ``xbar_rsp``, so the 400 ps also bounds the decision path to the home port register (section Steering and the answer
 pipeline). All of these budgets are checked again in the top's placed timing.
 
-The centre registers that feed a partition's inputs hold one copy for each partition, so that each copy can be
-placed near its own partition: the slices' core reset, the memory test start, the ready of each drain port and
-the writeback fetch and free indices. The copies are kept through synthesis, which would otherwise merge them.
-Run 18 had one register for all four (or one shared with the centre's own logic), placed in the centre, and the
-paths from it into ``u_slice0`` missed setup by up to 176 ps at SS on the routed top (runs/19).
+The centre registers that feed the memory test start, the ready of each drain port and the writeback fetch and free
+indices hold one copy for each partition, so that each copy can be placed near its own station, and the slice's core
+reset copy is now the station's own register. The copies are kept through synthesis, which would otherwise merge
+them. Run 18 had one register for all four (or one shared with the centre's own logic), placed in the centre, and
+the paths from it into ``u_slice0`` missed setup by up to 176 ps at SS on the routed top (runs/19).
 
-The 400 ps after a partition's outputs leave room for merge logic and a register, not for a count. The reissue
-queue's place and line counts therefore lag the drain take by one cycle: the entries taken in the last cycle,
-then in the crossbar's collect stage, are added wherever a count is read, and the queue gives the crossbar the
-room left for a take of none, one or two entries, so that the take only selects beside the drain port's ready
-registers. A count read in any cycle equals the one that an update in the take cycle would give, so the ports see
-the same behaviour, and the testbench's figures did not change (runs/19).
-
-Even that select missed: on run 19's routed top the drain valid from ``u_slice0`` reached the centre at 775 ps
-and the ready registers 206 ps late at SS, because the ready of the next cycle still waited for the number of
-entries taken in this one. The crossbar now counts a cycle in which a drain port is ready as a take of two
-entries, whatever the partition sends, and the queue gives the room for a take of none and of two. The ready then
-starts from registers only, and the drain outputs go only to the collect registers. The count is exact in every
-cycle in which the partition sends two entries; only where it sends fewer (a row with one valid way) near a full
-queue does the ready fall for one cycle where the exact count would have kept it, and the next cycle, with no
-port ready, counts exactly again. The queue therefore fills to the same number of places, and the testbench's
-figures did not change (runs/20).
+Before the stations, the 400 ps after a partition's outputs left room for merge logic and a register, not for a
+count. The reissue queue's place and line counts were therefore made to lag the drain take by one cycle, with the
+entries in the crossbar's collect stage added wherever a count is read, and the testbench's figures did not change
+(runs/19). That select still missed on run 19's routed top, where the drain valid from ``u_slice0`` reached the
+centre at 775 ps and the ready registers 206 ps late at SS, because the ready of the next cycle waited for the
+number of entries taken in this one. Since run 20 the crossbar counts a cycle in which a drain port is ready as a
+take of two entries, whatever the partition sends, so the ready starts from registers only, and the testbench's
+figures did not change then either (runs/20). With the stations the drain outputs go only to the station register,
+the counts take a pair from the collect register on, two cycles after the take at the pin, and the queue gives the
+room for none to three readies in flight (section Drain entries).
 
 Floorplan
 ---------
@@ -1124,10 +1182,11 @@ line FLW-0051).
 
 The band holds a station under each partition, the centre block (home port, steering, controller, snoop router,
 reissue queue) under the middle channel at x = 378.5 um, and the register, memory test and test logic at the west
-end. Each station's cells are put in a placement region of a 20 um strip of the band under its partition. The
-placers hold a region's cells only through a group of it, which the flow does not make: in run 21 half of
-u_station0's cells lay outside its strip, up to 202 um away, and holding the stations in their strips by groups
-made the placed top's setup worse (-142.5 against -60.9 ps at SS, runs/21). The band's height is set by the horizontal wires beside the centre
+end. Each station is held by a placement group in a 20 um strip of the band under its partition. A region alone
+holds nothing, since the placers keep a region's cells only through a group of it, and in run 21 half of
+u_station0's cells lay outside its strip, up to 202 um away. Groups made run 21's placed top worse (-142.5 against
+-60.9 ps at SS, runs/21), when the stations also held centre logic. Now they hold only their registers, and the top
+has not been placed with the groups yet. The band's height is set by the horizontal wires beside the centre
 block. The plan counted the new-request trunk and the reissue trunk (304 bits each) and about 400 narrower wires
 for drain entries, completions, snoops and control, about 1,000 in all. The placed top had 1,404 nets across a
 vertical cut of the band at x = 280 um and 1,864 at x = 380 um, mostly nets inside the centre block, which spreads
@@ -1255,19 +1314,23 @@ Limits
 ------
 
 - The requirements accept 2 to 8 tracker ways, but the design accepts 2 to 4, and the specification takes two
-  (section Tracker ways). A full tracker holds 64 x ``WAYS`` lines. The drain has 11 cycles of fixed latency, and
-  its token can wait up to seven more (section Drain time), which leaves 132 cycles for entries at two a cycle, 264
-  lines, so five ways (320 lines) miss the drain limit. The queue also holds two full slices only up to four ways,
-  and the SRAM row and the link tag's two way bits hold four ways. A trial of the testbench with ``WAYS`` set to 4
-  drained a full tracker in 139 cycles at commit 17178d0.
+  (section Tracker ways). A full tracker holds 64 x ``WAYS`` lines. The drain has 15 cycles of fixed latency
+  (section Drain time), and its token can wait up to seven more (section Reissue schedule), which leaves 128 cycles
+  for entries at two a cycle, 256 lines. Four ways (256 lines) therefore reach the limit of 150 cycles exactly in
+  the worst case, and five ways (320 lines) miss it. The queue also holds two full slices only up to four ways, and
+  the SRAM row and the link tag's two way bits hold four ways. A trial of the testbench with ``WAYS`` set to 4
+  drained a full tracker in 143 cycles at commit 7b6684f, and its ``third_failure`` run had a single drain of 148
+  cycles, a token that waited behind reissued lines.
 - At three or four ways a third failure while the queue holds the lines of two failed links waits for room, and
-  its drain can exceed 150 cycles. The ``third_failure`` run with ``WAYS`` set to 4 measured 997 cycles. At two
-  ways the queue always has room.
+  its drain can exceed 150 cycles. A trial of the ``third_failure`` run with ``WAYS`` set to 4 measured 936 cycles
+  at commit 7b6684f. At two ways the queue always has room.
 - Two failures seen less than a drain apart drain one after the other, because the queue takes two entries a
-  cycle. At two ways the second drain ends about 67 cycles after the first and stays within 150 cycles. At commit
-  17178d0 the ``reissue`` run measured 139 cycles for two failures three cycles apart, and a trial of that run with
-  both failures in the same cycle 142. A third failure in that window, or two failures at three or four ways,
-  exceeds 150 cycles.
+  cycle. At two ways the second drain ends 67 cycles after the first. At commit 7b6684f the ``reissue`` run
+  measured 143 cycles for two failures three cycles apart, and a trial of that run with both failures in the same
+  cycle 146, within 150 cycles. The first token can wait behind the reissued lines of an earlier failure (section
+  Reissue schedule), and both drains then end that much later. With the full seven cycles the second would take
+  about 153 cycles, a figure derived from the edges of section Drain time and not measured. A third failure in that
+  window, or two failures at three or four ways, exceeds 150 cycles.
 - With two links failed each survivor takes half the stream, which needs every tracker port cycle at one request
   a cycle, so snoop queries wait until busy holds requests (section Port use). With three links failed the one
   survivor takes the whole stream and accepts at most one request every two cycles.
