@@ -229,11 +229,12 @@ failed     its drain has ended; ``linkN_active`` is low until it recovers
 A live link fails when ``linkN_up`` is low or the link's forced-failure bit is set. From then on nothing is steered,
 reissued or released towards it. A failing link's slice finishes the requests already on their way to it, and then
 holds every request that reaches it. Its drain walker sends every outstanding line to the reissue queue, and
-``linkN_active`` falls a few cycles after the last line has been written to the queue. The drain time is counted
-from the cycle in which ``linkN_up`` is first seen low (or the forced-failure bit is set) to the cycle in which
-``linkN_active`` falls, and is at most 150 cycles for a full tracker (64 x ``WAYS`` lines, 128 at two ways) when no
-other drain is running and at most one other failed link still has lines in the queue. Drains run one at a time, in
-the order in which the links failed, so a link that fails while another drains waits for it.
+``linkN_active`` falls once the walker has read every set and the last line has been written to the queue, at the
+earliest one clock edge after the edge that writes the last line. The drain time is counted from the cycle in which
+``linkN_up`` is first seen low (or the forced-failure bit is set) to the cycle in which ``linkN_active`` falls, and
+is at most 150 cycles for a full tracker (64 x ``WAYS`` lines, 128 at two ways) when no other drain is running and
+at most one other failed link still has lines in the queue. Drains run one at a time, in the order in which the
+links failed, so a link that fails while another drains waits for it.
 
 When a link is marked failing, its buckets are rewritten at once to the surviving links (the alternates of section
 Bucket table) and stay held by their failure holds. The queued lines are reissued to

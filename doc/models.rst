@@ -85,9 +85,9 @@ What we had to decide
   discards.
 - The snoop router reads the table and hands the query to the owner in one step. In the
   design the query passes the owner's station and reaches the slice two cycles after the
-  table read, while a drain or epoch token for a change that the read did not see enters
-  the slice at least seven cycles after it, so no token can come between the two and the
-  single step loses no case. Which link received the snoop, and the dropping of its reply
+  table read, while a drain token for a change that the read did not see reaches the slice
+  at least three cycles after it, and an epoch token at least nine, so no token can come
+  between the two and the single step loses no case. Which link received the snoop, and the dropping of its reply
   when that link's enable falls meanwhile, are timing of the link layer and are not in the
   model.
 - Epoch tokens go to all three slices, and a drained slice acknowledges at once.
