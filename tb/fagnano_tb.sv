@@ -865,7 +865,8 @@ module fagnano_tb;
       check_table(17, "end of test");
       if (irq_check) check_irq("end of test");
     end
-    if (m.kind_drains[DRAIN_SINGLE] != 0) $display("FIGURE drain_cycles %0d", m.kind_drain_max[DRAIN_SINGLE]);
+    // the drain goal is judged on the longest drain of any kind, a waited or third drain included
+    if (m.drain_log.size() != 0) $display("FIGURE drain_cycles %0d", m.drain_max);
     if (m.kind_drains[DRAIN_WAITED] != 0) $display("FIGURE waited_drain_cycles %0d", m.kind_drain_max[DRAIN_WAITED]);
     if (m.kind_drains[DRAIN_QUEUED] != 0) $display("FIGURE third_failure_drain_cycles %0d", m.kind_drain_max[DRAIN_QUEUED]);
     if (m.snoop_replies != 0) begin
