@@ -1459,6 +1459,23 @@ module fagnano_tb;
     finish_test(10000);
   endtask
 
+  // Two links fail some cycles apart with their completions withheld, and recover once their lines are reissued.
+  task automatic two_failures(int first, int second, int gap, string what);
+    set_up(first, 0);
+    cycles(gap);
+    set_up(second, 0);
+    wait_active(first, 0, 3000, what);
+    wait_active(second, 0, 3000, what);
+    cycles(50);
+    for (int n = 0; n < 4; n++) set_withhold(n, 0);
+    wait_settled(6000, what);
+    set_up(first, 1);
+    set_up(second, 1);
+    wait_active(first, 1, 3000, {"recovery after ", what});
+    wait_active(second, 1, 3000, {"recovery after ", what});
+    wait_settled(6000, {"recovery after ", what});
+  endtask
+
   task automatic test_reissue();
     longint reissued_start;
     int waited;
@@ -1572,19 +1589,17 @@ module fagnano_tb;
       end
     end
     for (int n = 0; n < 4; n++) wait_lines(n, n % 2 ? 40 * m.ways : 40, 3000, "lines before two close failures");
-    set_up(0, 0);
-    cycles(3);
-    set_up(2, 0);
-    wait_active(0, 0, 3000, "first of two close failures");
-    wait_active(2, 0, 3000, "second of two close failures");
-    cycles(50);
-    for (int n = 0; n < 4; n++) set_withhold(n, 0);
-    wait_settled(6000, "two close failures");
-    set_up(0, 1);
-    set_up(2, 1);
-    wait_active(0, 1, 3000, "recovery of link0");
-    wait_active(2, 1, 3000, "recovery of link2");
-    wait_settled(6000, "recovery of link0 and link2");
+    two_failures(0, 2, 3, "two close failures");
+
+    // Two failures in one cycle give the longest drain, since the second waits for the whole of the first.
+    for (int n = 0; n < 4; n++) set_withhold(n, 1);
+    for (int k = 0; k < 30; k++) begin
+      u_home.push(line_for(1, k), k % 2 ? OP_READ : OP_WRITEBACK, 1);
+      u_home.push(line_for(3, k), OP_READ, 1);
+    end
+    wait_lines(1, 30, 3000, "lines before two failures in one cycle");
+    wait_lines(3, 30, 3000, "lines before two failures in one cycle");
+    two_failures(1, 3, 0, "two failures in one cycle");
     u_home.link_mask = 4'hf;
     u_home.wb_pct = 50;
     u_home.rate_pct = 15;
