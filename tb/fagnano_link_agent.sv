@@ -206,21 +206,22 @@ module fagnano_link_agent #(
         nx_tx_credit = 1;
         void'(credit_due.pop_front());
       end
-      if (up && !pause && rx_credits > 0) begin
+      // a directed snoop goes out while up is low too, since only a low linkN_active stops the link layer
+      if ((up || snoop_now) && !pause && rx_credits > 0) begin
         int pick;
         pick = -1;
-        foreach (cpl_time[k]) if (pick < 0 && cpl_time[k] <= now + 1) pick = k;
+        if (up) foreach (cpl_time[k]) if (pick < 0 && cpl_time[k] <= now + 1) pick = k;
         if (pick >= 0) begin
           nx_rx_valid = 1;
           nx_rx_hdr = cpl_hdr[pick];
           cpl_time.delete(pick);
           cpl_hdr.delete(pick);
           cpl_sent++;
-        end else if (spurious) begin
+        end else if (spurious && up) begin
           spurious = 0;
           nx_rx_valid = 1;
           nx_rx_hdr = {5'(m.range(0, 3)), OP_COMPLETION, spurious_line};
-        end else if (snoop_now || (m.snoops[ID].size() < snoop_limit && snoop_pct > 0 && m.chance(snoop_pct))) begin
+        end else if (snoop_now || (up && m.snoops[ID].size() < snoop_limit && snoop_pct > 0 && m.chance(snoop_pct))) begin
           logic [39:0] line;
           line = snoop_now ? snoop_now_line : m.snoop_line();
           snoop_now = 0;

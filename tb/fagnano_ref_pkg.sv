@@ -178,6 +178,7 @@ package fagnano_ref_pkg;
     // snoops
     snoop_t snoops[4][$];
     snoop_t dropped_snoops[4][$];
+    longint last_snoop_sent[4];
     int snoop_replies;
     int snoop_hits;
     int snoop_misses;
@@ -220,6 +221,7 @@ package fagnano_ref_pkg;
         deg[n] = 0;
         active[n] = 0;
         last_drain[n] = 0;
+        last_snoop_sent[n] = -1;
       end
       for (int i = 0; i < 10; i++) irq_expect[i] = 0;
     endfunction
@@ -1141,6 +1143,7 @@ package fagnano_ref_pkg;
         s.peer_tag = hdr[47:43];
         s.sent = now;
         snoops[n].push_back(s);
+        last_snoop_sent[n] = now;
         return;
       end
       if (line_req.exists(line)) begin

@@ -1062,6 +1062,74 @@ module fagnano_tb;
     finish_test(20000);
   endtask
 
+  // Link2 fails with nothing outstanding and its up is high again eight cycles later, so it recovers as soon as
+  // its drain ends and link2_active is low for only a few cycles. One snoop arrives on link2 at a swept number of
+  // cycles before the fall, for a line owned by link2 (answered retry in the top) or by link0 (a query to slice 0).
+  // Its reply may leave before the fall or be discarded with it. The model fails a reply after the fall, and a
+  // snoop right after the recovery must get its one reply.
+  task automatic fast_recovery_snoops(int ahead_first, int ahead_last);
+    int drain;
+    int replied;
+    int discarded;
+    int not_taken;
+    drain = 0;
+    replied = 0;
+    discarded = 0;
+    not_taken = 0;
+    drain_traffic(2000, "before the fast recoveries");
+    for (int pass = -1; pass <= 2 * (ahead_last - ahead_first) + 2; pass++) begin
+      int ahead;
+      int owner;
+      int dropped_before;
+      bit late_up;
+      longint sent_before;
+      string what;
+      // the last pass raises up only once link2_active has fallen
+      late_up = pass == 2 * (ahead_last - ahead_first) + 2;
+      ahead = pass < 0 ? -1 : late_up ? 1 : ahead_first + pass / 2;
+      owner = pass % 2 ? 0 : 2;
+      what = $sformatf("fast recovery of link2 with a snoop %0d cycles before the fall, line owned by link%0d", ahead, owner);
+      dropped_before = m.dropped_snoops[2].size();
+      sent_before = m.last_snoop_sent[2];
+
+      set_up(2, 0);
+      if (!late_up) begin
+        cycles(8);
+        set_up(2, 1);
+      end
+      if (ahead >= 0) begin
+        cycles(drain - ahead - 1 - (late_up ? 0 : 8));
+        snoop_at(2, line_for(owner, m.range(0, 63)));
+      end
+      wait_active(2, 0, 3000, what);
+      if (pass < 0) drain = m.last_drain[2];
+      if (late_up) set_up(2, 1);
+      wait_active(2, 1, 3000, what);
+
+      if (ahead >= 0) begin
+        if (m.last_snoop_sent[2] == sent_before) not_taken++;
+        else if (m.dropped_snoops[2].size() > dropped_before) discarded++;
+        else replied++;
+      end
+
+      // the first snoop after the recovery
+      snoop_at(2, line_for(m.range(0, 3), m.range(0, 63)));
+      begin
+        int waited;
+        waited = 0;
+        while ((u_link2.snoop_now || m.snoops[2].size() != 0) && waited < 1000) begin
+          cycles(1);
+          waited++;
+        end
+        if (u_link2.snoop_now || m.snoops[2].size() != 0)
+          m.fail($sformatf("%s: the first snoop after the recovery got no reply in 1000 cycles", what));
+      end
+      wait_settled(4000, what);
+    end
+    $display("NOTE fast recoveries of link2 in %0d cycles of drain: of the snoops %0d to %0d cycles before the fall, %0d replied before it, %0d discarded, %0d not taken",
+             drain, ahead_first, ahead_last, replied, discarded, not_taken);
+  endtask
+
   task automatic test_directed();
     logic [39:0] line;
     logic [31:0] data;
@@ -1195,6 +1263,8 @@ module fagnano_tb;
     set_withhold(0, 0);
     drain_traffic(2000, "requests to a full set");
     wait_settled(4000, "recovery of link2 after the snoops");
+
+    fast_recovery_snoops(0, 15);
 
     // bad opcodes are held and have no other effect, so a request to the same line right after one is accepted
     for (int op = 3; op < 8; op++) u_home.push(line_for(m.range(0, 3), m.range(0, 63)), 3'(op), 2);
