@@ -41,7 +41,6 @@ module fagnano_axi_master (
   bit w_done;
   bit addr_done;
   int wait_cycles;
-  int reset_cycles;
   int since_release;
   int ready_rise;
   int accesses;
@@ -65,7 +64,6 @@ module fagnano_axi_master (
     data = '0;
     strb = '0;
     result = '0;
-    reset_cycles = 0;
     since_release = 0;
     ready_rise = -1;
     accesses = 0;
@@ -109,11 +107,9 @@ module fagnano_axi_master (
   // called before each axi_clk rising edge
   function automatic void sample(longint now, bit judge);
     if (!axi_rst_n) begin
-      reset_cycles++;
       since_release = 0;
       ready_rise = -1;
-      if (judge && reset_cycles > 1 && (awready || wready || arready))
-        m.fail("AXI4-Lite ready high while the register port is in reset");
+      if (judge && (awready || wready || arready)) m.fail("AXI4-Lite ready high while the register port is in reset");
       if (busy && !done) begin
         // an access cut by the reset is dropped
         done = 1;
@@ -122,8 +118,11 @@ module fagnano_axi_master (
       end
       return;
     end
-    reset_cycles = 0;
     since_release++;
+    // the register port leaves reset two axi_clk cycles after the pin rises
+    if (judge && since_release <= 2 && (awready || wready || arready))
+      m.fail($sformatf("AXI4-Lite ready high %0d axi_clk cycles after axi_rst_n rose, while the register port is in reset",
+                       since_release));
     if (ready_rise < 0 && (awready || wready || arready)) ready_rise = since_release;
     if (!busy || done) return;
     wait_cycles++;

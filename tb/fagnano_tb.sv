@@ -310,11 +310,16 @@ module fagnano_tb;
     live = m.judge && !m.in_reset;
 
     if (m.judge) begin
-      if (core_low >= 2 && home_req_ready) m.fail("home_req_ready high while the core is in reset");
-      // the slices take their reset through a synchroniser without asynchronous set, up to three cycles late
-      if (core_low >= 4 && (link_act[0] || link_act[1] || link_act[2] || link_act[3]))
-        m.fail($sformatf("link active outputs %b%b%b%b (3 to 0) high %0d cycles after core_rst_n fell", link_act[3], link_act[2],
-                         link_act[1], link_act[0], core_low - 1));
+      // the core reset asserts at once and releases two cycles after the pin rises
+      if ((core_low >= 1 || core_high <= 2) && home_req_ready)
+        m.fail($sformatf("home_req_ready high while the core is in reset (core_rst_n %s for %0d cycles)",
+                         core_rst_n ? "high" : "low", core_rst_n ? core_high : core_low));
+      // The slices take their reset through a synchroniser without asynchronous set, up to three cycles late, and
+      // leave it one cycle after the top.
+      if ((core_low >= 4 || core_high >= 1 && core_high <= 3) && (link_act[0] || link_act[1] || link_act[2] || link_act[3]))
+        m.fail($sformatf("link active outputs %b%b%b%b (3 to 0) high while the slices are in reset (core_rst_n %s for %0d cycles)",
+                         link_act[3], link_act[2], link_act[1], link_act[0], core_rst_n ? "high" : "low",
+                         core_rst_n ? core_high : core_low));
       if (core_high >= 3 && home_req_ready !== 1'b1) m.fail("home_req_ready low two cycles after the core reset");
       if (core_high >= 1 && home_req_ready && ready_rise_cycle < 0) ready_rise_cycle = cycle;
     end
