@@ -973,8 +973,8 @@ package fagnano_ref_pkg;
         end
       end else begin
         if (must_accept(id))
-          fail($sformatf("request of cycle %0d (line %h, op %0d) held under light load with no reason", reqs[id].t, line,
-                         reqs[id].op));
+          fail($sformatf("request of cycle %0d (line %h, op %0d) held under light load with no reason:%s", reqs[id].t, line,
+                         reqs[id].op, line_history(line)));
         if (reqs[id].sent) fail($sformatf("held request of cycle %0d (line %h) was sent on link%0d", reqs[id].t, line, reqs[id].link));
         // a bad opcode has no effect beyond its answer
         if (reqs[id].op <= OP_WRITEBACK) last_hold[line] = reqs[id].t;

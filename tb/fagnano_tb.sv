@@ -1155,9 +1155,34 @@ module fagnano_tb;
     u_home.rate_pct = 0;
     wait_home_idle(2000, "light load");
 
-    // R1: burst to one slice, longer than its write buffer
-    for (int k = 0; k < 20; k++) u_home.push(line_for(0, m.range(0, 63)), k % 2 ? OP_WRITEBACK : OP_READ, 1);
-    wait_home_idle(3000, "burst to one slice");
+    // R1: a burst of reads to one slice, one a cycle and longer than its write buffer, with the completions withheld.
+    // A row lost from a full write buffer would leave its line unseen by the tracker. A second read of every line of
+    // the burst must then be held as outstanding, and a snoop of it must hit.
+    begin
+      logic [39:0] burst[$];
+      longint held_start;
+      // the resends come one a cycle as well, so busy holds them for longer than the light-load rule allows
+      m.strict = 0;
+      set_withhold(0, 1);
+      held_start = m.held_count;
+      for (int k = 0; k < 24; k++) begin
+        burst.push_back(line_for(0, 2 * k));
+        u_home.push(burst[k], k % 3 == 2 ? OP_READ_OWN : OP_READ, 1);
+      end
+      wait_home_idle(3000, "burst to one slice");
+      $display("NOTE burst of 24 reads to slice 0: %0d answers held", m.held_count - held_start);
+      if (m.held_count == held_start) m.fail("bench: no read of the burst to slice 0 was held, so its write buffer never filled");
+      foreach (burst[k]) u_home.push(burst[k], OP_READ, 1);
+      cycles(40);
+      for (int k = 0; k < 24; k += 3) begin
+        snoop_at(live_link(), burst[k]);
+        cycles(12);
+      end
+      cycles(60);
+      set_withhold(0, 0);
+      wait_home_idle(3000, "second reads of the burst");
+      m.strict = 1;
+    end
 
     // Each link in turn returns a burst of 100 completions while the home agent takes every completion. Eight
     // receive credits carry one header a cycle, so the burst returns in 100 cycles after a start of up to 16.
