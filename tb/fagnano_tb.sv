@@ -957,6 +957,7 @@ module fagnano_tb;
   task automatic test_full_drain();
     logic [31:0] data;
     int old_entry[256];
+    int dropped_start;
     set_links(8, 40, 0);
     set_withhold(1, 1);
     for (int set = 0; set < 64; set++)
@@ -993,6 +994,34 @@ module fagnano_tb;
     u_home.rate_pct = 20;
     m.strict = 1;
     cycles(500);
+
+    // C2 again, with link2 inactive for a single cycle. Link0 withholds the completions of three lines, so after
+    // a first failure link2's buckets wait to move back, link2 names no table row and gets no failure hold, and
+    // each later failure recovers in the cycle after the fall.
+    u_home.rate_pct = 0;
+    m.strict = 0;
+    drain_traffic(3000, "before the one-cycle recoveries");
+    set_withhold(0, 1);
+    for (int k = 0; k < 3; k++) u_home.push(line_for(0, 50 + k), OP_READ, 2);
+    wait_lines(0, 3, 500, "lines on link0 before the one-cycle recoveries");
+    fast_recovery_sweep(18, 0, "one-cycle recovery of link2");
+    set_withhold(0, 0);
+    wait_settled(4000, "after the one-cycle recoveries");
+
+    // C2 with replies parked: link2 returns no transmit credits, so after 16 replies the others wait in the slice,
+    // the station and the router, and snoops wait in the receive buffer. All of them are discarded at the fall.
+    set_credit_stop(2, 1);
+    dropped_start = m.dropped_snoops[2].size();
+    for (int k = 0; k < 24; k++) begin
+      snoop_at(2, line_for(k % 2 ? 0 : 2, m.range(0, 63)));
+      cycles(14);
+    end
+    fast_recovery_round(0, -1, 0, 0, "fast recovery of link2 with replies parked");
+    set_credit_stop(2, 0);
+    snoop_after_recovery("fast recovery of link2 with replies parked");
+    wait_settled(4000, "fast recovery of link2 with replies parked");
+    $display("NOTE fast recovery of link2 with replies parked: %0d snoops discarded at the fall",
+             m.dropped_snoops[2].size() - dropped_start);
     finish_test(10000);
   endtask
 
@@ -1067,72 +1096,85 @@ module fagnano_tb;
     finish_test(20000);
   endtask
 
-  // Link2 fails with nothing outstanding and its up is high again eight cycles later, so it recovers as soon as
-  // its drain ends and link2_active is low for only a few cycles. One snoop arrives on link2 at a swept number of
-  // cycles before the fall, for a line owned by link2 (answered retry in the top) or by link0 (a query to slice 0).
-  // Its reply may leave before the fall or be discarded with it. The model fails a reply after the fall, and a
-  // snoop right after the recovery must get its one reply.
-  task automatic fast_recovery_snoops(int ahead_first, int ahead_last);
+  // One failure of link2 with nothing outstanding. Its up is high again eight cycles later, or with late_up once
+  // link2_active has fallen, so it recovers as soon as its drain ends. A snoop for a line owned by the given link
+  // is planned to arrive the given number of cycles before the fall (none if negative).
+  task automatic fast_recovery_round(int drain, int ahead, int owner, bit late_up, string what);
+    set_up(2, 0);
+    if (!late_up) begin
+      cycles(8);
+      set_up(2, 1);
+    end
+    if (ahead >= 0) begin
+      cycles(drain - ahead - 1 - (late_up ? 0 : 8));
+      snoop_at(2, line_for(owner, m.range(0, 63)));
+    end
+    wait_active(2, 0, 3000, what);
+    if (late_up) set_up(2, 1);
+    wait_active(2, 1, 3000, what);
+  endtask
+
+  // the first snoop after a recovery must be answered
+  task automatic snoop_after_recovery(string what);
+    int waited;
+    snoop_at(2, line_for(m.range(0, 3), m.range(0, 63)));
+    waited = 0;
+    while ((u_link2.snoop_now || m.snoops[2].size() != 0) && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (u_link2.snoop_now || m.snoops[2].size() != 0)
+      m.fail($sformatf("%s: the first snoop after the recovery got no reply in 1000 cycles", what));
+  endtask
+
+  // Fast failures and recoveries of link2, each with one snoop 0 to ahead_last cycles before link2_active falls,
+  // for a line owned by link2 (answered retry in the top) or by link0 (a query to slice 0). A reply may leave
+  // before the fall or be discarded with it, and the model fails a reply to a snoop taken before the fall or in
+  // the fall cycle. Without settle the rounds follow each other after 100 cycles, for a table that is still moving.
+  task automatic fast_recovery_sweep(int ahead_last, bit settle, string variant);
     int drain;
     int replied;
     int discarded;
     int not_taken;
+    int low_min;
+    int low_max;
     drain = 0;
     replied = 0;
     discarded = 0;
     not_taken = 0;
-    drain_traffic(2000, "before the fast recoveries");
-    for (int pass = -1; pass <= 2 * (ahead_last - ahead_first) + 2; pass++) begin
+    low_min = 1000;
+    low_max = 0;
+    // the first round has no snoop and measures the drain
+    for (int pass = -1; pass < 2 * (ahead_last + 1) + (settle ? 1 : 0); pass++) begin
       int ahead;
       int owner;
       int dropped_before;
+      int low;
       bit late_up;
       longint sent_before;
       string what;
-      // the last pass raises up only once link2_active has fallen
-      late_up = pass == 2 * (ahead_last - ahead_first) + 2;
-      ahead = pass < 0 ? -1 : late_up ? 1 : ahead_first + pass / 2;
+      late_up = pass == 2 * (ahead_last + 1);
+      ahead = pass < 0 ? -1 : late_up ? 1 : pass / 2;
       owner = pass % 2 ? 0 : 2;
-      what = $sformatf("fast recovery of link2 with a snoop %0d cycles before the fall, line owned by link%0d", ahead, owner);
+      what = $sformatf("%s, snoop %0d cycles before the fall, line owned by link%0d", variant, ahead, owner);
       dropped_before = m.dropped_snoops[2].size();
       sent_before = m.last_snoop_sent[2];
-
-      set_up(2, 0);
-      if (!late_up) begin
-        cycles(8);
-        set_up(2, 1);
-      end
-      if (ahead >= 0) begin
-        cycles(drain - ahead - 1 - (late_up ? 0 : 8));
-        snoop_at(2, line_for(owner, m.range(0, 63)));
-      end
-      wait_active(2, 0, 3000, what);
+      fast_recovery_round(drain, ahead, owner, late_up, what);
       if (pass < 0) drain = m.last_drain[2];
-      if (late_up) set_up(2, 1);
-      wait_active(2, 1, 3000, what);
-
+      low = int'(m.link_change[2] - m.drain_end_time[2]);
+      if (low < low_min) low_min = low;
+      if (low > low_max) low_max = low;
       if (ahead >= 0) begin
         if (m.last_snoop_sent[2] == sent_before) not_taken++;
         else if (m.dropped_snoops[2].size() > dropped_before) discarded++;
         else replied++;
       end
-
-      // the first snoop after the recovery
-      snoop_at(2, line_for(m.range(0, 3), m.range(0, 63)));
-      begin
-        int waited;
-        waited = 0;
-        while ((u_link2.snoop_now || m.snoops[2].size() != 0) && waited < 1000) begin
-          cycles(1);
-          waited++;
-        end
-        if (u_link2.snoop_now || m.snoops[2].size() != 0)
-          m.fail($sformatf("%s: the first snoop after the recovery got no reply in 1000 cycles", what));
-      end
-      wait_settled(4000, what);
+      snoop_after_recovery(what);
+      if (settle) wait_settled(4000, what);
+      else cycles(100);
     end
-    $display("NOTE fast recoveries of link2 in %0d cycles of drain: of the snoops %0d to %0d cycles before the fall, %0d replied before it, %0d discarded, %0d not taken",
-             drain, ahead_first, ahead_last, replied, discarded, not_taken);
+    $display("NOTE %s: link2 drained in %0d cycles and was inactive for %0d to %0d; of the snoops 0 to %0d cycles before the fall %0d were answered before it, %0d discarded, %0d not taken",
+             variant, drain, low_min, low_max, ahead_last, replied, discarded, not_taken);
   endtask
 
   task automatic test_directed();
@@ -1294,7 +1336,9 @@ module fagnano_tb;
     drain_traffic(2000, "requests to a full set");
     wait_settled(4000, "recovery of link2 after the snoops");
 
-    fast_recovery_snoops(0, 15);
+    // C2: snoops around fast recoveries
+    drain_traffic(2000, "before the fast recoveries");
+    fast_recovery_sweep(18, 1, "fast recovery of link2");
 
     // bad opcodes are held and have no other effect, so a request to the same line right after one is accepted
     for (int op = 3; op < 8; op++) u_home.push(line_for(m.range(0, 3), m.range(0, 63)), 3'(op), 2);
