@@ -1279,6 +1279,40 @@ module fagnano_tb;
     wait_active(2, 1, 3000, "recovery of link2");
     wait_settled(4000, "recovery of link2");
 
+    // R3 at its exact timing: a writeback is held for a full set of link1 and a read of its line follows two
+    // cycles later, while one way of the set is freed by a completion released at a swept cycle around the two
+    // decisions. The read must be held whenever the way frees, because the writeback was held before it.
+    m.strict = 0;
+    set_links(0, 0, 0);
+    for (int offset = -2; offset <= 8; offset++) begin
+      logic [39:0] ways_line[$];
+      int set;
+      set = 20 + offset;
+      set_withhold(1, 1);
+      for (int way = 0; way < m.ways; way++) begin
+        ways_line.push_back(line_for(1, set));
+        u_home.push(ways_line[way], OP_READ, 1);
+      end
+      wait_lines(1, m.ways, 500, "full set before the writeback");
+      wait_home_idle(500, "full set before the writeback");
+      line = line_for(1, set);
+      if (offset < 0) begin
+        release_completion(1, ways_line[0]);
+        cycles(-offset);
+      end
+      u_home.push(line, OP_WRITEBACK, 1);
+      u_home.push(line, OP_READ, 2);
+      if (offset >= 0) begin
+        cycles(offset);
+        release_completion(1, ways_line[0]);
+      end
+      cycles(40);
+      set_withhold(1, 0);
+      wait_home_idle(2000, "writeback and read across a freed way");
+    end
+    set_links(8, 40, 0);
+    m.strict = 1;
+
     // R4: a snoop to a line allocated in the previous cycles must hit
     set_withhold(1, 1);
     for (int k = 0; k < 6; k++) begin
