@@ -995,7 +995,7 @@ module fagnano_tb;
     m.strict = 1;
     cycles(500);
 
-    // C2 again, with link2 inactive for a single cycle. Link0 withholds the completions of three lines, so after
+    // Snoops around fast recoveries again, with link2 inactive for a single cycle. Link0 withholds the completions of three lines, so after
     // a first failure link2's buckets wait to move back, link2 names no table row and gets no failure hold, and
     // each later failure recovers in the cycle after the fall.
     u_home.rate_pct = 0;
@@ -1008,8 +1008,8 @@ module fagnano_tb;
     set_withhold(0, 0);
     wait_settled(4000, "after the one-cycle recoveries");
 
-    // C2 with replies parked: link2 returns no transmit credits, so after 16 replies the others wait in the slice,
-    // the station and the router, and snoops wait in the receive buffer. All of them are discarded at the fall.
+    // A fast recovery with replies parked. Link2 returns no transmit credits, so after 16 replies the others wait
+    // in the slice, the station and the router, and snoops wait in the receive buffer, all to be discarded at the fall.
     set_credit_stop(2, 1);
     dropped_start = m.dropped_snoops[2].size();
     for (int k = 0; k < 24; k++) begin
@@ -1370,7 +1370,7 @@ module fagnano_tb;
     drain_traffic(2000, "requests to a full set");
     wait_settled(4000, "recovery of link2 after the snoops");
 
-    // C2: snoops around fast recoveries
+    // snoops around fast recoveries
     drain_traffic(2000, "before the fast recoveries");
     fast_recovery_sweep(18, 1, "fast recovery of link2");
 
