@@ -178,6 +178,7 @@ package fagnano_ref_pkg;
     // snoops
     snoop_t snoops[4][$];
     snoop_t dropped_snoops[4][$];
+    longint last_snoop_sent[4];
     int snoop_replies;
     int snoop_hits;
     int snoop_misses;
@@ -220,6 +221,7 @@ package fagnano_ref_pkg;
         deg[n] = 0;
         active[n] = 0;
         last_drain[n] = 0;
+        last_snoop_sent[n] = -1;
       end
       for (int i = 0; i < 10; i++) irq_expect[i] = 0;
     endfunction
@@ -971,8 +973,8 @@ package fagnano_ref_pkg;
         end
       end else begin
         if (must_accept(id))
-          fail($sformatf("request of cycle %0d (line %h, op %0d) held under light load with no reason", reqs[id].t, line,
-                         reqs[id].op));
+          fail($sformatf("request of cycle %0d (line %h, op %0d) held under light load with no reason:%s", reqs[id].t, line,
+                         reqs[id].op, line_history(line)));
         if (reqs[id].sent) fail($sformatf("held request of cycle %0d (line %h) was sent on link%0d", reqs[id].t, line, reqs[id].link));
         // a bad opcode has no effect beyond its answer
         if (reqs[id].op <= OP_WRITEBACK) last_hold[line] = reqs[id].t;
@@ -1141,6 +1143,7 @@ package fagnano_ref_pkg;
         s.peer_tag = hdr[47:43];
         s.sent = now;
         snoops[n].push_back(s);
+        last_snoop_sent[n] = now;
         return;
       end
       if (line_req.exists(line)) begin

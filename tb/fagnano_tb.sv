@@ -310,11 +310,16 @@ module fagnano_tb;
     live = m.judge && !m.in_reset;
 
     if (m.judge) begin
-      if (core_low >= 2 && home_req_ready) m.fail("home_req_ready high while the core is in reset");
-      // the slices take their reset through a synchroniser without asynchronous set, up to three cycles late
-      if (core_low >= 4 && (link_act[0] || link_act[1] || link_act[2] || link_act[3]))
-        m.fail($sformatf("link active outputs %b%b%b%b (3 to 0) high %0d cycles after core_rst_n fell", link_act[3], link_act[2],
-                         link_act[1], link_act[0], core_low - 1));
+      // the core reset asserts at once and releases two cycles after the pin rises
+      if ((core_low >= 1 || core_high <= 2) && home_req_ready)
+        m.fail($sformatf("home_req_ready high while the core is in reset (core_rst_n %s for %0d cycles)",
+                         core_rst_n ? "high" : "low", core_rst_n ? core_high : core_low));
+      // The slices take their reset through a synchroniser without asynchronous set, up to three cycles late, and
+      // leave it one cycle after the top.
+      if ((core_low >= 4 || core_high >= 1 && core_high <= 3) && (link_act[0] || link_act[1] || link_act[2] || link_act[3]))
+        m.fail($sformatf("link active outputs %b%b%b%b (3 to 0) high while the slices are in reset (core_rst_n %s for %0d cycles)",
+                         link_act[3], link_act[2], link_act[1], link_act[0], core_rst_n ? "high" : "low",
+                         core_rst_n ? core_high : core_low));
       if (core_high >= 3 && home_req_ready !== 1'b1) m.fail("home_req_ready low two cycles after the core reset");
       if (core_high >= 1 && home_req_ready && ready_rise_cycle < 0) ready_rise_cycle = cycle;
     end
@@ -865,7 +870,8 @@ module fagnano_tb;
       check_table(17, "end of test");
       if (irq_check) check_irq("end of test");
     end
-    if (m.kind_drains[DRAIN_SINGLE] != 0) $display("FIGURE drain_cycles %0d", m.kind_drain_max[DRAIN_SINGLE]);
+    // the drain goal is judged on the longest drain of any kind, a waited or third drain included
+    if (m.drain_log.size() != 0) $display("FIGURE drain_cycles %0d", m.drain_max);
     if (m.kind_drains[DRAIN_WAITED] != 0) $display("FIGURE waited_drain_cycles %0d", m.kind_drain_max[DRAIN_WAITED]);
     if (m.kind_drains[DRAIN_QUEUED] != 0) $display("FIGURE third_failure_drain_cycles %0d", m.kind_drain_max[DRAIN_QUEUED]);
     if (m.snoop_replies != 0) begin
@@ -951,6 +957,7 @@ module fagnano_tb;
   task automatic test_full_drain();
     logic [31:0] data;
     int old_entry[256];
+    int dropped_start;
     set_links(8, 40, 0);
     set_withhold(1, 1);
     for (int set = 0; set < 64; set++)
@@ -987,6 +994,34 @@ module fagnano_tb;
     u_home.rate_pct = 20;
     m.strict = 1;
     cycles(500);
+
+    // Snoops around fast recoveries again, with link2 inactive for a single cycle. Link0 withholds the completions of three lines, so after
+    // a first failure link2's buckets wait to move back, link2 names no table row and gets no failure hold, and
+    // each later failure recovers in the cycle after the fall.
+    u_home.rate_pct = 0;
+    m.strict = 0;
+    drain_traffic(3000, "before the one-cycle recoveries");
+    set_withhold(0, 1);
+    for (int k = 0; k < 3; k++) u_home.push(line_for(0, 50 + k), OP_READ, 2);
+    wait_lines(0, 3, 500, "lines on link0 before the one-cycle recoveries");
+    fast_recovery_sweep(18, 0, "one-cycle recovery of link2");
+    set_withhold(0, 0);
+    wait_settled(4000, "after the one-cycle recoveries");
+
+    // A fast recovery with replies parked. Link2 returns no transmit credits, so after 16 replies the others wait
+    // in the slice, the station and the router, and snoops wait in the receive buffer, all to be discarded at the fall.
+    set_credit_stop(2, 1);
+    dropped_start = m.dropped_snoops[2].size();
+    for (int k = 0; k < 24; k++) begin
+      snoop_at(2, line_for(k % 2 ? 0 : 2, m.range(0, 63)));
+      cycles(14);
+    end
+    fast_recovery_round(0, -1, 0, 0, "fast recovery of link2 with replies parked");
+    set_credit_stop(2, 0);
+    snoop_after_recovery("fast recovery of link2 with replies parked");
+    wait_settled(4000, "fast recovery of link2 with replies parked");
+    $display("NOTE fast recovery of link2 with replies parked: %0d snoops discarded at the fall",
+             m.dropped_snoops[2].size() - dropped_start);
     finish_test(10000);
   endtask
 
@@ -1061,6 +1096,87 @@ module fagnano_tb;
     finish_test(20000);
   endtask
 
+  // One failure of link2 with nothing outstanding. Its up is high again eight cycles later, or with late_up once
+  // link2_active has fallen, so it recovers as soon as its drain ends. A snoop for a line owned by the given link
+  // is planned to arrive the given number of cycles before the fall (none if negative).
+  task automatic fast_recovery_round(int drain, int ahead, int owner, bit late_up, string what);
+    set_up(2, 0);
+    if (!late_up) begin
+      cycles(8);
+      set_up(2, 1);
+    end
+    if (ahead >= 0) begin
+      cycles(drain - ahead - 1 - (late_up ? 0 : 8));
+      snoop_at(2, line_for(owner, m.range(0, 63)));
+    end
+    wait_active(2, 0, 3000, what);
+    if (late_up) set_up(2, 1);
+    wait_active(2, 1, 3000, what);
+  endtask
+
+  // the first snoop after a recovery must be answered
+  task automatic snoop_after_recovery(string what);
+    int waited;
+    snoop_at(2, line_for(m.range(0, 3), m.range(0, 63)));
+    waited = 0;
+    while ((u_link2.snoop_now || m.snoops[2].size() != 0) && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (u_link2.snoop_now || m.snoops[2].size() != 0)
+      m.fail($sformatf("%s: the first snoop after the recovery got no reply in 1000 cycles", what));
+  endtask
+
+  // Fast failures and recoveries of link2, each with one snoop 0 to ahead_last cycles before link2_active falls,
+  // for a line owned by link2 (answered retry in the top) or by link0 (a query to slice 0). A reply may leave
+  // before the fall or be discarded with it, and the model fails a reply to a snoop taken before the fall or in
+  // the fall cycle. Without settle the rounds follow each other after 100 cycles, for a table that is still moving.
+  task automatic fast_recovery_sweep(int ahead_last, bit settle, string variant);
+    int drain;
+    int replied;
+    int discarded;
+    int not_taken;
+    int low_min;
+    int low_max;
+    drain = 0;
+    replied = 0;
+    discarded = 0;
+    not_taken = 0;
+    low_min = 1000;
+    low_max = 0;
+    // the first round has no snoop and measures the drain
+    for (int pass = -1; pass < 2 * (ahead_last + 1) + (settle ? 1 : 0); pass++) begin
+      int ahead;
+      int owner;
+      int dropped_before;
+      int low;
+      bit late_up;
+      longint sent_before;
+      string what;
+      late_up = pass == 2 * (ahead_last + 1);
+      ahead = pass < 0 ? -1 : late_up ? 1 : pass / 2;
+      owner = pass % 2 ? 0 : 2;
+      what = $sformatf("%s, snoop %0d cycles before the fall, line owned by link%0d", variant, ahead, owner);
+      dropped_before = m.dropped_snoops[2].size();
+      sent_before = m.last_snoop_sent[2];
+      fast_recovery_round(drain, ahead, owner, late_up, what);
+      if (pass < 0) drain = m.last_drain[2];
+      low = int'(m.link_change[2] - m.drain_end_time[2]);
+      if (low < low_min) low_min = low;
+      if (low > low_max) low_max = low;
+      if (ahead >= 0) begin
+        if (m.last_snoop_sent[2] == sent_before) not_taken++;
+        else if (m.dropped_snoops[2].size() > dropped_before) discarded++;
+        else replied++;
+      end
+      snoop_after_recovery(what);
+      if (settle) wait_settled(4000, what);
+      else cycles(100);
+    end
+    $display("NOTE %s: link2 drained in %0d cycles and was inactive for %0d to %0d; of the snoops 0 to %0d cycles before the fall %0d were answered before it, %0d discarded, %0d not taken",
+             variant, drain, low_min, low_max, ahead_last, replied, discarded, not_taken);
+  endtask
+
   task automatic test_directed();
     logic [39:0] line;
     logic [31:0] data;
@@ -1081,9 +1197,34 @@ module fagnano_tb;
     u_home.rate_pct = 0;
     wait_home_idle(2000, "light load");
 
-    // R1: burst to one slice, longer than its write buffer
-    for (int k = 0; k < 20; k++) u_home.push(line_for(0, m.range(0, 63)), k % 2 ? OP_WRITEBACK : OP_READ, 1);
-    wait_home_idle(3000, "burst to one slice");
+    // R1: a burst of reads to one slice, one a cycle and longer than its write buffer, with the completions withheld.
+    // A row lost from a full write buffer would leave its line unseen by the tracker. A second read of every line of
+    // the burst must then be held as outstanding, and a snoop of it must hit.
+    begin
+      logic [39:0] burst[$];
+      longint held_start;
+      // the resends come one a cycle as well, so busy holds them for longer than the light-load rule allows
+      m.strict = 0;
+      set_withhold(0, 1);
+      held_start = m.held_count;
+      for (int k = 0; k < 24; k++) begin
+        burst.push_back(line_for(0, 2 * k));
+        u_home.push(burst[k], k % 3 == 2 ? OP_READ_OWN : OP_READ, 1);
+      end
+      wait_home_idle(3000, "burst to one slice");
+      $display("NOTE burst of 24 reads to slice 0: %0d answers held", m.held_count - held_start);
+      if (m.held_count == held_start) m.fail("bench: no read of the burst to slice 0 was held, so its write buffer never filled");
+      foreach (burst[k]) u_home.push(burst[k], OP_READ, 1);
+      cycles(40);
+      for (int k = 0; k < 24; k += 3) begin
+        snoop_at(live_link(), burst[k]);
+        cycles(12);
+      end
+      cycles(60);
+      set_withhold(0, 0);
+      wait_home_idle(3000, "second reads of the burst");
+      m.strict = 1;
+    end
 
     // Each link in turn returns a burst of 100 completions while the home agent takes every completion. Eight
     // receive credits carry one header a cycle, so the burst returns in 100 cycles after a start of up to 16.
@@ -1137,6 +1278,40 @@ module fagnano_tb;
     set_withhold(2, 0);
     wait_active(2, 1, 3000, "recovery of link2");
     wait_settled(4000, "recovery of link2");
+
+    // R3 at its exact timing: a writeback is held for a full set of link1 and a read of its line follows two
+    // cycles later, while one way of the set is freed by a completion released at a swept cycle around the two
+    // decisions. The read must be held whenever the way frees, because the writeback was held before it.
+    m.strict = 0;
+    set_links(0, 0, 0);
+    for (int offset = -2; offset <= 8; offset++) begin
+      logic [39:0] ways_line[$];
+      int set;
+      set = 20 + offset;
+      set_withhold(1, 1);
+      for (int way = 0; way < m.ways; way++) begin
+        ways_line.push_back(line_for(1, set));
+        u_home.push(ways_line[way], OP_READ, 1);
+      end
+      wait_lines(1, m.ways, 500, "full set before the writeback");
+      wait_home_idle(500, "full set before the writeback");
+      line = line_for(1, set);
+      if (offset < 0) begin
+        release_completion(1, ways_line[0]);
+        cycles(-offset);
+      end
+      u_home.push(line, OP_WRITEBACK, 1);
+      u_home.push(line, OP_READ, 2);
+      if (offset >= 0) begin
+        cycles(offset);
+        release_completion(1, ways_line[0]);
+      end
+      cycles(40);
+      set_withhold(1, 0);
+      wait_home_idle(2000, "writeback and read across a freed way");
+    end
+    set_links(8, 40, 0);
+    m.strict = 1;
 
     // R4: a snoop to a line allocated in the previous cycles must hit
     set_withhold(1, 1);
@@ -1194,6 +1369,10 @@ module fagnano_tb;
     set_withhold(0, 0);
     drain_traffic(2000, "requests to a full set");
     wait_settled(4000, "recovery of link2 after the snoops");
+
+    // snoops around fast recoveries
+    drain_traffic(2000, "before the fast recoveries");
+    fast_recovery_sweep(18, 1, "fast recovery of link2");
 
     // bad opcodes are held and have no other effect, so a request to the same line right after one is accepted
     for (int op = 3; op < 8; op++) u_home.push(line_for(m.range(0, 3), m.range(0, 63)), 3'(op), 2);
@@ -1458,6 +1637,23 @@ module fagnano_tb;
     finish_test(10000);
   endtask
 
+  // Two links fail some cycles apart with their completions withheld, and recover once their lines are reissued.
+  task automatic two_failures(int first, int second, int gap, string what);
+    set_up(first, 0);
+    cycles(gap);
+    set_up(second, 0);
+    wait_active(first, 0, 3000, what);
+    wait_active(second, 0, 3000, what);
+    cycles(50);
+    for (int n = 0; n < 4; n++) set_withhold(n, 0);
+    wait_settled(6000, what);
+    set_up(first, 1);
+    set_up(second, 1);
+    wait_active(first, 1, 3000, {"recovery after ", what});
+    wait_active(second, 1, 3000, {"recovery after ", what});
+    wait_settled(6000, {"recovery after ", what});
+  endtask
+
   task automatic test_reissue();
     longint reissued_start;
     int waited;
@@ -1571,19 +1767,17 @@ module fagnano_tb;
       end
     end
     for (int n = 0; n < 4; n++) wait_lines(n, n % 2 ? 40 * m.ways : 40, 3000, "lines before two close failures");
-    set_up(0, 0);
-    cycles(3);
-    set_up(2, 0);
-    wait_active(0, 0, 3000, "first of two close failures");
-    wait_active(2, 0, 3000, "second of two close failures");
-    cycles(50);
-    for (int n = 0; n < 4; n++) set_withhold(n, 0);
-    wait_settled(6000, "two close failures");
-    set_up(0, 1);
-    set_up(2, 1);
-    wait_active(0, 1, 3000, "recovery of link0");
-    wait_active(2, 1, 3000, "recovery of link2");
-    wait_settled(6000, "recovery of link0 and link2");
+    two_failures(0, 2, 3, "two close failures");
+
+    // Two failures in one cycle give the longest drain, since the second waits for the whole of the first.
+    for (int n = 0; n < 4; n++) set_withhold(n, 1);
+    for (int k = 0; k < 30; k++) begin
+      u_home.push(line_for(1, k), k % 2 ? OP_READ : OP_WRITEBACK, 1);
+      u_home.push(line_for(3, k), OP_READ, 1);
+    end
+    wait_lines(1, 30, 3000, "lines before two failures in one cycle");
+    wait_lines(3, 30, 3000, "lines before two failures in one cycle");
+    two_failures(1, 3, 0, "two failures in one cycle");
     u_home.link_mask = 4'hf;
     u_home.wb_pct = 50;
     u_home.rate_pct = 15;
