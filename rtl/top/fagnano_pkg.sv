@@ -13,6 +13,7 @@ package fagnano_pkg;
 
   // opcodes
   localparam logic [2:0] OPCODE_WRITEBACK = 3'd2;
+  localparam logic [2:0] OPCODE_COMPLETION = 3'd4;
   localparam logic [2:0] OPCODE_SNOOP_HIT = 3'd5;
   localparam logic [2:0] OPCODE_SNOOP_MISS = 3'd6;
   localparam logic [2:0] OPCODE_SNOOP_RETRY = 3'd7;

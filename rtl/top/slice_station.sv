@@ -162,7 +162,8 @@ module slice_station
   logic                    cpl_ready_copy;
   logic                    cpl_offer_copy;
   logic                    cpl_taken_copy;
-  logic [HEADER_WIDTH-1:0] cpl_hdr_copy;
+  logic [4:0]              cpl_tag_copy;
+  logic [LINE_WIDTH-1:0]   cpl_line_copy;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -177,18 +178,22 @@ module slice_station
   end
 
   always_ff @(posedge clk) begin
-    cpl_hdr_copy <= xbar_cpl_hdr;
+    cpl_tag_copy <= xbar_cpl_hdr[HEADER_WIDTH-1:TAG_LSB];
+    cpl_line_copy <= xbar_cpl_hdr[LINE_WIDTH-1:0];
   end
 
   assign xbar_cpl_ready = cpl_ready_copy;
   assign cpl_offer = cpl_offer_copy;
   assign cpl_taken = cpl_taken_copy;
-  assign cpl_hdr = cpl_hdr_copy;
+  // The partition ties a completion's opcode, so only the tag and the line are registered.
+  assign cpl_hdr = {cpl_tag_copy, OPCODE_COMPLETION, cpl_line_copy};
 
   // drain entries
+  localparam int DRAIN_BITS = 54;
+
   logic                     drain_ready_copy;
   logic [1:0]               drain_valid_copy;
-  logic [2*ENTRY_WIDTH-1:0] drain_entry_copy;
+  logic [1:0][DRAIN_BITS-1:0] drain_entry_copy;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -201,12 +206,20 @@ module slice_station
   end
 
   always_ff @(posedge clk) begin
-    drain_entry_copy <= xbar_drain_entry;
+    for (int slot = 0; slot < 2; slot++) begin
+      drain_entry_copy[slot] <= xbar_drain_entry[slot*ENTRY_WIDTH +: DRAIN_BITS];
+    end
   end
 
   assign xbar_drain_ready = drain_ready_copy;
   assign drain_valid = drain_valid_copy;
-  assign drain_entry = drain_entry_copy;
+  // A drain entry's bits 63:54 are zero at the partition, so only its header and index are registered.
+  always_comb begin
+    drain_entry = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      drain_entry[slot*ENTRY_WIDTH +: DRAIN_BITS] = drain_entry_copy[slot];
+    end
+  end
 
   // writeback fetch
   logic                  fetch_valid_copy;
