@@ -31,6 +31,16 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
+
+# A level with a frozen outline keeps it, so that the core no longer follows the synthesized area.
+if {[info exists core_outline]} {
+  lassign $core_outline frozen_width frozen_height
+  set core_width [expr {round($frozen_width / $site_width) * $site_width}]
+  set core_height [expr {round($frozen_height / (2 * $row_height)) * 2 * $row_height}]
+  utl::info FLW 16 [format "frozen core %.3f x %.3f um: utilization %.1f%% against %.1f%% planned" \
+    $core_width $core_height [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / $core_width / $core_height}] \
+    [expr {100.0 * $core_utilization}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 utl::info FLW 10 [format "cells %.0f um2, scan growth %.0f um2, SRAMs %.0f um2: core %.2f x %.2f um" \

@@ -19,6 +19,9 @@ set abc_load 3.9
 set core_utilization 0.54
 set core_aspect 0.5
 set core_margin 1.08
+# The outline frozen at RTL freeze, 180.25 x 91.26 um with the margin (specification, section Outline at RTL
+# freeze). The fetch register added after the freeze took the derived core 0.06 um wider.
+set core_outline {178.09 89.10}
 set macro_master fakeram7_64x256
 set macro_halo 2.0
 # rows stop this far from an SRAM's sides, in um

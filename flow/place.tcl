@@ -42,27 +42,6 @@ if {[info exists pin_plan]} {
   source $pin_plan
 }
 
-# Stations in a strip of the band under their partitions
-if {[info exists station_regions]} {
-  foreach {slice station} $station_regions {
-    set box [[$block findInst $slice] getBBox]
-    set region [odb::dbRegion_create $block $station]
-    odb::dbBox_create $region [$box xMin] [expr {[$box yMin] - round($station_region_height * $dbu)}] \
-      [$box xMax] [$box yMin]
-    set members 0
-    foreach inst [$block getInsts] {
-      if {[string match $station/* [$inst getName]] || [string match $station.* [$inst getName]]} {
-        $region addInst $inst
-        incr members
-      }
-    }
-    if {!$members} {
-      utl::error FLW 46 "no instance of $station for its region"
-    }
-    utl::info FLW 47 "$station: $members instances under $slice"
-  }
-}
-
 repair_tie_fanout -separation 2 [get_lib_pins [lindex $tie_low 0]/[lindex $tie_low 1]]
 repair_tie_fanout -separation 2 [get_lib_pins [lindex $tie_high 0]/[lindex $tie_high 1]]
 
