@@ -13,6 +13,7 @@ all: slice-place
 
 -include flow/flow.mk
 -include flow/fagnano.mk
+-include flow/handoff.mk
 -include model/model.mk
 -include tests/checks.mk
 -include tests/metrics.mk

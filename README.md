@@ -134,6 +134,11 @@ trials). The flow stages' own checks have trials that break one input each: `mak
 `make backend-checks-trial` for the partition, `make top-checks-trial` and `make top-tree-checks-trial` for the
 top, and `make views-checks-trial` for the partition's timing views.
 
+`make handoff RUN=name` writes the hand-off of both levels from their final databases into build/handoff/: GDS,
+abstract LEF, timing models at the slow, typical and fast corners, netlists with and without supplies, SPEF, the
+SDC of each mode, and MANIFEST.tsv, which lists every file with its commit and run and marks the estimates. It stops
+when a final database is missing and never builds one.
+
 Tools this project needs, all used where they are installed: the `signoff` command (the project's sign-off),
 OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`, and rumur (Debian package) for the models.
