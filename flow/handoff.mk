@@ -111,3 +111,10 @@ $(HANDOFF_WORK)/%.sdc.tsv: $(HANDOFF_WORK)/%.sdc.stamp
 	@tclsh flow/handoff_sdc.tcl signoff/$*.toml $(HANDOFF) $@.part
 	@mv $@.part $@
 
+# The power specification's bump map and its picture, from the sign-off configuration's bump sites or, with
+# BUMP_SOURCE=build/fagnano/bumps.tsv, from the power grid stage's own table
+BUMP_SOURCE ?= signoff/fagnano.toml
+
+.PHONY: bump-map
+bump-map:
+	$(PYTHON_EXE) flow/bump_map.py $(BUMP_SOURCE) doc/bump_map.rst doc/bump_map.png
