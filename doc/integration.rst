@@ -104,21 +104,22 @@ To run the memory test of all 14 SRAMs:
 Hand-off views
 --------------
 
-The Makefile builds these views for each level. The chip team needs the top's views, and the partition's are
+``make handoff`` builds these views of each level into build/handoff, with a manifest that lists every file with
+its commit, run and corner and marks the estimates. The chip team needs the top's views, and the partition's are
 kept for hierarchical analysis of the top.
 
 =============== ================================================ ==============================================
 View            ``link_slice``                                   ``fagnano``
 =============== ================================================ ==============================================
 GDS             routed partition                                 routed top, with the four partitions placed
-LEF             abstract with signal pins on M5 and supply pins  abstract with pins on the die edges and the
-                on M6                                            bump sites on M9
+LEF             abstract with signal pins on M5 and supply pins  abstract with signal pins on the die edges
+                on M6                                            and supply pins on the M9 straps
 Liberty         timing model at SS, TT and FF                    timing model at SS, TT and FF
 netlist         final gate-level Verilog                         final gate-level Verilog, partitions as
                                                                  instances
-SPEF            extracted parasitics for each corner             extracted parasitics for each corner
+SPEF            extracted parasitics, the kit's one RC corner    extracted parasitics, the kit's one RC corner
 SDC             constraints for ``func`` and ``shift``           constraints for ``func`` and ``shift``
 =============== ================================================ ==============================================
 
-The peak-workload IR maps of both levels come with the views. The bump and grid specification (bump sites, strap
-layers, widths and pitches, and the IR budget of each level) is in the specification, section Power grid.
+The peak-workload IR maps of both levels come with the views. The bump sites, strap layers, widths and pitches,
+currents and the IR budget of each level are in the bump and grid specification.

@@ -17,8 +17,8 @@ run 21's routed top (runs/21), and runs/link_slice_ir_vdd.png and _vss.png the s
 
 The specification is in doc/: `spec.rst` (the plan in detail, with floorplan, clocking and the derivation of sizes
 and margins), `interface.rst` (ports and registers, the reference for verification), `partition.rst` (the
-partition's ports), `design_review.rst`, `models.rst`, `integration.rst` and `checks.rst` (the project's own
-checks).
+partition's ports), `design_review.rst`, `models.rst`, `integration.rst`, `checks.rst` (the project's own
+checks) and `power.rst` (the bump and grid specification: bump map, both levels' grids, currents and IR drop).
 
 ## Status
 
