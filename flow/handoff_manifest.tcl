@@ -138,10 +138,11 @@ foreach source $sources {
     if {$partition ne ""} {
       lappend reasons "the timing model of $partition (an abstract)"
     }
-    foreach sram [dict get $sram_views $level] {
-      if {[dict get $sram_nominal $sram] ne [list $voltage $temperature]} {
-        lappend reasons "[file tail $sram], whose one corner is another"
-      }
+    set others [lmap sram [dict get $sram_views $level] {
+      expr {[dict get $sram_nominal $sram] eq [list $voltage $temperature] ? [continue] : [file tail $sram]}
+    }]
+    if {[llength $others]} {
+      lappend reasons "SRAM views of another corner ([join $others {, }])"
     }
     set note "write_timing_model, one corner a session, no driving cell on the clocks"
     if {[llength $reasons]} {
