@@ -7,14 +7,13 @@ requirements ask (section Targets). Each bump lands on a strap of its own net on
 spreads over the dense M9 and M8 mesh, goes down to the M7 straps that cover the whole core, and leaves M7 in two
 ways: into the four partitions at their M6 supply pins, and into the band's own M6, M5 and rail grid. Each
 partition carries its own grid from M6 down to its rails and SRAMs, so the two levels meet only where the top's
-M7 straps cross the partition's M6 pins. This document gives the bumps, both grids, the current they carry at the
-failover workload and the static drop that the project's checks found.
+M7 straps cross the partition's M6 pins.
 
 Bumps
 -----
 
 The bumps stand on a 50 um grid in both directions, centred on the die, with VDD and VSS alternating in both
-directions, so each VDD bump has VSS neighbours on every side. The bump at the die's lower left corner is VDD.
+directions, and each VDD bump has VSS neighbours on every side. The bump nearest the die's lower left corner is VDD.
 Every bump column has a pair of M9 straps, the VDD one a quarter of the M9 pitch (3.125 um) west of the column's
 centre and the VSS one as far east, so both nets have a strap under every pad. A bump's connection to M9 must
 therefore land on its own net's strap only, since the other net's strap also passes under its 16 um pad. The flow
@@ -91,9 +90,9 @@ At the top, each partition's M6 pins run east to west under the top's vertical M
 pitch over the partitions. The top's power grid stage puts an M6 to M7 via array wherever a strap crosses a pin of
 the same net, so each partition is reached at every crossing of its pins with the M7 straps above it, about 33
 straps of each net over its 180.25 um width (counted from the pitches, not from the top's database). Because the
-current of a partition enters at its M6 pins and runs along them to the nearest M7 strap, the M7 pitch sets most
-of the top's drop over the partitions. On run 14's databases, M7 at 5.4 um instead of 10.8 um gained more than any further
-change to M8 and M9 (runs/16).
+current of a partition enters at its M6 pins and runs along them to the nearest M7 strap, the M7 pitch sets most of
+the top's drop over the partitions. On run 14's databases, M7 at 5.4 um instead of 10.8 um gained more than any
+further change to M8 and M9 (runs/16).
 
 Current
 -------
@@ -101,12 +100,12 @@ Current
 The workload's power is the sign-off command's power check on the final netlist, over a window of the testbench's
 workload run. In that run every link completes its lines within 20 to 80 cycles, except link 3, which takes 500 to
 1,000 cycles, and the home agent sends a writeback every cycle. After 2,500 cycles link 3 fails with its slow
-completions still outstanding. The testbench prints the cycle of the failure as ``failover_start_ns`` and the later of the end of link 3's
-drain and its last line's reissue as ``failover_end_ns``, and the top's sign-off configuration takes that window
-for the power. In run 21 it ran from 2,648.5 to 2,803.5 ns, 155 cycles in which three links stream writebacks at
-full rate while the fourth slice drains and its lines reissue. The power is taken at the typical corner, so the
-current is the power over 0.7 V, and each rail carries the same current. Each bump of a rail is given an equal
-share of the rail's current.
+completions still outstanding. The testbench prints the cycle of the failure as ``failover_start_ns`` and the later
+of the end of link 3's drain and its last line's reissue as ``failover_end_ns``, and the top's sign-off
+configuration takes that window for the power. In run 21 it ran from 2,648.5 to 2,803.5 ns, 155 cycles in which
+three links stream writebacks at full rate while the fourth slice drains and its lines reissue. The power is taken
+at the typical corner, so the current is the power over 0.7 V, and each rail carries the same current. Each bump of
+a rail is given an equal share of the rail's current.
 
 =============================================== ============ ============ ==========================================
 Figure                                          1.0 x        1.25 x       Run
@@ -122,8 +121,8 @@ partition current, each rail                    30.7 mA      38.4 mA      from t
 The four partitions draw 86.0 mW of the top's 119.30 mW. Every figure in this table is an estimate. The SRAMs'
 Liberty views leave out their access power, so the power check adds the requirements' assumed 2.5 mW for each
 ``fakeram7_64x256`` (three in each partition, 7.5 mW of its 21.50 mW) and 1.8 mW for each ``fakeram_256x64`` (the
-two queue SRAMs). An even share per bump is also an estimate, since the bumps near the partitions' middles and the
-queue SRAMs carry more. The current in each strap and via was not judged by any check.
+two queue SRAMs). An even share per bump is also an estimate, since the current is not drawn evenly over the die and
+no check reports the current of each bump. The current in each strap and via was not judged by any check either.
 
 IR drop
 -------
@@ -131,9 +130,10 @@ IR drop
 The requirements hold the static drop of each rail to 3% at 1.25 times the workload's power. The specification
 (section Power grid) shares it between the levels at the workload's power, 1.6% for the top and 0.8% inside a
 partition, because their drops add. At 1.25 x those shares are 2.0% and 1.0%. The project's IR check (``make
-ir-scaled``) analyses each level at 1.25 x and adds the partition's worst drop to the top's. It takes the kit's layer resistances (M8 and M9 from its extraction rules), and feeds the partition at
-its supply pins and the top at the bump sites, each bump an ideal source, so
-the package's and the bumps' own drop is not included and comes on top of these figures.
+ir-scaled``) analyses each level at 1.25 x and adds the partition's worst drop to the top's. It takes the kit's
+layer resistances (M8 and M9 from its extraction rules), and feeds the partition at its supply pins and the top at
+the bump sites, each bump an ideal source, so the package's and the bumps' own drop is not included and comes on top
+of these figures.
 
 ===================== ===== ================= ================ ====== ==================================================
 Where                 Rail  Drop at 1.25 x    Limit at 1.25 x  Used   Run
