@@ -46,6 +46,6 @@ if len(sys.argv) == 6:
     own = read(partition_gds)
     diff = db.LayoutDiff()
     flags = db.LayoutDiff.Silent | db.LayoutDiff.SmartCellMapping
-    if not diff.compare(layout, cell, own, own.cell(partition), flags):
+    if not diff.compare(cell, own.cell(partition), flags):
         fail(f"{partition} in {gds_path} differs from {partition_gds} (make top-final streams it again)")
     print(f"{gds_path}: {streamed} instances of {partition}, each the same as {partition_gds}")
