@@ -17,8 +17,8 @@ run 21's routed top (runs/21), and runs/link_slice_ir_vdd.png and _vss.png the s
 
 The specification is in doc/: `spec.rst` (the plan in detail, with floorplan, clocking and the derivation of sizes
 and margins), `interface.rst` (ports and registers, the reference for verification), `partition.rst` (the
-partition's ports), `design_review.rst`, `models.rst`, `integration.rst` and `checks.rst` (the project's own
-checks).
+partition's ports), `design_review.rst`, `models.rst`, `integration.rst`, `checks.rst` (the project's own
+checks) and `power.rst` (the bump and grid specification: bump map, both levels' grids, currents and IR drop).
 
 ## Status
 
@@ -133,6 +133,11 @@ and runs the sign-off command on each, then the project's own checks (`make gate
 trials). The flow stages' own checks have trials that break one input each: `make stage-checks-trial` and
 `make backend-checks-trial` for the partition, `make top-checks-trial` and `make top-tree-checks-trial` for the
 top, and `make views-checks-trial` for the partition's timing views.
+
+`make handoff RUN=name` writes the hand-off of both levels from their final databases into build/handoff/: GDS,
+abstract LEF, timing models at the slow, typical and fast corners, netlists with and without supplies, SPEF, the
+SDC of each mode, and MANIFEST.tsv, which lists every file with its commit and run and marks the estimates. It stops
+when a final database is missing and never builds one.
 
 Tools this project needs, all used where they are installed: the `signoff` command (the project's sign-off),
 OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
