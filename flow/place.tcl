@@ -57,6 +57,18 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+# The repairs put some of their buffers on a station's nets into its group, wherever they stand, and the
+# legaliser can't bring one from the middle of the band into the strip. A group keeps only its station's cells.
+if {[info exists station_groups]} {
+  foreach {slice station} $station_groups {
+    set group [$block findGroup $station]
+    foreach inst [$group getInsts] {
+      if {![string match $station/* [$inst getName]] && ![string match $station.* [$inst getName]]} {
+        $group removeInst $inst
+      }
+    }
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
