@@ -210,21 +210,18 @@ module reissue_crossbar
     return entry.valid && entry.kind == KIND_REISSUE && entry.two_flits ? entry.stations : 4'b0000;
   endfunction
 
-  // A drain token goes to its station in the cycle after the decision, long before the flits of earlier
-  // decisions, so it waits while its station still has a reissued flit or an epoch token to come in or after
-  // the token's cycle. It also waits one cycle behind a writeback's first flit, whose second flit takes the
-  // station in the token's cycle. The token then never meets another use of the path and arrives behind
-  // every line already sent or scheduled to the failing slice.
+  // A drain token reaches its station in the cycle after its decision, ahead of the flits and epoch tokens
+  // that earlier decisions still have on their way there, and it only has to keep off its own station cycle.
+  // A flit or epoch token behind the token is held by the draining slice, which sends a reissued line back to
+  // the queue and retires a late snapshot in its walk. The token waits for a first flit or epoch token one
+  // stage short of the flit stage, for a second flit at the flit stage, and for the second flit of a writeback
+  // that is steered now. No other new flit can meet it, since its slice is not live.
   logic [3:0] flits_due;
   logic [3:0] drain_clear;
   logic [3:0] drain_pick;
 
-  always_comb begin
-    flits_due = steer_writeback | second_uses(stage[FLIT_STAGE - DRAIN_STAGE + 1]);
-    for (int j = 1; j <= FLIT_STAGE - DRAIN_STAGE; j++) begin
-      flits_due = flits_due | first_uses(stage[j]);
-    end
-  end
+  assign flits_due = steer_writeback | first_uses(stage[FLIT_STAGE - DRAIN_STAGE])
+                     | second_uses(stage[FLIT_STAGE - DRAIN_STAGE + 1]);
 
   assign drain_clear = drain_token_request & ~flits_due;
 
