@@ -210,29 +210,17 @@ module reissue_crossbar
     return entry.valid && entry.kind == KIND_REISSUE && entry.two_flits ? entry.stations : 4'b0000;
   endfunction
 
-  // A drain token reaches its station in the cycle after its decision, ahead of the flits and epoch tokens
-  // that earlier decisions still have on their way there, and it only has to keep off its own station cycle.
-  // A flit or epoch token behind the token is held by the draining slice, which sends a reissued line back to
-  // the queue and retires a late snapshot in its walk. The token waits for a first flit or epoch token one
-  // stage short of the flit stage, for a second flit at the flit stage, and for the second flit of a writeback
-  // that is steered now. No other new flit can meet it, since its slice is not live.
-  logic [3:0] flits_due;
-  logic [3:0] drain_clear;
-  logic [3:0] drain_pick;
+  // A drain token reaches its station in the cycle after its decision, and its slice stops being live at the
+  // failure mark, before the token is requested. From then on the station uses below drop whatever earlier
+  // decisions still send to that slice, so the token only has to keep off the second flit of a writeback
+  // steered in the cycle before the mark. The tokens of links that fail together are decided together,
+  // since the oldest of them starts the first drain.
+  logic drain_blocked;
 
-  assign flits_due = steer_writeback | first_uses(stage[FLIT_STAGE - DRAIN_STAGE])
-                     | second_uses(stage[FLIT_STAGE - DRAIN_STAGE + 1]);
+  assign drain_blocked = |(drain_token_request & steer_writeback);
 
-  assign drain_clear = drain_token_request & ~flits_due;
-
-  always_comb begin
-    drain_pick = '0;
-    for (int link = 3; link >= 0; link--) begin
-      if (drain_clear[link]) begin
-        drain_pick = 4'b0001 << link;
-      end
-    end
-  end
+  a_drain_not_live: assert property (@(posedge clk) disable iff (!rst_n)
+                                     (drain_token_request & link_live) == 4'b0000);
 
   // While a drain token waits nothing else is scheduled, so it goes in the first cycle its path is clear.
   always_comb begin
@@ -240,9 +228,9 @@ module reissue_crossbar
     decision.slot = allocate_slot;
     if (schedule_free) begin
       if (|drain_token_request) begin
-        decision.valid = |drain_clear;
+        decision.valid = !drain_blocked;
         decision.kind = KIND_DRAIN;
-        decision.stations = drain_pick;
+        decision.stations = drain_token_request;
       end else if (epoch_token_request) begin
         decision.valid = 1'b1;
         decision.kind = KIND_EPOCH;
@@ -256,7 +244,7 @@ module reissue_crossbar
     end
   end
 
-  assign drain_token_sent = decision.valid && decision.kind == KIND_DRAIN ? drain_pick : 4'b0000;
+  assign drain_token_sent = decision.valid && decision.kind == KIND_DRAIN ? decision.stations : 4'b0000;
   assign epoch_token_sent = decision.valid && decision.kind == KIND_EPOCH;
 
   always_ff @(posedge clk) begin
@@ -293,12 +281,25 @@ module reissue_crossbar
   assign path_claimed = first_uses(stage[FLIT_STAGE - 1]) | second_uses(stage[FLIT_STAGE]);
   assign path_claimed_writeback = first_uses(stage[FLIT_STAGE - 2]);
 
-  // station use
+  // Station use. A reissued line or epoch token for a slice that is no longer live is dropped here and never
+  // reaches the slice, which after its failure mark would hold it anyway. The line's survivor decision then
+  // finds no answer and the line goes back to the queue. The move has stopped waiting for that slice's
+  // acknowledge at the mark. A writeback's second flit follows its first flit, so it is dropped only with it.
+  logic [3:0] live_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_before <= '0;
+    end else begin
+      live_before <= link_live;
+    end
+  end
+
   assign reissue_first = stage[FLIT_STAGE].valid && stage[FLIT_STAGE].kind == KIND_REISSUE
-                         ? stage[FLIT_STAGE].stations : 4'b0000;
-  assign reissue_second = second_uses(stage[FLIT_STAGE + 1]);
+                         ? stage[FLIT_STAGE].stations & link_live : 4'b0000;
+  assign reissue_second = second_uses(stage[FLIT_STAGE + 1]) & live_before;
   assign epoch_token = stage[FLIT_STAGE].valid && stage[FLIT_STAGE].kind == KIND_EPOCH
-                       ? stage[FLIT_STAGE].stations : 4'b0000;
+                       ? stage[FLIT_STAGE].stations & link_live : 4'b0000;
   assign drain_token = stage[DRAIN_STAGE].valid && stage[DRAIN_STAGE].kind == KIND_DRAIN
                        ? stage[DRAIN_STAGE].stations : 4'b0000;
 
