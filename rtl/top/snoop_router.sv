@@ -3,7 +3,7 @@
 // to a held bucket or to a line whose owner is not live is answered retry at once (miss while a memory test
 // runs); otherwise the owner's station is loaded with the query and the answer becomes the reply on the link that
 // received the snoop. A reply is dropped if its link's enable was low at any time since the grant, because the
-// link layer has discarded the snoop.
+// link layer has discarded the snoop, and also when it would have to wait for a link that is no longer live.
 module snoop_router
   import fagnano_pkg::*;
 (
@@ -61,6 +61,8 @@ module snoop_router
   logic                    reply_due;
   logic                    reply_leaves;
   logic                    reply_done;
+  logic                    reply_sent;
+  logic                    source_live;
   logic [1:0]              code;
   logic [HEADER_WIDTH-1:0] granted_hdr;
 
@@ -87,11 +89,16 @@ module snoop_router
   assign refused = (|lookup_row.fail_hold) || lookup_row.move_hold || !link_live[lookup_row.link] || memory_test;
 
   // A reply leaves the router when its station register is free, or is dropped when lost. The router waits in
-  // the reply state while the register still holds the last reply to that link.
+  // the reply state while the register still holds the last reply to a live link. A link that is no longer
+  // live goes through a low enable before it is used again, and its link layer then discards the snoop, so a
+  // reply that would wait for such a link is dropped instead. Otherwise a link that is down and has no
+  // credits would hold every snoop in the router until its drain ends.
+  assign source_live = |(source & link_live);
   assign reply_due = (state == STATE_LOOKUP && taken && refused) || (state == STATE_ANSWER && answered)
                      || state == STATE_REPLY;
-  assign reply_leaves = lost || !reply_busy;
+  assign reply_leaves = lost || !reply_busy || !source_live;
   assign reply_done = reply_due && reply_leaves;
+  assign reply_sent = reply_done && !lost && !reply_busy;
 
   always_comb begin
     granted_hdr = '0;
@@ -130,7 +137,7 @@ module snoop_router
     end else begin
       snoop_grant <= '0;
       query_load <= '0;
-      reply_load <= reply_done && !lost ? source : 4'b0000;
+      reply_load <= reply_sent ? source : 4'b0000;
       case (state)
         STATE_IDLE: begin
           if (|snoop_offer) begin
