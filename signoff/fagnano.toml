@@ -440,19 +440,19 @@ what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every response is OKAY (interface specification, section Registers), so both response fields are tied to zero"
 
-# Each reset pin feeds the two synchronisers of its domain (specification, section Resets). The first releases
-# asynchronously through two stages; the second has no asynchronous reset and samples the pin on clock edges.
+# Each reset pin feeds the one synchroniser of its domain (specification, section Resets), which asserts at once
+# and releases through two stages.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.u_sync.first_stage_reg", "u_core_reset.u_sync.q_reg"]
-reason = "core_rst_n is asynchronous at the pin; it clears only the first core reset synchroniser's two stages"
+reason = "core_rst_n is asynchronous at the pin; it clears only the core reset synchroniser's two stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_axi_reset.u_sync.first_stage_reg", "u_axi_reset.u_sync.q_reg"]
-reason = "axi_rst_n is asynchronous at the pin; it clears only the first register reset synchroniser's two stages"
+reason = "axi_rst_n is asynchronous at the pin; it clears only the register reset synchroniser's two stages"
 
 # The partition ties a completion header's opcode field to the completion opcode, so its timing view has no arc
 # on those outputs and the search takes them for asynchronous inputs of the top.

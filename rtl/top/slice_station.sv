@@ -146,8 +146,9 @@ module slice_station
     xbar_req_flit <= new_valid ? new_flit : trunk_flit;
   end
 
-  // The station's copy of the link enable. While it is low the link layer discards everything, so the
-  // station drops the snoops it takes and the replies it holds.
+  // The station's copy of the link enable, which is the slice's ctl_link_enable. While it is low the slice
+  // clears its link state, and the link layer follows one cycle later with link_active, so the station drops the
+  // snoops it takes in those cycles.
   logic enable_copy;
 
   always_ff @(posedge clk) begin
@@ -323,8 +324,8 @@ module slice_station
   assign answer_valid = answer_valid_copy;
   assign answer_code = answer_code_copy;
 
-  // Replies, held until the slice takes them. A reply is dropped in every cycle in which the slice sees its
-  // enable low, so that none passes in the cycle after a one-cycle low while control bypasses the station.
+  // Replies, held until the slice takes them. A held reply is dropped in every cycle in which the slice sees its
+  // enable low. After a low of one cycle the slice would otherwise take it as a new reply in the next cycle.
   logic                    reply_valid_copy;
   logic [HEADER_WIDTH-1:0] reply_hdr_copy;
 
