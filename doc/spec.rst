@@ -93,36 +93,40 @@ total                                               24,933    6,124
 Top
 ~~~
 
-Two ``fakeram_256x64`` SRAMs and these units. The flip-flop counts are taken from the RTL. The counts of the
-stations and the failover controller, which the station change altered, are generic counts at commit 7b6684f
-(Yosys after ``proc``, ``opt``, ``memory`` and ``techmap``, without the kit's cells).
+Two ``fakeram_256x64`` SRAMs and these units. The flip-flop counts are generic counts at commit 5c3c707 (Yosys
+after ``proc``, ``opt``, ``memory`` and ``techmap``, without the kit's cells). The top's own logic has 7,369
+flip-flops there, against 4,756 at commit 28e9b65 before the stations, so the station change added 2,613.
 
 ========================== ========================================================================= ===========
 Unit                       Contents                                                                  Flip-flops
 ========================== ========================================================================= ===========
-Home port                  request input register, answer pipeline, completion merge of four slices, about 670
+Home port                  request input register, answer pipeline, completion merge of four slices, 666
                            request counters
-Steering                   XOR fold of the line address, row select and read of the bucket table,    about 650
+Steering                   XOR fold of the line address, row select and read of the bucket table,    601
                            hold check, held-line filter
 Stations                   a station under each partition with a register for every signal between   3,704
                            the centre and the slice (926 each), its request output register
                            selecting a new flit, a reissued flit or a token, and the new-request
                            trunk from the centre
-Reissue crossbar           reissue schedule, drain entry collection, writeback fetch, one shared     about 690
-                           data trunk between the failed slice's station and the survivor's station
-Reissue queue              two SRAM banks of 256 x 64 bits, return buffer of eight lines, counts     about 750
+Reissue crossbar           reissue schedule, drain entry collection, writeback fetch with the        693
+                           select of the four stations' fetched data, one data trunk from the centre
+                           to the stations
+Reissue queue              two SRAM banks of 256 x 64 bits, return buffer of eight lines, counts     772
                            of queued, returned and in-flight lines for each link
 Failover controller        link states, fail, degrade and recovery sequencing, drain and epoch       576
                            tokens, the 48-row bucket table (link, four failure holds, move hold)
                            and its rule, second registers of the slices' link status
-Snoop router               routes each snoop to the owner's slice and its answer back                about 120
-AXI4-Lite registers        register file, interrupt, core and register clock crossings               about 120
-Memory test                March C- engine for the queue banks, sequencer for all 14 SRAMs           about 70
+Snoop router               routes each snoop to the owner's slice and its answer back                128
+AXI4-Lite registers        register file, interrupt, core and register clock crossings               120
+Memory test                March C- engine for the queue banks, sequencer for all 14 SRAMs           69
 ========================== ========================================================================= ===========
 
 The plan gave the top 16,000 cells of its own. The flow's synthesis, with ``link_slice`` and the SRAMs as black
 boxes, maps the top's own logic to 24,370 cells with the 48-row table at commit 14b4ccc (42,557 with a row for each
-of the 256 buckets, see section Bucket table). The unit comes to about 124,000 cells against the planned 104,000.
+of the 256 buckets, see section Bucket table). The unit came to about 124,000 cells there, against the planned
+104,000. The stations add at least their 2,613 flip-flops and the gates in front of them, so we expect about
+127,000 cells. That is an estimate, because the top has not been synthesised with the stations yet (review
+finding C7).
 
 The SRAMs are numbered as in the interface specification, section Registers: 3N is slice N's tracker, 3N+1 and
 3N+2 its writeback banks, and 12 and 13 the queue banks.
@@ -366,8 +370,9 @@ Sequence
    failure hold and is rewritten to its alternate, so its buckets stay held but already name a survivor. From
    then on nothing is steered, reissued or released towards the failing link.
 2. It sends a drain token through the reissue schedule to the slice's request path, behind the last request
-   steered there and the last line scheduled there (section Reissue schedule), so a token can't come between the
-   two flits of a writeback. The slice holds everything that arrives after the token.
+   steered there, so a token can't come between the two flits of a writeback. Reissued lines and epoch tokens that
+   earlier decisions still send to the slice are dropped at its station (section Reissue schedule), and the slice
+   holds everything that arrives after the token.
 3. When the token reaches the decision stage the walker starts. It reads every set through the bypass, sends each
    valid way as a drain entry with its home tag and writeback index, and clears its valid bit. At two ways a row
    gives two entries, so the walker reads one row a cycle and sends two entries a cycle while
@@ -426,22 +431,39 @@ Edge       Event
 ========== ===================================================================================================
 
 A full tracker drains in 79 cycles, against the limit of 150 in the requirements. The walk itself takes 64 of them
-and the rest is fixed, 15 cycles. ``linkN_active`` falls one edge after the last queue write. The drain done reaches
-the centre in the cycle that the last pair reaches the collect register, and from there the enable passes three
-registers to ``linkN_active`` while the pair passes two to the banks. The schedule takes a decision at most every
-other cycle, and a token waits behind reissued flits that would reach its station in or after its own cycle (section
-Reissue schedule), by up to seven cycles, so a single drain takes at most 86 cycles. The walker doesn't stop,
-because the queue has room whenever at most one other failed link has lines in it. A failure forced through FAIL_SET
-is marked failing at the edge after its forced-failure bit is set, and asks for its token at that edge.
+and the rest is fixed, 15 cycles. ``linkN_active`` falls one edge after the last queue write. The drain done
+reaches the centre in the cycle that the last pair reaches the collect register, and from there the enable passes
+three registers to ``linkN_active`` while the pair passes two to the banks. A token waits at most one cycle for its
+station (section Reissue schedule), so a single drain takes at most 80 cycles. The walker doesn't stop, because the
+queue has room whenever at most one other failed link has lines in it. A failure forced through FAIL_SET is marked
+failing at the edge after its forced-failure bit is set, and asks for its token at that edge.
 
-The testbench at commit 7b6684f (``signoff run signoff/fagnano.toml --only design,bench``, the figures from the run
+The testbench at commit 8f8d80b (``signoff run signoff/fagnano.toml --only design,bench``, the figures from the run
 logs) measured 79 cycles for a full tracker and in the ``workload`` run (``bench_drain_cycles``), and single drains
-of 79 to 85 cycles over all runs. The 85-cycle drain is in the ``reissue`` run, where the trial with probes shows
-the token waiting six cycles behind reissued lines. The forced failures drain in 80 cycles, because the testbench
-counts them from its register write. The ``reissue`` run's second of two failures three cycles apart drained in 143
-cycles (``bench_waited_drain_cycles``) and the ``third_failure`` run's third failure in 84
-(``bench_third_failure_drain_cycles``). In a trial at the same commit, a scratch copy of the ``reissue`` run with
-both failures in the same cycle, the second drained in 146 cycles.
+of 79 and 80 cycles over all runs. The forced failures drain in 80 cycles, because the testbench counts them from
+its register write. The ``reissue`` run's second of two failures three cycles apart drained in 143 cycles
+(``bench_waited_drain_cycles``) and the ``third_failure`` run's third failure in 80
+(``bench_third_failure_drain_cycles``). At commit 7b6684f single drains went up to 85 cycles and the third failure
+took 84, because their tokens waited six and five cycles behind reissued lines.
+
+The worst case of two drains is a pair of links with full trackers that fail in the same cycle while a third
+link's lines are being reissued (review finding D2). We measured it in a trial, a scratch copy of the testbench
+with probes. Links 0 and 1 hold 128 lines each and link 2 holds 64 writebacks. Link 2 fails, and links 0 and 1
+fail together once the schedule is reissuing link 2's lines, in ten rounds that move the failure across the phase
+of the schedule. In one variant every line of link 2 names link 0, whose full sets hold them, so the schedule sends
+a writeback to link 0 every other cycle. In the other the lines spread over the survivors.
+
+============================================ ================= ================= =================
+Second drain, in cycles at the pins          Commit 6a1fcdf    Commit d59453c    Commit 10ca376
+============================================ ================= ================= =================
+every reissue to the first failing link      146 to 153        146 to 153        146 to 147
+reissued lines spread over the survivors     146 to 151        146 to 151        146 to 147
+longest wait of a drain token                7                 7                 1
+============================================ ================= ================= =================
+
+Commit 6a1fcdf has the RTL of 7b6684f. At commit d59453c the token passes the uses already decided for its
+station, which helps only while the station has a free cycle, and at commit 10ca376 the station drops them
+instead (section Reissue schedule). The second drain now ends within 147 cycles, against the limit of 150.
 
 A failure during a memory test has nothing to drain, because a test runs only with no line outstanding, but its
 walker waits for the test to release the SRAM ports, so ``linkN_active`` falls only after the test ends. In a
@@ -483,8 +505,9 @@ Reissue schedule).
 Each bank does one access a cycle. Drain writes come first, then writes from the return buffer, then the one reissue
 read a cycle. A writeback's reissue also needs a fetch from the failed slice (at most one every two cycles) and two
 cycles of the survivor's request path, and the top holds new requests for that slice in those cycles (hold reason
-path taken in the interface specification, section Answers). The fetched data travels on the shared reissue trunk
-from the failed slice's station to the survivor's station, where the header from the queue joins it.
+path taken in the interface specification, section Answers). The fetched data passes the failed slice's station
+register to the centre, where an AND-OR select of the four stations' data loads the trunk register, and the trunk
+takes it with the header from the queue to the survivor's station.
 
 A line read from the queue waits in the return buffer while it is on its way to a survivor. It leaves when the
 survivor accepts it, and is written back to the queue tail when the survivor holds it, after any drain writes.
@@ -510,10 +533,10 @@ writeback buffer. Each bucket keeps one failure hold for each link, so a bucket 
 released while its lines are caught in the second drain.
 
 At two ways the queue holds the lines of four full slices, so a third failure always finds room and drains in the
-usual time. The testbench's ``third_failure`` run measured 84 cycles at commit 7b6684f, and the trial with probes
-of section Drain time shows its token waiting five cycles behind reissued lines. At three or four ways the queue
-holds only two, and a third failure while it holds them waits for room. Two failures seen close together drain one
-after the other, because the queue takes two entries a cycle. See section Limits.
+usual time. The testbench's ``third_failure`` run measured 80 cycles at commit 8f8d80b (84 at commit 7b6684f, where
+its token waited five cycles behind reissued lines). At three or four ways the queue holds only two, and a third
+failure while it holds them waits for room. Two failures seen close together drain one after the other, because the
+queue takes two entries a cycle. See section Limits.
 
 Recovery, degrade and moves
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -523,14 +546,15 @@ queued or in flight. Its writeback buffer is then empty, because a survivor acce
 raises ``ctl_link_enable``, both sides grant credits, and the link's home buckets move back to it as a move.
 
 A move (degrade, the end of a degrade, or a recovery) sets the move hold on the moving buckets and sends an epoch
-token to every live slice, since a move can take buckets from any of them. Each slice snapshots its valid bits
-when the token reaches the decision stage and pulses ``ctl_epoch_ack`` when every line of the snapshot has retired
-and every query taken before the token has been answered. When every slice that got the token has acknowledged,
-the table rows change and the move holds are cleared. A failure during a move overrides it for the failed link:
-moves out of it join its failover, moves into it are dropped, and the move no longer waits for the
-failing slice's acknowledge. A dropped move's buckets keep their link, lose their move hold, and go to the new
-alternate in a later move. This is safe because their lines are all on the link they still name. The bench's
-degrade run shows it with link 1 degrading one cycle before link 3 fails.
+token to every live slice, since a move can take buckets from any of them. Each slice snapshots its valid bits when
+the token reaches the decision stage and pulses ``ctl_epoch_ack`` when every line of the snapshot has retired and
+every query taken before the token has been answered. When every slice that got the token has acknowledged, the
+table rows change and the move holds are cleared. A failure during a move overrides it for the failed link: moves
+out of it join its failover, moves into it are dropped, and the move no longer waits for the failing slice's
+acknowledge. An epoch token still on its way to the failing slice is dropped at its station. A dropped move's
+buckets keep their link, lose their move hold, and go to the new alternate in a later move. This is safe because
+their lines are all on the link they still name. The bench's degrade run shows it with link 1 degrading one cycle
+before link 3 fails.
 
 Note that a move can start in the very cycle that another link is marked failing, for example when one link
 degrades one cycle before another fails. The move then sends its token only to the links that stay live and
@@ -568,8 +592,9 @@ feeds more than a few gates at the centre is registered again at the centre befo
 
 The station register of the slice's reset is the slice's reset copy, driven from the core reset synchroniser, so
 the slices still leave reset one cycle after the top. The station's enable register drives ``ctl_link_enable`` at
-the pin. While it is low the slice and the link layer discard everything, so the station drops the snoops that it
-takes and the replies that it holds in those cycles.
+the pin. While it is low the slice clears its link state, and the link layer follows one cycle later, with
+``linkN_active``. The station drops the snoops that it takes and the replies that it holds in those cycles (section
+Snoops, queries and replies).
 
 Completions
 ~~~~~~~~~~~
@@ -590,7 +615,9 @@ Cycle   Step
 The slice holds its valid and header until they are taken and offers its next completion in the cycle after. A
 slice that is granted in every cycle therefore sends one completion a cycle. Its completions pass the pin in order,
 each takes the same two cycles to the buffer, and the buffer is first in first out, which keeps them in the order
-that the slice offered them. Completions of different slices may pass each other.
+that the slice offered them. Completions of different slices may pass each other, so the completions of two
+requests to one line that went out on two links can reach ``home_cpl`` in either order (interface specification,
+section Answers, and review finding D5).
 
 The buffer holds four completions, the ``home_cpl`` register and a queue of three behind it. A grant is only given
 while the completions held, the grants of the last three cycles and the new grant fit into the four places. The pop
@@ -693,10 +720,12 @@ Stage   Use (cycles after the decision)
 0       decision, fetch register loaded for a writeback
 1       decision register: a drain token at its station's input, the head leaves the queue for the
         return buffer (``issue``)
-5       claim of the station for a new writeback's second flit (``path_claimed_writeback``)
+5       claim of the station for a new writeback's second flit (``path_claimed_writeback``), by a
+        reissued first flit or an epoch token
 6       claim of the station for a new flit (``path_claimed``), return buffer read for the trunk header
-7       first flit or epoch token at the station's input, bank 0 on the trunk
-8       second flit of a writeback at the station's input, bank 1 on the trunk
+7       first flit or epoch token at the station's input unless its link is no longer live, bank 0 on
+        the trunk
+8       second flit of a writeback at the station's input if its first flit went, bank 1 on the trunk
 11      survivor's decision at its pin (``xbar_rsp``), sampled by the crossbar
 12      ``decide_valid`` to the return buffer
 ======= ==========================================================================================
@@ -706,29 +735,42 @@ is at the pin in stage 8, and the slice decides three cycles later, so the cross
 11, straight from the slice's decision register like the home port.
 
 A drain token carries no data, so it goes to its station from the decision register. The worst drain is the
-tightest budget of the design, and a token at the flit stage would make every drain six cycles longer. The token
-needs no path claim, because its slice is no longer live from the cycle in which the token is requested. The only
-new flit that can still reach that station is the second flit of a writeback whose first flit was steered in the
-cycle of the failure, and the token waits one cycle behind such a first flit. Decisions taken before the failure
-can still have reissued flits or an epoch token on their way to the slice, up to stage 8. The token waits while
-any of them would reach the station in or after the token's cycle, so it never meets one on the path and arrives
-behind every line scheduled to the slice. A waiting token holds the schedule, so it leaves in the first cycle
-that is clear. The wait is at most seven cycles, after a writeback scheduled to the slice in the cycle in which
-its failure is seen. A trial of the bench at commit 17178d0 with a monitor on the schedule (not part of the
-testbench) saw waits of two and four cycles in the ``reissue`` and ``third_failure`` runs and one cycle behind a
-new writeback in a ``mixed`` run. In the trial with probes at commit 7b6684f (section Drain time) the waits were
-six cycles in the ``reissue`` run, four and five in the ``third_failure`` run and one behind a new writeback in
-the ``mixed`` run with seed 3. An assertion in the top checks that no request path has two uses in one cycle.
+tightest budget of the design, and a token at the flit stage would make every drain six cycles longer. The token is
+asked for at the failure mark, the edge at which its link stops being live, so the steering sends nothing more to
+that slice and the token needs no path claim. The only new flit that can still reach the station in the token's
+cycle is the second flit of a writeback whose first flit was steered in the cycle before the mark, and the token
+waits one cycle behind such a first flit.
 
-Epoch tokens use the flit stage, so they stay in order with the reissued flits. A line scheduled before an epoch
-token reaches the slice before the token and is in the slice's snapshot. An earlier token would let a move finish
-while a line scheduled before it was still on its way, because the slice takes its snapshot when the token
-reaches its decision stage. A move's buckets stay held two cycles longer than with the token at stage 5, where it
-was before the stations.
+Decisions taken before the mark can still have reissued lines or an epoch token on their way to the slice, up to
+stage 8. They are dropped at the station's input. A first flit or an epoch token at stage 7 goes to the station
+only while its link is live, and a writeback's second flit only if its first flit went. The slice would hold a line
+that reached it after the token anyway, so a dropped line is treated as held: its survivor decision at stage 11
+finds no answer from the slice, and the line goes back to the queue with its data still in the failed slice. The
+move that sent a dropped epoch token stopped waiting for that slice at the mark (section Recovery, degrade and
+moves). The token then waits only for the second flit above and for a decision in the cycle before, so the wait is
+at most one cycle. The tokens of links that fail together are decided together, so the oldest of them, whose drain
+comes first, never waits behind another token.
+
+A first version of the fix (commit d59453c, review finding D2) let the token pass the uses already decided for its
+station and wait only for one that lands in its own station cycle. That helps only while the station has a free
+cycle. With a writeback decided to the failing slice every other cycle the station is busy in every cycle, and the
+token still waited seven cycles (section Drain time gives the trial). With probes in a scratch copy of the
+testbench at commit 10ca376, the ``third_failure`` and ``reissue`` runs drop three and two reissued lines, and no
+run of the bench drops an epoch token. A trial on the same copy, a degrade of link 1 followed by a failure of link
+3 after 0 to 14 cycles, dropped the epoch token to link 3 in 7 of its 15 rounds, and the reference model's checks
+passed. Two assertions check the schedule: in the top, that no request path has two uses in one cycle, and in the
+crossbar, that no drain token is asked for a live link.
+
+Epoch tokens use the flit stage, so they stay in order with the reissued flits to a live slice. A line scheduled
+before an epoch token reaches the slice before the token and is in the slice's snapshot. An earlier token would let
+a move finish while a line scheduled before it was still on its way, because the slice takes its snapshot when the
+token reaches its decision stage. A move's buckets stay held two cycles longer than with the token at stage 5,
+where it was before the stations.
 
 The steering keeps new requests off the cycles that the schedule has taken. It sees a claim one cycle ahead of the
 station for a first flit (stage 6 for first flits and epoch tokens, stage 7 for second flits) and two cycles
-ahead for a writeback, whose second flit would need the station in the following cycle (stage 5).
+ahead for a writeback, whose second flit would need the station in the following cycle (stage 5, again for first
+flits and epoch tokens).
 
 The head leaves the queue from the decision register. On run 21's routed top the loop from the head buffer's row
 bits through the link select, the head's readiness, the schedule and ``issue`` to the return buffer's clock gate
@@ -781,12 +823,18 @@ In the testbench's degrade run the mean snoop wait, counted at the link pins, we
 the longest from 142 to 183 (the bench at commits 28e9b65 and 6dd7eb6). At commit 7b6684f the bench gives 67.2 and
 177.
 
-No buffer is added. The router's own header register holds the one snoop it is working on, and it is reserved
-from the grant on, so a snoop that the slice transfers always has a place. The station's query register is
-always free when the router loads it, because the router loads no query before the last one has been answered,
-and a slice answers only a query it has taken. The reply register can still hold the last reply to a link whose
-credits have run out, so the router loads a reply only while ``reply_pending`` of that station is low and waits
-otherwise.
+No buffer is added. The router's own header register holds the one snoop it is working on, and it is reserved from
+the grant on, so a snoop that the slice transfers always has a place. The station's query register is always free
+when the router loads it, because the router loads no query before the last one has been answered, and a slice
+answers only a query it has taken. The reply register can still hold the last reply to a link whose credits have
+run out, so the router loads a reply only while ``reply_pending`` of that station is low. It waits for the register
+only while the reply's link is live. A link that is no longer live passes a low enable before it is used again, and
+its link layer then discards the snoop, so a reply that would have to wait for such a link is dropped (review
+finding D12). Before, a link that was down with no credits left held the router, and with it the snoops of every
+other link, until its drain ended. In a trial on a scratch copy of the testbench, link 2 returns no transmit
+credits with replies parked in its slice and station, then ``link2_up`` falls, and link 0 receives a snoop every 20
+cycles during the drain. The longest snoop wait went from 90 cycles at commit 10ca376 to 25 at commit 5c3c707. No
+run of the bench reaches this case.
 
 The router takes the header in the grant cycle, from the slice's pin one cycle earlier, so that the row is found
 in the transfer cycle and the lookup reads the table from a register. This is safe because the slice keeps an
@@ -798,23 +846,39 @@ reply's transfer, because the link layer discards the snoop while ``linkN_active
 centre's ``link_enable`` one cycle later, through the station. Three checks cover the window.
 
 - The station drops a snoop transferred while its copy of the enable is low.
-- The router marks the snoop lost if the source's ``link_enable`` is low in any cycle from the grant to the one
-  in which it decides to load the reply, and then drops the reply.
+- The router marks the snoop lost if the source's ``link_enable`` is low in any cycle from the one in which
+  ``snoop_grant`` is high to the one before ``reply_load`` would be high, and then drops the reply.
 - The station drops a held reply in every cycle in which the slice sees its enable low.
 
-For example, link 2 fails with an empty tracker and its forced failure is cleared during the drain. The centre's
-enable is then low for two cycles and the slice's one cycle later. A snoop that slice 2 transferred just before
-may be taken by the router after the centre's enable has risen again, so a check that starts at the take, as the
-router's did without the stations, lets its reply out on the re-enabled link. A link that names no table row when
-it fails (its buckets are still moving back after a recovery) gets no failure hold and recovers in the cycle after
-its drain, so its enable is low for one cycle only. The station's drop of a held reply follows the enable that
-the slice sees, so a reply loaded just before such a low is dropped as well.
+A failed link recovers once ``link_lines_zero`` is high and its failure holds are released. After the drain done
+``link_lines_zero`` stays low while the slice's drain ready was high in the present cycle or the two before, and
+the release of the holds takes one more cycle. For example, link 2 fails with an empty tracker and its forced
+failure is cleared during the drain. In a trial at commit 5c3c707, a scratch copy of the testbench, the centre's
+enable was then low for four cycles, and ``ctl_link_enable`` at the pin and ``link2_active`` for four cycles each,
+one and two cycles later. A snoop that slice 2 transferred just before may be taken by the router after the
+centre's enable has risen again, so a check that starts at the take, as the router's did without the stations, lets
+its reply out on the re-enabled link. The shortest low is one cycle, for a link that names no table row when it
+fails (its buckets are still moving back after a recovery), so it gets no failure hold, and whose drain port was
+never granted because another link was draining. The station's drop of a held reply follows the enable that the
+slice sees, so a reply loaded just before such a low is dropped as well.
+
+The slice follows the enable at its pin. In the first cycle in which ``ctl_link_enable`` is low it sends nothing,
+and at the end of that cycle it drops the reply in its reply buffer, empties its receive buffer with the snoops in
+it, and withdraws an offered snoop (a transfer in that cycle is dropped by the station). While the enable stays low
+it raises ``xbar_reply_ready`` and discards any reply that it takes, and it takes no header from the link. After the
+enable rises its reply and receive buffers are empty. It takes a reply from the first cycle of the high enable,
+sends it once ``link_active`` is high and the link layer has granted credits, and takes headers from the link once
+``link_active`` is high. So the only way to a stale reply is a reply that the station offers after the rise, and
+the three checks above keep that from happening for a snoop transferred before the low. We found no other hazard
+in the slice's RTL (review finding D4). No formal check covers it, and the bench has no run with a fast recovery
+yet (finding C2).
 
 The query reaches the owner's slice two cycles after the table read. A drain token for a failure that the read did
 not see reaches the slice's pin at least three cycles after the read, because it leaves the schedule from the
 decision register (section Reissue schedule), and an epoch token for such a move at least nine cycles after it. The
 slice therefore takes the query before the token, one cycle ahead at the least, and an epoch acknowledge still
-waits for it.
+waits for it. A query that did reach the slice after a drain token would only be answered retry, which is always
+safe (review finding D10).
 
 Link control and memory test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -842,11 +906,12 @@ Signal                          Station    At the centre
 
 ``ctl_link_up`` and ``ctl_link_degraded`` feed the table rule, which rewrites every row in one cycle, so they get a
 second register in the controller. A failure of ``linkN_up`` is then marked at edge 4 (section Drain time) and a
-degrade starts its move two cycles later than before. The copies of ``ctl_link_up`` are not reset anywhere, so the
-links' state at a core reset is the pin as it was three cycles before the reset ends, which is two cycles before
-``core_rst_n`` rises. The other status bits leave reset with the slices, one cycle after the top, and reach the
-controller's copy four cycles after the top's reset ends. The controller therefore sees only forced failures in its
-first four cycles, where it used to wait two.
+degrade starts its move two cycles later than before. The copies of ``ctl_link_up`` are not reset anywhere. The
+controller's last reset edge is two cycles after ``core_rst_n`` rises, and it loads the link states from its copy,
+which is three registers behind the pin (slice, station and controller), so the links' state at a core reset is the
+pin as it was two cycles before ``core_rst_n`` rises. The other status bits leave reset with the slices, one cycle
+after the top, and reach the controller's copy four cycles after the top's reset ends. The controller therefore
+sees only forced failures in its first four cycles, where it used to wait two.
 
 The second register adds a cycle to every failure of ``linkN_up``. The drain token is asked for at the failure
 mark, as for a forced failure, and the schedule decides it in the next cycle. The request steered last to the link
@@ -857,9 +922,11 @@ reissue path's change the token leaves the schedule from its decision register. 
 left out at the merge of the control change (commit a9aeedf).
 
 ``ctl_busy`` feeds the steering's hold and the reissue head's readiness, so it also gets a second register, at the
-centre, and is two cycles staler than before. Section Write buffer and busy gives what that costs the early throttle
-(review finding C6) and why the slice's threshold stays. ``ctl_drain_done``, ``ctl_epoch_ack`` and ``ctl_idle`` each
-pass a few gates into a register, and we take them straight from the station to keep the drain short.
+centre, and is two cycles staler than before. Section Write buffer and busy gives what that costs the early
+throttle (review finding C6) and why the slice's threshold stays. ``ctl_drain_done``, ``ctl_epoch_ack`` and
+``ctl_idle`` each feed only the gates in front of one group of registers (the link states and the drain grant, the
+move's acknowledge register, the sequencer's state), so we take them straight from the station to keep the drain
+short.
 
 The worst drain is the second of two failures in one cycle (review finding C4). Its chain crosses a station five
 times: ``ctl_link_up``, the first slice's ``ctl_drain_done``, the drain ready, its own ``ctl_drain_done`` and
@@ -878,15 +945,15 @@ because completions retire lines in the slice before the centre sees them, and a
 buffer for as long as ``home_cpl_ready`` stays low. In the worst case, a last line in set 63, such a count would
 gain one cycle over the done at most. The grant therefore stays on ``ctl_drain_done``.
 
-======================================================== ============== ============== ============== ==============
-Drain, in cycles at the pins                             Commit 28e9b65 Commit 0d85e2c Commit 1446a07 Commit 7b6684f
-======================================================== ============== ============== ============== ==============
-full tracker (``full_drain``)                            79             83             82             79
-worst single drain over the bench                        82             84             84             85
-second of two failures three cycles apart (``reissue``)  142            147            145            143
-second of two failures in one cycle (trial)              145                           148            146
-full tracker at ``WAYS`` = 4 (trial)                     143                           146            143
-======================================================== ============== ============== ============== ==============
+================================================ ========== ========== ========== ========== ==========
+Drain, in cycles at the pins, at commit          28e9b65    0d85e2c    1446a07    7b6684f    10ca376
+================================================ ========== ========== ========== ========== ==========
+full tracker (``full_drain``)                    79         83         82         79         79
+worst single drain over the bench                82         84         84         85         80
+second of two, three cycles apart (``reissue``)  142        147        145        143        143
+second of two in one cycle (trial)               145                   148        146        146 to 147
+full tracker at ``WAYS`` = 4 (trial)             143                   146        143
+================================================ ========== ========== ========== ========== ==========
 
 Commit 0d85e2c has the second registers without the early token and the handoff, and commit 1446a07 adds both.
 Commit 7b6684f is the merged design, with the drain token leaving the schedule from its decision register (section
@@ -897,7 +964,8 @@ probes of section Drain time. The drain station adds its ready register to the h
 register does not lengthen the drain, because ``linkN_active`` follows the done, which reaches the centre with the
 last pair. The second of two failures in one cycle ends 67 cycles after the first, in 146 cycles, within the 150 of
 the requirements. The worst single drain at commit 7b6684f is a token that waited six cycles behind reissued lines
-(section Drain time).
+(section Drain time). At commit 10ca376 the one-cycle trial is the set of section Drain time, ten phases with a
+third link's lines being reissued, and the ``WAYS`` = 4 trial was not run again.
 
 DRAIN_CYCLES must equal the drain time at the pins (review finding C5). The controller loads a link's count with 4
 at the failure mark of a ``linkN_up`` failure, the fourth edge to see the pin low, and adds 3 when the drain done
@@ -969,18 +1037,41 @@ Resets
 ~~~~~~
 
 What a reset of each domain alone does at the ports is given in the interface specification, section Resets.
-Inside, ``core_rst_n`` and ``axi_rst_n`` each feed two synchronisers (``sync_cell``) in the top.
+Inside, ``core_rst_n`` and ``axi_rst_n`` each feed one synchroniser in the top (``reset_sync``, a ``sync_cell`` of
+two flip-flops with an asynchronous clear). Its output asserts as soon as the pin falls and releases two cycles of
+its own clock after the pin rises. Every other flip-flop takes its reset as a synchronous one, inside its clocked
+block.
 
-- The first asserts asynchronously and releases two cycles after the pin rises. It resets most flip-flops of its
-  domain in the top, including the ones behind ``home_req_ready`` and the AXI4-Lite ready signals.
-- The second has no asynchronous reset, so it asserts and releases on clock edges, two cycles after the pin
-  changes. It is the reset of the four partitions (``core_rst_n`` at the partition), of the top flip-flops that
-  drive a partition input, and of the flip-flops that drive the other clock domain.
+======================= ======================================= ==================================================
+Reset                   Source                                  Flip-flops
+======================= ======================================= ==================================================
+``core_reset_n``        ``u_core_reset``                        the centre block and the stations
+``axi_reset_n``         ``u_axi_reset``                         the register file and the AXI4-Lite port
+``slice_rst_n``         each station's register of              its partition (``core_rst_n`` at the partition)
+                        ``core_reset_n``
+``forced_rst_n``        ``core_reset_n`` or ``axi_reset_n``     the forced-failure bits, kept through a reset of
+                                                                either domain alone
+======================= ======================================= ==================================================
 
-The second reset keeps a reset of one domain from changing, between clock edges, a signal that a running flop
-samples. The partitions have synchronous resets, so without it a slice input could change at any time while
-``core_rst_n`` falls. As a result the slices, and with them ``linkN_active``, enter reset up to three core cycles
-after ``core_rst_n`` falls. Both synchronisers release on the same edge.
+The station's register is the slice's reset copy, so the slices enter and leave reset one cycle after the top,
+and ``linkN_active`` is low from the second edge after ``core_rst_n`` falls. Some ``axi_clk`` flip-flops of the
+register file's read path also take ``core_reset_n``, so that a read returns zero while the core is in reset.
+
+The reset's assertion is an open item (review finding D3). An earlier revision of this section described a second
+synchroniser for each domain, without an asynchronous clear, for the partitions, for the top's flip-flops that
+drive a partition input and for those that drive the other domain. It was never built. As built, ``core_reset_n``
+asserts asynchronously and is used as a synchronous reset by the centre and the stations, so it can change at any
+point of a cycle, also just before an edge. In the cycle in which it asserts, a flip-flop may take the reset at
+that edge or only at the next, and one that samples the change close to the edge can go metastable. A station
+register can therefore sample a centre flip-flop in the cycle in which the reset asserts and put on its partition
+pin, for one cycle, a value that neither the old state nor the reset gives. The station's reset copy samples
+``core_reset_n`` itself in that cycle. The same holds across the domains: the register file's ``axi_clk``
+flip-flops that take ``core_reset_n``, and the core's forced-failure bits, which take the OR of both resets. A core
+reset forgets the core's state anyway, so what can go wrong is confined to what must behave at the start of a
+reset: ``home_req_ready``, ``linkN_active``, an AXI4-Lite read that is in flight when the core reset asserts, and
+the forced-failure bits. Nothing checks this yet. The testbench changes the reset pins 0.2 of a cycle after an
+edge, so no reset asserts close to an edge in the bench, and the sign-off command's crossing check was not run for
+this change. A fix needs a change of the reset structure and is left for a later change.
 
 The synchronisers stay in the reset path in ``test_mode``. The reset pins are held high during shift, so two
 cycles after the shift clock starts every reset is released, and it stays released while the chains shift.
@@ -1081,8 +1172,9 @@ Ports                                      Input delay   Output delay  Clock
 The partition's budgets are derived from the top's floorplan. The ``link_`` pins face the top's own link pins
 across the strip on the north edge, so they take the top's link budget. Every other signal pin faces a register of
 the partition's station, in the 20 um strip of the band under the partition (section Boundary stations), except
-``xbar_rsp``. The decision goes straight to the home port's output register and the reissue crossbar in the centre
-block, up to 280 um away along the band, so its budget keeps the centre derivation.
+``xbar_rsp``, the one interface without a station register. The decision goes straight to the home port's output
+register and the reissue crossbar in the centre block, up to 280 um away along the band, so its budget keeps the
+centre derivation.
 
 =================================================== ============= ============= ================================
 Partition ports                                     Input delay   Output delay  Derivation
@@ -1095,7 +1187,8 @@ other signal inputs, ``core_rst_n``                 300 ps                      
                                                                                 output 60, buffer and 20 um 50,
                                                                                 margin 190
 ``xbar_rsp_*``                                                    400 ps        280 um to the centre 200, merge
-                                                                                logic 75, setup 25, margin 100
+                                                                                logic 75, setup 25, skew across
+                                                                                the hierarchy 100, margin 0
 other ``xbar_*``, ``ctl_*``, ``mbist_*`` outputs                  400 ps        buffer and 20 um 50, load or
                                                                                 mask gates 80, setup 25,
                                                                                 margin 245
@@ -1105,10 +1198,16 @@ other ``xbar_*``, ``ctl_*``, ``mbist_*`` outputs                  400 ps        
 
 The budgets were derived for a centre register 280 um away, before every interface passed its station. They are
 unchanged, and against the station registers they leave the margins above, 190 ps on the inputs and 245 ps on the
-outputs. The load or mask gates are the one or two gates in front of a station register (a valid masked with the
-ready copy, or a held register's load and clear), at the stage delays of section Decision cycle budget. The request
-path's 150 ps leaves its 40 ps as before, since its station register was already under the partition. The top has
-not been placed with every interface behind its station yet, so these margins are derived and not measured.
+outputs. The 30 ps setup uncertainty is in the partition's own constraints, so the partition's paths to and from
+its pins take it and the budgets need not hold it again. The skew between the partition's flip-flops and the
+register at the other end does come out of the budget. The station registers' margins hold the full 100 ps of
+section Clock tree, except the request path's 40 ps, which holds only a station register clocked within 40 ps of
+the mean, as the first paragraph of this section asks of every register on a port path. For ``xbar_rsp`` the 100 ps
+that the derivation before the stations gave as margin is all skew, so its path has no margin of its own (review
+finding D9). The load or mask gates are the one or two gates in front of a station register (a valid masked with
+the ready copy, or a held register's load and clear), at the stage delays of section Decision cycle budget. The
+request path's 150 ps leaves its 40 ps as before, since its station register was already under the partition. The
+top has not been placed with every interface behind its station yet, so these margins are derived and not measured.
 
 The inputs of both levels are driven by ``BUFx4_ASAP7_75t_L``. The partition's outputs are loaded with 4 fF (a
 buffer input and 20 um of wire), and its link outputs with 10 fF, as the top's outputs. The outputs include
@@ -1192,6 +1291,14 @@ for drain entries, completions, snoops and control, about 1,000 in all. The plac
 vertical cut of the band at x = 280 um and 1,864 at x = 380 um, mostly nets inside the centre block, which spreads
 over about 200 um. The band is sized for 1,900 wires at 60% of the M4 and M6 tracks (20.8 and 15.6 a micron, less a
 quarter of M4 for local wiring and the 14% of M6 under straps), 109.1 um.
+
+The stations change the fetch data's wiring (review finding D13). Before them the fetched data ran on one trunk
+from station to station. Now each station registers its slice's 256 data bits and sends them to the centre, where
+an AND-OR select of the four loads the trunk register, and the trunk runs from the centre to the stations. A cut of
+the band beside the centre block therefore crosses the data of the two stations on that side, up to 512 wires that
+the count above does not have, and 1,864 and 512 make 2,376 against the 1,900 that the band is sized for. The top
+has not been placed with the stations yet, so there is no measured count, and the band's height has to be checked
+again at that placement.
 
 The two queue SRAMs (42 um tall, blocking M1 to M4) first stood against the south edge on either side of the home
 pins, where the centre block's own wiring needs those layers. Both now stand at the east end of the band (R0, pins
@@ -1281,15 +1388,17 @@ Full scan uses 20 chains, and no chain crosses between ``core_clk`` and ``axi_cl
 Level            Chains   Clock       Top ports                Length
 ================ ======== =========== ======================== ===============================
 ``u_sliceN``     4        core_clk    ``scan_in[4N+3:4N]``     1,531 flip-flops
-top              3        core_clk    ``scan_in[18:16]``       about 1,560 flip-flops
+top              3        core_clk    ``scan_in[18:16]``       about 2,420 flip-flops
 top              1        axi_clk     ``scan_in[19]``          about 120 flip-flops
 ================ ======== =========== ======================== ===============================
 
 Each partition stitches its four chains between its ``scan_in`` and ``scan_out`` ports, and the placed partition
-has them at 1,531 flip-flops each. The top's lengths are counted from its RTL. A load takes about 1,560 shift
-cycles, 16 us at 100 MHz. Clock gates use the kit's ICG cell (``ICGx1_ASAP7_75t_L`` and larger) with the test
-enable (``SE``) tied to ``scan_en``. Memory test is described in section Registers and memory test, and is run on
-the final netlist as well as the RTL.
+has them at 1,531 flip-flops each. The top's lengths are estimates from the generic count of section Top at commit
+5c3c707, 7,369 flip-flops less the register port's, in three chains. They were about 1,560 before the stations
+added 2,613 flip-flops (review finding D13), and the top's scan insertion has not been run with the stations yet. A
+load then takes about 2,420 shift cycles, 24 us at 100 MHz, set by the top's chains. Clock gates use the kit's ICG
+cell (``ICGx1_ASAP7_75t_L`` and larger) with the test enable (``SE``) tied to ``scan_en``. Memory test is described
+in section Registers and memory test, and is run on the final netlist as well as the RTL.
 
 Protocol models
 ---------------
@@ -1314,22 +1423,25 @@ Limits
 ------
 
 - The requirements accept 2 to 8 tracker ways, but the design accepts 2 to 4, and the specification takes two
-  (section Tracker ways). A full tracker holds 64 x ``WAYS`` lines. The drain has 15 cycles of fixed latency
-  (section Drain time), and its token can wait up to seven more (section Reissue schedule), which leaves 128 cycles
-  for entries at two a cycle, 256 lines. Four ways (256 lines) therefore reach the limit of 150 cycles exactly in
-  the worst case, and five ways (320 lines) miss it. The queue also holds two full slices only up to four ways, and
-  the SRAM row and the link tag's two way bits hold four ways. A trial of the testbench with ``WAYS`` set to 4
-  drained a full tracker in 143 cycles at commit 7b6684f, and its ``third_failure`` run had a single drain of 148
-  cycles, a token that waited behind reissued lines.
+  (section Tracker ways). A full tracker holds 64 x ``WAYS`` lines, which the walker sends in 32 x ``WAYS``
+  cycles. The rest of a drain is 15 fixed cycles, measured in section Drain time, and a token wait of at most one
+  cycle (section Reissue schedule), so a full tracker drains in 80 cycles at two ways, 112 at three, 144 at four
+  and 176 at five, against the limit of 150 (review finding D7). The figures for three to five ways are derived
+  and not measured. A trial of the testbench with ``WAYS`` set to 4 drained a full tracker in 143 cycles at commit
+  7b6684f, where its ``third_failure`` run also had a single drain of 148 cycles from a token that waited five
+  cycles, which the token can no longer do. The SRAM row and the link tag's two way bits hold four ways. The queue
+  holds two full slices only up to four ways, and at four ways a drain behind another failed link's 256 queued
+  lines fills it to the last place. Near a full queue the drain ready can drop for up to three cycles at a time
+  (section Drain entries), so that case can take longer than 144 cycles. It was not measured.
 - At three or four ways a third failure while the queue holds the lines of two failed links waits for room, and
   its drain can exceed 150 cycles. A trial of the ``third_failure`` run with ``WAYS`` set to 4 measured 936 cycles
   at commit 7b6684f. At two ways the queue always has room.
 - Two failures seen less than a drain apart drain one after the other, because the queue takes two entries a
-  cycle. At two ways the second drain ends 67 cycles after the first. At commit 7b6684f the ``reissue`` run
-  measured 143 cycles for two failures three cycles apart, and a trial of that run with both failures in the same
-  cycle 146, within 150 cycles. The first token can wait behind the reissued lines of an earlier failure (section
-  Reissue schedule), and both drains then end that much later. With the full seven cycles the second would take
-  about 153 cycles, a figure derived from the edges of section Drain time and not measured. A third failure in that
+  cycle. At two ways the second drain ends 67 cycles after the first. At commit 8f8d80b the ``reissue`` run
+  measures 143 cycles for two failures three cycles apart. Two full trackers failing in the same cycle while a
+  third link's lines are reissued drain the second in at most 147 cycles in the trial of section Drain time at
+  commit 10ca376, where the first token waits at most one cycle. At commit 6a1fcdf the same trial gave 153, with
+  the token seven cycles behind reissued writebacks. A third failure in that
   window, or two failures at three or four ways, exceeds 150 cycles.
 - With two links failed each survivor takes half the stream, which needs every tracker port cycle at one request
   a cycle, so snoop queries wait until busy holds requests (section Port use). With three links failed the one
