@@ -675,10 +675,11 @@ most three slices (384 places).
 
 Two counts must also hold the pairs on their way. The failure holds are released and a failed link recovers only
 when ``link_lines_zero`` is high, and a memory test starts only when ``queue_empty`` is high. Both are held low
-while the ready to the slice (to any slice for ``queue_empty``) was high in any of the last three cycles, so a pair
-taken at the pin can't be missed whatever the timing of ``ctl_drain_done``. For a drained link with lines this
-costs nothing, because their reissue takes far longer, and for one with none it delays the release by three
-cycles.
+while the centre's ready register to the slice (to any slice for ``queue_empty``) is high in the present cycle or
+was high in either of the two before, so a pair taken at the pin can't be missed whatever the timing of
+``ctl_drain_done``. For a drained link with lines this costs nothing, because their reissue takes far longer, and
+for one with none it delays the release by two cycles (the empty drain of section Snoops, queries and replies has
+its enable low for four cycles, of which these are two).
 
 A drain that waits for another starts when the grant moves to it, and its ready reaches the pin one cycle later
 than before the station, so a waited drain is one cycle longer (section Limits). An assertion in the crossbar
