@@ -140,8 +140,19 @@ memory test                             a memory test is running
 path taken                              a reissued line or a drain or epoch token takes that slice's request path
 ======================================= =============================================================
 
-The order between an accepted request and later requests to the same line is kept: a second request to a line
-that is outstanding is held until the completion of the first has been returned.
+Slice busy is not seen at the ports. A slice is busy while six or fewer of its eight tracker write buffer entries
+are free, while four or fewer of its 16 transmit queue entries are free, or while a snoop query has waited 16
+cycles for its tracker, and the top's hold check at edge 1 follows that condition three cycles late (the slice's
+busy register, its station and the top's own register).
+
+Requests to one line are performed on the links in the order in which they were accepted. A second request to a
+line is held while the first is outstanding: in its slice by the line outstanding reason until the slice retires
+the first, after the link's completion for it has arrived on ``linkN_rx``, or by its bucket's hold while a failover
+or a move takes the line to another link. The completion still has to reach ``home_cpl`` after that, and it waits
+there as long as ``home_cpl_ready`` is low, so the second request can be accepted before the first's completion is
+returned. Completions of one link are returned in the order in which the link delivered them, and completions of
+different links in any order, so two completions of one line can be returned in either order when the requests went
+out on different links.
 
 Resending held requests
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,10 +198,13 @@ order in which they were accepted. Snoop replies go out ahead of waiting request
 Receive
 ~~~~~~~
 
-A completion header returns the line and the link tag of a request sent on the same link. It retires that line,
-and the completion is sent to the home agent with the home tag in place of the link tag. A snoop header carries the
+A completion header returns the line and the link tag of a request sent on the same link. It retires that line, and
+the completion is sent to the home agent with the home tag in place of the link tag. A snoop header carries the
 line and a peer tag. Its reply (snoop_hit, snoop_miss or snoop_retry, data zero) goes out on the same link with the
-same line and peer tag.
+same line and peer tag. A snoop received on a link that is then marked failing may get no reply. Its reply is
+dropped if the link's last reply is still waiting for credits, and everything still waiting is discarded when
+``linkN_active`` falls. No reply goes out after ``linkN_active`` has risen again for a snoop received before it
+fell.
 
 Snoops
 ~~~~~~
@@ -343,6 +357,12 @@ which case it starts failed with nothing to drain). The link states are taken fr
 cycles before ``core_rst_n`` rises, and a change after that is handled after the reset like any other failure or
 recovery. Every outstanding line is forgotten and no completion is sent for it. The registers keep their values,
 and the counters restart from zero.
+
+A write to FAIL_SET or FAIL_CLEAR while the core alone is in reset is taken, and changes the forced-failure bits at
+once. A write whose response has returned before ``core_rst_n`` rises is in the link states at the end of the
+reset. One that completes later, but before the reset ends, is seen either there or as a forced failure or its
+clearing just after the reset. A write to MBIST_CONTROL while the core is in reset is taken and starts no test, and
+MBIST_STATUS reads zero until the reset ends.
 
 A reset of the register port alone clears the registers and the AXI4-Lite port, and leaves the core running on its
 current table. A forced failure is kept in the core and stays in force until it is cleared by a write to
