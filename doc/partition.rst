@@ -82,12 +82,22 @@ flits never come between them. A token gets no decision.
 
 Requests that reach the slice after a drain token are held. When the token reaches the decision stage the walker
 starts. It reads every set, sends each valid way as a drain entry and clears its valid bit, at up to two entries a
-cycle while ``xbar_drain_ready`` is high. After the last entry it pulses ``ctl_drain_done``. From the cycle after
-the token enters the slice, any query waiting in the slice and any query that arrives later is answered retry.
-Completions that arrive for lines the walker has cleared are dropped, and so is a completion that arrives in the
-cycle in which the walker sends its way: that line is reissued. While the walker runs, no write buffer row is
-written to the tracker SRAM, so the row it holds stays current while it waits for ``xbar_drain_ready``. The slice
+cycle while ``xbar_drain_ready`` is high. ``ctl_drain_done`` is high for one cycle, the cycle after the first one
+in which the walker has finished set 63 and its output register is empty or has its pair transferred. When the last
+pair is transferred in that cycle, the done follows its transfer by one cycle. From the cycle after the token
+enters the slice, any query waiting in the slice and any query that arrives later is answered retry. Completions
+that arrive for lines the walker has cleared are dropped, and so is a completion that arrives in the cycle in which
+the walker sends its way: that line is reissued. While the walker runs, no write buffer row is written to the
+tracker SRAM, so the row it holds stays current while it waits for ``xbar_drain_ready``. The slice
 stays drained, holding every request, until ``ctl_link_enable`` has fallen and risen again.
+
+From the first cycle in which ``ctl_link_enable`` is low the slice sends nothing on the link, and at the end of that
+cycle it drops a reply held in its reply buffer and empties its receive buffer, snoops and completions alike. While
+the enable stays low, ``xbar_reply_ready`` is high, a reply that the slice takes is discarded, and no header is
+taken from the link. After the enable rises both buffers are empty. A reply taken from the first cycle of the high
+enable on is kept and sent once ``link_active`` is high and the link layer has granted credits, and headers are
+taken once ``link_active`` is high. The top must therefore not offer, after the rise, a reply to a snoop that the
+slice offered before the low.
 
 The top fetches a drained writeback's data only after ``ctl_drain_done``. A fetch in cycle *f* gives bank 0 in
 cycle *f* + 3 and bank 1 in cycle *f* + 4, with ``xbar_fetch_data_valid`` high in both. The fetch is registered at
@@ -102,8 +112,11 @@ been answered.
 ``ctl_busy`` is high when six or fewer write buffer entries are free, when the transmit queue has four or fewer
 free entries, or when a query has waited 16 cycles for the tracker port.
 
-A query is answered with ``xbar_answer_valid`` some cycles after it is taken. A slice takes at most one query at a
-time and answers queries in order.
+A query taken in cycle *q* is answered with ``xbar_answer_valid`` in cycle *q* + 3 if no first flit is in the
+slice's input register in cycle *q* + 1, and one cycle later for each such cycle in a row. After 16 of them the
+slice raises ``ctl_busy``, so the top's reaction to busy bounds the wait. With the top at commit 5c3c707 the answer
+comes at most 26 cycles after the take, a figure derived from both RTLs and not measured. A slice takes at most one
+query at a time and answers queries in order.
 
 A completion header from the link is retired in the slice and offered on ``xbar_cpl``. A snoop header from the link
 is offered on ``xbar_snoop``. The receive buffer entry and its credit are freed when the header has been taken.
