@@ -88,18 +88,19 @@ What we had to decide
   table read, while a drain token for a change that the read did not see reaches the slice
   at least three cycles after it, and an epoch token at least nine, so no token can come
   between the two and the single step loses no case. A query that a drain token did
-  overtake would only be answered retry, which the model allows for any query. Which link received the snoop, and the dropping of its reply
-  when that link's enable falls meanwhile, are timing of the link layer and are not in the
-  model.
+  overtake would only be answered retry, which is always safe. Which link received the
+  snoop, and the dropping of its reply when that link's enable falls meanwhile, are timing
+  of the link layer and are not in the model.
 - Epoch tokens go to all three slices, and a drained slice acknowledges at once.
 - Each slice's request path is in order, and a failure puts the drain token behind every
   message already on it. In the design, a reissued line or an epoch token that has not
   reached the failing slice's station at the failure mark is dropped there, and the drain
   token goes ahead of it (specification, section Reissue schedule, since commit 10ca376). A
   dropped line goes back to the queue, which is the model's hold of a reissued line, so the
-  model has that case. The design's move also stops waiting for the failing slice at the
-  mark, while the model's move waits for the slice's snapshot to clear, which its walker
-  does. That is a case that the model does not cover (review finding D2).
+  model has that case. The design's move has also stopped waiting for the failing slice at
+  the mark since before that change, while the model's move waits for the slice's snapshot
+  to clear, which its walker does. The model does not cover a move that ends before the
+  failing slice's walk (review finding D2).
 - A move starts whenever a live link's bucket differs from the table rule, one move
   at a time, and the table rule is applied again when the move ends.
 - A reissue starts only from the head of the queue, to a live link, and only with a
@@ -230,8 +231,8 @@ tracker_lazy_home       lazy home agent, safety properties only             308,
 
 All four runs find no error and reach every cover. They have not been run since the drain
 token's change at commits d59453c and 10ca376, because rumur was not installed on the
-machine of that change, and the model itself was not changed. ``make model`` took 5.9 minutes in
-all. An earlier revision of the protocol model with every event in one run reached
+machine of that change, and the model itself was not changed. ``make model`` took 5.9
+minutes in all. An earlier revision of the protocol model with every event in one run reached
 19.6 million states in 21 minutes, which is why the events are split between two
 configurations.
 
