@@ -224,3 +224,187 @@ to each line. ``make model`` runs the protocol model and the tracker model.
      - A started move ends at the new alternate; only a move not yet started when the link is marked failing is
        dropped and redone later (interface specification, section Bucket table).
      - ``degrade`` (degrade 48 cycles and one cycle before a failure).
+
+Boundary stations
+-----------------
+
+The change that puts a station register on every signal between the centre block and a slice was reviewed twice.
+Rows C1 to C7 are the findings of the plan's review before the change. Rows D1 to D14 are the findings of an
+independent review of the specification at commit 7b6684f, in that review's order, with its list of vague
+statements as D14. The cases that the review found sound are not listed. The bench is ``signoff run
+signoff/fagnano.toml --only design,bench``, and a trial is a run of a scratch copy of the testbench with probes,
+which is not part of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - With ``xbar_rsp`` registered in the station, the answer would be sampled at edge 8, and a writeback's
+       held-line filter entry would expire before a read of the same line overtakes it.
+     - serious
+     - The answer stays at edge 7. ``xbar_rsp`` goes from the slice's decision register straight to the home port
+       and the crossbar, the one interface without a station register (specification, section Boundary
+       stations).
+     - The bench's latency check on every answer, and the held-line cases of ``directed``
+   * - C2
+     - A snoop that the station takes just after a fast failure and recovery gets a reply on the re-enabled link.
+     - serious
+     - The stations drop snoops and replies while their enable copy is low, and the router's lost check runs from
+       the grant to the reply's load (specification, section Snoops, queries and replies).
+     - The case Snoop during a fast failure and recovery, run as a trial at commit 6dd7eb6. Not yet in the bench.
+   * - C3
+     - Paths that a station register doesn't cut: the queue head's loop, the fetch valid into slice 0's clock
+       gate, and slice outputs that feed centre logic.
+     - serious
+     - The head is issued from the schedule's decision register, the fetch is registered in the partition, and
+       ``link_up``, ``degraded`` and ``busy`` are registered again at the centre.
+     - Every bench run. Timing not yet run with the stations.
+   * - C4
+     - The drain bound with two failures in one cycle.
+     - serious
+     - Drain tokens leave the schedule at stage 1, and the drain port passes to the next link in the cycle that
+       the drain done arrives.
+     - ``reissue`` (waited drain 143 at commit 7b6684f) and a trial of both failures in one cycle (146 at commit
+       7b6684f). Since D2, the trial of the specification, section Drain time (at most 147 at commit 10ca376).
+   * - C5
+     - The slice's reset copy and the timings of the ports that moved.
+     - minor
+     - The station register is the slice's reset copy, and the interface specification gives the timing of
+       ``linkN_active``.
+     - ``resets``
+   * - C6
+     - Busy reaches the top's hold check two cycles later, so seven requests can be in flight against six free
+       entries.
+     - minor
+     - The slice's threshold is unchanged, since the partition keeps its design this round, and the slice's own
+       hold takes the seventh request (specification, section Write buffer and busy).
+     - The R1 burst of ``directed``
+   * - C7
+     - Skid buffers on every ready/valid interface would exceed the cell ceiling.
+     - minor
+     - No skid buffers. A ready is granted from the centre's room with every transfer in flight reserved.
+     - The top's first synthesis cell count, not yet run. The generic flip-flop count at commit 5c3c707 is in the
+       specification, section Top.
+   * - D1
+     - The early drain token, asked from the station's copy of ``link_up`` one cycle before the failure mark, can
+       meet a new request at the failing slice's station, and parts of the specification still described it.
+     - serious
+     - The early request was left out at the merge a9aeedf, after the path assertion failed in ``mixed`` runs.
+       The token is asked at the failure mark, and the specification says so (sections Reissue schedule and Link
+       control and memory test).
+     - The path assertion ``a_path`` in every bench run
+   * - D2
+     - A drain token waits up to seven cycles behind reissued flits and epoch tokens already decided for its
+       station. Two links with full trackers that fail in one cycle while a third link's lines are reissued then
+       end the second drain after 150 cycles.
+     - serious
+     - A reissued line or epoch token for a slice that is no longer live is dropped at its station, the line goes
+       back to the queue as held, and the tokens of links that fail together are decided together, so a token
+       waits at most one cycle (commit 10ca376). Letting the token pass the uses already decided (commit d59453c)
+       did not help while the station was busy in every cycle.
+     - The trial of the specification, section Drain time: 153 cycles at commits 6a1fcdf and d59453c, at most 147
+       at commit 10ca376. A trial of a degrade before a failure, which drops an epoch token in 7 of 15 rounds. The
+       assertions ``a_path`` and ``a_drain_not_live`` in every bench run. Not yet in the bench, and the protocol
+       model was not run again.
+   * - D3
+     - The specification described two synchronisers for each reset, and the RTL has one. The core reset asserts
+       asynchronously and is a synchronous reset of the centre and the stations, so a station register can sample
+       a centre flip-flop in the cycle in which the reset asserts.
+     - serious
+     - None in this change. The specification, section Resets, describes the reset as built and keeps the
+       assertion as an open item.
+     - Not yet covered. The bench changes the reset pins away from clock edges, and the crossing check was not
+       run.
+   * - D4
+     - Nothing said what the slice does with a reply it holds and with the snoops in its receive buffer while
+       ``ctl_link_enable`` is low and after it rises.
+     - serious
+     - Read from the slice's RTL and given in the link slice partition specification, section Timing at the
+       ports. Both are dropped at the end of the first low cycle, and nothing is taken while the enable is low.
+       No hazard found. The rule that this puts on the top is kept by the three checks of the specification,
+       section Snoops, queries and replies.
+     - The case Snoop during a fast failure and recovery (row C2). Not yet in the bench.
+   * - D5
+     - The interface held a second request to a line until the first's completion had been returned, but the
+       slice retires the line when the link's completion arrives, and across a failover the completions of one
+       line can be returned out of order.
+     - serious
+     - The rule is given as the design keeps it (interface specification, section Answers): requests to one line
+       are performed in order on the links, and the completions of one line from two links can be returned in
+       either order.
+     - The reference model's order check on the links in every bench run
+   * - D6
+     - Edge cases of the early drain token.
+     - not rated
+     - None needed, since the early request was removed (row D1).
+     - ``a_path`` in every bench run
+   * - D7
+     - Limits gave 11 fixed cycles and a token wait of seven for the drain, so the legal ways were not derived from
+       the measured latency.
+     - minor
+     - Limits derive the ways from the 15 fixed cycles of section Drain time and the one-cycle wait since D2: 144
+       cycles for a full tracker at four ways, derived, so the range stays 2 to 4.
+     - ``full_drain`` at two ways (79 at commit 8f8d80b), and the ``WAYS`` = 4 trial at commit 7b6684f (143),
+       not run again after D2. A drain at four ways behind another full slice's queued lines is not yet covered.
+   * - D8
+     - The Drain time table left out the stations of ``ctl_drain_done`` and ``ctl_link_enable``, and the interface
+       gave ``linkN_active`` "a few cycles after" the last queue write.
+     - minor
+     - Both given, at commits 45a2966 and 6a1fcdf: edges 75 to 78 of the table, and ``linkN_active`` at the
+       earliest one edge after the last queue write.
+     - The trial with probes at commit 7b6684f of the specification, section Drain time
+   * - D9
+     - ``xbar_rsp`` is the one partition output left without a station register, and its 400 ps budget leaves
+       nothing for the skew across the hierarchy. The input budgets' derivation was stale.
+     - minor
+     - The specification, section Port budgets, names it as the exception and takes the skew out of every
+       budget. The decision's path has no margin left, and the setup uncertainty is counted in the partition's
+       own constraints.
+     - Not yet covered. The top's placed timing has not been run with the stations.
+   * - D10
+     - A drain token for a failure that a snoop's table read missed was said to reach the slice at least seven
+       cycles after the read, which is false with the token at stage 1.
+     - minor
+     - Corrected to three cycles for a drain token and nine for an epoch token, in the specification and the
+       models document. A query that a drain token overtook would only be answered retry.
+     - Derived from the RTL. Not yet covered by a test of its own.
+   * - D11
+     - The fast recovery examples gave the enable low for two cycles and for one, a station comment described a
+       development state, and the link layer was said to discard everything one cycle before it does.
+     - minor
+     - The specification gives the recovery's conditions, the measured low and the case of a one-cycle low, and
+       the station's comments and section Boundary stations describe the enable as the slice sees it.
+     - A trial at commit 5c3c707: four cycles low at the centre, at the pin and on ``link2_active``. The
+       one-cycle low is not yet covered.
+   * - D12
+     - A reply to a link that is down waits in the station without credits, and the router waits on
+       ``reply_pending``, so the snoops of every live link stall for up to a drain time.
+     - minor
+     - The router drops a reply that would have to wait for a link that is no longer live (commit 5c3c707). It
+       already dropped a reply whose link's enable had been low.
+     - A trial at commit 5c3c707: longest snoop wait 90 cycles at commit 10ca376 and 25 with the fix. The bench
+       passes with its figures unchanged and doesn't reach the case, so it is not yet in the bench.
+   * - D13
+     - The flip-flop counts, the cell total and the scan chain lengths left out the station flip-flops, and the
+       fetched data now meets at an AND-OR select in the centre instead of a trunk between the stations.
+     - minor
+     - Generic counts at commit 5c3c707 in the specification, sections Top and Test (7,369 top flip-flops, about
+       127,000 cells, chains of about 2,420), marked as estimates. The fetch data's wires, up to 512 at a cut
+       beside the centre against a band sized for 1,900, are an open item for the top's next placement.
+     - The generic count at commit 5c3c707. The top's synthesis, scan insertion and placement are not yet run.
+   * - D14
+     - Statements without a timing or a bound: the busy hold at the ports, the query answer's latency, the cycle of
+       ``ctl_drain_done``, the lost check's window, the drain ready's three cycles, ``path_claimed_writeback`` for
+       epoch tokens, the link states at a core reset, and register writes while the core alone is in reset.
+     - not rated
+     - Each given in register terms or with its bound, in the interface specification (sections Answers and
+       Resets), the link slice partition specification (section Timing at the ports) and the specification
+       (sections Drain entries, Reissue schedule, Snoops, queries and replies, and Link control and memory test).
+     - The link states at a core reset in a trial recorded at commit 6a1fcdf. The rest is derived from the RTL
+       and not yet covered by tests of their own.
