@@ -103,9 +103,10 @@ Verilator.
      - fails on ``link2_active`` and ``link2_rx_credit``
      - 61 s
 
-The top's own chains in the older top (1,525 to 1,526 flops on ``core_clk``, 92 on ``axi_clk``) are shorter than the
-specification's estimates of about 1,560 and 120, which were counted from the RTL. Both checks still have to run
-on the final netlists of both levels.
+The top's own chains in the older top (1,525 to 1,526 flops on ``core_clk``, 92 on ``axi_clk``) are shorter than
+the specification's estimates before the stations, about 1,560 and 120, which were counted from the RTL. With the
+stations the specification estimates about 2,420 on ``core_clk`` (section Test). Both checks still have to run on
+the final netlists of both levels.
 
 Timing, clock tree, cells and IR
 --------------------------------
