@@ -137,7 +137,9 @@ set place_density 0.40
 # 158 of u_station0's 308 cells lay outside its strip. Groups made run 21's placement worse (-142.5 against
 # -60.9 ps), because the stations then held centre logic as well; now they hold only their registers.
 set station_groups {u_slice0 u_station0 u_slice1 u_station1 u_slice2 u_station2 u_slice3 u_station3}
-set station_strip_height 20.0
+# A buffer that the repairs put over a partition's lower edge must reach a legal row below the strip within the
+# legaliser's 100 rows (27 um): with 20 um strips under a 4.3 um halo one did not (DPL-0036).
+set station_strip_height 10.0
 set slvt_share_limit 0.35
 set setup_slack_target -50
 
