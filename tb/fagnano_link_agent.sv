@@ -35,6 +35,7 @@ module fagnano_link_agent #(
   logic [39:0] spurious_line;
   bit snoop_now;
   logic [39:0] snoop_now_line;
+  longint snoop_now_sent;
 
   // credits
   int tx_credits;
@@ -79,6 +80,7 @@ module fagnano_link_agent #(
     spurious_line = '0;
     snoop_now = 0;
     snoop_now_line = '0;
+    snoop_now_sent = -1;
     peer_tag = 0;
     flits_in = 0;
     cpl_sent = 0;
@@ -224,6 +226,7 @@ module fagnano_link_agent #(
         end else if (snoop_now || (up && m.snoops[ID].size() < snoop_limit && snoop_pct > 0 && m.chance(snoop_pct))) begin
           logic [39:0] line;
           line = snoop_now ? snoop_now_line : m.snoop_line();
+          if (snoop_now) snoop_now_sent = now + 1;
           snoop_now = 0;
           for (int k = 0; k < 32; k++) begin
             bit used;

@@ -957,7 +957,6 @@ module fagnano_tb;
   task automatic test_full_drain();
     logic [31:0] data;
     int old_entry[256];
-    int dropped_start;
     set_links(8, 40, 0);
     set_withhold(1, 1);
     for (int set = 0; set < 64; set++)
@@ -995,33 +994,21 @@ module fagnano_tb;
     m.strict = 1;
     cycles(500);
 
-    // Snoops around fast recoveries again, with link2 inactive for a single cycle. Link0 withholds the completions of three lines, so after
-    // a first failure link2's buckets wait to move back, link2 names no table row and gets no failure hold, and
-    // each later failure recovers in the cycle after the fall.
+    // Snoops around fast recoveries again, with link2 named by no table row. Link0 withholds the completions of
+    // three lines, so after a first failure link2's buckets wait to move back, and each later failure of link2 gets
+    // no failure hold and recovers right after its drain.
     u_home.rate_pct = 0;
     m.strict = 0;
-    drain_traffic(3000, "before the one-cycle recoveries");
+    drain_traffic(3000, "before the recoveries with no table row");
     set_withhold(0, 1);
     for (int k = 0; k < 3; k++) u_home.push(line_for(0, 50 + k), OP_READ, 2);
-    wait_lines(0, 3, 500, "lines on link0 before the one-cycle recoveries");
-    fast_recovery_sweep(18, 0, "one-cycle recovery of link2");
+    wait_lines(0, 3, 500, "lines on link0 before the recoveries with no table row");
+    fast_recovery_sweep(0, 18, 0, 0, "recovery of link2 with no table row");
     set_withhold(0, 0);
-    wait_settled(4000, "after the one-cycle recoveries");
+    wait_settled(4000, "after the recoveries with no table row");
 
-    // A fast recovery with replies parked. Link2 returns no transmit credits, so after 16 replies the others wait
-    // in the slice, the station and the router, and snoops wait in the receive buffer, all to be discarded at the fall.
-    set_credit_stop(2, 1);
-    dropped_start = m.dropped_snoops[2].size();
-    for (int k = 0; k < 24; k++) begin
-      snoop_at(2, line_for(k % 2 ? 0 : 2, m.range(0, 63)));
-      cycles(14);
-    end
-    fast_recovery_round(0, -1, 0, 0, "fast recovery of link2 with replies parked");
-    set_credit_stop(2, 0);
-    snoop_after_recovery("fast recovery of link2 with replies parked");
-    wait_settled(4000, "fast recovery of link2 with replies parked");
-    $display("NOTE fast recovery of link2 with replies parked: %0d snoops discarded at the fall",
-             m.dropped_snoops[2].size() - dropped_start);
+    // fast recoveries with replies parked
+    fast_recovery_sweep(4, 18, 1, 1, "fast recovery of link2 with replies parked");
     finish_test(10000);
   endtask
 
@@ -1097,9 +1084,9 @@ module fagnano_tb;
   endtask
 
   // One failure of link2 with nothing outstanding. Its up is high again eight cycles later, or with late_up once
-  // link2_active has fallen, so it recovers as soon as its drain ends. A snoop for a line owned by the given link
-  // is planned to arrive the given number of cycles before the fall (none if negative).
-  task automatic fast_recovery_round(int drain, int ahead, int owner, bit late_up, string what);
+  // link2_active has fallen, so it recovers as soon as its drain ends. A snoop for the given line is planned to
+  // arrive the given number of cycles before the fall (none if negative).
+  task automatic fast_recovery_round(int drain, int ahead, logic [39:0] line, bit late_up, string what);
     set_up(2, 0);
     if (!late_up) begin
       cycles(8);
@@ -1107,7 +1094,7 @@ module fagnano_tb;
     end
     if (ahead >= 0) begin
       cycles(drain - ahead - 1 - (late_up ? 0 : 8));
-      snoop_at(2, line_for(owner, m.range(0, 63)));
+      snoop_at(2, line);
     end
     wait_active(2, 0, 3000, what);
     if (late_up) set_up(2, 1);
@@ -1127,54 +1114,95 @@ module fagnano_tb;
       m.fail($sformatf("%s: the first snoop after the recovery got no reply in 1000 cycles", what));
   endtask
 
-  // Fast failures and recoveries of link2, each with one snoop 0 to ahead_last cycles before link2_active falls,
-  // for a line owned by link2 (answered retry in the top) or by link0 (a query to slice 0). A reply may leave
-  // before the fall or be discarded with it, and the model fails a reply to a snoop taken before the fall or in
-  // the fall cycle. Without settle the rounds follow each other after 100 cycles, for a table that is still moving.
-  task automatic fast_recovery_sweep(int ahead_last, bit settle, string variant);
+  // Link2 returns no transmit credits, so once its granted credits are used its replies wait in the slice, the
+  // station and the router, and later snoops in the receive buffer.
+  task automatic park_replies();
+    set_credit_stop(2, 1);
+    for (int k = 0; k < 24; k++) begin
+      snoop_at(2, line_for(k % 2 ? 0 : 2, m.range(0, 63)));
+      cycles(14);
+    end
+  endtask
+
+  // Fast failures and recoveries of link2, each with one snoop ahead_first to ahead_last cycles before
+  // link2_active falls, for a line owned by link2 (answered retry in the top) or by link0 (a query to slice 0). A
+  // reply may leave before the fall or be discarded with it, and the model fails a reply to a snoop taken before
+  // the fall or in the fall cycle. Without settle the rounds follow each other after 100 cycles, for a table that
+  // is still moving. With parked, every round starts with replies parked. The snoops must reach the design at
+  // every offset from 4 cycles on for both owners, because a drain that moved would leave the window unswept.
+  task automatic fast_recovery_sweep(int ahead_first, int ahead_last, bit settle, bit parked, string variant);
     int drain;
     int replied;
     int discarded;
     int not_taken;
     int low_min;
     int low_max;
+    int parked_lost;
+    int rounds;
+    bit [31:0] reached[2];
     drain = 0;
     replied = 0;
     discarded = 0;
     not_taken = 0;
     low_min = 1000;
     low_max = 0;
+    parked_lost = 0;
+    reached[0] = 0;
+    reached[1] = 0;
+    rounds = 2 * (ahead_last - ahead_first + 1);
     // the first round has no snoop and measures the drain
-    for (int pass = -1; pass < 2 * (ahead_last + 1) + (settle ? 1 : 0); pass++) begin
+    for (int pass = -1; pass < rounds + (settle ? 1 : 0); pass++) begin
       int ahead;
       int owner;
       int dropped_before;
       int low;
       bit late_up;
-      longint sent_before;
+      logic [39:0] line;
+      longint fall;
+      longint sent;
       string what;
-      late_up = pass == 2 * (ahead_last + 1);
-      ahead = pass < 0 ? -1 : late_up ? 1 : pass / 2;
+      late_up = pass == rounds;
+      ahead = pass < 0 ? -1 : late_up ? 1 : ahead_first + pass / 2;
       owner = pass % 2 ? 0 : 2;
+      line = line_for(owner, m.range(0, 63));
       what = $sformatf("%s, snoop %0d cycles before the fall, line owned by link%0d", variant, ahead, owner);
+      if (parked) park_replies();
       dropped_before = m.dropped_snoops[2].size();
-      sent_before = m.last_snoop_sent[2];
-      fast_recovery_round(drain, ahead, owner, late_up, what);
+      u_link2.snoop_now_sent = -1;
+      fast_recovery_round(drain, ahead, line, late_up, what);
+      if (parked) begin
+        set_credit_stop(2, 0);
+        parked_lost += m.dropped_snoops[2].size() - dropped_before;
+      end
       if (pass < 0) drain = m.last_drain[2];
-      low = int'(m.link_change[2] - m.drain_end_time[2]);
+      fall = m.drain_end_time[2];
+      low = int'(m.link_change[2] - fall);
       if (low < low_min) low_min = low;
       if (low > low_max) low_max = low;
+      sent = u_link2.snoop_now_sent;
       if (ahead >= 0) begin
-        if (m.last_snoop_sent[2] == sent_before) not_taken++;
-        else if (m.dropped_snoops[2].size() > dropped_before) discarded++;
-        else replied++;
+        bit lost;
+        lost = 0;
+        for (int k = dropped_before; k < m.dropped_snoops[2].size(); k++)
+          if (m.dropped_snoops[2][k].line == line && m.dropped_snoops[2][k].sent == sent) lost = 1;
+        if (sent < 0 || sent >= fall) not_taken++;
+        else begin
+          if (lost) discarded++;
+          else replied++;
+          if (!late_up && fall - sent < 32) reached[owner == 0][fall - sent] = 1;
+        end
       end
       snoop_after_recovery(what);
       if (settle) wait_settled(4000, what);
       else cycles(100);
     end
-    $display("NOTE %s: link2 drained in %0d cycles and was inactive for %0d to %0d; of the snoops 0 to %0d cycles before the fall %0d were answered before it, %0d discarded, %0d not taken",
-             variant, drain, low_min, low_max, ahead_last, replied, discarded, not_taken);
+    for (int k = ahead_first > 4 ? ahead_first : 4; k <= ahead_last; k++)
+      for (int o = 0; o < 2; o++) if (!reached[o][k])
+        m.fail($sformatf("%s: no snoop for a line owned by link%0d reached the design %0d cycles before the fall", variant,
+                         o ? 0 : 2, k));
+    $display("NOTE %s: link2 drained in %0d cycles and was inactive for %0d to %0d; of the snoops %0d to %0d cycles before the fall %0d were answered before it, %0d discarded, %0d not taken; offsets reached 0x%08h (owner link2) and 0x%08h (owner link0), %0d parked snoops discarded at the falls",
+             variant, drain, low_min, low_max, ahead_first, ahead_last, replied, discarded, not_taken, reached[0], reached[1],
+             parked_lost);
   endtask
 
   task automatic test_directed();
@@ -1372,7 +1400,7 @@ module fagnano_tb;
 
     // snoops around fast recoveries
     drain_traffic(2000, "before the fast recoveries");
-    fast_recovery_sweep(18, 1, "fast recovery of link2");
+    fast_recovery_sweep(0, 18, 1, 0, "fast recovery of link2");
 
     // bad opcodes are held and have no other effect, so a request to the same line right after one is accepted
     for (int op = 3; op < 8; op++) u_home.push(line_for(m.range(0, 3), m.range(0, 63)), 3'(op), 2);
