@@ -1682,6 +1682,66 @@ module fagnano_tb;
     wait_settled(6000, {"recovery after ", what});
   endtask
 
+  // Links 0 and 1 fail in one cycle with full trackers, 30 + offset cycles after link2_active has fallen, while
+  // link2's 64 writebacks are reissued. Without spread they are in buckets 4i + 2 with (i >> 1) mod 3 = 1, whose
+  // alternate is link0, so they find full sets there and a writeback is decided for link0 every other cycle. With
+  // spread they are in random home-2 buckets. The first drain is a single drain and must end within the walk of
+  // a full tracker, 15 fixed cycles and one of token wait, and the second within the drain limit.
+  task automatic failures_during_reissue(bit spread, int offset);
+    int first_limit;
+    longint fall;
+    string target;
+    string what;
+    target = spread ? "spread over the survivors" : "to link0";
+    what = $sformatf("links 0 and 1 fail %0d cycles after link2's drain ends, link2's writebacks %s", 30 + offset, target);
+    first_limit = 32 * m.ways + 16;
+    for (int n = 0; n < 4; n++) set_withhold(n, 1);
+    for (int set = 0; set < 64; set++)
+      for (int way = 0; way < m.ways; way++) begin
+        u_home.push(line_for(0, set), OP_READ, 1);
+        u_home.push(line_for(1, set), OP_READ, 1);
+      end
+    for (int set = 0; set < 64; set++) begin
+      logic [39:0] line;
+      line = line_for(2, set);
+      if (!spread) line = line_in_bucket(line, 8'(4 * (6 * m.range(0, 10) + 2 + m.range(0, 1)) + 2));
+      u_home.push(line, OP_WRITEBACK, 1);
+    end
+    wait_home_idle(4000, what);
+    wait_lines(0, 64 * m.ways, 1000, what);
+    wait_lines(1, 64 * m.ways, 1000, what);
+    wait_lines(2, 64, 1000, what);
+
+    set_up(2, 0);
+    wait_active(2, 0, 3000, what);
+    fall = m.drain_end_time[2];
+    while (m.now + 1 < fall + 30 + offset) cycles(1);
+    set_up(0, 0);
+    set_up(1, 0);
+    wait_active(0, 0, 3000, what);
+    if (m.up_low_time[0] != fall + 30 + offset || m.up_low_time[1] != fall + 30 + offset)
+      m.fail($sformatf("bench: %s: link0_up and link1_up fell %0d and %0d cycles after link2_active", what,
+                       m.up_low_time[0] - fall, m.up_low_time[1] - fall));
+    wait_active(1, 0, 3000, what);
+    $display("FIGURE drain_cycles %0d", m.last_drain[0]);
+    $display("FIGURE drain_cycles %0d", m.last_drain[1]);
+    if (m.last_drain[0] > first_limit)
+      m.fail($sformatf("%s: link0 drained in %0d cycles, more than %0d", what, m.last_drain[0], first_limit));
+    if (m.last_drain[1] > DRAIN_LIMIT)
+      m.fail($sformatf("%s: link1 drained in %0d cycles, more than %0d", what, m.last_drain[1], DRAIN_LIMIT));
+    $display("NOTE cycle %0d: %s: link0 drained in %0d cycles, link1 in %0d", cycle, what, m.last_drain[0], m.last_drain[1]);
+
+    // every line completes once the completions are released and the links are back
+    cycles(50);
+    for (int n = 0; n < 4; n++) set_withhold(n, 0);
+    wait_settled(12000, what);
+    wait_home_idle(6000, what);
+    for (int n = 0; n < 3; n++) set_up(n, 1);
+    for (int n = 0; n < 3; n++) wait_active(n, 1, 6000, {"recovery after ", what});
+    wait_settled(8000, {"recovery after ", what});
+    drain_traffic(6000, what);
+  endtask
+
   task automatic test_reissue();
     longint reissued_start;
     int waited;
@@ -1810,6 +1870,11 @@ module fagnano_tb;
     u_home.wb_pct = 50;
     u_home.rate_pct = 15;
     cycles(300);
+
+    // the longest drains: two full trackers in one cycle during a reissue
+    drain_traffic(3000, "before the failures during a reissue");
+    wait_settled(4000, "before the failures during a reissue");
+    for (int offset = 0; offset < 10; offset++) failures_during_reissue(0, offset);
     finish_test(10000);
   endtask
 
@@ -1854,6 +1919,10 @@ module fagnano_tb;
         wait_settled(6000, $sformatf("recovery of link%0d and end of degrade", failed));
       end
     end
+
+    // the longest drains again, with link2's writebacks in random home-2 buckets
+    set_links(10, 50, 0);
+    for (int offset = 0; offset < 10; offset += 3) failures_during_reissue(1, offset);
     finish_test(10000);
   endtask
 
