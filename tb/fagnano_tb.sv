@@ -266,7 +266,7 @@ module fagnano_tb;
     shadow_answers = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 40000;
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 60000;
     m = new(seed);
   end
 
@@ -1662,6 +1662,33 @@ module fagnano_tb;
       wait_settled(6000, "recovery of link3 and end of degrade of link1");
     end
     cycles(300);
+
+    // Link1 degrades and link3 fails 0 to 14 cycles later, at 20% load with every completion withheld from 60
+    // cycles before the degrade, so the move waits for lines on every link. Its epoch token to link3 can then be
+    // decided before link3 is marked failing and reach the station after it. The move must still end, with the
+    // table as the rule gives it.
+    set_links(10, 50, 0);
+    m.strict = 0;
+    u_home.rate_pct = 20;
+    for (int gap = 0; gap <= 14; gap++) begin
+      string what;
+      what = $sformatf("degrade of link1 %0d cycles before the failure of link3", gap);
+      for (int n = 0; n < 4; n++) set_withhold(n, 1);
+      cycles(60);
+      set_degraded(1, 1);
+      cycles(gap);
+      set_up(3, 0);
+      wait_active(3, 0, 3000, what);
+      for (int n = 0; n < 4; n++) set_withhold(n, 0);
+      wait_settled(6000, what);
+      check_rule_table(48, what);
+      set_up(3, 1);
+      wait_active(3, 1, 3000, {"recovery of link3 after the ", what});
+      wait_settled(6000, {"recovery of link3 after the ", what});
+      set_degraded(1, 0);
+      wait_settled(6000, {"end of degrade of link1 after the ", what});
+    end
+    u_home.rate_pct = 0;
     finish_test(10000);
   endtask
 
