@@ -185,6 +185,8 @@ package fagnano_ref_pkg;
     int snoop_retries;
     longint snoop_wait_sum;
     int snoop_wait_max;
+    int link_snoop_replies[4];
+    int link_snoop_wait_max[4];
 
     // memory test
     bit mbist_on;
@@ -222,6 +224,8 @@ package fagnano_ref_pkg;
         active[n] = 0;
         last_drain[n] = 0;
         last_snoop_sent[n] = -1;
+        link_snoop_replies[n] = 0;
+        link_snoop_wait_max[n] = 0;
       end
       for (int i = 0; i < 10; i++) irq_expect[i] = 0;
     endfunction
@@ -1270,6 +1274,8 @@ package fagnano_ref_pkg;
       snoop_replies++;
       snoop_wait_sum += now - s.sent;
       if (now - s.sent > snoop_wait_max) snoop_wait_max = int'(now - s.sent);
+      link_snoop_replies[n]++;
+      if (now - s.sent > link_snoop_wait_max[n]) link_snoop_wait_max[n] = int'(now - s.sent);
     endfunction
 
     // one call at the end of every cycle

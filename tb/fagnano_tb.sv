@@ -1009,6 +1009,37 @@ module fagnano_tb;
 
     // fast recoveries with replies parked
     fast_recovery_sweep(4, 18, 1, 1, "fast recovery of link2 with replies parked");
+
+    // Replies parked for link2 and then link2_up low. The router must not wait for link2's credits while link2
+    // drains, so every snoop on link0 meanwhile is answered within 30 cycles.
+    begin
+      int replies_before;
+      string what;
+      what = "snoops on link0 while link2 drains with its replies parked";
+      park_replies();
+      cycles(40);
+      set_up(2, 0);
+      replies_before = m.link_snoop_replies[0];
+      m.link_snoop_wait_max[0] = 0;
+      for (int k = 0; k < 8; k++) begin
+        snoop_at(0, line_for(k % 2 ? 3 : 1, m.range(0, 63)));
+        cycles(20);
+      end
+      cycles(30);
+      if (m.link_snoop_replies[0] - replies_before != 8 || m.snoops[0].size() != 0)
+        m.fail($sformatf("%s: %0d of 8 snoops answered, %0d still waiting", what, m.link_snoop_replies[0] - replies_before,
+                         m.snoops[0].size()));
+      if (m.link_snoop_wait_max[0] > 30)
+        m.fail($sformatf("%s: a snoop waited %0d cycles for its reply", what, m.link_snoop_wait_max[0]));
+      $display("NOTE cycle %0d: %s: longest wait %0d cycles", cycle, what, m.link_snoop_wait_max[0]);
+      wait_active(2, 0, 3000, what);
+      set_credit_stop(2, 0);
+      wait_settled(4000, what);
+      set_up(2, 1);
+      wait_active(2, 1, 3000, {"recovery after ", what});
+      snoop_after_recovery(what);
+      wait_settled(4000, {"recovery after ", what});
+    end
     finish_test(10000);
   endtask
 
