@@ -266,7 +266,7 @@ module fagnano_tb;
     shadow_answers = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 40000;
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 60000;
     m = new(seed);
   end
 
@@ -957,7 +957,6 @@ module fagnano_tb;
   task automatic test_full_drain();
     logic [31:0] data;
     int old_entry[256];
-    int dropped_start;
     set_links(8, 40, 0);
     set_withhold(1, 1);
     for (int set = 0; set < 64; set++)
@@ -995,33 +994,52 @@ module fagnano_tb;
     m.strict = 1;
     cycles(500);
 
-    // Snoops around fast recoveries again, with link2 inactive for a single cycle. Link0 withholds the completions of three lines, so after
-    // a first failure link2's buckets wait to move back, link2 names no table row and gets no failure hold, and
-    // each later failure recovers in the cycle after the fall.
+    // Snoops around fast recoveries again, with link2 named by no table row. Link0 withholds the completions of
+    // three lines, so after a first failure link2's buckets wait to move back, and each later failure of link2 gets
+    // no failure hold and recovers right after its drain.
     u_home.rate_pct = 0;
     m.strict = 0;
-    drain_traffic(3000, "before the one-cycle recoveries");
+    drain_traffic(3000, "before the recoveries with no table row");
     set_withhold(0, 1);
     for (int k = 0; k < 3; k++) u_home.push(line_for(0, 50 + k), OP_READ, 2);
-    wait_lines(0, 3, 500, "lines on link0 before the one-cycle recoveries");
-    fast_recovery_sweep(18, 0, "one-cycle recovery of link2");
+    wait_lines(0, 3, 500, "lines on link0 before the recoveries with no table row");
+    fast_recovery_sweep(0, 18, 0, 0, "recovery of link2 with no table row");
     set_withhold(0, 0);
-    wait_settled(4000, "after the one-cycle recoveries");
+    wait_settled(4000, "after the recoveries with no table row");
 
-    // A fast recovery with replies parked. Link2 returns no transmit credits, so after 16 replies the others wait
-    // in the slice, the station and the router, and snoops wait in the receive buffer, all to be discarded at the fall.
-    set_credit_stop(2, 1);
-    dropped_start = m.dropped_snoops[2].size();
-    for (int k = 0; k < 24; k++) begin
-      snoop_at(2, line_for(k % 2 ? 0 : 2, m.range(0, 63)));
-      cycles(14);
+    // fast recoveries with replies parked
+    fast_recovery_sweep(4, 18, 1, 1, "fast recovery of link2 with replies parked");
+
+    // Replies parked for link2 and then link2_up low. The router must not wait for link2's credits while link2
+    // drains, so every snoop on link0 meanwhile is answered within 30 cycles.
+    begin
+      int replies_before;
+      string what;
+      what = "snoops on link0 while link2 drains with its replies parked";
+      park_replies();
+      cycles(40);
+      set_up(2, 0);
+      replies_before = m.link_snoop_replies[0];
+      m.link_snoop_wait_max[0] = 0;
+      for (int k = 0; k < 8; k++) begin
+        snoop_at(0, line_for(k % 2 ? 3 : 1, m.range(0, 63)));
+        cycles(20);
+      end
+      cycles(30);
+      if (m.link_snoop_replies[0] - replies_before != 8 || m.snoops[0].size() != 0)
+        m.fail($sformatf("%s: %0d of 8 snoops answered, %0d still waiting", what, m.link_snoop_replies[0] - replies_before,
+                         m.snoops[0].size()));
+      if (m.link_snoop_wait_max[0] > 30)
+        m.fail($sformatf("%s: a snoop waited %0d cycles for its reply", what, m.link_snoop_wait_max[0]));
+      $display("NOTE cycle %0d: %s: longest wait %0d cycles", cycle, what, m.link_snoop_wait_max[0]);
+      wait_active(2, 0, 3000, what);
+      set_credit_stop(2, 0);
+      wait_settled(4000, what);
+      set_up(2, 1);
+      wait_active(2, 1, 3000, {"recovery after ", what});
+      snoop_after_recovery(what);
+      wait_settled(4000, {"recovery after ", what});
     end
-    fast_recovery_round(0, -1, 0, 0, "fast recovery of link2 with replies parked");
-    set_credit_stop(2, 0);
-    snoop_after_recovery("fast recovery of link2 with replies parked");
-    wait_settled(4000, "fast recovery of link2 with replies parked");
-    $display("NOTE fast recovery of link2 with replies parked: %0d snoops discarded at the fall",
-             m.dropped_snoops[2].size() - dropped_start);
     finish_test(10000);
   endtask
 
@@ -1097,9 +1115,9 @@ module fagnano_tb;
   endtask
 
   // One failure of link2 with nothing outstanding. Its up is high again eight cycles later, or with late_up once
-  // link2_active has fallen, so it recovers as soon as its drain ends. A snoop for a line owned by the given link
-  // is planned to arrive the given number of cycles before the fall (none if negative).
-  task automatic fast_recovery_round(int drain, int ahead, int owner, bit late_up, string what);
+  // link2_active has fallen, so it recovers as soon as its drain ends. A snoop for the given line is planned to
+  // arrive the given number of cycles before the fall (none if negative).
+  task automatic fast_recovery_round(int drain, int ahead, logic [39:0] line, bit late_up, string what);
     set_up(2, 0);
     if (!late_up) begin
       cycles(8);
@@ -1107,7 +1125,7 @@ module fagnano_tb;
     end
     if (ahead >= 0) begin
       cycles(drain - ahead - 1 - (late_up ? 0 : 8));
-      snoop_at(2, line_for(owner, m.range(0, 63)));
+      snoop_at(2, line);
     end
     wait_active(2, 0, 3000, what);
     if (late_up) set_up(2, 1);
@@ -1127,54 +1145,95 @@ module fagnano_tb;
       m.fail($sformatf("%s: the first snoop after the recovery got no reply in 1000 cycles", what));
   endtask
 
-  // Fast failures and recoveries of link2, each with one snoop 0 to ahead_last cycles before link2_active falls,
-  // for a line owned by link2 (answered retry in the top) or by link0 (a query to slice 0). A reply may leave
-  // before the fall or be discarded with it, and the model fails a reply to a snoop taken before the fall or in
-  // the fall cycle. Without settle the rounds follow each other after 100 cycles, for a table that is still moving.
-  task automatic fast_recovery_sweep(int ahead_last, bit settle, string variant);
+  // Link2 returns no transmit credits, so once its granted credits are used its replies wait in the slice, the
+  // station and the router, and later snoops in the receive buffer.
+  task automatic park_replies();
+    set_credit_stop(2, 1);
+    for (int k = 0; k < 24; k++) begin
+      snoop_at(2, line_for(k % 2 ? 0 : 2, m.range(0, 63)));
+      cycles(14);
+    end
+  endtask
+
+  // Fast failures and recoveries of link2, each with one snoop ahead_first to ahead_last cycles before
+  // link2_active falls, for a line owned by link2 (answered retry in the top) or by link0 (a query to slice 0). A
+  // reply may leave before the fall or be discarded with it, and the model fails a reply to a snoop taken before
+  // the fall or in the fall cycle. Without settle the rounds follow each other after 100 cycles, for a table that
+  // is still moving. With parked, every round starts with replies parked. The snoops must reach the design at
+  // every offset from 4 cycles on for both owners, because a drain that moved would leave the window unswept.
+  task automatic fast_recovery_sweep(int ahead_first, int ahead_last, bit settle, bit parked, string variant);
     int drain;
     int replied;
     int discarded;
     int not_taken;
     int low_min;
     int low_max;
+    int parked_lost;
+    int rounds;
+    bit [31:0] reached[2];
     drain = 0;
     replied = 0;
     discarded = 0;
     not_taken = 0;
     low_min = 1000;
     low_max = 0;
+    parked_lost = 0;
+    reached[0] = 0;
+    reached[1] = 0;
+    rounds = 2 * (ahead_last - ahead_first + 1);
     // the first round has no snoop and measures the drain
-    for (int pass = -1; pass < 2 * (ahead_last + 1) + (settle ? 1 : 0); pass++) begin
+    for (int pass = -1; pass < rounds + (settle ? 1 : 0); pass++) begin
       int ahead;
       int owner;
       int dropped_before;
       int low;
       bit late_up;
-      longint sent_before;
+      logic [39:0] line;
+      longint fall;
+      longint sent;
       string what;
-      late_up = pass == 2 * (ahead_last + 1);
-      ahead = pass < 0 ? -1 : late_up ? 1 : pass / 2;
+      late_up = pass == rounds;
+      ahead = pass < 0 ? -1 : late_up ? 1 : ahead_first + pass / 2;
       owner = pass % 2 ? 0 : 2;
+      line = line_for(owner, m.range(0, 63));
       what = $sformatf("%s, snoop %0d cycles before the fall, line owned by link%0d", variant, ahead, owner);
+      if (parked) park_replies();
       dropped_before = m.dropped_snoops[2].size();
-      sent_before = m.last_snoop_sent[2];
-      fast_recovery_round(drain, ahead, owner, late_up, what);
+      u_link2.snoop_now_sent = -1;
+      fast_recovery_round(drain, ahead, line, late_up, what);
+      if (parked) begin
+        set_credit_stop(2, 0);
+        parked_lost += m.dropped_snoops[2].size() - dropped_before;
+      end
       if (pass < 0) drain = m.last_drain[2];
-      low = int'(m.link_change[2] - m.drain_end_time[2]);
+      fall = m.drain_end_time[2];
+      low = int'(m.link_change[2] - fall);
       if (low < low_min) low_min = low;
       if (low > low_max) low_max = low;
+      sent = u_link2.snoop_now_sent;
       if (ahead >= 0) begin
-        if (m.last_snoop_sent[2] == sent_before) not_taken++;
-        else if (m.dropped_snoops[2].size() > dropped_before) discarded++;
-        else replied++;
+        bit lost;
+        lost = 0;
+        for (int k = dropped_before; k < m.dropped_snoops[2].size(); k++)
+          if (m.dropped_snoops[2][k].line == line && m.dropped_snoops[2][k].sent == sent) lost = 1;
+        if (sent < 0 || sent >= fall) not_taken++;
+        else begin
+          if (lost) discarded++;
+          else replied++;
+          if (!late_up && fall - sent < 32) reached[owner == 0][fall - sent] = 1;
+        end
       end
       snoop_after_recovery(what);
       if (settle) wait_settled(4000, what);
       else cycles(100);
     end
-    $display("NOTE %s: link2 drained in %0d cycles and was inactive for %0d to %0d; of the snoops 0 to %0d cycles before the fall %0d were answered before it, %0d discarded, %0d not taken",
-             variant, drain, low_min, low_max, ahead_last, replied, discarded, not_taken);
+    for (int k = ahead_first > 4 ? ahead_first : 4; k <= ahead_last; k++)
+      for (int o = 0; o < 2; o++) if (!reached[o][k])
+        m.fail($sformatf("%s: no snoop for a line owned by link%0d reached the design %0d cycles before the fall", variant,
+                         o ? 0 : 2, k));
+    $display("NOTE %s: link2 drained in %0d cycles and was inactive for %0d to %0d; of the snoops %0d to %0d cycles before the fall %0d were answered before it, %0d discarded, %0d not taken; offsets reached 0x%08h (owner link2) and 0x%08h (owner link0), %0d parked snoops discarded at the falls",
+             variant, drain, low_min, low_max, ahead_first, ahead_last, replied, discarded, not_taken, reached[0], reached[1],
+             parked_lost);
   endtask
 
   task automatic test_directed();
@@ -1372,7 +1431,7 @@ module fagnano_tb;
 
     // snoops around fast recoveries
     drain_traffic(2000, "before the fast recoveries");
-    fast_recovery_sweep(18, 1, "fast recovery of link2");
+    fast_recovery_sweep(0, 18, 1, 0, "fast recovery of link2");
 
     // bad opcodes are held and have no other effect, so a request to the same line right after one is accepted
     for (int op = 3; op < 8; op++) u_home.push(line_for(m.range(0, 3), m.range(0, 63)), 3'(op), 2);
@@ -1634,6 +1693,33 @@ module fagnano_tb;
       wait_settled(6000, "recovery of link3 and end of degrade of link1");
     end
     cycles(300);
+
+    // Link1 degrades and link3 fails 0 to 14 cycles later, at 20% load with every completion withheld from 60
+    // cycles before the degrade, so the move waits for lines on every link. Its epoch token to link3 can then be
+    // decided before link3 is marked failing and reach the station after it. The move must still end, with the
+    // table as the rule gives it.
+    set_links(10, 50, 0);
+    m.strict = 0;
+    u_home.rate_pct = 20;
+    for (int gap = 0; gap <= 14; gap++) begin
+      string what;
+      what = $sformatf("degrade of link1 %0d cycles before the failure of link3", gap);
+      for (int n = 0; n < 4; n++) set_withhold(n, 1);
+      cycles(60);
+      set_degraded(1, 1);
+      cycles(gap);
+      set_up(3, 0);
+      wait_active(3, 0, 3000, what);
+      for (int n = 0; n < 4; n++) set_withhold(n, 0);
+      wait_settled(6000, what);
+      check_rule_table(48, what);
+      set_up(3, 1);
+      wait_active(3, 1, 3000, {"recovery of link3 after the ", what});
+      wait_settled(6000, {"recovery of link3 after the ", what});
+      set_degraded(1, 0);
+      wait_settled(6000, {"end of degrade of link1 after the ", what});
+    end
+    u_home.rate_pct = 0;
     finish_test(10000);
   endtask
 
@@ -1652,6 +1738,66 @@ module fagnano_tb;
     wait_active(first, 1, 3000, {"recovery after ", what});
     wait_active(second, 1, 3000, {"recovery after ", what});
     wait_settled(6000, {"recovery after ", what});
+  endtask
+
+  // Links 0 and 1 fail in one cycle with full trackers, 30 + offset cycles after link2_active has fallen, while
+  // link2's 64 writebacks are reissued. Without spread they are in buckets 4i + 2 with (i >> 1) mod 3 = 1, whose
+  // alternate is link0, so they find full sets there and a writeback is decided for link0 every other cycle. With
+  // spread they are in random home-2 buckets. The first drain is a single drain and must end within the walk of
+  // a full tracker, 15 fixed cycles and one of token wait, and the second within the drain limit.
+  task automatic failures_during_reissue(bit spread, int offset);
+    int first_limit;
+    longint fall;
+    string target;
+    string what;
+    target = spread ? "spread over the survivors" : "to link0";
+    what = $sformatf("links 0 and 1 fail %0d cycles after link2's drain ends, link2's writebacks %s", 30 + offset, target);
+    first_limit = 32 * m.ways + 16;
+    for (int n = 0; n < 4; n++) set_withhold(n, 1);
+    for (int set = 0; set < 64; set++)
+      for (int way = 0; way < m.ways; way++) begin
+        u_home.push(line_for(0, set), OP_READ, 1);
+        u_home.push(line_for(1, set), OP_READ, 1);
+      end
+    for (int set = 0; set < 64; set++) begin
+      logic [39:0] line;
+      line = line_for(2, set);
+      if (!spread) line = line_in_bucket(line, 8'(4 * (6 * m.range(0, 10) + 2 + m.range(0, 1)) + 2));
+      u_home.push(line, OP_WRITEBACK, 1);
+    end
+    wait_home_idle(4000, what);
+    wait_lines(0, 64 * m.ways, 1000, what);
+    wait_lines(1, 64 * m.ways, 1000, what);
+    wait_lines(2, 64, 1000, what);
+
+    set_up(2, 0);
+    wait_active(2, 0, 3000, what);
+    fall = m.drain_end_time[2];
+    while (m.now + 1 < fall + 30 + offset) cycles(1);
+    set_up(0, 0);
+    set_up(1, 0);
+    wait_active(0, 0, 3000, what);
+    if (m.up_low_time[0] != fall + 30 + offset || m.up_low_time[1] != fall + 30 + offset)
+      m.fail($sformatf("bench: %s: link0_up and link1_up fell %0d and %0d cycles after link2_active", what,
+                       m.up_low_time[0] - fall, m.up_low_time[1] - fall));
+    wait_active(1, 0, 3000, what);
+    $display("FIGURE drain_cycles %0d", m.last_drain[0]);
+    $display("FIGURE drain_cycles %0d", m.last_drain[1]);
+    if (m.last_drain[0] > first_limit)
+      m.fail($sformatf("%s: link0 drained in %0d cycles, more than %0d", what, m.last_drain[0], first_limit));
+    if (m.last_drain[1] > DRAIN_LIMIT)
+      m.fail($sformatf("%s: link1 drained in %0d cycles, more than %0d", what, m.last_drain[1], DRAIN_LIMIT));
+    $display("NOTE cycle %0d: %s: link0 drained in %0d cycles, link1 in %0d", cycle, what, m.last_drain[0], m.last_drain[1]);
+
+    // every line completes once the completions are released and the links are back
+    cycles(50);
+    for (int n = 0; n < 4; n++) set_withhold(n, 0);
+    wait_settled(12000, what);
+    wait_home_idle(6000, what);
+    for (int n = 0; n < 3; n++) set_up(n, 1);
+    for (int n = 0; n < 3; n++) wait_active(n, 1, 6000, {"recovery after ", what});
+    wait_settled(8000, {"recovery after ", what});
+    drain_traffic(6000, what);
   endtask
 
   task automatic test_reissue();
@@ -1782,6 +1928,11 @@ module fagnano_tb;
     u_home.wb_pct = 50;
     u_home.rate_pct = 15;
     cycles(300);
+
+    // the longest drains: two full trackers in one cycle during a reissue
+    drain_traffic(3000, "before the failures during a reissue");
+    wait_settled(4000, "before the failures during a reissue");
+    for (int offset = 0; offset < 10; offset++) failures_during_reissue(0, offset);
     finish_test(10000);
   endtask
 
@@ -1826,6 +1977,10 @@ module fagnano_tb;
         wait_settled(6000, $sformatf("recovery of link%0d and end of degrade", failed));
       end
     end
+
+    // the longest drains again, with link2's writebacks in random home-2 buckets
+    set_links(10, 50, 0);
+    for (int offset = 0; offset < 10; offset += 3) failures_during_reissue(1, offset);
     finish_test(10000);
   endtask
 
