@@ -257,7 +257,8 @@ which is not part of the testbench.
      - serious
      - The stations drop snoops and replies while their enable copy is low, and the router's lost check runs from
        the grant to the reply's load (specification, section Snoops, queries and replies).
-     - The case Snoop during a fast failure and recovery, run as a trial at commit 6dd7eb6. Not yet in the bench.
+     - The fast-recovery sweeps of ``directed`` and ``full_drain`` (snoops 1 to 18 cycles before the fall, in
+       three forms), which fail on a slice that keeps its replies across the disable
    * - C3
      - Paths that a station register doesn't cut: the queue head's loop, the fetch valid into slice 0's clock
        gate, and slice outputs that feed centre logic.
@@ -289,8 +290,8 @@ which is not part of the testbench.
      - Skid buffers on every ready/valid interface would exceed the cell ceiling.
      - minor
      - No skid buffers. A ready is granted from the centre's room with every transfer in flight reserved.
-     - The top's first synthesis cell count, not yet run. The generic flip-flop count at commit 5c3c707 is in the
-       specification, section Top.
+     - The top's synthesis: 31,351 cells at commit 43367ca's RTL against the 32,000 ceiling (25,632 before the
+       change, at eb0afa0).
    * - D1
      - The early drain token, asked from the station's copy of ``link_up`` one cycle before the failure mark, can
        meet a new request at the failing slice's station, and parts of the specification still described it.
@@ -310,8 +311,9 @@ which is not part of the testbench.
        did not help while the station was busy in every cycle.
      - The trial of the specification, section Drain time: 153 cycles at commits 6a1fcdf and d59453c, at most 147
        at commit 10ca376. A trial of a degrade before a failure, which drops an epoch token in 7 of 15 rounds. The
-       assertions ``a_path`` and ``a_drain_not_live`` in every bench run. Not yet in the bench, and the protocol
-       model was not run again.
+       assertions ``a_path`` and ``a_drain_not_live`` in every bench run. The worst-drain rounds of ``reissue``
+       and ``reissue_rows`` (at most 147 cycles at commit b61a5f5; 150 to 153 on the RTL of commit 6a1fcdf) and
+       the dropped epoch token of ``degrade``. The protocol models, unchanged, pass at commit 43367ca.
    * - D3
      - The specification described two synchronisers for each reset, and the RTL has one. The core reset asserts
        asynchronously and is a synchronous reset of the centre and the stations, so a station register can sample
@@ -329,7 +331,7 @@ which is not part of the testbench.
        ports. Both are dropped at the end of the first low cycle, and nothing is taken while the enable is low.
        No hazard found. The rule that this puts on the top is kept by the three checks of the specification,
        section Snoops, queries and replies.
-     - The case Snoop during a fast failure and recovery (row C2). Not yet in the bench.
+     - The fast-recovery sweeps of row C2
    * - D5
      - The interface held a second request to a line until the first's completion had been returned, but the
        slice retires the line when the link's completion arrives, and across a failover the completions of one
@@ -389,7 +391,8 @@ which is not part of the testbench.
      - The router drops a reply that would have to wait for a link that is no longer live (commit 5c3c707). It
        already dropped a reply whose link's enable had been low.
      - A trial at commit 5c3c707: longest snoop wait 90 cycles at commit 10ca376 and 25 with the fix. The bench
-       passes with its figures unchanged and doesn't reach the case, so it is not yet in the bench.
+       passes with its figures unchanged. The reply stall of ``full_drain`` (longest link 0 snoop wait 25
+       cycles at commit b61a5f5; the case fails on the RTL of commit 10ca376 with 90).
    * - D13
      - The flip-flop counts, the cell total and the scan chain lengths left out the station flip-flops, and the
        fetched data now meets at an AND-OR select in the centre instead of a trunk between the stations.
