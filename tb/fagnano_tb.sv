@@ -241,6 +241,11 @@ module fagnano_tb;
   end
 
   initial begin
+    // The reset pins fall just after time 0, so that the synchronisers clear before the first clock edge from
+    // whatever state they start in, and the design's assertions judge nothing before the reset has acted.
+    core_rst_n = 1;
+    axi_rst_n = 1;
+    #1ps;
     core_rst_n = 0;
     axi_rst_n = 0;
     core_rst_req = 0;
