@@ -69,4 +69,7 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 60  fagnano      be7865b    global route   -115.8  -13,060  11.1 / 6.6    0         --     5,287      21_make_signoff_rebuild
 61  fagnano      be7865b    ECO            -113.0  -4,955   7.4 / -8.4    --        0      5,287      21_make_signoff_rebuild
 62  fagnano      be7865b    sign-off       -113.0  -4,917   -- / -4.6     --        0      5,287      21_make_signoff_rebuild
+63  link_slice   4666b88    final          +20.1   0.0      6.3 / 3.8     --        0      4,696      22_boundary_stations
+64  link_slice   c497cbb    sign-off       +20.3   0.0      -- / +2.4     --        0      4,718      22_boundary_stations
+65  fagnano      6ba0e40    placement      -0.9    -0.9     --            --        --     5,564      22_boundary_stations
 === ============ ========== ============== ======= ======== ============= ========= ====== ========== ============================
