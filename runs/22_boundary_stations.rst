@@ -107,8 +107,8 @@ The top was built at c497cbb and, after the failure below, at 6ba0e40, with the 
   at 554.2 ps at SS, on placement parasitics), and the partitions' clock branch was made (15 buffers). The
   latency balance that follows, which delays the top's flops or the branch until they meet the partitions',
   then ran for more than 100 minutes on one thread without printing its first round; a stack sample showed the
-  timer's required-time search with clock reconvergence pessimism. It was still running when this record was
-  written, so the stage, global route and the rest were not reached. Why the balance's timing updates are so
+  timer's required-time search with clock reconvergence pessimism. It was stopped after 93 minutes, so the
+  stage, global route and the rest were not reached. Why the balance's timing updates are so
   much slower with the stations than in run 21 was not found.
 
 The placed top is in runs/fagnano_place.png: the stations in their strips under the partitions, the centre

@@ -58,7 +58,7 @@ What is open, each with its figure in signoff/pending or runs/:
 - The top with the stations is placed only (runs/22). Its tree stage, global route, detailed route, ECO,
   sign-off and the project's flat, clock, scan and IR checks have not run on the new design, so every top
   figure after placement in the table below is run 21's, on the design before the stations. The tree stage of
-  run 22 was still in the latency balance after an hour when this commit landed.
+  run 22 was stopped in its latency balance after 93 minutes without a first round (runs/22).
 - The top's die with the 180.306 um partition of run 22's first build was 759.618 um wide, over the outline's
   157,913 um2 goal; the partition's floorplan now keeps its frozen 180.25 um outline, and the top is to be
   rebuilt on those views.
