@@ -10,13 +10,37 @@ set branch_master [[ord::get_db] findMaster $slice_clock_buffer]
 # to it, if that is less than half as far and has room for it. The axi_clk tree is small enough for the tree
 # builder to end it in an H-tree level, whose leaf nets are named clknet_L_N__leaf; one of them reached 68 um
 # to the AXI reset synchroniser in run 18, with a clock slew of 88 ps there at TT (limit 60 ps).
-set leaves {}
+# In run 22 the register tree's level above its leaves was named clknet_L_N__leaf too; its loads, the leaf
+# buffers, were taken for sinks and each was moved onto the net that it drives itself (114 loops, 0.4 um away),
+# and the timer then ran for 93 minutes in the latency balance without a first round. A net that feeds another
+# candidate net's driver is therefore an inner net, not a leaf, and no sink moves to a net that it drives.
+set candidates {}
+set tree_drivers {}
 foreach net [$block getNets] {
   if {![regexp {^clknet_(?:leaf_[0-9]+|[0-9]+_[0-9]+__leaf)_(.+)$} [$net getName] -> tree]} continue
   set driver [clock_driver $net]
   if {$driver eq ""} continue
+  lappend candidates [list $tree $net $driver]
+  dict set tree_drivers [$driver getName] 1
+}
+set leaves {}
+set inner 0
+foreach candidate $candidates {
+  lassign $candidate tree net driver
+  set feeds_tree 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [dict exists $tree_drivers [[$iterm getInst] getName]]} {
+      set feeds_tree 1
+      break
+    }
+  }
+  if {$feeds_tree} {
+    incr inner
+    continue
+  }
   dict lappend leaves $tree [list $net {*}[centre_of [$driver getBBox]]]
 }
+utl::info FLW 99 "far leaves: [llength $candidates] candidate nets, $inner of them feed the tree's own buffers and are not leaves"
 set moved 0
 dict for {tree nets} $leaves {
   foreach leaf $nets {
@@ -26,11 +50,13 @@ dict for {tree nets} $leaves {
       lassign [centre_of [$iterm getBBox]] sink_x sink_y
       set reach [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
       if {$reach <= $leaf_reach} continue
+      set sink_inst [$iterm getInst]
       set best ""
       set best_reach [expr {$reach / 2.0}]
       foreach other $nets {
         lassign $other other_net other_x other_y
         if {$other_net eq $net || [llength [$other_net getITerms]] > $leaf_fanout} continue
+        if {[clock_driver $other_net] eq $sink_inst} continue
         set other_reach [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
         if {$other_reach < $best_reach} {
           set best $other_net
