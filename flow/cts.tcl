@@ -44,6 +44,49 @@ if {[info exists clock_pre_plan]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets
 
+# Leaf buffers to their sinks, at a level without partitions (the top moves far sinks to nearer leaves in its
+# own branch script instead). The builder places a gated branch's buffers about its clock gate: in the partition
+# of run 22 the leaf clknet_2_1_0_u_transmitter/g_queue[10].entry_clock stood 65.4 um from the centre of its 14
+# flops, and their clock slew at TT was 63.2 ps (limit 60; the other leaves stayed under 38 ps). A leaf buffer
+# (one whose loads are no tree buffer or clock gate) farther than leaf_centre_reach (um, Manhattan) from the
+# centre of its sinks moves there; the balance rounds below then time the tree with it.
+set leaf_centre_reach 20.0
+if {![info exists slice_master]} {
+  set centred 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+    set buffer [clock_driver $net]
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set leaf 0
+        break
+      }
+      # the builder's dummy loads stand beside the buffer and balance its load; they are not sinks
+      if {[string match clkload* [[$iterm getInst] getName]]} continue
+      lappend sinks [centre_of [$iterm getBBox]]
+    }
+    if {!$leaf || ![llength $sinks]} continue
+    set sink_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+    set sink_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    lassign [centre_of [$buffer getBBox]] x y
+    set reach [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$reach <= $leaf_centre_reach} continue
+    set half_width [expr {[[$buffer getMaster] getWidth] / 2}]
+    set half_height [expr {[[$buffer getMaster] getHeight] / 2}]
+    $buffer setLocation [expr {round($sink_x * $dbu) - $half_width}] [expr {round($sink_y * $dbu) - $half_height}]
+    incr centred
+    utl::info FLW 58 [format "%s: leaf buffer %.1f um from the centre of its %d sinks, moved there" \
+      [$net getName] $reach [llength $sinks]]
+  }
+  utl::info FLW 58 "$centred leaf buffers moved to their sinks"
+  detailed_placement
+}
+
 # Skew balancing at the slow corner, in rounds. The tree builder balances gated branches coarsely: a branch
 # whose flops all lie early gets one more buffer ahead of its clock gate. An SRAM clocked after the flops' mean
 # moves one buffer up the tree, since an early SRAM clock eases hold on its many inputs and setup on its read.
