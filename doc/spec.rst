@@ -824,6 +824,12 @@ In the testbench's degrade run the mean snoop wait, counted at the link pins, we
 the longest from 142 to 183 (the bench at commits 28e9b65 and 6dd7eb6). At commit 7b6684f the bench gives 67.2 and
 177.
 
+While every slice offers a snoop, the round robin grants each of them once in any four grants. The router finishes
+one snoop before it grants the next, and in the slice a reply waits only for a credit or for the second flit of a
+writeback. With credits to spare the replies therefore reach the links in grant order, and no link gets more than
+one reply ahead of another link that still has snoops waiting. The testbench's directed run checks this with six
+snoops waiting on every link.
+
 No buffer is added. The router's own header register holds the one snoop it is working on, and it is reserved from
 the grant on, so a snoop that the slice transfers always has a place. The station's query register is always free
 when the router loads it, because the router loads no query before the last one has been answered, and a slice

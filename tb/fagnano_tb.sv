@@ -1241,6 +1241,52 @@ module fagnano_tb;
              parked_lost);
   endtask
 
+  // Every link keeps six snoops waiting, so all four slices offer at once for the given number of cycles. The
+  // router's round robin grants each slice once in any four grants and the replies leave in grant order, so
+  // while two links both have snoops waiting, neither may have more than one reply more than the other.
+  task automatic snoops_from_every_link(int length);
+    int start[4];
+    int lead;
+    int waited;
+    int wait_before;
+    int longest;
+    string what;
+    what = "snoops from every link at once";
+    waited = 0;
+    while (m.snoops[0].size() + m.snoops[1].size() + m.snoops[2].size() + m.snoops[3].size() != 0 && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    for (int n = 0; n < 4; n++) start[n] = m.link_snoop_replies[n];
+    wait_before = m.snoop_wait_max;
+    m.snoop_wait_max = 0;
+    lead = 0;
+    set_links(8, 40, 100);
+    for (int k = 0; k < length + 400; k++) begin
+      if (k == length) set_links(8, 40, 0);
+      cycles(1);
+      for (int a = 0; a < 4; a++)
+        for (int b = 0; b < 4; b++)
+          if (m.snoops[a].size() != 0 && m.snoops[b].size() != 0) begin
+            int ahead;
+            ahead = (m.link_snoop_replies[a] - start[a]) - (m.link_snoop_replies[b] - start[b]);
+            if (ahead > 1 && lead <= 1)
+              m.fail($sformatf("%s: link%0d has %0d replies more than link%0d while both have snoops waiting", what, a,
+                               ahead, b));
+            if (ahead > lead) lead = ahead;
+          end
+    end
+    for (int n = 0; n < 4; n++)
+      if (m.snoops[n].size() != 0 || m.link_snoop_replies[n] == start[n])
+        m.fail($sformatf("%s: link%0d got %0d replies and has %0d snoops still waiting", what, n,
+                         m.link_snoop_replies[n] - start[n], m.snoops[n].size()));
+    longest = m.snoop_wait_max;
+    if (wait_before > m.snoop_wait_max) m.snoop_wait_max = wait_before;
+    $display("NOTE cycle %0d: %s: replies %0d, %0d, %0d and %0d on links 0 to 3, largest lead %0d, longest wait %0d cycles",
+             cycle, what, m.link_snoop_replies[0] - start[0], m.link_snoop_replies[1] - start[1],
+             m.link_snoop_replies[2] - start[2], m.link_snoop_replies[3] - start[3], lead, longest);
+  endtask
+
   task automatic test_directed();
     logic [39:0] line;
     logic [31:0] data;
@@ -1463,6 +1509,9 @@ module fagnano_tb;
     reg_write(REG_TABLE_INDEX, 32'hffff_ffa5);
     reg_expect(REG_TABLE_INDEX, 32'hffff_ffff, 32'h0000_00a5, "TABLE_INDEX");
     check_table(1, "directed");
+
+    // round robin of the snoop router
+    snoops_from_every_link(300);
 
     // R11: the latency check rejects a one-cycle-late copy of the answers
     if (shadow_answers == 0 || shadow_mismatches < shadow_answers)
