@@ -124,7 +124,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 	@mv $@.part $@
 
 $(TOP)/5_2_eco.stamp: $(TOP)/5_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_apply.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) $<,openroad $(OPENROAD_VERSION))
+	$(call stamp,flow/eco.tcl flow/eco_tree.tcl flow/eco_apply.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) $<,openroad $(OPENROAD_VERSION))
 
 $(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.stamp
 	$(call top_run,5_2_eco,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl)

@@ -120,7 +120,7 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/a
 
 # timing ECO on the routed database: threshold swaps only, so the wires stay as routed
 $(SLICE)/5_2_eco.stamp: $(SLICE)/5_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_apply.tcl $(SESSION) $(SLICE_SDC) /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
+	$(call stamp,flow/eco.tcl flow/eco_tree.tcl flow/eco_apply.tcl $(SESSION) $(SLICE_SDC) /opt/signoff/sdc.tcl $<,openroad $(OPENROAD_VERSION))
 
 $(SLICE)/5_2_eco.odb: $(SLICE)/5_2_eco.stamp
 	$(call run,5_2_eco,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/eco.tcl)
