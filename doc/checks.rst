@@ -41,7 +41,8 @@ Reset
 
 ``make reset-x`` runs the top's netlist with its partitions in Icarus, where every flop and SRAM word starts
 unknown. Both reset pins are held low for four core cycles (two ``axi_clk`` cycles) with the clocks running, which
-covers the three core cycles in which the specification has the slices enter reset. Both pins are then released
+covers the second core edge, at which the specification (section Resets) has the slices enter reset, with a
+cycle to spare. Both pins are then released
 together, and for 32 core cycles the inputs stay quiet: no request, header or AXI4-Lite access, every link up and
 not degraded, and completions and AXI4-Lite responses taken at once.
 
@@ -105,8 +106,8 @@ Verilator.
 
 The top's own chains in the older top (1,525 to 1,526 flops on ``core_clk``, 92 on ``axi_clk``) are shorter than
 the specification's estimates before the stations, about 1,560 and 120, which were counted from the RTL. With the
-stations the specification estimates about 2,420 on ``core_clk`` (section Test). Both checks still have to run on
-the final netlists of both levels.
+stations the placement of run 23 stitched 2,393 to 2,394 on ``core_clk`` (the specification, section Test). Both
+checks still have to run on the final netlists of both levels with the stations.
 
 Timing, clock tree, cells and IR
 --------------------------------

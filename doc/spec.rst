@@ -124,9 +124,9 @@ Memory test                March C- engine for the queue banks, sequencer for al
 The plan gave the top 16,000 cells of its own. The flow's synthesis, with ``link_slice`` and the SRAMs as black
 boxes, maps the top's own logic to 24,370 cells with the 48-row table at commit 14b4ccc (42,557 with a row for each
 of the 256 buckets, see section Bucket table). The unit came to about 124,000 cells there, against the planned
-104,000. The stations add at least their 2,613 flip-flops and the gates in front of them, so we expect about
-127,000 cells. That is an estimate, because the top has not been synthesised with the stations yet (review
-finding C7).
+104,000. The stations added their 2,613 flip-flops and the gates in front of them: the top's synthesis with the
+stations maps its own logic to 31,351 cells (run 22), under the ceiling of 32,000, and with the four partitions'
+24,972 each the unit comes to 131,239 cells (review finding C7).
 
 The SRAMs are numbered as in the interface specification, section Registers: 3N is slice N's tracker, 3N+1 and
 3N+2 its writeback banks, and 12 and 13 the queue banks.
@@ -1178,7 +1178,7 @@ Ports                                      Input delay   Output delay  Clock
 
 The partition's budgets are derived from the top's floorplan. The ``link_`` pins face the top's own link pins
 across the strip on the north edge, so they take the top's link budget. Every other signal pin faces a register of
-the partition's station, in the 20 um strip of the band under the partition (section Boundary stations), except
+the partition's station, in the 10 um strip of the band under the partition (section Boundary stations), except
 ``xbar_rsp``, the one interface without a station register. The decision goes straight to the home port's output
 register and the reissue crossbar in the centre block, up to 280 um away along the band, so its budget keeps the
 centre derivation.
@@ -1288,11 +1288,12 @@ line FLW-0051).
 
 The band holds a station under each partition, the centre block (home port, steering, controller, snoop router,
 reissue queue) under the middle channel at x = 378.5 um, and the register, memory test and test logic at the west
-end. Each station is held by a placement group in a 20 um strip of the band under its partition. A region alone
+end. Each station is held by a placement group in a 10 um strip of the band under its partition (with 20 um
+strips the detailed placer could not legalise a repair buffer that fell over a partition's edge, DPL-0036). A region alone
 holds nothing, since the placers keep a region's cells only through a group of it, and in run 21 half of
 u_station0's cells lay outside its strip, up to 202 um away. Groups made run 21's placed top worse (-142.5 against
--60.9 ps at SS, runs/21), when the stations also held centre logic. Now they hold only their registers, and the top
-has not been placed with the groups yet. The band's height is set by the horizontal wires beside the centre
+-60.9 ps at SS, runs/21), when the stations also held centre logic. Now they hold only their registers, and the
+placed top of run 22 met function-mode setup at SS within 1 ps with them. The band's height is set by the horizontal wires beside the centre
 block. The plan counted the new-request trunk and the reissue trunk (304 bits each) and about 400 narrower wires
 for drain entries, completions, snoops and control, about 1,000 in all. The placed top had 1,404 nets across a
 vertical cut of the band at x = 280 um and 1,864 at x = 380 um, mostly nets inside the centre block, which spreads
@@ -1304,8 +1305,8 @@ from station to station. Now each station registers its slice's 256 data bits an
 an AND-OR select of the four loads the trunk register, and the trunk runs from the centre to the stations. A cut of
 the band beside the centre block therefore crosses the data of the two stations on that side, up to 512 wires that
 the count above does not have, and 1,864 and 512 make 2,376 against the 1,900 that the band is sized for. The top
-has not been placed with the stations yet, so there is no measured count, and the band's height has to be checked
-again at that placement.
+with the stations was globally routed in run 23 with no overflow at this band height, so the height was kept; the
+cut count itself was not measured again.
 
 The two queue SRAMs (42 um tall, blocking M1 to M4) first stood against the south edge on either side of the home
 pins, where the centre block's own wiring needs those layers. Both now stand at the east end of the band (R0, pins
@@ -1391,19 +1392,18 @@ Test
 
 Full scan uses 20 chains, and no chain crosses between ``core_clk`` and ``axi_clk``.
 
-================ ======== =========== ======================== ===============================
-Level            Chains   Clock       Top ports                Length
-================ ======== =========== ======================== ===============================
-``u_sliceN``     4        core_clk    ``scan_in[4N+3:4N]``     1,531 flip-flops
-top              3        core_clk    ``scan_in[18:16]``       about 2,420 flip-flops
-top              1        axi_clk     ``scan_in[19]``          about 120 flip-flops
-================ ======== =========== ======================== ===============================
+================ ======== =========== ======================== =====================================
+Level            Chains   Clock       Top ports                Length (flip-flops)
+================ ======== =========== ======================== =====================================
+``u_sliceN``     4        core_clk    ``scan_in[4N+3:4N]``     1,532, 1,533, 1,533, 1,533
+top              3        core_clk    ``scan_in[18:16]``       2,393, 2,393, 2,394
+top              1        axi_clk     ``scan_in[19]``          92
+================ ======== =========== ======================== =====================================
 
-Each partition stitches its four chains between its ``scan_in`` and ``scan_out`` ports, and the placed partition
-has them at 1,531 flip-flops each. The top's lengths are estimates from the generic count of section Top at commit
-5c3c707, 7,369 flip-flops less the register port's, in three chains. They were about 1,560 before the stations
-added 2,613 flip-flops (review finding D13), and the top's scan insertion has not been run with the stations yet. A
-load then takes about 2,420 shift cycles, 24 us at 100 MHz, set by the top's chains. Clock gates use the kit's ICG
+Each partition stitches its four chains between its ``scan_in`` and ``scan_out`` ports. The lengths are those
+that the placement stages stitched, the partition's at commit c497cbb (run 22) and the top's in run 23. The top's
+chains grew from about 1,560 to 2,394 with the stations' 2,613 flip-flops (review finding D13). A
+load then takes about 2,400 shift cycles, 24 us at 100 MHz, set by the top's chains. Clock gates use the kit's ICG
 cell (``ICGx1_ASAP7_75t_L`` and larger) with the test enable (``SE``) tied to ``scan_en``. Memory test is described
 in section Registers and memory test, and is run on the final netlist as well as the RTL.
 
