@@ -2,39 +2,6 @@
 
 set branch_master [[ord::get_db] findMaster $slice_clock_buffer]
 
-# Leaf buffers to their sinks
-# The tree stage moves a partition's leaf buffers to the centre of their sinks, and the top's move here: in run 23
-# all eight axi_clk leaves stood at x = 291 um beside their root, over flops that spread to x = 366 um, and one leaf
-# at x = 260 um drove the AXI reset synchroniser and six port flops at the west edge; on global-route wires their
-# clock slew at TT was 150 to 212 ps (limit 60). A leaf buffer (one whose loads are no tree buffer or clock gate)
-# farther than leaf_centre_reach (um, Manhattan) from the centre of its sinks moves there.
-set leaf_centre_reach 20.0
-set centred 0
-foreach net [$block getNets] {
-  set buffer [clock_driver $net]
-  if {![string match clknet_* [$net getName]] || $buffer eq "" ||
-      ![string match BUF* [[$buffer getMaster] getName]]} continue
-  set loads [lmap iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
-    set iterm
-  }]
-  set masters [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]
-  if {![llength $loads] || [lsearch -regexp $masters {^(BUF|ICG)}] >= 0} continue
-  set centres [lmap iterm $loads {centre_of [$iterm getBBox]}]
-  set sink_x [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / [llength $centres]}]
-  set sink_y [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / [llength $centres]}]
-  lassign [centre_of [$buffer getBBox]] x y
-  set reach [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-  if {$reach <= $leaf_centre_reach} continue
-  set master [$buffer getMaster]
-  $buffer setLocation [expr {round($sink_x * $dbu - [$master getWidth] / 2.0)}] \
-    [expr {round($sink_y * $dbu - [$master getHeight] / 2.0)}]
-  incr centred
-  utl::info FLW 58 [format "%s: leaf buffer %.1f um from the centre of its %d sinks, moved there" [$net getName] \
-    $reach [llength $loads]]
-}
-utl::info FLW 58 "$centred leaf buffers moved to their sinks"
-
 # Far leaves
 # The tree builder's clustering can hang flops far apart on one leaf net: in run 17 one leaf of three flops
 # spanned 288 um (clknet_leaf_288_core_clk_regs), and its flops were the latest of the top's tree on placement
