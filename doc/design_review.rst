@@ -265,7 +265,8 @@ which is not part of the testbench.
      - serious
      - The head is issued from the schedule's decision register, the fetch is registered in the partition, and
        ``link_up``, ``degraded`` and ``busy`` are registered again at the centre.
-     - Every bench run. Timing not yet run with the stations.
+     - Every bench run, and run 23's top: none of these paths is among the twelve worst ``core_clk`` endpoints
+       after global route, which are drain entry collects in the reissue crossbar and one partition scan input.
    * - C4
      - The drain bound with two failures in one cycle.
      - serious
@@ -368,7 +369,10 @@ which is not part of the testbench.
      - The specification, section Port budgets, names it as the exception and takes the skew out of every
        budget. The decision's path has no margin left, and the setup uncertainty is counted in the partition's
        own constraints.
-     - Not yet covered. The top's placed timing has not been run with the stations.
+     - Timed on the top of run 23 at SS in function mode: the paths through ``u_sliceN/xbar_rsp_*`` to the home
+       port's and the crossbar's registers have +120.5 ps of slack after the tree stage (placement parasitics)
+       and +55.2 ps after global route (``u_slice0`` into ``decide_hold``, the worst of the four). The routed
+       figure is in the run record of run 23.
    * - D10
      - A drain token for a failure that a snoop's table read missed was said to reach the slice at least seven
        cycles after the read, which is false with the token at stage 1.
@@ -400,7 +404,9 @@ which is not part of the testbench.
      - Generic counts at commit 5c3c707 in the specification, sections Top and Test (7,369 top flip-flops, about
        127,000 cells, chains of about 2,420), marked as estimates. The fetch data's wires, up to 512 at a cut
        beside the centre against a band sized for 1,900, are an open item for the top's next placement.
-     - The generic count at commit 5c3c707. The top's synthesis, scan insertion and placement are not yet run.
+     - The top's synthesis of run 22 (31,351 cells of its own, 131,239 for the unit) and the chains stitched at
+       placement (2,393 to 2,394 on ``core_clk``, 92 on ``axi_clk``; the specification, section Test). Run 23's
+       global route of the top had no overflow with the band at 111.24 um; the cut itself was not counted.
    * - D14
      - Statements without a timing or a bound: the busy hold at the ports, the query answer's latency, the cycle of
        ``ctl_drain_done``, the lost check's window, the drain ready's three cycles, ``path_claimed_writeback`` for
