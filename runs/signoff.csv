@@ -23,26 +23,26 @@ fagnano,setup_slack_ns,-0.113038
 fagnano,synth_cells,25626
 fagnano,timed_endpoints,25714
 fagnano,wire_length_um,1.28918e+06
-link_slice,bench_accepted_per_kcycle,269.6
-link_slice,bench_cycles,4822
-link_slice,bench_degraded_accepted_per_kcycle,581.5
-link_slice,bench_degraded_snoop_wait_max,116
-link_slice,bench_degraded_snoop_wait_mean,36.8
-link_slice,bench_drain_cycles,78
-link_slice,bench_failover_end_ns,2803.5
-link_slice,bench_failover_start_ns,2648.5
+link_slice,bench_accepted_per_kcycle,302.7
+link_slice,bench_cycles,4854
+link_slice,bench_degraded_accepted_per_kcycle,558.5
+link_slice,bench_degraded_snoop_wait_max,177
+link_slice,bench_degraded_snoop_wait_mean,67.2
+link_slice,bench_drain_cycles,79
+link_slice,bench_failover_end_ns,2832.5
+link_slice,bench_failover_start_ns,2651.5
 link_slice,bench_steered_per_kcycle,1000
-link_slice,bench_third_failure_drain_cycles,79
-link_slice,bench_waited_drain_cycles,141
-link_slice,cell_area_um2,4713.36
+link_slice,bench_third_failure_drain_cycles,80
+link_slice,bench_waited_drain_cycles,147
+link_slice,cell_area_um2,4715.16
 link_slice,core_area_um2,15868
 link_slice,die_area_um2,16449.8
 link_slice,excepted_endpoints,0
 link_slice,exceptions,4
-link_slice,hold_slack_ns,0.003084
+link_slice,hold_slack_ns,0.001714
 link_slice,period_ns,1
-link_slice,power_mw,21.4969
-link_slice,setup_slack_ns,0.021665
-link_slice,synth_cells,24969
-link_slice,timed_endpoints,27988
-link_slice,wire_length_um,309699
+link_slice,power_mw,22.0469
+link_slice,setup_slack_ns,0.019913
+link_slice,synth_cells,24972
+link_slice,timed_endpoints,28016
+link_slice,wire_length_um,306879
