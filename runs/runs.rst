@@ -4,9 +4,9 @@ Runs
 One row for each run that decided something. Slack is at SS (setup) and, where given, FF (hold), in ps; area is
 the cell area without SRAMs. Figures before routing rest on estimated parasitics and are estimates.
 
-=== ============ ========== ============== ======= ======== ============= ========= ====== ========== ============================
+=== ============ ========== ============== ======= ======== ============= ========= ====== ========== ==============================
 No  Level        Commit     Stage reached  WNS     TNS      Hold          Overflow  DRC    Area um2   Record
-=== ============ ========== ============== ======= ======== ============= ========= ====== ========== ============================
+=== ============ ========== ============== ======= ======== ============= ========= ====== ========== ==============================
 1   link_slice   7b0ca12    placement      -3.0    -11.5    +7.5 (ideal)  --        --     5,030      01_slice_first_placement
 2   link_slice   acb2b9f    synthesis      --      --       --            --        --     3,332      02_tracker_ways
 3   fagnano      55dc419    bench          --      --       --            --        --     --         03_bench_third_failure
@@ -72,4 +72,8 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 63  link_slice   4666b88    final          +20.1   0.0      6.3 / 3.8     --        0      4,696      22_boundary_stations
 64  link_slice   c497cbb    sign-off       +20.3   0.0      -- / +2.4     --        0      4,718      22_boundary_stations
 65  fagnano      6ba0e40    placement      -0.9    -0.9     --            --        --     5,564      22_boundary_stations
-=== ============ ========== ============== ======= ======== ============= ========= ====== ========== ============================
+66  link_slice   58ce7bf    sign-off       +19.9   0.0      -- / +1.7     0         0      4,715      23_tree_loops_and_clock_leaves
+67  fagnano      00204e9    global route   -120.5  -2,138   +10.9 / -6.6  0         --     6,855      23_tree_loops_and_clock_leaves
+68  fagnano      58ce7bf    final          -25.5   -57.2    -19.8 / -23.7 --        0      6,855      23_tree_loops_and_clock_leaves
+69  fagnano      58ce7bf    sign-off       -21.1   -43.9    -36.4 / -37.0 --        0      6,855      23_tree_loops_and_clock_leaves
+=== ============ ========== ============== ======= ======== ============= ========= ====== ========== ==============================

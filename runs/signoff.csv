@@ -1,28 +1,28 @@
 name,figure,value
-fagnano,bench_accepted_per_kcycle,269.6
-fagnano,bench_cycles,4822
-fagnano,bench_degraded_accepted_per_kcycle,581.5
-fagnano,bench_degraded_snoop_wait_max,116
-fagnano,bench_degraded_snoop_wait_mean,36.8
-fagnano,bench_drain_cycles,78
-fagnano,bench_failover_end_ns,2803.5
-fagnano,bench_failover_start_ns,2648.5
+fagnano,bench_accepted_per_kcycle,302.7
+fagnano,bench_cycles,4854
+fagnano,bench_degraded_accepted_per_kcycle,558.5
+fagnano,bench_degraded_snoop_wait_max,177
+fagnano,bench_degraded_snoop_wait_mean,67.2
+fagnano,bench_drain_cycles,79
+fagnano,bench_failover_end_ns,2832.5
+fagnano,bench_failover_start_ns,2651.5
 fagnano,bench_steered_per_kcycle,1000
-fagnano,bench_third_failure_drain_cycles,79
-fagnano,bench_waited_drain_cycles,141
-fagnano,cell_area_um2,5287.31
+fagnano,bench_third_failure_drain_cycles,80
+fagnano,bench_waited_drain_cycles,147
+fagnano,cell_area_um2,6854.51
 fagnano,core_area_um2,155828
 fagnano,die_area_um2,157913
 fagnano,excepted_endpoints,16
 fagnano,exceptions,6
-fagnano,hold_slack_ns,-0.004558
+fagnano,hold_slack_ns,-0.037048
 fagnano,max_delays_ns,1
 fagnano,period_ns,1
-fagnano,power_mw,119.295
-fagnano,setup_slack_ns,-0.113038
-fagnano,synth_cells,25626
-fagnano,timed_endpoints,25714
-fagnano,wire_length_um,1.28918e+06
+fagnano,power_mw,132.252
+fagnano,setup_slack_ns,-0.021083
+fagnano,synth_cells,31345
+fagnano,timed_endpoints,35874
+fagnano,wire_length_um,1.36239e+06
 link_slice,bench_accepted_per_kcycle,302.7
 link_slice,bench_cycles,4854
 link_slice,bench_degraded_accepted_per_kcycle,558.5

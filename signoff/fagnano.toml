@@ -39,6 +39,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; the RTL ties scan_out low"
 
+# Snoop reply opcode bit kept as a constant
+[[retimed]]
+registers = ["reply_hdr[42]"]
+reason = "the reply header's opcode bit 42 is 1 in every snoop reply, and synthesis replaces its register with the constant"
+
 # Port budgets of function mode are the specification's, in the limits. These entries add the test ports'
 # budgets, the shift mode's, and the driver and load of every port.
 [[timing.port]]
@@ -453,10 +458,3 @@ scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_axi_reset.u_sync.first_stage_reg", "u_axi_reset.u_sync.q_reg"]
 reason = "axi_rst_n is asynchronous at the pin; it clears only the register reset synchroniser's two stages"
-
-# The partition ties a completion header's opcode field to the completion opcode, so its timing view has no arc
-# on those outputs and the search takes them for asynchronous inputs of the top.
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.xbar_cpl_hdr[40]", "u_slice*.xbar_cpl_hdr[41]", "u_slice*.xbar_cpl_hdr[42]"]
-reason = "constant outputs of the partition: a completion header always carries the completion opcode in bits 42:40 (interface specification, section Flits and headers)"
