@@ -30,6 +30,8 @@ set slice_channel 12.0
 set macro_grid_x 0.432
 set macro_grid_y 2.16
 set link_strip_rows 12
+# The outline at RTL freeze is 759.56 um wide. The partitions' pitch leaves 4 nm more, which the east margin gives up.
+set outline_width 759.56
 
 # The band is sized for the wires that run along it beside the centre block. The plan counted 1,000 (the
 # new-request and reissue trunks and about 400 narrower buses); the placed top had up to 1,864 nets across one
@@ -234,6 +236,7 @@ set pre_grt_cap_margin 20
 # wires put the top's flops about 19 ps later at FF and the partitions' pins 18 ps earlier than global route
 # did), so the margin is 50 ps. The SDC's minimum output delay on them is 0.
 set output_hold_margin {{link*_tx_valid link*_tx_flit[*] link*_rx_credit link*_active} core_clk 50 0}
+
 
 # From the tree on, each corner reads its own view of the partition, with the latency above when that has no tree.
 set top_views build/fagnano/views

@@ -71,6 +71,13 @@ set slice_x0 [snap_up $core_margin $macro_grid_x]
 set slice_y [snap_up [expr {$core_margin + $band_height}] $macro_grid_y]
 set strip_height [expr {$link_strip_rows * $row_height}]
 set die_width [expr {2 * $slice_x0 + 3 * $slice_pitch + $slice_width}]
+if {[info exists outline_width] && $die_width > $outline_width} {
+  if {$slice_x0 + 3 * $slice_pitch + $slice_width > $outline_width - $core_margin} {
+    utl::error FLW 139 [format "the partitions need a die of %.3f um, wider than the outline's %.3f um" \
+      $die_width $outline_width]
+  }
+  set die_width $outline_width
+}
 set die_height [expr {$slice_y + $slice_height + $strip_height + $core_margin}]
 utl::info FLW 51 [format "partition %.3f x %.3f um, channels %.3f um, band %.2f um (%.2f needed), die %.3f x %.3f um" \
   $slice_width $slice_height $channel [expr {$slice_y - $core_margin}] $band_height $die_width $die_height]

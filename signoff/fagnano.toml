@@ -101,308 +101,308 @@ load_ff = 10
 [power]
 # bump sites, written by flow/top_sources.tcl (make top-sources) from the power grid
 sources.VDD = [
-  ["M9", 26.657, 22.950],
-  ["M9", 26.657, 25.950],
-  ["M9", 26.657, 28.950],
-  ["M9", 26.657, 31.950],
-  ["M9", 26.657, 34.950],
-  ["M9", 26.657, 122.950],
-  ["M9", 26.657, 125.950],
-  ["M9", 26.657, 128.950],
-  ["M9", 26.657, 131.950],
-  ["M9", 26.657, 134.950],
-  ["M9", 76.657, 72.950],
-  ["M9", 76.657, 75.950],
-  ["M9", 76.657, 78.950],
-  ["M9", 76.657, 81.950],
-  ["M9", 76.657, 84.950],
-  ["M9", 76.657, 172.950],
-  ["M9", 76.657, 175.950],
-  ["M9", 76.657, 178.950],
-  ["M9", 76.657, 181.950],
-  ["M9", 76.657, 184.950],
-  ["M9", 126.657, 22.950],
-  ["M9", 126.657, 25.950],
-  ["M9", 126.657, 28.950],
-  ["M9", 126.657, 31.950],
-  ["M9", 126.657, 34.950],
-  ["M9", 126.657, 122.950],
-  ["M9", 126.657, 125.950],
-  ["M9", 126.657, 128.950],
-  ["M9", 126.657, 131.950],
-  ["M9", 126.657, 134.950],
-  ["M9", 176.657, 72.950],
-  ["M9", 176.657, 75.950],
-  ["M9", 176.657, 78.950],
-  ["M9", 176.657, 81.950],
-  ["M9", 176.657, 84.950],
-  ["M9", 176.657, 172.950],
-  ["M9", 176.657, 175.950],
-  ["M9", 176.657, 178.950],
-  ["M9", 176.657, 181.950],
-  ["M9", 176.657, 184.950],
-  ["M9", 226.657, 22.950],
-  ["M9", 226.657, 25.950],
-  ["M9", 226.657, 28.950],
-  ["M9", 226.657, 31.950],
-  ["M9", 226.657, 34.950],
-  ["M9", 226.657, 122.950],
-  ["M9", 226.657, 125.950],
-  ["M9", 226.657, 128.950],
-  ["M9", 226.657, 131.950],
-  ["M9", 226.657, 134.950],
-  ["M9", 276.657, 72.950],
-  ["M9", 276.657, 75.950],
-  ["M9", 276.657, 78.950],
-  ["M9", 276.657, 81.950],
-  ["M9", 276.657, 84.950],
-  ["M9", 276.657, 172.950],
-  ["M9", 276.657, 175.950],
-  ["M9", 276.657, 178.950],
-  ["M9", 276.657, 181.950],
-  ["M9", 276.657, 184.950],
-  ["M9", 326.657, 22.950],
-  ["M9", 326.657, 25.950],
-  ["M9", 326.657, 28.950],
-  ["M9", 326.657, 31.950],
-  ["M9", 326.657, 34.950],
-  ["M9", 326.657, 122.950],
-  ["M9", 326.657, 125.950],
-  ["M9", 326.657, 128.950],
-  ["M9", 326.657, 131.950],
-  ["M9", 326.657, 134.950],
-  ["M9", 376.657, 72.950],
-  ["M9", 376.657, 75.950],
-  ["M9", 376.657, 78.950],
-  ["M9", 376.657, 81.950],
-  ["M9", 376.657, 84.950],
-  ["M9", 376.657, 172.950],
-  ["M9", 376.657, 175.950],
-  ["M9", 376.657, 178.950],
-  ["M9", 376.657, 181.950],
-  ["M9", 376.657, 184.950],
-  ["M9", 426.657, 22.950],
-  ["M9", 426.657, 25.950],
-  ["M9", 426.657, 28.950],
-  ["M9", 426.657, 31.950],
-  ["M9", 426.657, 34.950],
-  ["M9", 426.657, 122.950],
-  ["M9", 426.657, 125.950],
-  ["M9", 426.657, 128.950],
-  ["M9", 426.657, 131.950],
-  ["M9", 426.657, 134.950],
-  ["M9", 476.657, 72.950],
-  ["M9", 476.657, 75.950],
-  ["M9", 476.657, 78.950],
-  ["M9", 476.657, 81.950],
-  ["M9", 476.657, 84.950],
-  ["M9", 476.657, 172.950],
-  ["M9", 476.657, 175.950],
-  ["M9", 476.657, 178.950],
-  ["M9", 476.657, 181.950],
-  ["M9", 476.657, 184.950],
-  ["M9", 526.657, 22.950],
-  ["M9", 526.657, 25.950],
-  ["M9", 526.657, 28.950],
-  ["M9", 526.657, 31.950],
-  ["M9", 526.657, 34.950],
-  ["M9", 526.657, 122.950],
-  ["M9", 526.657, 125.950],
-  ["M9", 526.657, 128.950],
-  ["M9", 526.657, 131.950],
-  ["M9", 526.657, 134.950],
-  ["M9", 576.657, 72.950],
-  ["M9", 576.657, 75.950],
-  ["M9", 576.657, 78.950],
-  ["M9", 576.657, 81.950],
-  ["M9", 576.657, 84.950],
-  ["M9", 576.657, 172.950],
-  ["M9", 576.657, 175.950],
-  ["M9", 576.657, 178.950],
-  ["M9", 576.657, 181.950],
-  ["M9", 576.657, 184.950],
-  ["M9", 626.657, 22.950],
-  ["M9", 626.657, 25.950],
-  ["M9", 626.657, 28.950],
-  ["M9", 626.657, 31.950],
-  ["M9", 626.657, 34.950],
-  ["M9", 626.657, 122.950],
-  ["M9", 626.657, 125.950],
-  ["M9", 626.657, 128.950],
-  ["M9", 626.657, 131.950],
-  ["M9", 626.657, 134.950],
-  ["M9", 676.657, 72.950],
-  ["M9", 676.657, 75.950],
-  ["M9", 676.657, 78.950],
-  ["M9", 676.657, 81.950],
-  ["M9", 676.657, 84.950],
-  ["M9", 676.657, 172.950],
-  ["M9", 676.657, 175.950],
-  ["M9", 676.657, 178.950],
-  ["M9", 676.657, 181.950],
-  ["M9", 676.657, 184.950],
-  ["M9", 726.657, 22.950],
-  ["M9", 726.657, 25.950],
-  ["M9", 726.657, 28.950],
-  ["M9", 726.657, 31.950],
-  ["M9", 726.657, 34.950],
-  ["M9", 726.657, 122.950],
-  ["M9", 726.657, 125.950],
-  ["M9", 726.657, 128.950],
-  ["M9", 726.657, 131.950],
-  ["M9", 726.657, 134.950],
+  ["M9", 26.655, 22.950],
+  ["M9", 26.655, 25.950],
+  ["M9", 26.655, 28.950],
+  ["M9", 26.655, 31.950],
+  ["M9", 26.655, 34.950],
+  ["M9", 26.655, 122.950],
+  ["M9", 26.655, 125.950],
+  ["M9", 26.655, 128.950],
+  ["M9", 26.655, 131.950],
+  ["M9", 26.655, 134.950],
+  ["M9", 76.655, 72.950],
+  ["M9", 76.655, 75.950],
+  ["M9", 76.655, 78.950],
+  ["M9", 76.655, 81.950],
+  ["M9", 76.655, 84.950],
+  ["M9", 76.655, 172.950],
+  ["M9", 76.655, 175.950],
+  ["M9", 76.655, 178.950],
+  ["M9", 76.655, 181.950],
+  ["M9", 76.655, 184.950],
+  ["M9", 126.655, 22.950],
+  ["M9", 126.655, 25.950],
+  ["M9", 126.655, 28.950],
+  ["M9", 126.655, 31.950],
+  ["M9", 126.655, 34.950],
+  ["M9", 126.655, 122.950],
+  ["M9", 126.655, 125.950],
+  ["M9", 126.655, 128.950],
+  ["M9", 126.655, 131.950],
+  ["M9", 126.655, 134.950],
+  ["M9", 176.655, 72.950],
+  ["M9", 176.655, 75.950],
+  ["M9", 176.655, 78.950],
+  ["M9", 176.655, 81.950],
+  ["M9", 176.655, 84.950],
+  ["M9", 176.655, 172.950],
+  ["M9", 176.655, 175.950],
+  ["M9", 176.655, 178.950],
+  ["M9", 176.655, 181.950],
+  ["M9", 176.655, 184.950],
+  ["M9", 226.655, 22.950],
+  ["M9", 226.655, 25.950],
+  ["M9", 226.655, 28.950],
+  ["M9", 226.655, 31.950],
+  ["M9", 226.655, 34.950],
+  ["M9", 226.655, 122.950],
+  ["M9", 226.655, 125.950],
+  ["M9", 226.655, 128.950],
+  ["M9", 226.655, 131.950],
+  ["M9", 226.655, 134.950],
+  ["M9", 276.655, 72.950],
+  ["M9", 276.655, 75.950],
+  ["M9", 276.655, 78.950],
+  ["M9", 276.655, 81.950],
+  ["M9", 276.655, 84.950],
+  ["M9", 276.655, 172.950],
+  ["M9", 276.655, 175.950],
+  ["M9", 276.655, 178.950],
+  ["M9", 276.655, 181.950],
+  ["M9", 276.655, 184.950],
+  ["M9", 326.655, 22.950],
+  ["M9", 326.655, 25.950],
+  ["M9", 326.655, 28.950],
+  ["M9", 326.655, 31.950],
+  ["M9", 326.655, 34.950],
+  ["M9", 326.655, 122.950],
+  ["M9", 326.655, 125.950],
+  ["M9", 326.655, 128.950],
+  ["M9", 326.655, 131.950],
+  ["M9", 326.655, 134.950],
+  ["M9", 376.655, 72.950],
+  ["M9", 376.655, 75.950],
+  ["M9", 376.655, 78.950],
+  ["M9", 376.655, 81.950],
+  ["M9", 376.655, 84.950],
+  ["M9", 376.655, 172.950],
+  ["M9", 376.655, 175.950],
+  ["M9", 376.655, 178.950],
+  ["M9", 376.655, 181.950],
+  ["M9", 376.655, 184.950],
+  ["M9", 426.655, 22.950],
+  ["M9", 426.655, 25.950],
+  ["M9", 426.655, 28.950],
+  ["M9", 426.655, 31.950],
+  ["M9", 426.655, 34.950],
+  ["M9", 426.655, 122.950],
+  ["M9", 426.655, 125.950],
+  ["M9", 426.655, 128.950],
+  ["M9", 426.655, 131.950],
+  ["M9", 426.655, 134.950],
+  ["M9", 476.655, 72.950],
+  ["M9", 476.655, 75.950],
+  ["M9", 476.655, 78.950],
+  ["M9", 476.655, 81.950],
+  ["M9", 476.655, 84.950],
+  ["M9", 476.655, 172.950],
+  ["M9", 476.655, 175.950],
+  ["M9", 476.655, 178.950],
+  ["M9", 476.655, 181.950],
+  ["M9", 476.655, 184.950],
+  ["M9", 526.655, 22.950],
+  ["M9", 526.655, 25.950],
+  ["M9", 526.655, 28.950],
+  ["M9", 526.655, 31.950],
+  ["M9", 526.655, 34.950],
+  ["M9", 526.655, 122.950],
+  ["M9", 526.655, 125.950],
+  ["M9", 526.655, 128.950],
+  ["M9", 526.655, 131.950],
+  ["M9", 526.655, 134.950],
+  ["M9", 576.655, 72.950],
+  ["M9", 576.655, 75.950],
+  ["M9", 576.655, 78.950],
+  ["M9", 576.655, 81.950],
+  ["M9", 576.655, 84.950],
+  ["M9", 576.655, 172.950],
+  ["M9", 576.655, 175.950],
+  ["M9", 576.655, 178.950],
+  ["M9", 576.655, 181.950],
+  ["M9", 576.655, 184.950],
+  ["M9", 626.655, 22.950],
+  ["M9", 626.655, 25.950],
+  ["M9", 626.655, 28.950],
+  ["M9", 626.655, 31.950],
+  ["M9", 626.655, 34.950],
+  ["M9", 626.655, 122.950],
+  ["M9", 626.655, 125.950],
+  ["M9", 626.655, 128.950],
+  ["M9", 626.655, 131.950],
+  ["M9", 626.655, 134.950],
+  ["M9", 676.655, 72.950],
+  ["M9", 676.655, 75.950],
+  ["M9", 676.655, 78.950],
+  ["M9", 676.655, 81.950],
+  ["M9", 676.655, 84.950],
+  ["M9", 676.655, 172.950],
+  ["M9", 676.655, 175.950],
+  ["M9", 676.655, 178.950],
+  ["M9", 676.655, 181.950],
+  ["M9", 676.655, 184.950],
+  ["M9", 726.655, 22.950],
+  ["M9", 726.655, 25.950],
+  ["M9", 726.655, 28.950],
+  ["M9", 726.655, 31.950],
+  ["M9", 726.655, 34.950],
+  ["M9", 726.655, 122.950],
+  ["M9", 726.655, 125.950],
+  ["M9", 726.655, 128.950],
+  ["M9", 726.655, 131.950],
+  ["M9", 726.655, 134.950],
 ]
 sources.VSS = [
-  ["M9", 32.907, 72.950],
-  ["M9", 32.907, 75.950],
-  ["M9", 32.907, 78.950],
-  ["M9", 32.907, 81.950],
-  ["M9", 32.907, 84.950],
-  ["M9", 32.907, 172.950],
-  ["M9", 32.907, 175.950],
-  ["M9", 32.907, 178.950],
-  ["M9", 32.907, 181.950],
-  ["M9", 32.907, 184.950],
-  ["M9", 82.907, 22.950],
-  ["M9", 82.907, 25.950],
-  ["M9", 82.907, 28.950],
-  ["M9", 82.907, 31.950],
-  ["M9", 82.907, 34.950],
-  ["M9", 82.907, 122.950],
-  ["M9", 82.907, 125.950],
-  ["M9", 82.907, 128.950],
-  ["M9", 82.907, 131.950],
-  ["M9", 82.907, 134.950],
-  ["M9", 132.907, 72.950],
-  ["M9", 132.907, 75.950],
-  ["M9", 132.907, 78.950],
-  ["M9", 132.907, 81.950],
-  ["M9", 132.907, 84.950],
-  ["M9", 132.907, 172.950],
-  ["M9", 132.907, 175.950],
-  ["M9", 132.907, 178.950],
-  ["M9", 132.907, 181.950],
-  ["M9", 132.907, 184.950],
-  ["M9", 182.907, 22.950],
-  ["M9", 182.907, 25.950],
-  ["M9", 182.907, 28.950],
-  ["M9", 182.907, 31.950],
-  ["M9", 182.907, 34.950],
-  ["M9", 182.907, 122.950],
-  ["M9", 182.907, 125.950],
-  ["M9", 182.907, 128.950],
-  ["M9", 182.907, 131.950],
-  ["M9", 182.907, 134.950],
-  ["M9", 232.907, 72.950],
-  ["M9", 232.907, 75.950],
-  ["M9", 232.907, 78.950],
-  ["M9", 232.907, 81.950],
-  ["M9", 232.907, 84.950],
-  ["M9", 232.907, 172.950],
-  ["M9", 232.907, 175.950],
-  ["M9", 232.907, 178.950],
-  ["M9", 232.907, 181.950],
-  ["M9", 232.907, 184.950],
-  ["M9", 282.907, 22.950],
-  ["M9", 282.907, 25.950],
-  ["M9", 282.907, 28.950],
-  ["M9", 282.907, 31.950],
-  ["M9", 282.907, 34.950],
-  ["M9", 282.907, 122.950],
-  ["M9", 282.907, 125.950],
-  ["M9", 282.907, 128.950],
-  ["M9", 282.907, 131.950],
-  ["M9", 282.907, 134.950],
-  ["M9", 332.907, 72.950],
-  ["M9", 332.907, 75.950],
-  ["M9", 332.907, 78.950],
-  ["M9", 332.907, 81.950],
-  ["M9", 332.907, 84.950],
-  ["M9", 332.907, 172.950],
-  ["M9", 332.907, 175.950],
-  ["M9", 332.907, 178.950],
-  ["M9", 332.907, 181.950],
-  ["M9", 332.907, 184.950],
-  ["M9", 382.907, 22.950],
-  ["M9", 382.907, 25.950],
-  ["M9", 382.907, 28.950],
-  ["M9", 382.907, 31.950],
-  ["M9", 382.907, 34.950],
-  ["M9", 382.907, 122.950],
-  ["M9", 382.907, 125.950],
-  ["M9", 382.907, 128.950],
-  ["M9", 382.907, 131.950],
-  ["M9", 382.907, 134.950],
-  ["M9", 432.907, 72.950],
-  ["M9", 432.907, 75.950],
-  ["M9", 432.907, 78.950],
-  ["M9", 432.907, 81.950],
-  ["M9", 432.907, 84.950],
-  ["M9", 432.907, 172.950],
-  ["M9", 432.907, 175.950],
-  ["M9", 432.907, 178.950],
-  ["M9", 432.907, 181.950],
-  ["M9", 432.907, 184.950],
-  ["M9", 482.907, 22.950],
-  ["M9", 482.907, 25.950],
-  ["M9", 482.907, 28.950],
-  ["M9", 482.907, 31.950],
-  ["M9", 482.907, 34.950],
-  ["M9", 482.907, 122.950],
-  ["M9", 482.907, 125.950],
-  ["M9", 482.907, 128.950],
-  ["M9", 482.907, 131.950],
-  ["M9", 482.907, 134.950],
-  ["M9", 532.907, 72.950],
-  ["M9", 532.907, 75.950],
-  ["M9", 532.907, 78.950],
-  ["M9", 532.907, 81.950],
-  ["M9", 532.907, 84.950],
-  ["M9", 532.907, 172.950],
-  ["M9", 532.907, 175.950],
-  ["M9", 532.907, 178.950],
-  ["M9", 532.907, 181.950],
-  ["M9", 532.907, 184.950],
-  ["M9", 582.907, 22.950],
-  ["M9", 582.907, 25.950],
-  ["M9", 582.907, 28.950],
-  ["M9", 582.907, 31.950],
-  ["M9", 582.907, 34.950],
-  ["M9", 582.907, 122.950],
-  ["M9", 582.907, 125.950],
-  ["M9", 582.907, 128.950],
-  ["M9", 582.907, 131.950],
-  ["M9", 582.907, 134.950],
-  ["M9", 632.907, 72.950],
-  ["M9", 632.907, 75.950],
-  ["M9", 632.907, 78.950],
-  ["M9", 632.907, 81.950],
-  ["M9", 632.907, 84.950],
-  ["M9", 632.907, 172.950],
-  ["M9", 632.907, 175.950],
-  ["M9", 632.907, 178.950],
-  ["M9", 632.907, 181.950],
-  ["M9", 632.907, 184.950],
-  ["M9", 682.907, 22.950],
-  ["M9", 682.907, 25.950],
-  ["M9", 682.907, 28.950],
-  ["M9", 682.907, 31.950],
-  ["M9", 682.907, 34.950],
-  ["M9", 682.907, 122.950],
-  ["M9", 682.907, 125.950],
-  ["M9", 682.907, 128.950],
-  ["M9", 682.907, 131.950],
-  ["M9", 682.907, 134.950],
-  ["M9", 732.907, 72.950],
-  ["M9", 732.907, 75.950],
-  ["M9", 732.907, 78.950],
-  ["M9", 732.907, 81.950],
-  ["M9", 732.907, 84.950],
-  ["M9", 732.907, 172.950],
-  ["M9", 732.907, 175.950],
-  ["M9", 732.907, 178.950],
-  ["M9", 732.907, 181.950],
-  ["M9", 732.907, 184.950],
+  ["M9", 32.905, 72.950],
+  ["M9", 32.905, 75.950],
+  ["M9", 32.905, 78.950],
+  ["M9", 32.905, 81.950],
+  ["M9", 32.905, 84.950],
+  ["M9", 32.905, 172.950],
+  ["M9", 32.905, 175.950],
+  ["M9", 32.905, 178.950],
+  ["M9", 32.905, 181.950],
+  ["M9", 32.905, 184.950],
+  ["M9", 82.905, 22.950],
+  ["M9", 82.905, 25.950],
+  ["M9", 82.905, 28.950],
+  ["M9", 82.905, 31.950],
+  ["M9", 82.905, 34.950],
+  ["M9", 82.905, 122.950],
+  ["M9", 82.905, 125.950],
+  ["M9", 82.905, 128.950],
+  ["M9", 82.905, 131.950],
+  ["M9", 82.905, 134.950],
+  ["M9", 132.905, 72.950],
+  ["M9", 132.905, 75.950],
+  ["M9", 132.905, 78.950],
+  ["M9", 132.905, 81.950],
+  ["M9", 132.905, 84.950],
+  ["M9", 132.905, 172.950],
+  ["M9", 132.905, 175.950],
+  ["M9", 132.905, 178.950],
+  ["M9", 132.905, 181.950],
+  ["M9", 132.905, 184.950],
+  ["M9", 182.905, 22.950],
+  ["M9", 182.905, 25.950],
+  ["M9", 182.905, 28.950],
+  ["M9", 182.905, 31.950],
+  ["M9", 182.905, 34.950],
+  ["M9", 182.905, 122.950],
+  ["M9", 182.905, 125.950],
+  ["M9", 182.905, 128.950],
+  ["M9", 182.905, 131.950],
+  ["M9", 182.905, 134.950],
+  ["M9", 232.905, 72.950],
+  ["M9", 232.905, 75.950],
+  ["M9", 232.905, 78.950],
+  ["M9", 232.905, 81.950],
+  ["M9", 232.905, 84.950],
+  ["M9", 232.905, 172.950],
+  ["M9", 232.905, 175.950],
+  ["M9", 232.905, 178.950],
+  ["M9", 232.905, 181.950],
+  ["M9", 232.905, 184.950],
+  ["M9", 282.905, 22.950],
+  ["M9", 282.905, 25.950],
+  ["M9", 282.905, 28.950],
+  ["M9", 282.905, 31.950],
+  ["M9", 282.905, 34.950],
+  ["M9", 282.905, 122.950],
+  ["M9", 282.905, 125.950],
+  ["M9", 282.905, 128.950],
+  ["M9", 282.905, 131.950],
+  ["M9", 282.905, 134.950],
+  ["M9", 332.905, 72.950],
+  ["M9", 332.905, 75.950],
+  ["M9", 332.905, 78.950],
+  ["M9", 332.905, 81.950],
+  ["M9", 332.905, 84.950],
+  ["M9", 332.905, 172.950],
+  ["M9", 332.905, 175.950],
+  ["M9", 332.905, 178.950],
+  ["M9", 332.905, 181.950],
+  ["M9", 332.905, 184.950],
+  ["M9", 382.905, 22.950],
+  ["M9", 382.905, 25.950],
+  ["M9", 382.905, 28.950],
+  ["M9", 382.905, 31.950],
+  ["M9", 382.905, 34.950],
+  ["M9", 382.905, 122.950],
+  ["M9", 382.905, 125.950],
+  ["M9", 382.905, 128.950],
+  ["M9", 382.905, 131.950],
+  ["M9", 382.905, 134.950],
+  ["M9", 432.905, 72.950],
+  ["M9", 432.905, 75.950],
+  ["M9", 432.905, 78.950],
+  ["M9", 432.905, 81.950],
+  ["M9", 432.905, 84.950],
+  ["M9", 432.905, 172.950],
+  ["M9", 432.905, 175.950],
+  ["M9", 432.905, 178.950],
+  ["M9", 432.905, 181.950],
+  ["M9", 432.905, 184.950],
+  ["M9", 482.905, 22.950],
+  ["M9", 482.905, 25.950],
+  ["M9", 482.905, 28.950],
+  ["M9", 482.905, 31.950],
+  ["M9", 482.905, 34.950],
+  ["M9", 482.905, 122.950],
+  ["M9", 482.905, 125.950],
+  ["M9", 482.905, 128.950],
+  ["M9", 482.905, 131.950],
+  ["M9", 482.905, 134.950],
+  ["M9", 532.905, 72.950],
+  ["M9", 532.905, 75.950],
+  ["M9", 532.905, 78.950],
+  ["M9", 532.905, 81.950],
+  ["M9", 532.905, 84.950],
+  ["M9", 532.905, 172.950],
+  ["M9", 532.905, 175.950],
+  ["M9", 532.905, 178.950],
+  ["M9", 532.905, 181.950],
+  ["M9", 532.905, 184.950],
+  ["M9", 582.905, 22.950],
+  ["M9", 582.905, 25.950],
+  ["M9", 582.905, 28.950],
+  ["M9", 582.905, 31.950],
+  ["M9", 582.905, 34.950],
+  ["M9", 582.905, 122.950],
+  ["M9", 582.905, 125.950],
+  ["M9", 582.905, 128.950],
+  ["M9", 582.905, 131.950],
+  ["M9", 582.905, 134.950],
+  ["M9", 632.905, 72.950],
+  ["M9", 632.905, 75.950],
+  ["M9", 632.905, 78.950],
+  ["M9", 632.905, 81.950],
+  ["M9", 632.905, 84.950],
+  ["M9", 632.905, 172.950],
+  ["M9", 632.905, 175.950],
+  ["M9", 632.905, 178.950],
+  ["M9", 632.905, 181.950],
+  ["M9", 632.905, 184.950],
+  ["M9", 682.905, 22.950],
+  ["M9", 682.905, 25.950],
+  ["M9", 682.905, 28.950],
+  ["M9", 682.905, 31.950],
+  ["M9", 682.905, 34.950],
+  ["M9", 682.905, 122.950],
+  ["M9", 682.905, 125.950],
+  ["M9", 682.905, 128.950],
+  ["M9", 682.905, 131.950],
+  ["M9", 682.905, 134.950],
+  ["M9", 732.905, 72.950],
+  ["M9", 732.905, 75.950],
+  ["M9", 732.905, 78.950],
+  ["M9", 732.905, 81.950],
+  ["M9", 732.905, 84.950],
+  ["M9", 732.905, 172.950],
+  ["M9", 732.905, 175.950],
+  ["M9", 732.905, 178.950],
+  ["M9", 732.905, 181.950],
+  ["M9", 732.905, 184.950],
 ]
 # end of bump sites
 workload = "test=workload"
