@@ -237,6 +237,11 @@ set pre_grt_cap_margin 20
 # did), so the margin is 50 ps. The SDC's minimum output delay on them is 0.
 set output_hold_margin {{link*_tx_valid link*_tx_flit[*] link*_rx_credit link*_active} core_clk 50 0}
 
+# The stations' registers stand right under the partitions' pins. On run 23 the registers that capture the
+# partitions' outputs lost about 30 ps of hold from this stage's repair (-6.6 ps at FF) to the routed wires
+# (-23.7 ps after the ECO, -37.0 ps at sign-off, 861 endpoints), so the repair holds them 35 ps further from
+# failing. The SDC's hold uncertainty on core_clk is 8 ps.
+set partition_hold_margin {core_clk 8 35}
 
 # From the tree on, each corner reads its own view of the partition, with the latency above when that has no tree.
 set top_views build/fagnano/views

@@ -181,9 +181,40 @@ if {[info exists output_hold_margin]} {
   set_output_delay {*}[at_mean_arrival $clock] -min [expr {$sdc_min - $margin}] [get_ports $ports]
   utl::info FLW 116 "hold margin $margin ps on [llength [get_ports $ports]] output ports"
 }
+# A level with partitions may hold the registers that capture the partitions' outputs to a larger hold margin
+# for the repair only, by that much more hold uncertainty on their clock pins: {clock sdc margin} (ps), where
+# sdc is the clock's hold uncertainty in the SDC, which a pin's uncertainty replaces.
+set margin_clock_pins {}
+if {[info exists partition_hold_margin] && [info exists slice_master]} {
+  lassign $partition_hold_margin margin_clock margin_sdc margin_extra
+  set partition_outputs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+      lappend partition_outputs {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    }
+  }
+  set near_paths [find_timing_paths -path_delay min -through $partition_outputs -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [expr {$hold_margin + $margin_extra}]]
+  foreach path $near_paths {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} continue
+    set capture [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_clock == 1"]
+    if {[llength $capture] == 1 && [get_full_name [get_property $path endpoint_clock]] eq $margin_clock} {
+      lappend margin_clock_pins $capture
+    }
+  }
+  set margin_clock_pins [lsort -unique $margin_clock_pins]
+  if {[llength $margin_clock_pins]} {
+    set_clock_uncertainty -hold [expr {$margin_sdc + $margin_extra}] $margin_clock_pins
+  }
+  utl::info FLW 138 "hold margin $margin_extra ps more on [llength $margin_clock_pins] registers behind the partitions"
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 if {[info exists output_hold_margin]} {
   set_output_delay {*}[at_mean_arrival $clock] -min $sdc_min [get_ports $ports]
+}
+if {[llength $margin_clock_pins]} {
+  unset_clock_uncertainty -hold $margin_clock_pins
 }
 # The timing repairs check no slew or capacitance limit on what they change: on the routed top of run 19 the 25
 # pins over the 320 ps slew limit at sign-off were each the one load of a long net behind one buffer, the
