@@ -44,6 +44,7 @@ module fagnano_axi_master (
   int since_release;
   int ready_rise;
   int accesses;
+  bit stall_response;
 
   logic nx_awvalid, nx_wvalid, nx_bready, nx_arvalid, nx_rready;
 
@@ -67,6 +68,7 @@ module fagnano_axi_master (
     since_release = 0;
     ready_rise = -1;
     accesses = 0;
+    stall_response = 0;
     nx_awvalid = 0;
     nx_wvalid = 0;
     nx_bready = 0;
@@ -168,10 +170,10 @@ module fagnano_axi_master (
     if (is_write) begin
       nx_awvalid = !aw_done;
       nx_wvalid = !w_done;
-      nx_bready = aw_done && w_done;
+      nx_bready = aw_done && w_done && !stall_response;
     end else begin
       nx_arvalid = !addr_done;
-      nx_rready = addr_done;
+      nx_rready = addr_done && !stall_response;
     end
   endfunction
 

@@ -28,6 +28,8 @@ module fagnano_tb;
   logic axi_rst_n;
   bit core_rst_req;
   bit axi_rst_req;
+  bit axi_slip;
+  int axi_slips;
 
   // home port
   logic         home_req_valid;
@@ -234,7 +236,10 @@ module fagnano_tb;
     forever begin
       #(period_ns / 2.0);
       core_clk = 1;
-      axi_clk = ~axi_clk;
+      // A slip holds axi_clk for one more core cycle, so that its rising edges move to the other core edges. The
+      // tests slip it only while the register port is in reset.
+      if (axi_slip) axi_slip = 0;
+      else axi_clk = ~axi_clk;
       #(period_ns / 2.0);
       core_clk = 0;
     end
@@ -250,6 +255,8 @@ module fagnano_tb;
     axi_rst_n = 0;
     core_rst_req = 0;
     axi_rst_req = 0;
+    axi_slip = 0;
+    axi_slips = 0;
     test_mode = 0;
     scan_en = 0;
     scan_in = '0;
@@ -2038,6 +2045,76 @@ module fagnano_tb;
     finish_test(10000);
   endtask
 
+  // A reset of the register port while a write or read response waits with its ready low and irq is high. At the
+  // sample before the next axi_clk edge every valid, ready and irq must be low already. With slip set, axi_clk slips
+  // by one core cycle while the port is in reset.
+  task automatic axi_reset_with_response(bit write, bit high_half, bit slip);
+    logic [31:0] data;
+    int waited;
+    string what;
+    string access;
+    string half;
+    access = write ? "write" : "read";
+    half = high_half ? "high" : "low";
+    what = $sformatf("register port reset with a %s response waiting, axi_rst_n falling in the %s half of axi_clk, axi_clk phase %0d",
+                     access, half, axi_slips % 2);
+
+    // an enabled bad opcode interrupt
+    reg_write(REG_IRQ_ENABLE, 32'h200);
+    u_home.push(line_for(m.range(0, 3), m.range(0, 63)), OP_SNOOP + 3'(m.range(0, 4)), 1);
+    waited = 0;
+    while (irq !== 1'b1 && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (irq !== 1'b1) m.fail($sformatf("%s: irq low 100 cycles after a bad opcode with IRQ_ENABLE 0x200", what));
+
+    // the response waits
+    u_axi.stall_response = 1;
+    fork
+      if (write) reg_write(REG_IRQ_ENABLE, 32'h200);
+      else reg_read(REG_ID, data);
+    join_none
+    waited = 0;
+    while ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1 && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    repeat (m.range(2, 4)) @(posedge axi_clk);
+    if (!high_half) @(negedge axi_clk);
+    #(period_ns * 0.1);
+    if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1 || irq !== 1'b1)
+      m.fail($sformatf("bench: %s: %s %b and irq %b before the reset", what, write ? "s_axi_bvalid" : "s_axi_rvalid",
+                       write ? s_axi_bvalid : s_axi_rvalid, irq));
+
+    // the pin falls 0.2 of a core cycle after this edge, and the port is judged just before the next axi_clk edge
+    axi_rst_req = 1;
+    if (high_half) begin
+      @(negedge axi_clk);
+      #(period_ns * 0.8);
+    end else #(period_ns * 0.7);
+    if (axi_rst_n !== 1'b0) m.fail($sformatf("bench: %s: axi_rst_n still high", what));
+    if ({s_axi_bvalid, s_axi_rvalid, s_axi_awready, s_axi_wready, s_axi_arready, irq} !== 6'b0)
+      m.fail($sformatf("%s: before the next axi_clk edge s_axi_bvalid %b, s_axi_rvalid %b, s_axi_awready %b, s_axi_wready %b, s_axi_arready %b, irq %b, all must be low",
+                       what, s_axi_bvalid, s_axi_rvalid, s_axi_awready, s_axi_wready, s_axi_arready, irq));
+
+    cycles(2);
+    if (slip) begin
+      axi_slip = 1;
+      axi_slips++;
+    end
+    cycles(4);
+    u_axi.stall_response = 0;
+    waited = 0;
+    while (u_axi.busy && waited < 10) begin
+      cycles(1);
+      waited++;
+    end
+    if (u_axi.busy) m.fail($sformatf("bench: %s: the access was not dropped by the reset", what));
+    axi_rst_req = 0;
+    cycles(1);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     set_links(10, 50, 3);
@@ -2079,6 +2156,16 @@ module fagnano_tb;
     wait_active(1, 1, 3000, "recovery of link1 after FAIL_CLEAR");
     wait_settled(6000, "recovery of link1");
     cycles(300);
+
+    // Register port resets with a response waiting. The last reset of each pass slips axi_clk, so the second pass
+    // has its edges on the other core edges, and the rest of the run is back on the first.
+    for (int phase = 0; phase < 2; phase++)
+      for (int half = 0; half < 2; half++) begin
+        axi_reset_with_response(1, half, 0);
+        axi_reset_with_response(0, half, half);
+      end
+    reg_expect(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h0, "IRQ_ENABLE after the register port resets");
+    cycles(100);
 
     // counters and status read zero while the core is in reset
     core_rst_req = 1;

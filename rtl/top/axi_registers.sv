@@ -103,23 +103,27 @@ module axi_registers
 
   assign event_seen = event_first | event_second;
 
-  // write channel
+  // write channel. The readies, the valids and irq are gated with the synchronised reset, which asserts as soon
+  // as axi_rst_n falls, so each is low from that moment (interface specification, section Resets), not from the
+  // next axi_clk edge.
   logic        address_held;
   logic [9:0]  write_address;
   logic        data_held;
   logic [9:0]  write_data;
   logic        write;
+  logic        bvalid;
 
   assign s_axi_awready = axi_rst_n && !address_held;
   assign s_axi_wready = axi_rst_n && !data_held;
+  assign s_axi_bvalid = axi_rst_n && bvalid;
   assign s_axi_bresp = 2'b00;
-  assign write = address_held && data_held && !s_axi_bvalid;
+  assign write = address_held && data_held && !bvalid;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      bvalid <= 1'b0;
     end else begin
       if (s_axi_awvalid && s_axi_awready) begin
         address_held <= 1'b1;
@@ -132,9 +136,9 @@ module axi_registers
         data_held <= 1'b0;
       end
       if (write) begin
-        s_axi_bvalid <= 1'b1;
+        bvalid <= 1'b1;
       end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+        bvalid <= 1'b0;
       end
     end
   end
@@ -183,7 +187,7 @@ module axi_registers
     end
   end
 
-  assign irq = |(irq_status & irq_enable);
+  assign irq = axi_rst_n && |(irq_status & irq_enable);
 
   // read channel
   logic [31:0] link_status;
@@ -248,26 +252,29 @@ module axi_registers
     end
   end
 
-  assign s_axi_arready = axi_rst_n && !s_axi_rvalid && !entry_wait;
+  logic       rvalid;
+
+  assign s_axi_arready = axi_rst_n && !rvalid && !entry_wait;
+  assign s_axi_rvalid = axi_rst_n && rvalid;
   assign s_axi_rresp = 2'b00;
 
   // A TABLE_ENTRY read answers once its row has been taken, or at once while the core is in reset.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      s_axi_rvalid <= 1'b0;
+      rvalid <= 1'b0;
       entry_wait <= 1'b0;
     end else begin
       if (s_axi_arvalid && s_axi_arready) begin
         if (s_axi_araddr[11:2] == ADDRESS_TABLE_ENTRY) begin
           entry_wait <= 1'b1;
         end else begin
-          s_axi_rvalid <= 1'b1;
+          rvalid <= 1'b1;
         end
       end else if (entry_wait && (entry_taken || !core_rst_n)) begin
         entry_wait <= 1'b0;
-        s_axi_rvalid <= 1'b1;
+        rvalid <= 1'b1;
       end else if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+        rvalid <= 1'b0;
       end
     end
   end
