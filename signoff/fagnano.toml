@@ -420,11 +420,6 @@ module = "snoop_router"
 text = ["default: state <= STATE_IDLE"]
 reason = "no input leads to an unused state code"
 
-[[coverage.exclude]]
-module = "failover_controller"
-text = ["return sum[16] ? 16'hffff : sum[15:0];"]
-reason = "at two ways the queue holds every line of four full trackers, so no drain stalls and the 16-bit drain count can't saturate"
-
 [[allow]]
 what = "unread_input"
 names = ["s_axi_wstrb"]

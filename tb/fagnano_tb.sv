@@ -211,6 +211,7 @@ module fagnano_tb;
   longint max_cycles;
   int core_low;
   int core_high;
+  longint core_release_cycle;
   bit first_reset_done;
   longint window_start;
   longint window_end;
@@ -263,6 +264,7 @@ module fagnano_tb;
     cycle = 0;
     core_low = 0;
     core_high = 0;
+    core_release_cycle = 0;
     first_reset_done = 0;
     window_start = -1;
     window_end = -1;
@@ -317,6 +319,7 @@ module fagnano_tb;
     end else begin
       core_high++;
       core_low = 0;
+      if (core_high == 1) core_release_cycle = cycle;
       if (m.in_reset && first_reset_done) m.core_reset_release();
     end
     live = m.judge && !m.in_reset;
@@ -1781,7 +1784,59 @@ module fagnano_tb;
       wait_settled(6000, {"end of degrade of link1 after the ", what});
     end
     u_home.rate_pct = 0;
+    drain_after_long_uptime();
     finish_test(10000);
+  endtask
+
+  // A drain after more than 2^16 cycles without a failure of its link since the core reset. The link that has gone
+  // longest without one is chosen, the unit idles until that link has been up for 66,000 cycles, and its drain
+  // time in DRAIN_CYCLES must then match the pins exactly.
+  task automatic drain_after_long_uptime();
+    longint since;
+    longint idle;
+    logic [31:0] data;
+    int n;
+    string what;
+    n = -1;
+    since = 0;
+    for (int k = 0; k < 4; k++) begin
+      longint last_event;
+      last_event = m.fail_time[k] > core_release_cycle ? m.fail_time[k] : core_release_cycle;
+      if (m.st[k] == LIVE && (n < 0 || last_event < since)) begin
+        n = k;
+        since = last_event;
+      end
+    end
+    if (n < 0) begin
+      m.fail("bench: no live link for the drain after a long uptime");
+      return;
+    end
+    what = $sformatf("drain of link%0d after %0d cycles without a failure", n, cycle - since);
+    drain_traffic(4000, what);
+    wait_settled(4000, what);
+
+    // the watchdog moves by the idle time
+    idle = since + 66000 - cycle;
+    if (idle > 0) begin
+      max_cycles += idle;
+      cycles(int'(idle));
+    end
+    what = $sformatf("drain of link%0d after %0d cycles without a failure", n, cycle - since);
+
+    set_withhold(n, 1);
+    for (int k = 0; k < 8; k++) u_home.push(line_for(n, 8 * k), k % 2 ? OP_WRITEBACK : OP_READ, 1);
+    wait_lines(n, 8, 1000, what);
+    set_up(n, 0);
+    wait_active(n, 0, 3000, what);
+    reg_read(REG_DRAIN_CYCLES, data);
+    if (int'(data[15:0]) != m.last_drain[n])
+      m.fail($sformatf("%s: DRAIN_CYCLES reads %0d, the pins show %0d", what, data[15:0], m.last_drain[n]));
+    $display("NOTE cycle %0d: %s: DRAIN_CYCLES reads %0d, the pins show %0d", cycle, what, data[15:0], m.last_drain[n]);
+    set_withhold(n, 0);
+    wait_settled(6000, what);
+    set_up(n, 1);
+    wait_active(n, 1, 3000, {"recovery after the ", what});
+    wait_settled(6000, {"recovery after the ", what});
   endtask
 
   // Two links fail some cycles apart with their completions withheld, and recover once their lines are reissued.
