@@ -193,7 +193,7 @@ Each link layer has these duties.
 
 - While ``linkN_active`` is low it sends nothing on ``linkN_rx_valid``, discards any flit it holds from us, and
   clears its credit counts.
-- After ``linkN_active`` rises it grants its receive depth (at most 16 flits) by pulses on ``linkN_tx_credit``,
+- After ``linkN_active`` rises it grants its receive depth (2 to 16 flits) by pulses on ``linkN_tx_credit``,
   and starts its count of our credits at zero. We grant eight headers by pulses on ``linkN_rx_credit``.
 - It returns a credit within two cycles of freeing a buffer place, so that eight header credits carry one header
   a cycle.

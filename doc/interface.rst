@@ -166,11 +166,13 @@ held, and a later request can't be accepted ahead of an earlier held one.
 Completions
 ~~~~~~~~~~~
 
-A completion is transferred in a cycle where ``home_cpl_valid`` and ``home_cpl_ready`` are both high. Its header has
-opcode completion, the home tag of the accepted request, and its line. Completions from different links come in any
-order. The link layer returns exactly one completion for each request flit header it has taken, and none for a flit
-sent before ``linkN_active`` last fell. A completion whose set and link tag name no outstanding line on that link is
-dropped. While ``home_cpl_ready`` is low, completions wait and the link receive credits are returned more slowly.
+A completion is transferred in a cycle where ``home_cpl_valid`` and ``home_cpl_ready`` are both high. An offered
+completion stays offered, with the same ``home_cpl_hdr``, until it is taken. Its header has opcode completion, the
+home tag of the accepted request, and its line. Completions from different links come in any order. The link layer
+returns exactly one completion for each request it has taken, one for both flits of a writeback, and none for a
+request sent before ``linkN_active`` last fell. A completion whose set and link tag name no outstanding line on that
+link is dropped. While ``home_cpl_ready`` is low, completions wait and the link receive credits are returned more
+slowly.
 
 Link ports
 ----------
@@ -182,7 +184,7 @@ Credits
 recovers). While it is low the link layer must send nothing on ``linkN_rx_valid``, must discard any flit it holds
 from this side, and clears its credit counts, and this side clears its own. In the cycle after ``linkN_active``
 rises, each side starts with zero credits for the other. This side then grants its receive buffer depth of eight
-headers by raising ``linkN_rx_credit`` for eight cycles, and the link layer grants its own receive depth (at most
+headers by raising ``linkN_rx_credit`` for eight cycles, and the link layer grants its own receive depth (2 to
 16 flits) by pulses on ``linkN_tx_credit``. Each flit on ``linkN_tx_valid`` uses one credit, and a credit is
 returned on ``linkN_rx_credit`` for each received header once it leaves the receive buffer.
 
@@ -247,8 +249,10 @@ holds every request that reaches it. Its drain walker sends every outstanding li
 earliest one clock edge after the edge that writes the last line. The drain time is counted from the cycle in which
 ``linkN_up`` is first seen low (or the forced-failure bit is set) to the cycle in which ``linkN_active`` falls, and
 is at most 150 cycles for a full tracker (64 x ``WAYS`` lines, 128 at two ways) when no other drain is running and
-at most one other failed link still has lines in the queue. Drains run one at a time, in the order in which the
-links failed, so a link that fails while another drains waits for it.
+at most one other failed link still has lines in the queue. If ``linkN_up`` falls from the cycle before
+``core_rst_n`` rises to the second cycle after it, the drain time is counted from the third cycle after
+``core_rst_n`` rises. Drains run one at a time, in the order in which the links failed, so a link that fails while
+another drains waits for it.
 
 When a link is marked failing, its buckets are rewritten at once to the surviving links (the alternates of section
 Bucket table) and stay held by their failure holds. The queued lines are reissued to
@@ -267,7 +271,9 @@ queued, no line can leave the queue and no failed link can recover, so only a co
 link with no line queued or in flight recovers as usual and takes the queued lines.
 
 A failed link recovers when ``linkN_up`` is high, its forced-failure bit is clear, and none of its lines is queued
-or on its way to a survivor. ``linkN_active`` then rises and the credits are granted again.
+or on its way to a survivor. ``linkN_active`` then rises and the credits are granted again. ``linkN_up`` reaches the
+link states three registers late, so ``linkN_active`` can still rise up to five cycles after ``linkN_up`` has
+fallen, and the link then fails again at once with nothing to drain.
 
 Bucket table
 ~~~~~~~~~~~~
@@ -291,21 +297,21 @@ An entry that names a failed link, because no link was live when it was rewritte
 as a link is live again.
 
 A change of a live link's buckets to another live link (degrade, recovery, or the end of a degrade) is a move. A
-bucket that still has a failure hold doesn't move until the hold is released. The
-moving buckets are held, each slice is asked to finish every line outstanding at that point, and when all four have
-done so the table is rewritten and the move holds are released. A failure overrides a move that involves the failed
-link: moves out of it become part of its failover. A move into it that has already started (its buckets held and the
-slices asked) ends at the new alternate instead, because its buckets have been held since it started. A move into it
-that has not started when the link is marked failing is dropped: its buckets stay on the link they name, without a
-move hold, and a later move takes them to the new alternate. Until then requests to them are steered to the link
-they name, which still owns their lines.
+bucket that still has a failure hold doesn't move until the hold is released. The moving buckets are held, each
+slice is asked to finish every line outstanding at that point, and when all four have done so the table is rewritten
+and the move holds are released. Moves run one at a time, and a move that becomes due while another runs starts when
+it ends. A failure overrides a move that involves the failed link: moves out of it become part of its failover. A
+move into it that has already started (its buckets held and the slices asked) ends at the new alternate instead,
+because its buckets have been held since it started. A move into it that has not started when the link is marked
+failing is dropped: its buckets stay on the link they name, without a move hold, and a later move takes them to the
+new alternate. Until then requests to them are steered to the link they name, which still owns their lines.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Reads of an unused address return zero, writes to it are ignored,
-and every response is OKAY. Writes with ``wstrb`` not all ones are treated as full writes. Fields not listed read
-zero.
+Registers are 32 bits wide at word addresses, and address bits 1:0 are ignored. Reads of an unused address return
+zero, writes to it are ignored, and every response is OKAY. Writes with ``wstrb`` not all ones are treated as full
+writes. Fields not listed read zero.
 
 ======= ================ ====== =================================================================================
 Offset  Name             Access Fields
@@ -315,8 +321,8 @@ Offset  Name             Access Fields
 0x008   FAIL_CLEAR       W1C    [3:0] clear the forced failure of link N; reads the forced-failure bits
 0x00C   LINK_STATUS      RO     link N in bits 8N+5:8N: [0] up, [1] degraded, [2] forced, [3] failing,
                                 [4] failed, [5] active
-0x010   IRQ_STATUS       W1C    [3:0] link N failed, [7:4] drain of link N done, [8] memory test done,
-                                [9] bad opcode
+0x010   IRQ_STATUS       W1C    [3:0] link N marked failing, [7:4] drain of link N done,
+                                [8] memory test done, [9] bad opcode
 0x014   IRQ_ENABLE       RW     same bits; ``irq`` is high while any enabled status bit is set
 0x018   QUEUE_STATUS     RO     [9:0] lines in the reissue queue, [19:16] lines in the return buffer
 0x01C   DRAIN_CYCLES     RO     [15:0] drain time of the last drain, in core cycles
@@ -334,12 +340,14 @@ SRAM numbers for ``MBIST_STATUS``: 3N is slice N's tracker SRAM, 3N+1 and 3N+2 i
 and 13 are the reissue queue's banks 0 and 1.
 
 A memory test runs a March C- test on every SRAM and destroys their contents. It is refused (``refused`` set,
-nothing run) unless every slice is idle (no line outstanding, nothing queued) and the reissue queue is empty.
-While it runs, every request is held. ``done`` and the ``memory test done`` interrupt bit are set when it ends,
-with the failed SRAMs in bits 29:16.
+nothing run) unless every slice is idle (no line outstanding, nothing queued) and the reissue queue is empty. While
+it runs, every request is held and a start written to MBIST_CONTROL is ignored. ``done`` and the
+``memory test done`` interrupt bit are set when it ends, with the failed SRAMs in bits 29:16.
 
-Counters and status read through AXI4-Lite are sampled from the core domain. They read zero while the core is in
-reset.
+IRQ_STATUS, IRQ_ENABLE and TABLE_INDEX are kept in the register port. A reset of the register port clears them,
+and a core reset keeps them. The forced-failure bits, LINK_STATUS, QUEUE_STATUS, DRAIN_CYCLES, the counters,
+TABLE_ENTRY and MBIST_STATUS are read from the core. They read zero while the core is in reset, and a reset of the
+register port keeps them.
 
 Resets
 ------
@@ -353,10 +361,10 @@ top's own logic. No port accepts a transfer while the logic behind it is in rese
 
 A reset of the core alone clears the slices, the reissue queue, the bucket table (to every bucket on its home link,
 no holds) and the link states (every link live unless its ``linkN_up`` is low or its forced-failure bit is set, in
-which case it starts failed with nothing to drain). The link states are taken from ``linkN_up`` as it was two
-cycles before ``core_rst_n`` rises, and a change after that is handled after the reset like any other failure or
-recovery. Every outstanding line is forgotten and no completion is sent for it. The registers keep their values,
-and the counters restart from zero.
+which case it starts failed with nothing to drain). The link states are taken from ``linkN_up`` as it was two cycles
+before ``core_rst_n`` rises, and a change after that is handled after the reset like any other failure or recovery.
+Every outstanding line is forgotten and no completion is sent for it. DRAIN_CYCLES and the counters restart from
+zero. A link that starts failed after a core reset sets no interrupt status bit.
 
 A write to FAIL_SET or FAIL_CLEAR while the core alone is in reset is taken, and changes the forced-failure bits at
 once. A write whose response has returned before ``core_rst_n`` rises is in the link states at the end of the
@@ -364,9 +372,9 @@ reset. One that completes later, but before the reset ends, is seen either there
 clearing just after the reset. A write to MBIST_CONTROL while the core is in reset is taken and starts no test, and
 MBIST_STATUS reads zero until the reset ends.
 
-A reset of the register port alone clears the registers and the AXI4-Lite port, and leaves the core running on its
-current table. A forced failure is kept in the core and stays in force until it is cleared by a write to
-FAIL_CLEAR after the reset. IRQ_ENABLE is cleared, so ``irq`` is low.
+A reset of the register port alone clears the AXI4-Lite port and the registers kept there, and leaves the core
+running on its current table. A forced failure is kept in the core and stays in force until it is cleared by a write
+to FAIL_CLEAR after the reset. IRQ_ENABLE is cleared, so ``irq`` is low.
 
 The first cycle after a reset ends can carry a transfer: a request can be sent in the first cycle in which
 ``home_req_ready`` is high, an AXI4-Lite access in the first cycle in which its ready is high, and a link credit in

@@ -11,7 +11,8 @@ with rumur (the Debian package), whose generated C is compiled with
 ``make model`` builds and runs both models in the configurations listed under
 Results and fails if any run finds an error, misses a cover, or prints no state
 count. Outputs and logs go to ``build/model/``. Every design rule that a model
-depends on is a constant in its source, true in the design. ``make model-hazards``
+depends on is a constant in its source, true in the design except for one tie in the
+tracker model (Tracker pipeline model, What we had to decide). ``make model-hazards``
 sets each one false in turn and expects the counterexample given under
 Counterexamples, so each check is seen to fail on a bad design.
 
@@ -194,11 +195,14 @@ What we had to decide
   a full write buffer makes the delay irrelevant to correctness.
 - The filters follow line X only. They hold the other lines too in the design, and
   letting those through here only adds behaviour.
-- The order of the SRAM port's users, and that a completion in the walker's send
-  cycle wins over the walker, which skips that way. The design resolves the same tie
-  the other way: the walker sends the way and the completion is dropped, so the line
-  is reissued and completes once, from the survivor (link slice partition, section
-  Timing at the ports). The model doesn't check that choice.
+- The order of the SRAM port's users, and the tie of a completion in the walker's
+  send cycle. In the design the walker sends the way and the completion is dropped,
+  so the line is reissued and completes once, from the survivor (link slice partition
+  specification, section Timing at the ports). The model checks the other rule
+  instead. With ``COMPLETION_BEFORE_WALKER`` set, the completion retires the line and
+  the walker skips that way, which also gives the home agent exactly one completion.
+  The walker_before_completion run turns this rule off, and the design's rule is not
+  checked.
 - The walker gives the port to a lookup, reads one set at a time and sends a whole set
   (two entries) in one cycle.
 - The drain token is offered only after the home agent's requests have completed, so
@@ -398,8 +402,8 @@ Tracker pipeline
        waits for the queue. The buffer writes that row to the SRAM and frees the
        entry meanwhile, so the walker sends from the old SRAM row.
    * - walker_before_completion
-     - a completion in the walker's send cycle retires the line, and the walker skips
-       that way
+     - the model's own tie, not the design's: a completion in the walker's send cycle
+       retires the line, and the walker skips that way
      - A completion arrives for the way that the walker sends in the same cycle. The
        line is completed to the home agent and also drained for reissue.
 
@@ -423,9 +427,8 @@ specification do not state.
 - The home agent launches no request to a line, new or resent, while an older request
   to that line waits to be resent (section Resending held requests).
 - The drain walker takes the write buffer's row for a set when its SRAM data arrives
-  and keeps it while ``xbar_drain_ready`` is low. A completion that arrives in the
-  cycle the walker sends its way retires the line, and the walker skips that way (the
-  partition specification, section Timing at the ports).
+  and keeps it while ``xbar_drain_ready`` is low (the partition specification, section
+  Timing at the ports).
 
 The section Link states accepts that a unit whose links have all failed, each with
 lines still queued, can only be restarted by a core reset. The all_links_down run

@@ -67,7 +67,8 @@ Port                       Dir   Width Description
 ``ctl_busy``               out   1     the top must hold new requests for this slice
 ``ctl_drain_done``         out   1     one-cycle pulse: the walker has sent its last entry
 ``ctl_epoch_ack``          out   1     one-cycle pulse: every line outstanding at the epoch token has retired
-``ctl_idle``               out   1     no line outstanding, write buffer and transmit queue empty
+``ctl_idle``               out   1     no line outstanding, write buffer and transmit queue empty (a line in the
+                                       drain walker's output register is not counted)
 ``mbist_start``            in    1     one-cycle pulse: run March C- on the three SRAMs
 ``mbist_done``             out   1     one-cycle pulse at the end of the test
 ``mbist_fail``             out   3     SRAMs that failed (0 tracker, 1 bank 0, 2 bank 1), held until the next start

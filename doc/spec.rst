@@ -1035,10 +1035,10 @@ A command from the register file (a FAIL_SET or FAIL_CLEAR write, a memory test 
 cycle long, which the core would see twice. The core acts on its rising edge only, so it acts once. The register
 port takes at most one write every two ``axi_clk`` cycles, so two commands can't merge.
 
-An event from the core (link failed, drain done, memory test done, bad opcode) lasts one ``core_clk`` cycle and
-could fall between ``axi_clk`` edges. The core stretches it to two cycles, which contain one ``axi_clk`` edge, and
-the register file sets the status bit. Two events of one kind that come so close together set the bit once, which is
-all a status bit records. Counters and status are sampled directly.
+An event from the core (link marked failing, drain done, memory test done, bad opcode) lasts one ``core_clk`` cycle
+and could fall between ``axi_clk`` edges. The core stretches it to two cycles, which contain one ``axi_clk`` edge,
+and the register file sets the status bit. Two events of one kind that come so close together set the bit once,
+which is all a status bit records. Counters and status are sampled directly.
 
 Resets
 ~~~~~~
@@ -1172,9 +1172,12 @@ Ports                                      Input delay   Output delay  Clock
 ``home_*``                                 400 ps        400 ps        ``core_clk``
 ``linkN_*``                                450 ps        450 ps        ``core_clk``
 ``s_axi_*``, ``irq``                       1000 ps       1000 ps       ``axi_clk``
-``test_mode``, ``scan_*``                  450 ps        450 ps        ``core_clk``, func
+``test_mode``, ``scan_*``                  100 ps        100 ps        ``core_clk``, func
 ``scan_en``, ``scan_in``, ``scan_out``     5 ns          5 ns          either clock, shift
 ========================================== ============= ============= =====================
+
+The test ports carry no traffic in function, so we give them the 450 ps of the partitions' own scan ports less the
+wire across the band to the farthest partition.
 
 The partition's budgets are derived from the top's floorplan. The ``link_`` pins face the top's own link pins
 across the strip on the north edge, so they take the top's link budget. Every other signal pin faces a register of
