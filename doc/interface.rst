@@ -247,12 +247,13 @@ reissued or released towards it. A failing link's slice finishes the requests al
 holds every request that reaches it. Its drain walker sends every outstanding line to the reissue queue, and
 ``linkN_active`` falls once the walker has read every set and the last line has been written to the queue, at the
 earliest one clock edge after the edge that writes the last line. The drain time is counted from the cycle in which
-``linkN_up`` is first seen low (or the forced-failure bit is set) to the cycle in which ``linkN_active`` falls, and
-is at most 150 cycles for a full tracker (64 x ``WAYS`` lines, 128 at two ways) when no other drain is running and
-at most one other failed link still has lines in the queue. If ``linkN_up`` falls from the cycle before
-``core_rst_n`` rises to the second cycle after it, the drain time is counted from the third cycle after
-``core_rst_n`` rises. Drains run one at a time, in the order in which the links failed, so a link that fails while
-another drains waits for it.
+``linkN_up`` is first seen low (or the forced-failure bit is set, the fourth core cycle after the cycle in which
+both the address and the data of the FAIL_SET write have been transferred, or after the cycle in which an earlier
+write's response is taken, if that is later) to the cycle in which ``linkN_active`` falls, and is at most 150 cycles
+for a full tracker (64 x ``WAYS`` lines, 128 at two ways) when no other drain is running and at most one other
+failed link still has lines in the queue. If ``linkN_up`` falls from the cycle before ``core_rst_n`` rises to the
+second cycle after it, the drain time is counted from the third cycle after ``core_rst_n`` rises. Drains run one at
+a time, in the order in which the links failed, so a link that fails while another drains waits for it.
 
 When a link is marked failing, its buckets are rewritten at once to the surviving links (the alternates of section
 Bucket table) and stay held by their failure holds. The queued lines are reissued to
@@ -370,7 +371,9 @@ A write to FAIL_SET or FAIL_CLEAR while the core alone is in reset is taken, and
 once. A write whose response has returned before ``core_rst_n`` rises is in the link states at the end of the
 reset. One that completes later, but before the reset ends, is seen either there or as a forced failure or its
 clearing just after the reset. A write to MBIST_CONTROL while the core is in reset is taken and starts no test, and
-MBIST_STATUS reads zero until the reset ends.
+MBIST_STATUS reads zero until the reset ends. A core reset stops a running memory test, and MBIST_STATUS then reads
+zero. A reset of the register port alone does not stop it, and its end sets ``done`` and, unless the register port
+is still in reset then, IRQ_STATUS bit 8.
 
 A reset of the register port alone clears the AXI4-Lite port and the registers kept there, and leaves the core
 running on its current table. A forced failure is kept in the core and stays in force until it is cleared by a write
