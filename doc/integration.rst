@@ -152,6 +152,10 @@ after the fall. At the release, ``home_req_ready`` rises two core cycles after t
 cycle after the top's own logic, and ``linkN_active`` of a live link rises three core cycles after
 ``home_req_ready`` (read from the RTL, not measured).
 
+When ``axi_rst_n`` falls, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``
+and ``irq`` fall with it in the same way, so a response that is waiting is withdrawn and can't be taken during the
+reset. The testbench's ``resets`` run checks this before the next ``axi_clk`` edge at both phases of ``axi_clk``.
+
 The core reset's assertion is an open item (the design review, row D3). The centre and the stations use the
 synchroniser's output as a synchronous reset, although it asserts asynchronously. If ``core_rst_n`` falls close to
 a ``core_clk`` edge, a flip-flop may take the reset at that edge or only at the next, or go metastable. The slices

@@ -358,7 +358,9 @@ cycles of their own clock after the pin rises. The link slices see the core rese
 ``linkN_active`` falls within three cycles after ``core_rst_n`` falls and the slices leave reset one cycle after the
 top's own logic. No port accepts a transfer while the logic behind it is in reset:
 ``home_req_ready`` and every ``linkN_active`` are low while the core is in reset, and ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low while the register port is in reset.
+``s_axi_wready`` and ``s_axi_arready`` are low while the register port is in reset. No response is offered during a
+reset either: ``home_rsp_valid`` and ``home_cpl_valid`` are low from the moment ``core_rst_n`` falls, and
+``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` from the moment ``axi_rst_n`` falls.
 
 A reset of the core alone clears the slices, the reissue queue, the bucket table (to every bucket on its home link,
 no holds) and the link states (every link live unless its ``linkN_up`` is low or its forced-failure bit is set, in
