@@ -268,9 +268,8 @@ Hand-off views
 
 ``make handoff RUN=name`` writes the views below for both levels from their final databases into build/handoff, with a
 manifest (MANIFEST.tsv) that lists every file with its commit, run, corner and mode and marks the estimates. It
-stops when a final database is missing and never builds one. The top with the stations has no final database yet,
-since it has only been placed (run 22), so its views can't be written at this commit. The chip team needs the top's
-views, and the partition's are kept for hierarchical analysis of the top.
+stops when a final database is missing and never builds one. The chip team needs the top's views, and the
+partition's are kept for hierarchical analysis of the top.
 
 =============== ================================================ ==============================================
 View            ``link_slice``                                   ``fagnano``
@@ -283,15 +282,34 @@ Liberty         timing model at SS, TT and FF                    timing model at
 netlist         final gate-level Verilog, with and without       final gate-level Verilog, partitions as
                 supply connections                               instances, with and without supplies
 SPEF            extracted parasitics, the kit's one RC corner    the top's own wires, the kit's one RC corner
-SDC             constraints for ``func`` and ``shift``           constraints for ``func`` and ``shift``
+SDC             ``func`` and ``shift`` at SS, TT and FF          ``func`` and ``shift`` at SS, TT and FF
 =============== ================================================ ==============================================
 
 Both GDS files are streamed from the final DEF, and the kit has no GDS of the SRAMs, so the SRAM cells in them
 are empty and must be filled from the chip's own SRAM layouts. The netlists leave out fill and tap cells. The
 timing models rest on SRAM views of the typical corner alone, and the top's also on the partition's model, so the
-manifest marks them as estimates. The SDC files source a helper that finds the register nearest the mean clock
-arrival in the layout, which the port budgets count from, and the hand-off copies it beside them. The IR maps are
-not part of the hand-off. The latest are the pictures of run 21's top and run 18's partition in runs/.
+manifest marks them as estimates. The IR maps are not part of the hand-off, and the latest pictures of them are in
+runs/.
+
+Each SDC file (sdc/LEVEL_MODE_CORNER.sdc) holds the constraints of one mode at one corner, with every value as a
+number in ps and fF. The port budgets of section Port timing count from the mean clock arrival at our registers,
+which only the layout gives. When the hand-off is written, each mode's constraints are read on the level's final
+database and its SPEF at each corner, as sign-off reads them, and for each clock the register clock pin nearest
+its mean arrival becomes the reference. Its early arrival at that corner is then added to every minimum input
+delay and its late arrival to every maximum one, and both are taken off the output delays in the same way, so each
+delay counts from the clock's edge at the port. A reference that the clock reaches 300 ps late, for example, turns
+a 450 ps budget into a maximum input delay of 750 ps and a maximum output delay of 150 ps. The head of each file
+names the database, mode and corner, and for each clock the reference pin and its two arrivals. The numbers
+therefore differ between corners, and a file must be used with the views of its own corner.
+
+The SDC files source nothing. They need the block's netlist with the hand-off's SPEF, the kit's cell libraries and
+the SRAM views, and at the top the partition's timing model of the same corner, or else the block's own timing
+model of that corner. They set the clocks propagated, which the timing models need as well, because the budgets
+and the models' arcs both include the block's own clock tree. ``make handoff-sdc-check`` reads every SDC file of
+build/handoff in a timer session of its own, started in that folder with a clean environment, while the sign-off
+command, the flow's tools and the repository are hidden. It lists every file that the session opens and fails on
+one outside the hand-off and the kit, on a warning while the file is read, and on any port whose setup or hold
+slack differs by more than 0.01 ps from what the level's own constraints give on the layout.
 
 Open items
 ----------

@@ -9,6 +9,7 @@ HANDOFF_SLICE ?= $(SLICE)
 HANDOFF_TOP ?= $(TOP)
 HANDOFF_LEVELS ?= link_slice fagnano
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 
 handoff_source = $(if $(filter fagnano,$(1)),$(HANDOFF_TOP),$(HANDOFF_SLICE))
 handoff_db = $(call handoff_source,$(1))/6_final.odb
@@ -64,7 +65,9 @@ $(HANDOFF_WORK)/%.gds.stamp: FORCE
 	$(call stamp,flow/handoff_gds.py $(call handoff_layout,$*),klayout $(KLAYOUT_MODULE_VERSION))
 
 $(HANDOFF_WORK)/%.sdc.stamp: FORCE
-	$(call stamp,flow/handoff_sdc.tcl signoff/$*.toml $(call handoff_sdc,$*),tclsh)
+	$(call handoff_need,$(call handoff_db,$*),$(call handoff_builder,$*))
+	$(call stamp,flow/handoff_sdc.tcl $(call handoff_session,$*) $(call handoff_sdc,$*) $(call handoff_db,$*),\
+	  openroad $(OPENROAD_VERSION))
 
 # abstracts and timing models, one corner a session (flow/abstract.tcl)
 $(HANDOFF)/lef/%.lef: $(HANDOFF_WORK)/%.views.stamp
@@ -106,10 +109,50 @@ $(HANDOFF)/gds/%.gds: $(HANDOFF_WORK)/%.gds.stamp
 
 $(HANDOFF)/gds/fagnano.gds: $(HANDOFF)/gds/link_slice.gds
 
-# the constraint files of every mode, as the sign-off configuration names them
+# constraints, one session a mode and corner on the final database and the hand-off's own SPEF; the top reads the
+# partition's model of the same corner
+define handoff_constraints
+$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1).sdc.stamp $(HANDOFF)/spef/$(1).spef \
+  $(if $(filter fagnano,$(1)),$(HANDOFF)/lib/link_slice_$(3).lib)
+	$$(call handoff_run,$(1)_$(2)_$(3)_sdc,$(1),HANDOFF_DB=$$(call handoff_db,$(1)) HANDOFF_MODE=$(2) FLOW_VIEW=$(3) \
+	  HANDOFF_SPEF=$(HANDOFF)/spef/$(1).spef HANDOFF_OUT=$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).sdc \
+	  $$(OPENROAD) -no_splash -exit -threads $$(FLOW_THREADS) flow/handoff_sdc.tcl)
+	@grep -h "FLW-0144" $(HANDOFF_WORK)/logs/$(1)_$(2)_$(3)_sdc.log
+	@mv $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).sdc $$@
+
+$(HANDOFF_WORK)/$(1).sdc.tsv: $(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc
+endef
+$(foreach level,link_slice fagnano,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
+
 $(HANDOFF_WORK)/%.sdc.tsv: $(HANDOFF_WORK)/%.sdc.stamp
-	@tclsh flow/handoff_sdc.tcl signoff/$*.toml $(HANDOFF) $@.part
+	@{ echo "# Written by make (flow/handoff.mk): the SDC files of flow/handoff_sdc.tcl, mode, corner, database"; \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  printf 'sdc/%s\t%s\t%s\t%s\n' $*_$(mode)_$(corner).sdc $(mode) $(corner) $(call handoff_db,$*);)) } > $@.part
 	@mv $@.part $@
+
+# Every SDC of the hand-off read by a timer that sees only the hand-off and the kit (outside CI). The trial breaks
+# three of the partition's: a source line, the helper's arrival put back, and one input delay without the arrival.
+SDC_TRIAL := $(HANDOFF)_trial
+
+.PHONY: handoff-sdc-check handoff-sdc-check-trial
+handoff-sdc-check:
+	tclsh tests/handoff_sdc/check.tcl $(HANDOFF)
+
+handoff-sdc-check-trial:
+	@rm -rf $(SDC_TRIAL) && mkdir -p $(SDC_TRIAL)/work
+	@for folder in verilog spef lib; do ln -s $$(realpath --relative-to=$(SDC_TRIAL) $(HANDOFF))/$$folder $(SDC_TRIAL); done
+	@ln -s $$(realpath --relative-to=$(SDC_TRIAL)/work $(HANDOFF_WORK))/link_slice $(SDC_TRIAL)/work
+	@cp $(HANDOFF_WORK)/link_slice.sdc.tsv $(SDC_TRIAL)/work/
+	@cp -r $(HANDOFF)/sdc $(SDC_TRIAL)/sdc
+	@sed -i '1a source /opt/signoff/sdc.tcl' $(SDC_TRIAL)/sdc/link_slice_func_slow.sdc
+	@sed -i '1a set outside [at_mean_arrival core_clk]' $(SDC_TRIAL)/sdc/link_slice_shift_typical.sdc
+	@sed -i '0,/^set_input_delay [0-9.]* /s//set_input_delay 0.0000 /' $(SDC_TRIAL)/sdc/link_slice_func_fast.sdc
+	@set -o pipefail; if tclsh tests/handoff_sdc/check.tcl $(SDC_TRIAL) | tee $(SDC_TRIAL)/result.txt; then \
+	  echo "the hand-off SDC check passed three broken files"; exit 1; fi
+	@if ! grep -qx "failed: sdc/link_slice_func_slow.sdc, sdc/link_slice_func_fast.sdc, sdc/link_slice_shift_typical.sdc" \
+	  $(SDC_TRIAL)/result.txt; then echo "the hand-off SDC check failed, but not on the three broken files"; exit 1; fi
+	@echo "the hand-off SDC check failed on the three broken files, as it must"
 
 # The power specification's bump map and its picture, from the sign-off configuration's bump sites or, with
 # BUMP_SOURCE=build/fagnano/bumps.tsv, from the power grid stage's own table

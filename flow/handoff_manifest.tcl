@@ -148,8 +148,9 @@ foreach source $sources {
     if {[llength $reasons]} {
       append note "; rests on [join $reasons { and }]"
     }
-    dict set rows $path [list $level "timing model" [format "%s (%s, %.2f V, %.0f C)" $view $corner $voltage \
-      $temperature] "func, scan enable free" [expr {[llength $reasons] ? "yes" : "no"}] $note]
+    dict set corner_names $level $view [format "%s (%s, %.2f V, %.0f C)" $view $corner $voltage $temperature]
+    dict set rows $path [list $level "timing model" [dict get $corner_names $level $view] "func, scan enable free" \
+      [expr {[llength $reasons] ? "yes" : "no"}] $note]
   }
 
   set path verilog/$level.v
@@ -176,25 +177,23 @@ foreach source $sources {
   }
   dict set rows $path [list $level parasitics "RC model 0" - no $note]
 
-  # constraints, from the list that flow/handoff_sdc.tcl wrote
+  # constraints, one file a mode and corner
   foreach line [split [string trim [read_text $out_dir/work/$level.sdc.tsv]] "\n"] {
     if {[string match "#*" $line]} continue
-    lassign [split $line "\t"] path modes origin reader
-    if {$reader eq ""} {
-      error "$out_dir/work/$level.sdc.tsv: unreadable line: $line"
+    lassign [split $line "\t"] path mode view source_db
+    if {$source_db ne $database || ![dict exists $corner_names $level $view]} {
+      error "$out_dir/work/$level.sdc.tsv: unreadable line, or another database than $database: $line"
     }
-    if {[dict exists $rows $path]} {
-      dict set rows $path [lreplace [dict get $rows $path] 0 0 "[lindex [dict get $rows $path] 0],$level"]
-      continue
+    set text [read_text $out_dir/$path]
+    if {[string first "$mode mode at the $view corner" $text] < 0 ||
+        [string first "written by flow/handoff_sdc.tcl from $database" $text] < 0} {
+      fail "$path: its head names another mode, corner or database"
     }
-    set note "named by $reader"
-    if {$reader ne "signoff/$level.toml"} {
-      set note "sourced by $reader as $origin"
+    if {[regexp {(?n)reference_pin|at_mean_arrival|^\s*source\M} $text]} {
+      fail "$path still counts from the layout's clock arrival or sources a file"
     }
-    if {[file pathtype $origin] ne "relative"} {
-      append note "; it counts the port budgets from the layout's mean clock arrival"
-    }
-    dict set rows $path [list $level constraints - $modes no $note]
+    dict set rows $path [list $level constraints [dict get $corner_names $level $view] $mode no \
+      "port budgets resolved at this corner by flow/handoff_sdc.tcl; reads with the netlist and SPEF or the corner's timing model"]
   }
 }
 

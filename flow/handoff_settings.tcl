@@ -18,7 +18,8 @@ if {[info exists slice_master] && [info exists ::env(FLOW_VIEW)] && $::env(FLOW_
 
 # flow/abstract.tcl leaves the driving cell off the level's main clock port only. The top's other clock (axi_clk)
 # would have its driving cell counted into every arc in the same way, so it is left off here, below that filter.
-if {[info exists tree_clocks]} {
+# The hand-off SDC keeps both, as sign-off times them.
+if {[info exists tree_clocks] && [info exists ::env(FLOW_ABSTRACT_DB)]} {
   set handoff_clocks [lsearch -all -inline -not -exact $tree_clocks $clock_port]
   set handoff_clock_drives 0
   rename ::sta::set_driving_cell ::sta::set_driving_cell_clocked

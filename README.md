@@ -116,8 +116,10 @@ top, and `make views-checks-trial` for the partition's timing views.
 
 `make handoff RUN=name` writes the hand-off of both levels from their final databases into build/handoff/: GDS,
 abstract LEF, timing models at the slow, typical and fast corners, netlists with and without supplies, SPEF, the
-SDC of each mode, and MANIFEST.tsv, which lists every file with its commit and run and marks the estimates. It stops
-when a final database is missing and never builds one.
+SDC of each mode at each of those corners with the port budgets as numbers, and MANIFEST.tsv, which lists every file
+with its commit and run and marks the estimates. It stops when a final database is missing and never builds one.
+`make handoff-sdc-check` reads each hand-off SDC in a timer session that sees only the hand-off folder and the kit,
+and `make handoff-sdc-check-trial` shows that check fail on three broken files (both outside CI).
 
 Tools this project needs, all used where they are installed: the `signoff` command (the project's sign-off),
 OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the ASAP7 platform under
