@@ -109,6 +109,21 @@ the specification's estimates before the stations, about 1,560 and 120, which we
 stations the placement of run 23 stitched 2,393 to 2,394 on ``core_clk`` (the specification, section Test). Both
 checks still have to run on the final netlists of both levels with the stations.
 
+Hand-off SDC
+------------
+
+``make handoff-sdc-check`` (``tests/handoff_sdc/``, outside CI, needs root for a private mount namespace and
+``strace``) reads each SDC file of the hand-off in its own ``sta`` session, started in build/handoff with a clean
+environment and with empty folders mounted over the sign-off command's install, the flow's tools and the
+repository. The session reads the hand-off netlist and SPEF, the kit's Liberty files and, at the top, the
+partition's hand-off model of the same corner, then the SDC. It fails on a ``source`` line, the sign-off helper's
+clock arrival or a ``-reference_pin`` left in the text, on any warning while the SPEF or SDC is read, on a file
+opened outside the hand-off folder, the kit and the timer's own runtime, and on any port's or the design's worst
+slack more than 0.01 ps from what the level's own SDC gives on the layout. ``make handoff-sdc-check-trial``
+breaks three of the partition's files (a ``source`` line, ``at_mean_arrival`` put back, a minimum input delay
+without its arrival) and passes only when exactly those three fail. On run 24's partition all six files pass
+(largest slack difference 0.001 ps), and the trial fails as it must; the top's hand-off has not been written.
+
 Timing, clock tree, cells and IR
 --------------------------------
 

@@ -76,4 +76,6 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 67  fagnano      00204e9    global route   -120.5  -2,138   +10.9 / -6.6  0         --     6,855      23_tree_loops_and_clock_leaves
 68  fagnano      58ce7bf    final          -25.5   -57.2    -19.8 / -23.7 --        0      6,855      23_tree_loops_and_clock_leaves
 69  fagnano      58ce7bf    sign-off       -21.1   -43.9    -36.4 / -37.0 --        0      6,855      23_tree_loops_and_clock_leaves
+70  link_slice   f9109ff    sign-off       +19.9   0.0      -- / +1.7     0         0      4,715      24_register_port_reset
+71  fagnano      f36586a    tree           +2.3    0.0      +15.6 / +5.3  --        --     6,806      24_register_port_reset
 === ============ ========== ============== ======= ======== ============= ========= ====== ========== ==============================

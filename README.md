@@ -22,30 +22,40 @@ checks) and `power.rst` (the bump and grid specification: bump map, both levels'
 
 ## Status
 
-Run 23 (runs/23) routed the top with the boundary stations for the first time and signed the partition off
-again. Run 22 had changed the design at both levels: every signal between the centre block and a partition passes
-a register in that partition's station, in both directions (the specification, section Boundary stations), and
-the partition registers its fetch input at the pin. The RTL was frozen at commit 0dfa10d (the specification,
-section Outline at RTL freeze, gives the outline it sets); runs 19, 20 and 22 changed the RTL with the previous
-run's sign-off timing report as the reason, and the ports of the top are unchanged.
+Run 24 (runs/24) corrected the register port's reset: `s_axi_bvalid`, `s_axi_rvalid` and `irq` are now gated
+with the synchronised register-port reset, as the readies were, so a response that is waiting is withdrawn the
+moment `axi_rst_n` falls (the testbench's `resets` run checks it at both phases of `axi_clk`). The build folder was
+empty, so both levels were rebuilt from this commit's files: the partition to GDS and signed off again, the top
+through its tree stage, with its global route stage still running when this commit landed. The top's layout with the corrected RTL has therefore not
+been routed or signed off yet; the top's figures below are run 23's, on the RTL before the correction. Run 22 had
+changed the design at both levels: every signal between the centre block and a partition passes a register in that
+partition's station, in both directions (the specification, section Boundary stations). The RTL was frozen at
+commit 0dfa10d (the specification, section Outline at RTL freeze, gives the outline it sets); runs 19, 20 and 22
+changed the RTL with the previous run's sign-off timing report as the reason, and run 24 with the AMBA AXI rule on
+a slave's valids during reset; the ports of the top are unchanged.
 
 Closed at this commit, each with its run:
 
-- `link_slice`: SIGNOFF PASS, 28 checks, on the partition rebuilt from its tree stage with its leaf buffers moved
-  to the centre of their sinks (setup +19.9 ps at SS, hold +1.7 ps at FF, clock slew at TT 38.6 ps against 60,
-  22.05 mW, IR 0.57% VDD and 0.62% VSS at 1 x, die 16,450 um2), and the project's own checks on it: flat timing
-  in both modes, insertion delay 340.0 ps and skew 54.4 ps at SS, SLVT 1.6%, scan shift through its four chains
-  (runs/23, at 58ce7bf).
+- `link_slice`: SIGNOFF PASS, 28 checks, on the partition rebuilt from synthesis at this commit's files (setup
+  +19.9 ps at SS, hold +1.7 ps at FF, 22.05 mW, the same figures as run 23), and the project's own checks on it:
+  flat timing in both modes, insertion delay 340.0 ps and skew 54.4 ps at SS, SLVT 1.6%, scan shift through its
+  four chains (runs/24).
 - The testbench's targets: accept-or-hold in 8 cycles on every answer, one request a cycle, drain within 150
-  cycles on the worst case (147), coverage (lines 100%, branches 99.6%) and mutants (29 of 30, 18 of 20 control;
-  mutant 94 is now caught by the snoop router's fairness check, runs/23).
-- The top's synthesis with the stations (31,351 cells against 32,000), its die at the outline's goal (759.564 x
-  207.900 um, 157,913 um2), and its global route without overflow and detailed route with no marker (runs/23).
+  cycles on the worst case (147), coverage with no exclusion left on reachable code (lines 100%, branches 99.6%,
+  the drain count's saturation now reached, runs/24) and mutants (29 of 30, 18 of 20 control, runs/24).
+- The register port's valids and `irq` low from the moment `axi_rst_n` falls, checked by the `resets` run, which
+  failed on the RTL before the correction (runs/24).
+- The hand-off SDC: one file a mode and corner with the port budgets as numbers, read by
+  `make handoff-sdc-check` in a timer session that sees only the hand-off folder and the kit; the partition's six
+  pass, with every port slack within 0.001 ps of the layout's (runs/24). The top's are not yet written.
+- The top's synthesis with the stations (31,388 cells against 32,000), its die at the outline (759.56 x 207.90 um,
+  157,913 um2, at run 24's floorplan), and run 23's global route without overflow and detailed route with no marker.
 - The protocol and tracker models pass (`make model` at 43367ca).
 
 Open at this commit, each with its figure in signoff/pending or runs/:
 
-- `fagnano` is not signed off. Run 23's routed top after its ECO: SIGNOFF FAIL, 23 checks passing (DRC, LVS, IR, grid, routing, equivalence, gate simulation, power 132.25 mW among them); slack open (setup -21.1 ps at SS on 3 endpoints, hold -37.0 ps at FF on 861, the partitions' outputs into their stations), electrical open (12 pins, worst 0.498 ns), clock slew at TT open (88 pins, worst 165.7 ps at the axi_clk reset synchroniser); rtl and crossings failed on two configuration faults that were corrected after the run and pass with `--only` at this commit; the die is 0.4 um2 over the outline's goal (pending row). Every check was run once on this database (runs/23).
+- `fagnano` is not signed off, and its layout with the register port's correction is not yet routed (run 24
+  reached its tree stage, runs/24). Run 23's routed top after its ECO, on the RTL before the correction: SIGNOFF FAIL, 23 checks passing (DRC, LVS, IR, grid, routing, equivalence, gate simulation, power 132.25 mW among them); slack open (setup -21.1 ps at SS on 3 endpoints, hold -37.0 ps at FF on 861, the partitions' outputs into their stations), electrical open (12 pins, worst 0.498 ns), clock slew at TT open (88 pins, worst 165.7 ps at the axi_clk reset synchroniser); rtl and crossings failed on two configuration faults that were corrected after the run and passed with `--only`; the die was 0.4 um2 over the outline's goal, which run 24's floorplan meets (pending row until the top is signed off). Every check was run once on this database (runs/23).
 - Top setup at SS: -25.5 ps after the final stage (flow), -18.9 ps flat; the worst paths are a drain entry
   collect in the reissue crossbar (120 ps of clock skew between two register tree branches at global route) and
   the AXI4-Lite read data (the register file was placed in the band's middle, 350 um from its pins).
@@ -69,10 +79,14 @@ Open at this commit, each with its figure in signoff/pending or runs/:
 - OpenROAD, reading the top's SPEF back onto its database, does not find the clock nets that the tree added
   inside u_reissue_queue (their names carry the hierarchy twice), so the flow's own clock report gives the queue
   SRAMs without their wires; the flat check reads the same SPEF with the final netlist.
-- The cell counts are above the plan: 24,972 a partition at two tracker ways against 22,000, and 31,351 in the
+- The cell counts are above the plan: 24,972 a partition at two tracker ways against 22,000, and 31,388 in the
   top's own logic with the stations against 16,000 (ceiling 32,000).
-- The top's build folder at this commit is not consistent with make's stamps: its stages up to detailed route ran
-  on the partition's views before the leaf move, and a plain make rebuilds the top from synthesis (runs/23).
+- Run 24's top stages from the tree on read the views of the placed partition with its latency added (the views of
+  the partition's tree database gave its flops 278.3 to 372.5 ps at SS against 296.1 to 347.8 ps in its own tree
+  report, so they were not used); its ECO, final stage and sign-off are to read the routed partition's views
+  (`make SLICE_VIEWS_FROM=6_final`), which this commit's build folder holds (runs/24).
+- The global route stage's hold repair with the 35 ps margin on the registers behind the partitions took about two
+  hours and a half on the top for 142 hold buffers (3,527 endpoints below the margins, runs/24).
 
 ## Targets and measured results
 
@@ -80,7 +94,7 @@ Figures name the commit and the run that made them. Run records are in runs/.
 
 | Target (the requirements) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, slack >= 0 | partition met: sign-off +19.9 ps setup at SS, +1.7 ps hold at FF (run 23). Top fails: run 23 routed and ECO, with the stations, final stage -25.5 ps setup at SS (total -57.2 ps), hold -19.8 ps at SS and -23.7 ps at FF (677 endpoints, partitions into their stations); flat -18.9 ps setup at SS, hold -56.9 ps at SS and -47.9 ps at FF; sign-off -21.1 ps setup at SS on 3 endpoints, -37.0 ps hold at FF on 861. Before the stations, run 21: sign-off -113.0 ps setup at SS, -4.6 ps hold at FF | 58ce7bf, signoff run of link_slice (runs/23); top built at cc9a5d1 to 00204e9, ECO and final at 58ce7bf, signoff run and make flat-timing (runs/23) |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, slack >= 0 | partition met: sign-off +19.9 ps setup at SS, +1.7 ps hold at FF (runs 23 and 24). Top fails: run 23 routed and ECO, with the stations, final stage -25.5 ps setup at SS (total -57.2 ps), hold -19.8 ps at SS and -23.7 ps at FF (677 endpoints, partitions into their stations); flat -18.9 ps setup at SS, hold -56.9 ps at SS and -47.9 ps at FF; sign-off -21.1 ps setup at SS on 3 endpoints, -37.0 ps hold at FF on 861. Before the stations, run 21: sign-off -113.0 ps setup at SS, -4.6 ps hold at FF | f9109ff, signoff run of link_slice (runs/24); top built at cc9a5d1 to 00204e9, ECO and final at 58ce7bf, signoff run and make flat-timing (runs/23) |
 | AXI4-Lite clock | 500 MHz | run 23's routed top: met at sign-off, the 3 setup misses at SS are link port paths (the read data was -58.4 ps at global route, the register file placed in the band's middle, and the ECO closed it) | 58ce7bf, signoff run of fagnano (runs/23) |
 | Scan shift | 100 MHz | partition: 4 chains of 1,532 and 1,533 flops intact on run 23's final netlist, shift timing met at SS and FF (hold +8.2 and +1.9 ps); top: not run on run 23 (run 21, before the stations: 20 chains intact, shift hold -12.1 ps at FF flat) | 58ce7bf, make scan-shift-slice, flat-timing-slice (runs/23); be7865b (runs/21) |
 | Accept-or-hold latency | at most 9 cycles | 8 cycles, asserted on every answer in every bench run | b61a5f5, signoff bench (runs/22) |
@@ -94,10 +108,10 @@ Figures name the commit and the run that made them. Run records are in runs/.
 | Channels between partitions | at most 12 um | 11.99 um; die 759.56 x 207.90 um with a 111.24 um band | d4f70f6, top floorplan (runs/11) |
 | Routing layers | partition M6, top M7, M8-M9 power | partition routed to M6 and top to M7, each with no marker and no antenna violation (the top again in run 16, on its denser grid) | f5a7045, runs/07; 4f4a0c7, runs/14; 155f431, runs/16 |
 | Static IR drop at 1.25 x workload power | at most 3% per rail (0.8% of it in a partition at 1 x) | partition 0.41% VDD, 0.61% VSS at 1.25 x (26.87 mW), pictures runs/link_slice_ir_vdd.png and _vss.png (run 18's database, the same in run 21); top 1.79% VDD, 2.26% VSS at 1.25 x (149.12 mW) with the partition's drop added on run 21's routed top, pictures runs/fagnano_ir_vdd.png and _vss.png; sign-off ir passes at 1 x at both levels (runs 18 to 21) | c6d2d07, make ir-scaled (runs/19); be7865b, make signoff: ir-scaled and signoff run of both levels (runs/21) |
-| Cells, partition / top's own | about 22,000 / 16,000 | 24,972 / 31,351 after synthesis with the stations (top's own 25,632 at eb0afa0 before them) | 0dfa10d; 6ba0e40 (runs/22) |
-| Coverage of the RTL | 90% lines and branches | lines 100%, branches 99.6% at the top; passes at both levels in CI | b61a5f5, signoff coverage (runs/22) |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (survivors 23, 98, 105; none changes a port from the all-ones start, runs/23) | e00b4c0, signoff mutants (runs/23) |
-| Sign-off | SIGNOFF PASS at every level | link_slice: SIGNOFF PASS, 28 checks (run 23). fagnano: SIGNOFF FAIL on run 23's routed top with the stations, 23 checks pass; slack, electrical and clock slew at TT open under their pending rows; rtl and crossings failed on configuration faults, corrected and passing with --only; die_area_um2 157,913.4 against 157,913 (pending row). Before the stations, run 21: SIGNOFF OPEN | 58ce7bf, signoff run of both levels with --record (runs/23) |
+| Cells, partition / top's own | about 22,000 / 16,000 | 24,972 / 31,388 after synthesis with the stations (top's own 25,632 at eb0afa0 before them) | f9109ff, signoff run of link_slice and top synthesis (runs/24) |
+| Coverage of the RTL | 90% lines and branches | lines 100% (1,332), branches 99.6% (531 of 533) at the top with only the two unused state codes excluded; passes at both levels in CI | f36586a, signoff coverage in .ci/run on a clean clone (runs/24) |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (survivors 23, 98, 105; none changes a port from the all-ones start, runs/23) | f36586a, signoff mutants in .ci/run on a clean clone (runs/24) |
+| Sign-off | SIGNOFF PASS at every level | link_slice: SIGNOFF PASS, 28 checks (run 24, rebuilt from synthesis; run 23 the same). fagnano: not signed off on run 24's RTL (routed top not yet built); SIGNOFF FAIL on run 23's routed top with the stations, 23 checks pass; slack, electrical and clock slew at TT open under their pending rows; rtl and crossings failed on configuration faults, corrected and passing with --only; die_area_um2 157,913.4 against 157,913 (pending row). Before the stations, run 21: SIGNOFF OPEN | f9109ff, signoff run of link_slice with --record (runs/24); 58ce7bf, signoff run of fagnano (runs/23) |
 
 ## Building and testing
 
