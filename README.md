@@ -8,9 +8,9 @@ ASAP7 at 1.0 GHz: the top level `fagnano` with one partition `link_slice` placed
 
 ![Routed top fagnano: the four partitions above the band, the centre block in the band's middle, the queue SRAMs at its east end](runs/fagnano_route.png)
 
-The routed top of run 21 after its ECO (runs/21), copied from build/fagnano/route.png (make top-final), supply
-nets and fill not drawn. The routed partition of run 18 is in runs/link_slice_route.png (make slice-final draws
-both with flow/layout_picture.tcl). The placed top is in runs/fagnano_place.png (runs/22). The IR pictures
+The routed top of run 23 after its ECO (runs/23), on the RTL before run 24's register port correction, copied
+from build/fagnano/route.png (make top-final), supply nets and fill not drawn. The routed partition of runs 23 and
+24 is in runs/link_slice_route.png (make slice-final draws both with flow/layout_picture.tcl). The placed top is in runs/fagnano_place.png (runs/22). The IR pictures
 runs/fagnano_ir_vdd.png and runs/fagnano_ir_vss.png are the project's IR check at 1.25 x the workload's power on
 run 21's routed top (runs/21), and runs/link_slice_ir_vdd.png and _vss.png the same check on run 18's partition
 (runs/19), which run 21 rebuilt with the same figures.
