@@ -212,7 +212,7 @@ module fagnano_link_agent #(
       if ((up || snoop_now) && !pause && rx_credits > 0) begin
         int pick;
         pick = -1;
-        if (up) foreach (cpl_time[k]) if (pick < 0 && cpl_time[k] <= now + 1) pick = k;
+        if (up) for (int k = 0; k < cpl_time.size() && pick < 0; k++) if (cpl_time[k] <= now + 1) pick = k;
         if (pick >= 0) begin
           nx_rx_valid = 1;
           nx_rx_hdr = cpl_hdr[pick];

@@ -121,6 +121,7 @@ package fagnano_ref_pkg;
     int bconds[256][$];
     longint chg_end[256];
     int chg_count;
+    longint settle_scan;
     // Buckets left on the link they name until a later move, because their move into a failed link was dropped or
     // because they still have a failure hold, with the links they may be steered to until then
     bit stays[256];
@@ -282,6 +283,7 @@ package fagnano_ref_pkg;
       open_moves.delete();
       dropped_accepts = 0;
       chg_count = 0;
+      settle_scan = 0;
       wb_second_due = 0;
       steered_flits = 0;
       first_flits = 0;
@@ -351,11 +353,17 @@ package fagnano_ref_pkg;
         int cid;
         cid = new_cond(COND_FAIL, n);
         cond_lb[cid] = now;
-        cond_settle[cid] = now + SLACK;
+        settle_from(cid, now + SLACK);
         fail_cond[n] = cid;
         table_event(n, 1'b0);
       end
       for (int b = 0; b < 256; b++) if (chg[b]) hold_from[b] = now + 64'd1000000000;
+    endfunction
+
+    // the buckets of a condition may settle from the given cycle on
+    function void settle_from(int cid, longint at);
+      cond_settle[cid] = at;
+      if (at < settle_scan) settle_scan = at;
     endfunction
 
     // conditions a bucket waits for before release
@@ -426,6 +434,7 @@ package fagnano_ref_pkg;
       later_count = 0;
       // a move that starts while another one runs may wait for it, so its hold can begin late
       deferred = failed < 0 && move_running();
+      settle_scan = now;
       for (int b = 0; b < 256; b++) begin
         entry = table_entry(b);
 
@@ -584,16 +593,15 @@ package fagnano_ref_pkg;
     endfunction
 
     function void behind(int cid, int ahead);
-      foreach (cond_after[cid][k]) if (cond_after[cid][k] == ahead) return;
-      cond_after[cid].push_back(ahead);
+      int found[$];
+      found = cond_after[cid].find_first_index(c) with (c == ahead);
+      if (found.size() == 0) cond_after[cid].push_back(ahead);
     endfunction
 
     function bit behind_open_move(int cid);
-      foreach (cond_after[cid][k]) begin
-        int c;
-        c = cond_after[cid][k];
-        if (cond_settle[c] < 0 || cond_settle[c] > now) return 1;
-      end
+      int after[$];
+      after = cond_after[cid];
+      foreach (after[k]) if (cond_settle[after[k]] < 0 || cond_settle[after[k]] > now) return 1;
       return 0;
     endfunction
 
@@ -737,7 +745,7 @@ package fagnano_ref_pkg;
       tx_second_due[n] = 0;
       if (fail_cond[n] >= 0) begin
         cond_lb[fail_cond[n]] = now;
-        if (reissue_pending[n] == 0) cond_settle[fail_cond[n]] = now + SLACK;
+        if (reissue_pending[n] == 0) settle_from(fail_cond[n], now + SLACK);
       end
     endfunction
 
@@ -1119,7 +1127,7 @@ package fagnano_ref_pkg;
       if (reqs[id].reissue_due) begin
         reissue_pending[from]--;
         if (reissue_pending[from] == 0 && st[from] == FAILED && fail_cond[from] >= 0 && cond_settle[fail_cond[from]] < 0)
-          cond_settle[fail_cond[from]] = now + SLACK;
+          settle_from(fail_cond[from], now + SLACK);
       end
       last_reissue_time[from] = now;
       if (reqs[id].counted_link >= 0) count_line(reqs[id].counted_link, id, -1);
@@ -1289,59 +1297,78 @@ package fagnano_ref_pkg;
       for (int k = 0; k < open_moves.size(); k++) begin
         int cid;
         cid = open_moves[k];
-        // members retire in any order, by completion or by a drain; the completion to the home agent bounds it
+        // Members retire in any order, by completion or by a drain, and the completion to the home agent bounds it.
+        // Each request is copied once, since every field read of the associative array is a search of its own.
         begin
           bit retired_all;
           bit returned_all;
+          longint last;
+          longint waiting[$];
+          longint kept[$];
           retired_all = 1;
           returned_all = 1;
-          for (int j = 0; j < cond_members[cid].size(); j++) begin
-            longint id;
+          last = cond_last[cid];
+          waiting = cond_members[cid];
+          foreach (waiting[j]) begin
+            req_t r;
             int link;
             bit drained;
-            id = cond_members[cid][j];
-            link = reqs[id].sent ? reqs[id].link : -1;
-            for (int n = 0; n < 4; n++) if (!reqs[id].sent && reqs[id].allowed == (4'b0001 << n)) link = n;
+            r = reqs[waiting[j]];
+            link = r.sent ? r.link : -1;
+            for (int n = 0; n < 4; n++) if (!r.sent && r.allowed == (4'b0001 << n)) link = n;
             // the walker of a failing link may clear a line at any time after the failure
-            drained = reqs[id].reissue_due || reqs[id].maybe_reissue || (link >= 0 && st[link] != LIVE);
-            if (reqs[id].delivered && reqs[id].delivered_time > cond_last[cid]) cond_last[cid] = reqs[id].delivered_time;
-            if (reqs[id].done || drained) begin
-              cond_members[cid].delete(j);
-              j--;
-            end else begin
+            drained = r.reissue_due || r.maybe_reissue || (link >= 0 && st[link] != LIVE);
+            if (r.delivered && r.delivered_time > last) last = r.delivered_time;
+            if (!r.done && !drained) begin
+              kept.push_back(waiting[j]);
               returned_all = 0;
-              if (!reqs[id].delivered) retired_all = 0;
+              if (!r.delivered) retired_all = 0;
             end
           end
-          if (retired_all && cond_lb[cid] < 0) cond_lb[cid] = cond_last[cid] + 1;
-          for (int j = 0; j < cond_extra[cid].size(); j++) begin
-            longint id;
-            id = cond_extra[cid][j];
-            if (reqs[id].done || reqs[id].reissue_due || reqs[id].maybe_reissue) begin
-              cond_extra[cid].delete(j);
-              j--;
-            end else returned_all = 0;
+          cond_members[cid] = kept;
+          cond_last[cid] = last;
+          if (retired_all && cond_lb[cid] < 0) cond_lb[cid] = last + 1;
+          waiting = cond_extra[cid];
+          kept.delete();
+          foreach (waiting[j]) begin
+            req_t r;
+            r = reqs[waiting[j]];
+            if (!r.done && !r.reissue_due && !r.maybe_reissue) begin
+              kept.push_back(waiting[j]);
+              returned_all = 0;
+            end
           end
-          if (now < cond_start[cid] + SETTLE + LATENCY + 8) returned_all = 0;
-          if (behind_open_move(cid)) returned_all = 0;
+          cond_extra[cid] = kept;
+          if (returned_all && now < cond_start[cid] + SETTLE + LATENCY + 8) returned_all = 0;
+          if (returned_all && behind_open_move(cid)) returned_all = 0;
           // the epoch also waits for the snoops taken before it
-          for (int n = 0; n < 4; n++) foreach (snoops[n][j]) if (snoops[n][j].sent <= cond_start[cid]) returned_all = 0;
+          if (returned_all)
+            for (int n = 0; n < 4; n++) foreach (snoops[n][j]) if (snoops[n][j].sent <= cond_start[cid]) returned_all = 0;
           if (returned_all) begin
-            cond_settle[cid] = now + SLACK;
+            settle_from(cid, now + SLACK);
             open_moves.delete(k);
             k--;
           end
         end
       end
-      if (chg_count != 0) begin
+      // held buckets are scanned only from the cycle in which one of them may settle
+      if (chg_count != 0 && now >= settle_scan) begin
+        settle_scan = 64'h7fff_ffff_ffff_ffff;
         for (int b = 0; b < 256; b++) if (chg[b]) begin
           bit settled;
+          bit open;
+          longint last;
           settled = 1;
+          open = 0;
+          last = 0;
           foreach (bconds[b][k]) begin
-            int cid;
-            cid = bconds[b][k];
-            if (cond_settle[cid] < 0 || cond_settle[cid] > now) settled = 0;
+            longint at;
+            at = cond_settle[bconds[b][k]];
+            if (at < 0 || at > now) settled = 0;
+            if (at < 0) open = 1;
+            else if (at > last) last = at;
           end
+          if (!settled && !open && last < settle_scan) settle_scan = last;
           if (settled) begin
             chg[b] = 0;
             chg_count--;
@@ -1439,9 +1466,9 @@ package fagnano_ref_pkg;
       int count;
       count = 0;
       foreach (line_req[l]) begin
-        longint id;
-        id = line_req[l];
-        if (!reqs[id].done && reqs[id].sent && reqs[id].link == n && !reqs[id].reissue_due && !reqs[id].maybe_reissue) count++;
+        req_t r;
+        r = reqs[line_req[l]];
+        if (!r.done && r.sent && r.link == n && !r.reissue_due && !r.maybe_reissue) count++;
       end
       return count;
     endfunction

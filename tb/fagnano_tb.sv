@@ -284,7 +284,7 @@ module fagnano_tb;
     m = new(seed);
   end
 
-  // inputs change 0.2 of a period after the rising edge, outputs are sampled at 0.8
+  // inputs change 0.2 of a period after the rising edge, and outputs are sampled at the falling edge to save a time step
   initial begin
     forever begin
       @(posedge core_clk);
@@ -298,7 +298,7 @@ module fagnano_tb;
       if (axi_clk) u_axi.drive();
       core_rst_n = !core_rst_req;
       axi_rst_n = !axi_rst_req;
-      #(period_ns * 0.6);
+      #(period_ns * 0.3);
       sample_cycle();
     end
   end
