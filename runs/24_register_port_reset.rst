@@ -93,8 +93,9 @@ stage: they put the partition's flops at 278.3 to 372.5 ps at SS from its pin (i
 of skew and -19.1 ps of hold at FF, and that tree was not kept.
 
 The global route stage had no overflow. Its hold repair held 1,486 registers behind the partitions to 35 ps more
-(FLW-0138), which found 3,527 endpoints under their margins and took about two and a half hours and inserted 142 hold
-buffers::
+(FLW-0138), which found 3,527 endpoints under their margins and took about two and a half hours. RSZ-0032 below
+counts only the buffers after the repair table's count started again from 0 at 8,054, so the repair inserted
+several thousand buffers (run 25)::
 
     [INFO FLW-0075] global route overflow: 0
     [INFO FLW-0064] 5_global_route: SS setup -261.1/-18279.9 ps, hold -49.7/-789.2 ps; FF setup 88.0/0.0 ps, hold -42.8/-3136.8 ps

@@ -78,4 +78,5 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 69  fagnano      58ce7bf    sign-off       -21.1   -43.9    -36.4 / -37.0 --        0      6,855      23_tree_loops_and_clock_leaves
 70  link_slice   f9109ff    sign-off       +19.9   0.0      -- / +1.7     0         0      4,715      24_register_port_reset
 71  fagnano      f36586a    tree           +2.3    0.0      +15.6 / +5.3  --        --     6,806      24_register_port_reset
+72  fagnano      f36586a    grt unrepaired -261.1  -18,280  -49.7 / -42.8 0         --     6,826      25_top_hold_repair_and_bench_time
 === ============ ========== ============== ======= ======== ============= ========= ====== ========== ==============================

@@ -24,10 +24,13 @@ checks) and `power.rst` (the bump and grid specification: bump map, both levels'
 
 Run 24 (runs/24) corrected the register port's reset: `s_axi_bvalid`, `s_axi_rvalid` and `irq` are now gated
 with the synchronised register-port reset, as the readies were, so a response that is waiting is withdrawn the
-moment `axi_rst_n` falls (the testbench's `resets` run checks it at both phases of `axi_clk`). The build folder was
-empty, so both levels were rebuilt from this commit's files: the partition to GDS and signed off again, the top
-through its tree stage, with its global route stage still running when this commit landed. The top's layout with the corrected RTL has therefore not
-been routed or signed off yet; the top's figures below are run 23's, on the RTL before the correction. Run 22 had
+moment `axi_rst_n` falls (the testbench's `resets` run checks it at both phases of `axi_clk`). Both levels were
+rebuilt from those files: the partition to GDS and signed off again, the top through its tree stage. Run 25
+(runs/25) ran the top's global route stage again from that tree database. Its hold repair, with the 35 ps margin on
+the stations' registers behind the partitions, inserted several thousand buffers and moved the cells enough that
+the stage's last incremental global route had not ended when this commit landed. The top's layout with the
+corrected RTL has therefore not been routed or signed off yet, and the top's figures below are run 23's, on the RTL
+before the correction. Run 22 had
 changed the design at both levels: every signal between the centre block and a partition passes a register in that
 partition's station, in both directions (the specification, section Boundary stations). The RTL was frozen at
 commit 0dfa10d (the specification, section Outline at RTL freeze, gives the outline it sets); runs 19, 20 and 22
@@ -42,12 +45,15 @@ Closed at this commit, each with its run:
   four chains (runs/24).
 - The testbench's targets: accept-or-hold in 8 cycles on every answer, one request a cycle, drain within 150
   cycles on the worst case (147), coverage with no exclusion left on reachable code (lines 100%, branches 99.6%,
-  the drain count's saturation now reached, runs/24) and mutants (29 of 30, 18 of 20 control, runs/24).
+  the drain count's saturation now reached, runs/24) and mutants (29 of 30, 18 of 20 control, runs/24, and again
+  in CI at 3bff142). The twelve runs take 23.3 s together on this machine (27.7 s before 3bff142, runs/25), under
+  the 40 s that the sign-off command advises.
 - The register port's valids and `irq` low from the moment `axi_rst_n` falls, checked by the `resets` run, which
   failed on the RTL before the correction (runs/24).
 - The hand-off SDC: one file a mode and corner with the port budgets as numbers, read by
   `make handoff-sdc-check` in a timer session that sees only the hand-off folder and the kit; the partition's six
-  pass, with every port slack within 0.001 ps of the layout's (runs/24). The top's are not yet written.
+  pass, with every port slack within 0.001 ps of the layout's (runs/24, and again on the hand-off written in
+  runs/25). The top's are not yet written.
 - The top's synthesis with the stations (31,388 cells against 32,000), its die at the outline (759.56 x 207.90 um,
   157,913 um2, at run 24's floorplan), and run 23's global route without overflow and detailed route with no marker.
 - The protocol and tracker models pass (`make model` at 43367ca).
@@ -55,7 +61,7 @@ Closed at this commit, each with its run:
 Open at this commit, each with its figure in signoff/pending or runs/:
 
 - `fagnano` is not signed off, and its layout with the register port's correction is not yet routed (run 24
-  reached its tree stage, runs/24). Run 23's routed top after its ECO, on the RTL before the correction: SIGNOFF FAIL, 23 checks passing (DRC, LVS, IR, grid, routing, equivalence, gate simulation, power 132.25 mW among them); slack open (setup -21.1 ps at SS on 3 endpoints, hold -37.0 ps at FF on 861, the partitions' outputs into their stations), electrical open (12 pins, worst 0.498 ns), clock slew at TT open (88 pins, worst 165.7 ps at the axi_clk reset synchroniser); rtl and crossings failed on two configuration faults that were corrected after the run and passed with `--only`; the die was 0.4 um2 over the outline's goal, which run 24's floorplan meets (pending row until the top is signed off). Every check was run once on this database (runs/23).
+  reached its tree stage, run 25 the end of its global route stage's repairs, runs/24 and runs/25). Run 23's routed top after its ECO, on the RTL before the correction: SIGNOFF FAIL, 23 checks passing (DRC, LVS, IR, grid, routing, equivalence, gate simulation, power 132.25 mW among them); slack open (setup -21.1 ps at SS on 3 endpoints, hold -37.0 ps at FF on 861, the partitions' outputs into their stations), electrical open (12 pins, worst 0.498 ns), clock slew at TT open (88 pins, worst 165.7 ps at the axi_clk reset synchroniser); rtl and crossings failed on two configuration faults that were corrected after the run and passed with `--only`; the die was 0.4 um2 over the outline's goal, which run 24's floorplan meets (pending row until the top is signed off). Every check was run once on this database (runs/23).
 - Top setup at SS: -25.5 ps after the final stage (flow), -18.9 ps flat; the worst paths are a drain entry
   collect in the reissue crossbar (120 ps of clock skew between two register tree branches at global route) and
   the AXI4-Lite read data (the register file was placed in the band's middle, 350 um from its pins).
@@ -85,8 +91,13 @@ Open at this commit, each with its figure in signoff/pending or runs/:
   the partition's tree database gave its flops 278.3 to 372.5 ps at SS against 296.1 to 347.8 ps in its own tree
   report, so they were not used); its ECO, final stage and sign-off are to read the routed partition's views
   (`make SLICE_VIEWS_FROM=6_final`), which this commit's build folder holds (runs/24).
-- The global route stage's hold repair with the 35 ps margin on the registers behind the partitions took about two
-  hours and a half on the top for 142 hold buffers (3,527 endpoints below the margins, runs/24).
+- The global route stage's hold repair with the 35 ps margin on the registers behind the partitions takes about two
+  hours and a half on the top and inserts several thousand buffers (3,527 endpoints below the margins; RSZ-0032's
+  142 counts only those after the repair table's count restarted), and its legalisation lengthens the wires by 6%
+  (runs/25). A timing of the stations on copies of the tree database puts the loss in the drift between the
+  partitions' clock branch and the register tree from the tree stage on (the partitions' pins 16 to 18 ps earlier
+  at FF on global-route wires, the station leaves 10 to 27 ps later): clocking the capture registers 10 to 38 ps
+  earlier by station is the proposed change, and it is not built (runs/25).
 
 ## Targets and measured results
 
