@@ -31,8 +31,8 @@ then started again from 2, and RSZ-0032 reports the 142 of that last stretch: th
 buffers, not 142 as run 24 read it. The exact number is not known until the stage writes its database. The
 legalisation after the repairs moved the cells 1.4 um on average and lengthened the wires by 6% (HPWL 1,144,274 to
 1,216,615 um). The last incremental global route, which has to route again every net that moved, then ran on one
-thread in the maze router (seen with a debugger's backtrace at 03:50 and 04:08) and had not ended when this record
-was written, so the stage's repaired figures, the detailed route, the ECO, the final stage, the sign-off of the top
+thread in the maze router (seen with a debugger's backtrace at 03:50 and 04:08) and was still running at 05:05 UTC,
+more than two hours after the repairs ended, when the session's run was stopped for landing, so the stage's repaired figures, the detailed route, the ECO, the final stage, the sign-off of the top
 and its hand-off were not run.
 
 The stations' hold on a copy of the tree database
