@@ -1134,6 +1134,18 @@ against the partitions there, since the routed wires moved the two apart in oppo
 the partitions' clock pins keeps a free track on each side of its wires, so that its neighbours add no
 capacitance that global routing can't see.
 
+The stations' registers that capture the partitions' outputs (479 a station) are then clocked earlier
+(``flow/top_station_clock.tcl``). From the tree stage on the partitions' clock branch and the register tree part at
+the port and drift apart, the partitions' pins earlier and the station leaves later, and the routed wires take
+about 30 ps more of those registers' hold than global route parasitics show (runs 23 and 25). For each tree
+buffer that drives a leaf with capture registers, a copy of that buffer and of each such leaf takes the registers,
+and the copies of a station hang on a strong buffer of their own fed from an ancestor higher in the register
+tree, chosen for a target advance at FF by station (30, 50, 45 and 45 ps). On run 26's global route wires the
+capture registers' worst hold at FF went from 15.7, -17.3, 4.1 and 3.8 ps to 47.0, 71.2, 11.1 and 40.7 ps; the
+cost was the hold of the scan shift paths from them into their chains' next registers (about 3,600 hold buffers)
+and a later register tree, since the strong buffers of the eastern stations hang on the tree's first chain. The
+step is not yet in a form that meets both setup and hold (runs/26).
+
 Timing ECO
 ----------
 

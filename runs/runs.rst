@@ -79,4 +79,5 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 70  link_slice   f9109ff    sign-off       +19.9   0.0      -- / +1.7     0         0      4,715      24_register_port_reset
 71  fagnano      f36586a    tree           +2.3    0.0      +15.6 / +5.3  --        --     6,806      24_register_port_reset
 72  fagnano      f36586a    grt unrepaired -261.1  -18,280  -49.7 / -42.8 0         --     6,826      25_top_hold_repair_and_bench_time
+73  fagnano      40dbf5b    global route   -189.9  -1,688   +19.4 / +4.1  0         --     7,445      26_station_capture_clock
 === ============ ========== ============== ======= ======== ============= ========= ====== ========== ==============================

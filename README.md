@@ -26,11 +26,14 @@ Run 24 (runs/24) corrected the register port's reset: `s_axi_bvalid`, `s_axi_rva
 with the synchronised register-port reset, as the readies were, so a response that is waiting is withdrawn the
 moment `axi_rst_n` falls (the testbench's `resets` run checks it at both phases of `axi_clk`). Both levels were
 rebuilt from those files: the partition to GDS and signed off again, the top through its tree stage. Run 25
-(runs/25) ran the top's global route stage again from that tree database. Its hold repair, with the 35 ps margin on
-the stations' registers behind the partitions, inserted several thousand buffers and moved the cells enough that
-the stage's last incremental global route had not ended when this commit landed. The top's layout with the
-corrected RTL has therefore not been routed or signed off yet, and the top's figures below are run 23's, on the RTL
-before the correction. Run 22 had
+(runs/25) ran the top's global route stage again from that tree database; its hold repair, with the 35 ps margin
+on the stations' registers behind the partitions, inserted several thousand buffers and had not ended at landing.
+Run 26 (runs/26) clocks those registers earlier at the global route stage instead (commit 40dbf5b,
+`flow/top_station_clock.tcl`): the stage then ended in 1 h 37 min, with 174 registers under the margin instead of
+1,362, but the scan shift paths that the earlier registers launch took 3,592 hold buffers, the register tree came
+later, and setup on global-route wires fell to -189.9 ps at SS. That database went on to detailed route, which was
+still running when this commit landed. The top's layout with the corrected RTL has therefore not been signed off
+yet, and the top's figures below are run 23's, on the RTL before the correction. Run 22 had
 changed the design at both levels: every signal between the centre block and a partition passes a register in that
 partition's station, in both directions (the specification, section Boundary stations). The RTL was frozen at
 commit 0dfa10d (the specification, section Outline at RTL freeze, gives the outline it sets); runs 19, 20 and 22
@@ -60,8 +63,9 @@ Closed at this commit, each with its run:
 
 Open at this commit, each with its figure in signoff/pending or runs/:
 
-- `fagnano` is not signed off, and its layout with the register port's correction is not yet routed (run 24
-  reached its tree stage, run 25 the end of its global route stage's repairs, runs/24 and runs/25). Run 23's routed top after its ECO, on the RTL before the correction: SIGNOFF FAIL, 23 checks passing (DRC, LVS, IR, grid, routing, equivalence, gate simulation, power 132.25 mW among them); slack open (setup -21.1 ps at SS on 3 endpoints, hold -37.0 ps at FF on 861, the partitions' outputs into their stations), electrical open (12 pins, worst 0.498 ns), clock slew at TT open (88 pins, worst 165.7 ps at the axi_clk reset synchroniser); rtl and crossings failed on two configuration faults that were corrected after the run and passed with `--only`; the die was 0.4 um2 over the outline's goal, which run 24's floorplan meets (pending row until the top is signed off). Every check was run once on this database (runs/23).
+- `fagnano` is not signed off, and its layout with the register port's correction is not yet signed off (run 24
+  reached its tree stage, run 25 the end of its global route stage's repairs, run 26 its detailed route, runs/24 to
+  runs/26). Run 23's routed top after its ECO, on the RTL before the correction: SIGNOFF FAIL, 23 checks passing (DRC, LVS, IR, grid, routing, equivalence, gate simulation, power 132.25 mW among them); slack open (setup -21.1 ps at SS on 3 endpoints, hold -37.0 ps at FF on 861, the partitions' outputs into their stations), electrical open (12 pins, worst 0.498 ns), clock slew at TT open (88 pins, worst 165.7 ps at the axi_clk reset synchroniser); rtl and crossings failed on two configuration faults that were corrected after the run and passed with `--only`; the die was 0.4 um2 over the outline's goal, which run 24's floorplan meets (pending row until the top is signed off). Every check was run once on this database (runs/23).
 - Top setup at SS: -25.5 ps after the final stage (flow), -18.9 ps flat; the worst paths are a drain entry
   collect in the reissue crossbar (120 ps of clock skew between two register tree branches at global route) and
   the AXI4-Lite read data (the register file was placed in the band's middle, 350 um from its pins).
@@ -91,13 +95,16 @@ Open at this commit, each with its figure in signoff/pending or runs/:
   the partition's tree database gave its flops 278.3 to 372.5 ps at SS against 296.1 to 347.8 ps in its own tree
   report, so they were not used); its ECO, final stage and sign-off are to read the routed partition's views
   (`make SLICE_VIEWS_FROM=6_final`), which this commit's build folder holds (runs/24).
-- The global route stage's hold repair with the 35 ps margin on the registers behind the partitions takes about two
-  hours and a half on the top and inserts several thousand buffers (3,527 endpoints below the margins; RSZ-0032's
-  142 counts only those after the repair table's count restarted), and its legalisation lengthens the wires by 6%
-  (runs/25). A timing of the stations on copies of the tree database puts the loss in the drift between the
-  partitions' clock branch and the register tree from the tree stage on (the partitions' pins 16 to 18 ps earlier
-  at FF on global-route wires, the station leaves 10 to 27 ps later): clocking the capture registers 10 to 38 ps
-  earlier by station is the proposed change, and it is not built (runs/25).
+- The stations' capture registers at the top: their hold is lost in the drift between the partitions' clock
+  branch and the register tree from the tree stage on (runs/25). With the 35 ps margin alone the global route
+  stage's hold repair ran for hours (runs/25). Clocking them earlier at global route (run 26, 40dbf5b) met their
+  hold there but moved it to the scan shift paths into their chains' next registers (3,592 hold buffers), and its
+  strong buffers on the register tree's first chain made the tree later (latest flop 647.5 ps at SS against 615.5)
+  and setup worse (-189.9 ps at SS on global-route wires, from one station output with a 498 ps edge, the reissue
+  crossbar's collect entries at -76.5 ps and the register file's read data at -50.5 ps). A second form hung on
+  nearer ancestors gained only about 10 ps at three stations, and its hold repair stalled at -3.5 ns (runs/26).
+  Next: scan chains that keep the capture registers together, so that their shift paths stay within the moved
+  set, and the advance built in the tree stage without loading the tree's first chain.
 
 ## Targets and measured results
 
@@ -122,7 +129,7 @@ Figures name the commit and the run that made them. Run records are in runs/.
 | Cells, partition / top's own | about 22,000 / 16,000 | 24,972 / 31,388 after synthesis with the stations (top's own 25,632 at eb0afa0 before them) | f9109ff, signoff run of link_slice and top synthesis (runs/24) |
 | Coverage of the RTL | 90% lines and branches | lines 100% (1,332), branches 99.6% (531 of 533) at the top with only the two unused state codes excluded; passes at both levels in CI | f36586a, signoff coverage in .ci/run on a clean clone (runs/24) |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (survivors 23, 98, 105; none changes a port from the all-ones start, runs/23) | f36586a, signoff mutants in .ci/run on a clean clone (runs/24) |
-| Sign-off | SIGNOFF PASS at every level | link_slice: SIGNOFF PASS, 28 checks (run 24, rebuilt from synthesis; run 23 the same). fagnano: not signed off on run 24's RTL (routed top not yet built); SIGNOFF FAIL on run 23's routed top with the stations, 23 checks pass; slack, electrical and clock slew at TT open under their pending rows; rtl and crossings failed on configuration faults, corrected and passing with --only; die_area_um2 157,913.4 against 157,913 (pending row). Before the stations, run 21: SIGNOFF OPEN | f9109ff, signoff run of link_slice with --record (runs/24); 58ce7bf, signoff run of fagnano (runs/23) |
+| Sign-off | SIGNOFF PASS at every level | link_slice: SIGNOFF PASS, 28 checks (run 24, rebuilt from synthesis; run 23 the same). fagnano: not signed off on run 24's RTL (run 26's top reached detailed route, runs/26); SIGNOFF FAIL on run 23's routed top with the stations, 23 checks pass; slack, electrical and clock slew at TT open under their pending rows; rtl and crossings failed on configuration faults, corrected and passing with --only; die_area_um2 157,913.4 against 157,913 (pending row). Before the stations, run 21: SIGNOFF OPEN | f9109ff, signoff run of link_slice with --record (runs/24); 58ce7bf, signoff run of fagnano (runs/23) |
 
 ## Building and testing
 
