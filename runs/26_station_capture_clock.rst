@@ -82,6 +82,15 @@ worst paths at SS on global route wires were (a timing session on ``5_1_grt.odb`
   branch;
 - ``s_axi_rdata`` of the register file from the register port's inputs, down to -50.5 ps.
 
+The stage was started five times. The first stopped on a property that the timer's pins don't have (its first
+report had also read the slacks through a wrong unit conversion); the second was stopped by hand when a trial of
+the step's code on a copy of run 25's global route database (placement parasitics, global route calls left out)
+found that instance names with brackets were looked up by their timing names; the third crashed at the step's
+first detailed placement (signal 11 in ``grt::GlobalRouter::addDirtyNet``), since the step destroyed nets before
+``global_route -start_incremental``; the fourth was stopped by hand when the trial found the registers' arrivals
+read before the timer had been brought up to date after the edits. The fifth, from 06:21 UTC, ran with all of
+these corrected. The trial's figures are estimates and are not used above.
+
 A second form of the step
 -------------------------
 
@@ -130,4 +139,9 @@ What was not run
   at 1.25 x) and hand-off with the register port's correction: the top's last sign-off is still run 23's, on the
   RTL before the correction, and the top's hand-off SDC has not been written.
 - Scan chains stitched so that the capture registers of a station follow each other, and the advance built in the
-  tree stage: these are the next changes that the figures above point to, and neither was tried.
+  tree stage: these are the next changes that the figures above point to, and neither was tried. On the logic
+  trial's database (the step on a copy of run 25's global route database), the scan links out of capture
+  registers went 1,326 times into another capture register and 333 times into a register that the step does not
+  move (84, 73, 74 and 102 from ``u_station0`` to ``u_station3``), and 296 links came into a capture register from
+  one that it does not move; chains that keep each station's capture registers together would leave a few such
+  links a station.
