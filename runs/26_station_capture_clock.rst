@@ -145,3 +145,10 @@ What was not run
   move (84, 73, 74 and 102 from ``u_station0`` to ``u_station3``), and 296 links came into a capture register from
   one that it does not move; chains that keep each station's capture registers together would leave a few such
   links a station.
+
+CI
+--
+
+``.ci/run`` on a clean clone at 2e3405f with an empty HOME passed (rc 0) in about 30 minutes beside the route: lock
+not applicable there, design, bench, coverage and mutants pass at both levels (mutants 905 s), the partition's
+placement and both levels' early checks pass. The commits after it change run records only.
