@@ -110,7 +110,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	@mv $@.part $@
 
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb FORCE
-	$(call stamp,flow/global_route.tcl flow/clock_procs.tcl flow/top_clock_rebalance.tcl flow/top_station_clock.tcl flow/top_clock_axi.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) $<,openroad $(OPENROAD_VERSION))
+	$(call stamp,flow/global_route.tcl flow/clock_procs.tcl flow/top_clock_rebalance.tcl flow/top_clock_axi.tcl $(TOP_BACKEND) $(TOP_STAGE_VIEWS) $<,openroad $(OPENROAD_VERSION))
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	$(call top_run,5_1_grt,$(OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/global_route.tcl)

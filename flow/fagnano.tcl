@@ -242,6 +242,11 @@ set output_hold_margin {{link*_tx_valid link*_tx_flit[*] link*_rx_credit link*_a
 # (-23.7 ps after the ECO, -37.0 ps at sign-off, 861 endpoints), so the repair holds them 35 ps further from
 # failing. The SDC's hold uncertainty on core_clk is 8 ps.
 set partition_hold_margin {core_clk 8 35}
+# The hold repair after global route may use the kit's hold buffers, which the weak-drive pattern of place_dont_use
+# bars (HB1xp67 to HB4xp67). At the fast corner the HB4 takes 34 to 48 ps where the BUFx2 chosen otherwise takes
+# 13 to 19 ps, so a capture register under the margin above needs one cell instead of three: in run 25 the
+# repair's BUFx2s had passed 8,000 before it ended, and their legalisation lengthened the wires by 6%.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # From the tree on, each corner reads its own view of the partition, with the latency above when that has no tree.
 set top_views build/fagnano/views

@@ -209,7 +209,15 @@ if {[info exists partition_hold_margin] && [info exists slice_master]} {
   }
   utl::info FLW 138 "hold margin $margin_extra ps more on [llength $margin_clock_pins] registers behind the partitions"
 }
+# A level may free hold buffer cells that its dont-use list bars, for this repair only (hold_buffer_cells).
+if {[info exists hold_buffer_cells]} {
+  unset_dont_use $hold_buffer_cells
+}
+report_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+if {[info exists hold_buffer_cells]} {
+  set_dont_use $hold_buffer_cells
+}
 if {[info exists output_hold_margin]} {
   set_output_delay {*}[at_mean_arrival $clock] -min $sdc_min [get_ports $ports]
 }

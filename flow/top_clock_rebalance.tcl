@@ -18,8 +18,6 @@
 #   once routed, against the top's flops at 505 to 636 ps; their read paths had 459 ps to spare).
 # - axi_clk's tree is moved to the mean of the core flops that it exchanges data with, by taking delay buffers
 #   out of the chain behind its port, or adding some (clock_grt_axi_balance; flow/top_clock_axi.tcl).
-# After the rounds, the stations' registers that capture the partitions' outputs are clocked earlier
-# (flow/top_station_clock.tcl).
 #
 # The top's tree as a whole is not moved against the partitions here. On run 14 the routed wires put the top's
 # flops 27 ps later than global route parasitics did and the partitions' pins 25 ps earlier (those of u_slice0
@@ -279,5 +277,3 @@ for {set round 0} {1} {incr round} {
   if {!$changes} break
 }
 utl::info FLW 115 "clock rebalance: $rebalance_added delay buffers added (net of those taken out)"
-
-source flow/top_station_clock.tcl

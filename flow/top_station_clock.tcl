@@ -1,4 +1,7 @@
-# The stations' capture registers clocked earlier, sourced by top_clock_rebalance.tcl after its rounds
+# The stations' capture registers clocked earlier: a step of the top's global route stage at commit 40dbf5b (run 26),
+# sourced there at the end of top_clock_rebalance.tcl. No stage sources it now: the registers it moved earlier
+# launched scan shift paths that took 3,592 hold buffers, and its strong buffers on the register tree's first
+# chain left setup at -189.9 ps at SS on global-route wires (the run records, run 26). It is kept for that record.
 #
 # Each station's registers that capture a partition's outputs stand right under the partition's pins, and the
 # data reaches them a short clock-to-output after the partition's own flops. On the copies of run 25's tree and
