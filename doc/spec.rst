@@ -1134,17 +1134,20 @@ against the partitions there, since the routed wires moved the two apart in oppo
 the partitions' clock pins keeps a free track on each side of its wires, so that its neighbours add no
 capacitance that global routing can't see.
 
-The stations' registers that capture the partitions' outputs (479 a station) are then clocked earlier
-(``flow/top_station_clock.tcl``). From the tree stage on the partitions' clock branch and the register tree part at
-the port and drift apart, the partitions' pins earlier and the station leaves later, and the routed wires take
-about 30 ps more of those registers' hold than global route parasitics show (runs 23 and 25). For each tree
-buffer that drives a leaf with capture registers, a copy of that buffer and of each such leaf takes the registers,
-and the copies of a station hang on a strong buffer of their own fed from an ancestor higher in the register
-tree, chosen for a target advance at FF by station (30, 50, 45 and 45 ps). On run 26's global route wires the
-capture registers' worst hold at FF went from 15.7, -17.3, 4.1 and 3.8 ps to 47.0, 71.2, 11.1 and 40.7 ps; the
-cost was the hold of the scan shift paths from them into their chains' next registers (about 3,600 hold buffers)
-and a later register tree, since the strong buffers of the eastern stations hang on the tree's first chain. The
-step is not yet in a form that meets both setup and hold (runs/26).
+The stations' registers that capture the partitions' outputs (479 a station) lose hold between the global route
+stage and the routed wires: from the tree stage on the partitions' clock branch and the register tree part at the
+port and drift apart, the partitions' pins earlier and the station leaves later, and the routed wires took about
+30 ps more of those registers' hold than global route parasitics showed (runs 23 and 25). The global route stage's
+hold repair therefore holds each register that a path from a partition's output reaches within 45 ps of hold
+slack to 35 ps more margin, by that much more hold uncertainty on its clock pin for that repair only. The repair
+may use the kit's hold buffers (HB1xp67 to HB4xp67, which the flow's weak-drive pattern bars elsewhere): at FF the
+HB4 takes 34 to 48 ps where the BUFx2 chosen otherwise takes 13 to 19 ps. The uncertainty on a clock pin counts
+against every check of the register, so the scan input of such a register, which a register of the same station
+drives and the drift does not reach, is left out of that repair and held to the plain margin by a second repair
+after it; with it in, the repair stopped gaining at -14.1 ps on such a scan input and went on inserting buffers
+(runs/27). A step that clocked these registers earlier instead (``flow/top_station_clock.tcl``, run 26 at commit
+40dbf5b) met their hold but moved it to the scan shift paths that they launch and made the register tree later
+(runs/26); the flow no longer runs it.
 
 Timing ECO
 ----------

@@ -185,6 +185,7 @@ if {[info exists output_hold_margin]} {
 # for the repair only, by that much more hold uncertainty on their clock pins: {clock sdc margin} (ps), where
 # sdc is the clock's hold uncertainty in the SDC, which a pin's uncertainty replaces.
 set margin_clock_pins {}
+set margin_scan_cells {}
 if {[info exists partition_hold_margin] && [info exists slice_master]} {
   lassign $partition_hold_margin margin_clock margin_sdc margin_extra
   set partition_outputs {}
@@ -195,19 +196,38 @@ if {[info exists partition_hold_margin] && [info exists slice_master]} {
   }
   set near_paths [find_timing_paths -path_delay min -through $partition_outputs -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max [expr {$hold_margin + $margin_extra}]]
+  set near_endpoints {}
   foreach path $near_paths {
     set endpoint [get_property $path endpoint]
     if {[get_property $endpoint is_port]} continue
+    lappend near_endpoints [get_full_name $endpoint]
     set capture [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_clock == 1"]
     if {[llength $capture] == 1 && [get_full_name [get_property $path endpoint_clock]] eq $margin_clock} {
       lappend margin_clock_pins $capture
     }
   }
   set margin_clock_pins [lsort -unique $margin_clock_pins]
+  set near_endpoints [lsort -unique $near_endpoints]
+  # The paths found above are not read again: a change of the constraints frees them.
   if {[llength $margin_clock_pins]} {
     set_clock_uncertainty -hold [expr {$margin_sdc + $margin_extra}] $margin_clock_pins
   }
   utl::info FLW 138 "hold margin $margin_extra ps more on [llength $margin_clock_pins] registers behind the partitions"
+  # The margin is for the partitions' outputs. A scan input of those registers that no path from a partition
+  # reaches is left out of this repair, since the margin on its clock pin would count against it too: in run 27's
+  # trial on the placed partition's views the repair stopped gaining at -14.1 ps on such a scan input (fed by a
+  # register of the same station) and went on inserting buffers with no change in the total. The repair after
+  # this one holds those inputs to the plain margin. The scan input is the pin that flow/scan.tcl connects (SI).
+  set scan_in_pin SI
+  foreach pin $margin_clock_pins {
+    set cell [get_cells -of_objects $pin]
+    set scan_in [get_pins -quiet -of_objects $cell -filter "name == $scan_in_pin"]
+    if {[llength $scan_in] == 1 && [lsearch -sorted -exact $near_endpoints [get_full_name $scan_in]] < 0} {
+      set_disable_timing -from [get_property $pin name] -to $scan_in_pin $cell
+      lappend margin_scan_cells [list $cell [get_property $pin name]]
+    }
+  }
+  utl::info FLW 148 "[llength $margin_scan_cells] scan inputs of those registers left to the repair at the plain margin"
 }
 # A level may free hold buffer cells that its dont-use list bars, for this repair only (hold_buffer_cells).
 if {[info exists hold_buffer_cells]} {
@@ -215,14 +235,21 @@ if {[info exists hold_buffer_cells]} {
 }
 report_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-if {[info exists hold_buffer_cells]} {
-  set_dont_use $hold_buffer_cells
-}
 if {[info exists output_hold_margin]} {
   set_output_delay {*}[at_mean_arrival $clock] -min $sdc_min [get_ports $ports]
 }
 if {[llength $margin_clock_pins]} {
   unset_clock_uncertainty -hold $margin_clock_pins
+}
+if {[llength $margin_scan_cells]} {
+  foreach entry $margin_scan_cells {
+    lassign $entry cell clock_pin
+    unset_disable_timing -from $clock_pin -to $scan_in_pin $cell
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+}
+if {[info exists hold_buffer_cells]} {
+  set_dont_use $hold_buffer_cells
 }
 # The timing repairs check no slew or capacitance limit on what they change: on the routed top of run 19 the 25
 # pins over the 320 ps slew limit at sign-off were each the one load of a long net behind one buffer, the
