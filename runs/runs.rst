@@ -80,4 +80,7 @@ No  Level        Commit     Stage reached  WNS     TNS      Hold          Overfl
 71  fagnano      f36586a    tree           +2.3    0.0      +15.6 / +5.3  --        --     6,806      24_register_port_reset
 72  fagnano      f36586a    grt unrepaired -261.1  -18,280  -49.7 / -42.8 0         --     6,826      25_top_hold_repair_and_bench_time
 73  fagnano      40dbf5b    global route   -189.9  -1,688   +19.4 / +4.1  0         --     7,445      26_station_capture_clock
+74  link_slice   c571f8f    sign-off       +19.9   0.0      -- / +1.7     0         0      4,715      27_top_margin_repair_scan_inputs
+75  fagnano      c571f8f    clock tree     +3.9    0.0      +12.3 / +8.5  --        --     6,483      27_top_margin_repair_scan_inputs
+76  fagnano      d36989e    global route   -47.7   -133.9   +4.4 / -2.1   0         --     6,987      27_top_margin_repair_scan_inputs
 === ============ ========== ============== ======= ======== ============= ========= ====== ========== ==============================

@@ -24,16 +24,16 @@ checks) and `power.rst` (the bump and grid specification: bump map, both levels'
 
 Run 24 (runs/24) corrected the register port's reset: `s_axi_bvalid`, `s_axi_rvalid` and `irq` are now gated
 with the synchronised register-port reset, as the readies were, so a response that is waiting is withdrawn the
-moment `axi_rst_n` falls (the testbench's `resets` run checks it at both phases of `axi_clk`). Both levels were
-rebuilt from those files: the partition to GDS and signed off again, the top through its tree stage. Run 25
-(runs/25) ran the top's global route stage again from that tree database; its hold repair, with the 35 ps margin
-on the stations' registers behind the partitions, inserted several thousand buffers and had not ended at landing.
-Run 26 (runs/26) clocks those registers earlier at the global route stage instead (commit 40dbf5b,
-`flow/top_station_clock.tcl`): the stage then ended in 1 h 37 min, with 174 registers under the margin instead of
-1,362, but the scan shift paths that the earlier registers launch took 3,592 hold buffers, the register tree came
-later, and setup on global-route wires fell to -189.9 ps at SS. That database went on to detailed route, which was
-still running when this commit landed. The top's layout with the corrected RTL has therefore not been signed off
-yet, and the top's figures below are run 23's, on the RTL before the correction. Run 22 had
+moment `axi_rst_n` falls (the testbench's `resets` run checks it at both phases of `axi_clk`). The top's layout
+with that correction is not yet signed off. Run 27 (runs/27) rebuilt both levels from the committed files on an
+empty build folder: the partition to GDS and signed off again with run 24's figures, and the top from synthesis on
+the routed partition's views. Its global route stage holds the stations' registers that capture the partitions'
+outputs to a 35 ps hold margin (since run 24), now with the kit's hold buffers (commit c571f8f), and leaves those registers' scan inputs
+to a second repair at the plain margin (commit d36989e; the specification, section Clock tree): the stage ended in
+47 minutes with 1,794 hold buffers, setup -47.7 ps at SS and hold -2.1 ps at FF on global-route wires (run 26:
+-189.9 ps; run 25's repair had not ended after hours). Its detailed route, at twelve threads, came down to 86 violations after its eleventh iteration and was still in the twelfth, on one thread, when this commit landed; the top's ECO, final stage, sign-off and hand-off were not run. The step of run 26 that clocked the capture
+registers earlier (`flow/top_station_clock.tcl`, at commit 40dbf5b) is kept in the tree, no longer sourced. The
+top's figures below are still run 23's, on the RTL before the correction, where no later run has one. Run 22 had
 changed the design at both levels: every signal between the centre block and a partition passes a register in that
 partition's station, in both directions (the specification, section Boundary stations). The RTL was frozen at
 commit 0dfa10d (the specification, section Outline at RTL freeze, gives the outline it sets); runs 19, 20 and 22
@@ -42,14 +42,16 @@ a slave's valids during reset; the ports of the top are unchanged.
 
 Closed at this commit, each with its run:
 
-- `link_slice`: SIGNOFF PASS, 28 checks, on the partition rebuilt from synthesis at this commit's files (setup
-  +19.9 ps at SS, hold +1.7 ps at FF, 22.05 mW, the same figures as run 23), and the project's own checks on it:
-  flat timing in both modes, insertion delay 340.0 ps and skew 54.4 ps at SS, SLVT 1.6%, scan shift through its
-  four chains (runs/24).
+- `link_slice`: SIGNOFF PASS, 28 checks, on the partition rebuilt from synthesis at c571f8f (setup +19.9 ps at
+  SS, hold +1.7 ps at FF, 22.05 mW, the same figures as runs 23 and 24), and the project's own checks on it: flat
+  timing in both modes, insertion delay 340.0 ps and skew 54.4 ps at SS, SLVT 1.6%, scan shift through its four
+  chains (runs/27). Its global route stage ran with the script of c571f8f; d36989e changed that script only where
+  a level has partitions, so a plain `make` would run the partition's stage again (the top's makes of run 27 name
+  `-o build/link_slice/views.stamp`).
 - The testbench's targets: accept-or-hold in 8 cycles on every answer, one request a cycle, drain within 150
   cycles on the worst case (147), coverage with no exclusion left on reachable code (lines 100%, branches 99.6%,
   the drain count's saturation now reached, runs/24) and mutants (29 of 30, 18 of 20 control, runs/24, and again
-  in CI at 3bff142). The twelve runs take 23.3 s together on this machine (27.7 s before 3bff142, runs/25), under
+  in CI at 3bff142 and c571f8f, runs/27). The twelve runs take 23.3 s together on this machine (27.7 s before 3bff142, runs/25), under
   the 40 s that the sign-off command advises.
 - The register port's valids and `irq` low from the moment `axi_rst_n` falls, checked by the `resets` run, which
   failed on the RTL before the correction (runs/24).
@@ -58,14 +60,15 @@ Closed at this commit, each with its run:
   pass, with every port slack within 0.001 ps of the layout's (runs/24, and again on the hand-off written in
   runs/25). The top's are not yet written.
 - The top's synthesis with the stations (31,388 cells against 32,000), its die at the outline (759.56 x 207.90 um,
-  157,913 um2, at run 24's floorplan), and run 23's global route without overflow and detailed route with no marker.
+  157,913 um2, at the floorplan of runs 24 and 27), and run 27's global route without overflow.
 - The protocol and tracker models pass (`make model` at 43367ca).
 
 Open at this commit, each with its figure in signoff/pending or runs/:
 
-- `fagnano` is not signed off, and its layout with the register port's correction is not yet signed off (run 24
-  reached its tree stage, run 25 the end of its global route stage's repairs, run 26 its detailed route, runs/24 to
-  runs/26). Run 23's routed top after its ECO, on the RTL before the correction: SIGNOFF FAIL, 23 checks passing (DRC, LVS, IR, grid, routing, equivalence, gate simulation, power 132.25 mW among them); slack open (setup -21.1 ps at SS on 3 endpoints, hold -37.0 ps at FF on 861, the partitions' outputs into their stations), electrical open (12 pins, worst 0.498 ns), clock slew at TT open (88 pins, worst 165.7 ps at the axi_clk reset synchroniser); rtl and crossings failed on two configuration faults that were corrected after the run and passed with `--only`; the die was 0.4 um2 over the outline's goal, which run 24's floorplan meets (pending row until the top is signed off). Every check was run once on this database (runs/23).
+- `fagnano` is not signed off, and its layout with the register port's correction is not yet signed off: run 27
+  reached detailed route (86 violations after its eleventh iteration, the twelfth unfinished at landing) (runs/27). Run 23's routed top after its ECO, on the RTL before the correction: SIGNOFF FAIL, 23 checks passing (DRC, LVS, IR, grid, routing, equivalence, gate simulation, power 132.25 mW among them); slack open (setup -21.1 ps at SS on 3 endpoints, hold -37.0 ps at FF on 861, the partitions' outputs into their stations), electrical open (12 pins, worst 0.498 ns), clock slew at TT open (88 pins, worst 165.7 ps at the axi_clk reset synchroniser); rtl and crossings failed on two configuration faults that were corrected after the run and passed with `--only`; the die was 0.4 um2 over the outline's goal, which the floorplan of runs 24 and 27 meets (pending row until the top is signed off). Every check was run once on this database (runs/23).
+- The top's hand-off (its SDC read by `make handoff-sdc-check`) needs the top's final database and has not been
+  written.
 - Top setup at SS: -25.5 ps after the final stage (flow), -18.9 ps flat; the worst paths are a drain entry
   collect in the reissue crossbar (120 ps of clock skew between two register tree branches at global route) and
   the AXI4-Lite read data (the register file was placed in the band's middle, 350 um from its pins).
@@ -91,20 +94,15 @@ Open at this commit, each with its figure in signoff/pending or runs/:
   SRAMs without their wires; the flat check reads the same SPEF with the final netlist.
 - The cell counts are above the plan: 24,972 a partition at two tracker ways against 22,000, and 31,388 in the
   top's own logic with the stations against 16,000 (ceiling 32,000).
-- Run 24's top stages from the tree on read the views of the placed partition with its latency added (the views of
-  the partition's tree database gave its flops 278.3 to 372.5 ps at SS against 296.1 to 347.8 ps in its own tree
-  report, so they were not used); its ECO, final stage and sign-off are to read the routed partition's views
-  (`make SLICE_VIEWS_FROM=6_final`), which this commit's build folder holds (runs/24).
+- Run 27's top reads the routed partition's views from synthesis on, as `make signoff` does; its placement read
+  -255.1 ps of setup at SS on them (run 24 on the placed partition's views: -68.4 ps), and its tree stage +3.9 ps
+  (runs/27).
 - The stations' capture registers at the top: their hold is lost in the drift between the partitions' clock
-  branch and the register tree from the tree stage on (runs/25). With the 35 ps margin alone the global route
-  stage's hold repair ran for hours (runs/25). Clocking them earlier at global route (run 26, 40dbf5b) met their
-  hold there but moved it to the scan shift paths into their chains' next registers (3,592 hold buffers), and its
-  strong buffers on the register tree's first chain made the tree later (latest flop 647.5 ps at SS against 615.5)
-  and setup worse (-189.9 ps at SS on global-route wires, from one station output with a 498 ps edge, the reissue
-  crossbar's collect entries at -76.5 ps and the register file's read data at -50.5 ps). A second form hung on
-  nearer ancestors gained only about 10 ps at three stations, and its hold repair stalled at -3.5 ns (runs/26).
-  Next: scan chains that keep the capture registers together, so that their shift paths stay within the moved
-  set, and the advance built in the tree stage without loading the tree's first chain.
+  branch and the register tree from the tree stage on (runs/25). Run 27 holds them to a 35 ps margin at the global
+  route stage's repair, with the kit's hold buffers and without their scan inputs (1,202 registers, 1,794 hold
+  buffers); whether the margin covers the drift on the routed wires is known only after detailed route and
+  extraction (runs/27). Clocking them earlier (run 26, 40dbf5b) moved the miss to the scan shift paths that they
+  launch (3,592 hold buffers) and made setup worse (runs/26); it is not used.
 
 ## Targets and measured results
 
@@ -112,13 +110,13 @@ Figures name the commit and the run that made them. Run records are in runs/.
 
 | Target (the requirements) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, slack >= 0 | partition met: sign-off +19.9 ps setup at SS, +1.7 ps hold at FF (runs 23 and 24). Top fails: run 23 routed and ECO, with the stations, final stage -25.5 ps setup at SS (total -57.2 ps), hold -19.8 ps at SS and -23.7 ps at FF (677 endpoints, partitions into their stations); flat -18.9 ps setup at SS, hold -56.9 ps at SS and -47.9 ps at FF; sign-off -21.1 ps setup at SS on 3 endpoints, -37.0 ps hold at FF on 861. Before the stations, run 21: sign-off -113.0 ps setup at SS, -4.6 ps hold at FF | f9109ff, signoff run of link_slice (runs/24); top built at cc9a5d1 to 00204e9, ECO and final at 58ce7bf, signoff run and make flat-timing (runs/23) |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, slack >= 0 | partition met: sign-off +19.9 ps setup at SS, +1.7 ps hold at FF (runs 23, 24 and 27). Top: run 27 with the register port's correction, global route stage -47.7 ps setup at SS, hold +4.4 ps SS and -2.1 ps FF (estimates on global-route wires), not yet routed to the end. Top fails: run 23 routed and ECO, with the stations, final stage -25.5 ps setup at SS (total -57.2 ps), hold -19.8 ps at SS and -23.7 ps at FF (677 endpoints, partitions into their stations); flat -18.9 ps setup at SS, hold -56.9 ps at SS and -47.9 ps at FF; sign-off -21.1 ps setup at SS on 3 endpoints, -37.0 ps hold at FF on 861. Before the stations, run 21: sign-off -113.0 ps setup at SS, -4.6 ps hold at FF | c571f8f, signoff run of link_slice; d36989e, top global route stage (runs/27); top built at cc9a5d1 to 00204e9, ECO and final at 58ce7bf, signoff run and make flat-timing (runs/23) |
 | AXI4-Lite clock | 500 MHz | run 23's routed top: met at sign-off, the 3 setup misses at SS are link port paths (the read data was -58.4 ps at global route, the register file placed in the band's middle, and the ECO closed it) | 58ce7bf, signoff run of fagnano (runs/23) |
 | Scan shift | 100 MHz | partition: 4 chains of 1,532 and 1,533 flops intact on run 23's final netlist, shift timing met at SS and FF (hold +8.2 and +1.9 ps); top: not run on run 23 (run 21, before the stations: 20 chains intact, shift hold -12.1 ps at FF flat) | 58ce7bf, make scan-shift-slice, flat-timing-slice (runs/23); be7865b (runs/21) |
 | Accept-or-hold latency | at most 9 cycles | 8 cycles, asserted on every answer in every bench run | b61a5f5, signoff bench (runs/22) |
 | Steered requests | 1 a cycle (1000 per 1000 cycles) | 1000 | b61a5f5, signoff bench, test=workload (runs/22) |
 | Drain of a full failed slice | at most 150 cycles | 147 worst over all runs (the second of two links failing together while a third link's writebacks are reissued), 79 for a full tracker of 128 lines (at 0dfa10d: 141 and 78) | b61a5f5, signoff bench (runs/22) |
-| Insertion delay, partition | at most 350 ps | 340.0 ps SS, 212.2 ps FF, routed and extracted (run 22: 349.5 ps at the tree stage) | 58ce7bf, make clock-tree-link_slice_SS, _FF (runs/23) |
+| Insertion delay, partition | at most 350 ps | 340.0 ps SS, 212.2 ps FF, routed and extracted (run 22: 349.5 ps at the tree stage) | 58ce7bf, make clock-tree-link_slice_SS, _FF (runs/23); c571f8f, the same figures (runs/27) |
 | Insertion delay, top pin to any sink | at most 595 ps | core_clk met: 583.7 ps SS, 386.1 ps FF; axi_clk fails: 626.0 ps SS, 412.9 ps FF (run 23's routed top, flat) | 58ce7bf, make clock-tree-fagnano_SS, _FF (runs/23) |
 | Skew in a partition / across | 80 ps / 100 ps | partition: 54.4 ps SS, 40.6 ps FF (53.8 ps in the top's instances); across fails: 147.6 ps SS, 110.1 ps FF flat on run 23's routed top (core_clk alone 105.3 ps SS, axi_clk 533.2 to 626.0 ps) | 58ce7bf, make clock-tree (runs/23) |
 | SLVT share | at most 35% | 1.6% partition (532 of 33,311 cells), 1.8% top (888 of 49,145) after their ECOs | 58ce7bf, make cell-mix (runs/23) |
@@ -129,7 +127,7 @@ Figures name the commit and the run that made them. Run records are in runs/.
 | Cells, partition / top's own | about 22,000 / 16,000 | 24,972 / 31,388 after synthesis with the stations (top's own 25,632 at eb0afa0 before them) | f9109ff, signoff run of link_slice and top synthesis (runs/24) |
 | Coverage of the RTL | 90% lines and branches | lines 100% (1,332), branches 99.6% (531 of 533) at the top with only the two unused state codes excluded; passes at both levels in CI | f36586a, signoff coverage in .ci/run on a clean clone (runs/24) |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (survivors 23, 98, 105; none changes a port from the all-ones start, runs/23) | f36586a, signoff mutants in .ci/run on a clean clone (runs/24) |
-| Sign-off | SIGNOFF PASS at every level | link_slice: SIGNOFF PASS, 28 checks (run 24, rebuilt from synthesis; run 23 the same). fagnano: not signed off on run 24's RTL (run 26's top reached detailed route, runs/26); SIGNOFF FAIL on run 23's routed top with the stations, 23 checks pass; slack, electrical and clock slew at TT open under their pending rows; rtl and crossings failed on configuration faults, corrected and passing with --only; die_area_um2 157,913.4 against 157,913 (pending row). Before the stations, run 21: SIGNOFF OPEN | f9109ff, signoff run of link_slice with --record (runs/24); 58ce7bf, signoff run of fagnano (runs/23) |
+| Sign-off | SIGNOFF PASS at every level | link_slice: SIGNOFF PASS, 28 checks (run 27, rebuilt from synthesis; runs 23 and 24 the same). fagnano: not signed off on run 24's RTL (run 27's top reached detailed route, runs/27); SIGNOFF FAIL on run 23's routed top with the stations, 23 checks pass; slack, electrical and clock slew at TT open under their pending rows; rtl and crossings failed on configuration faults, corrected and passing with --only; die_area_um2 157,913.4 against 157,913 (pending row). Before the stations, run 21: SIGNOFF OPEN | c571f8f, signoff run of link_slice with --record (runs/27); 58ce7bf, signoff run of fagnano (runs/23) |
 
 ## Building and testing
 
