@@ -116,12 +116,13 @@ Iteration Violations
 9         383
 10        177
 11        86
+12        83
 ========= ==========
 
-The twelfth iteration printed its 50% mark with 83 violations, and the log had no line after 17:41 UTC; from then
-until this record was written (18:20 UTC) the router ran on one thread (about 110% of a core, 27.8 GB resident),
-as one worker on a region that the others had finished. The route was still in that iteration at landing, so it
-has no result, and its database is not in the build folder.
+The twelfth iteration printed its 50% mark with 83 violations at about 17:41 UTC, then ran on one thread (about
+110% of a core, 27.8 GB resident), as one worker on a region that the others had finished, and ended at 18:19 UTC
+with 83. The route was in its thirteenth iteration at landing, so it has no result, and its database is not in the
+build folder.
 
 What was not run
 ----------------

@@ -31,7 +31,7 @@ the routed partition's views. Its global route stage holds the stations' registe
 outputs to a 35 ps hold margin (since run 24), now with the kit's hold buffers (commit c571f8f), and leaves those registers' scan inputs
 to a second repair at the plain margin (commit d36989e; the specification, section Clock tree): the stage ended in
 47 minutes with 1,794 hold buffers, setup -47.7 ps at SS and hold -2.1 ps at FF on global-route wires (run 26:
--189.9 ps; run 25's repair had not ended after hours). Its detailed route, at twelve threads, came down to 86 violations after its eleventh iteration and was still in the twelfth, on one thread, when this commit landed; the top's ECO, final stage, sign-off and hand-off were not run. The step of run 26 that clocked the capture
+-189.9 ps; run 25's repair had not ended after hours). Its detailed route, at twelve threads, came down to 83 violations after its twelfth iteration (its last 38 minutes on one thread) and was in the thirteenth when this commit landed; the top's ECO, final stage, sign-off and hand-off were not run. The step of run 26 that clocked the capture
 registers earlier (`flow/top_station_clock.tcl`, at commit 40dbf5b) is kept in the tree, no longer sourced. The
 top's figures below are still run 23's, on the RTL before the correction, where no later run has one. Run 22 had
 changed the design at both levels: every signal between the centre block and a partition passes a register in that
@@ -66,7 +66,7 @@ Closed at this commit, each with its run:
 Open at this commit, each with its figure in signoff/pending or runs/:
 
 - `fagnano` is not signed off, and its layout with the register port's correction is not yet signed off: run 27
-  reached detailed route (86 violations after its eleventh iteration, the twelfth unfinished at landing) (runs/27). Run 23's routed top after its ECO, on the RTL before the correction: SIGNOFF FAIL, 23 checks passing (DRC, LVS, IR, grid, routing, equivalence, gate simulation, power 132.25 mW among them); slack open (setup -21.1 ps at SS on 3 endpoints, hold -37.0 ps at FF on 861, the partitions' outputs into their stations), electrical open (12 pins, worst 0.498 ns), clock slew at TT open (88 pins, worst 165.7 ps at the axi_clk reset synchroniser); rtl and crossings failed on two configuration faults that were corrected after the run and passed with `--only`; the die was 0.4 um2 over the outline's goal, which the floorplan of runs 24 and 27 meets (pending row until the top is signed off). Every check was run once on this database (runs/23).
+  reached detailed route (83 violations after its twelfth iteration, the thirteenth unfinished at landing) (runs/27). Run 23's routed top after its ECO, on the RTL before the correction: SIGNOFF FAIL, 23 checks passing (DRC, LVS, IR, grid, routing, equivalence, gate simulation, power 132.25 mW among them); slack open (setup -21.1 ps at SS on 3 endpoints, hold -37.0 ps at FF on 861, the partitions' outputs into their stations), electrical open (12 pins, worst 0.498 ns), clock slew at TT open (88 pins, worst 165.7 ps at the axi_clk reset synchroniser); rtl and crossings failed on two configuration faults that were corrected after the run and passed with `--only`; the die was 0.4 um2 over the outline's goal, which the floorplan of runs 24 and 27 meets (pending row until the top is signed off). Every check was run once on this database (runs/23).
 - The top's hand-off (its SDC read by `make handoff-sdc-check`) needs the top's final database and has not been
   written.
 - Top setup at SS: -25.5 ps after the final stage (flow), -18.9 ps flat; the worst paths are a drain entry
